@@ -1,0 +1,757 @@
+Interface
+=========
+
+The block ``xdec`` is one interleave decoder slice. It receives requests from one compute-die link on
+its north edge, decodes each line address to one of four root ports on its south edge, and sends back
+invalidate snoops from those root ports to the host on its north transmit lanes, together with the
+upstream credits. This document gives everything you can see at the ports and registers. The internal
+structure is in the specification.
+
+A cycle is a ``core_clk`` cycle unless another clock is named. A line address is physical address bits
+47 to 6 (42 bits). Widths are in bits.
+
+Ports
+-----
+
+Every root-port, receive and transmit port is on the edge named below, and the root ports are numbered
+0 to 3 from west to east. The clock column names the clock against which the port is timed, and the
+edge column gives the clock edges that launch or sample it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 6 14 10 8 34
+
+   * - port
+     - dir
+     - width
+     - clock
+     - clock edge
+     - block edge
+     - meaning
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     -
+     - north
+     - core clock, 1.0 GHz, from the I/O die PLL
+   * - ``rx_fwd_clk0``, ``rx_fwd_clk1``
+     - in
+     - 1
+     -
+     -
+     - north
+     - forwarded clock of receive cluster 0 or 1, 1.0 GHz, asynchronous to ``core_clk`` and to each other
+   * - ``rx<n>_valid``
+     - in
+     - 1
+     - ``rx_fwd_clk<n>``
+     - both
+     - north
+     - half word valid, sampled on both edges
+   * - ``rx<n>_data[79:0]``
+     - in
+     - 80
+     - ``rx_fwd_clk<n>``
+     - both
+     - north
+     - receive lanes of cluster n
+   * - ``tx_fwd_clk``
+     - out
+     - 1
+     - generated from ``core_clk``
+     -
+     - north
+     - forwarded transmit clock, low while the core is in reset
+   * - ``tx_valid``
+     - out
+     - 1
+     - ``tx_fwd_clk``
+     - both
+     - north
+     - frame valid, the same on both edges of a cycle
+   * - ``tx_data[39:0]``
+     - out
+     - 40
+     - ``tx_fwd_clk``
+     - both
+     - north
+     - transmit lanes
+   * - ``rp<n>_hdr_valid``
+     - out
+     - 1
+     - ``core_clk``
+     - rising
+     - south
+     - header valid to root port n
+   * - ``rp<n>_hdr[63:0]``
+     - out
+     - 64
+     - ``core_clk``
+     - rising
+     - south
+     - request or snoop response header
+   * - ``rp<n>_data_valid``
+     - out
+     - 1
+     - ``core_clk``
+     - rising
+     - south
+     - data beat valid
+   * - ``rp<n>_data[255:0]``
+     - out
+     - 256
+     - ``core_clk``
+     - rising
+     - south
+     - write data, half a line a beat
+   * - ``rp<n>_hdr_credit``
+     - in
+     - 1
+     - ``core_clk``
+     - rising
+     - south
+     - one header credit per cycle asserted
+   * - ``rp<n>_data_credit``
+     - in
+     - 1
+     - ``core_clk``
+     - rising
+     - south
+     - one line credit per cycle asserted
+   * - ``rp<n>_snp_valid``
+     - in
+     - 1
+     - ``core_clk``
+     - rising
+     - south
+     - snoop valid from root port n
+   * - ``rp<n>_snp[63:0]``
+     - in
+     - 64
+     - ``core_clk``
+     - rising
+     - south
+     - snoop from root port n
+   * - ``rp<n>_snp_credit``
+     - out
+     - 1
+     - ``core_clk``
+     - rising
+     - south
+     - one snoop credit per cycle asserted
+   * - ``cfg_clk``
+     - in
+     - 1
+     -
+     -
+     - west
+     - control port clock, 100 MHz, asynchronous
+   * - ``cfg_req``
+     - in
+     - 1
+     - ``cfg_clk``
+     - rising
+     - west
+     - access request
+   * - ``cfg_write``
+     - in
+     - 1
+     - ``cfg_clk``
+     - rising
+     - west
+     - 1 for a write, 0 for a read
+   * - ``cfg_addr[11:0]``
+     - in
+     - 12
+     - ``cfg_clk``
+     - rising
+     - west
+     - register word address
+   * - ``cfg_wdata[31:0]``
+     - in
+     - 32
+     - ``cfg_clk``
+     - rising
+     - west
+     - write data
+   * - ``cfg_ack``
+     - out
+     - 1
+     - ``cfg_clk``
+     - rising
+     - west
+     - access done
+   * - ``cfg_rdata[31:0]``
+     - out
+     - 32
+     - ``cfg_clk``
+     - rising
+     - west
+     - read data, valid while ``cfg_ack`` is high after a read
+   * - ``rst_core_n``
+     - in
+     - 1
+     - asynchronous
+     -
+     - west
+     - core reset, active low
+   * - ``rst_rx0_n``, ``rst_rx1_n``
+     - in
+     - 1
+     - asynchronous
+     -
+     - west
+     - receive link reset, active low
+   * - ``rst_cfg_n``
+     - in
+     - 1
+     - asynchronous
+     -
+     - west
+     - control port reset, active low
+   * - ``scan_clk``
+     - in
+     - 1
+     -
+     -
+     - west
+     - test clock, 100 MHz, used in shift mode only
+   * - ``scan_mode``
+     - in
+     - 1
+     - static
+     -
+     - west
+     - 1 selects ``scan_clk`` in every domain
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     -
+     - west
+     - scan shift enable
+   * - ``scan_in[31:0]``
+     - in
+     - 32
+     - ``scan_clk``
+     - chain edge
+     - west
+     - scan chain inputs
+   * - ``scan_out[31:0]``
+     - out
+     - 32
+     - ``scan_clk``
+     - chain edge
+     - west
+     - scan chain outputs, 0 while ``scan_mode`` is 0
+
+In ``rx<n>`` and ``rp<n>`` the n is the cluster (0, 1) or the root port (0 to 3). The north edge
+carries 207 signal pins, the south edge 1,560 (390 for each root port) and the west edge 151.
+
+The port timing budgets are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - ports
+     - budget
+   * - ``rx<n>_valid``, ``rx<n>_data``
+     - data stable from 110 ps before to 110 ps after each edge of ``rx_fwd_clk<n>`` at the pins
+   * - ``tx_valid``, ``tx_data``
+     - each lane switches within 40 ps of its edge of ``tx_fwd_clk`` at the pins, so the forwarded clock
+       is edge aligned and the host centres its own sampling clock
+   * - ``rp<n>_*``
+     - 650 ps input and output delay against ``core_clk``, so an input arrives up to 650 ps after the
+       rising edge and an output must reach its pin within 350 ps of it
+   * - ``cfg_*``
+     - 5 ns input and output delay against ``cfg_clk``
+   * - all ports in shift mode
+     - 5 ns input and output delay against ``scan_clk``
+
+Receive lanes
+-------------
+
+Each receive cluster is double data rate. Lane ``rx<n>_data[i]`` carries bit i of the cluster's 160-bit
+half word at the rising edge of ``rx_fwd_clk<n>`` and bit 80 + i at the following falling edge. A half
+word is accepted only when ``rx<n>_valid`` is high at both of these edges. Otherwise both samples are
+dropped.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - cluster
+     - half word bits
+     - rising edge (bits 79:0)
+     - falling edge (bits 159:80)
+   * - 0
+     - {data[95:0], hdr[63:0]}
+     - hdr[63:0], data[15:0]
+     - data[95:16]
+   * - 1
+     - data[255:96]
+     - data[175:96]
+     - data[255:176]
+
+The k-th accepted half word of cluster 0 and the k-th of cluster 1 form the k-th receive word (64-bit
+header slot and 256 data bits), however far apart in time the two halves arrive. Words are received in
+this order, and "received before" below always refers to it.
+
+The header slot carries a request and, beside it, a snoop response field. A response never takes the
+place of a request.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - hdr bits
+     - field
+   * - 41:0
+     - line address
+   * - 44:42
+     - opcode: 0 none, 1 read, 2 write, 3 to 7 reserved
+   * - 56:45
+     - tag
+   * - 57
+     - response valid
+   * - 61:58
+     - response tracker entry
+   * - 63:62
+     - response result, passed to the root port unchanged
+
+A read uses the header slot alone, and the word's data bits are ignored. A write header carries the low
+half of its line (data[255:0] of the same word), and the high half of the line is the data of the next
+accepted word. The header slot of that next word may hold a read, no request or a response, but not a
+write. A write header in the word that carries another write's high half is a protocol error. That
+header is dropped, its header and line credits are returned, and it is counted in ``ERR_PROTOCOL``. The
+earlier write goes on normally with this word's data as its high half. A reserved opcode is dropped,
+its header credit is returned, and it is counted in ``ERR_PROTOCOL``.
+
+When a word carries both a request and a response, the request counts as received before the response.
+
+Transmit lanes
+--------------
+
+The transmit lanes carry one 80-bit frame a cycle. Lane ``tx_data[i]`` carries frame bit i during the
+high phase of ``tx_fwd_clk`` and bit 40 + i during the low phase. ``tx_valid`` is high for the whole
+cycle when the frame carries a snoop or a non-zero credit count, and low otherwise. The host must
+ignore ``tx_data`` while ``tx_valid`` is low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - frame bits
+     - field
+   * - 41:0
+     - snoop line address
+   * - 44:42
+     - snoop opcode, as received from the root port
+   * - 48:45
+     - tracker entry
+   * - 49
+     - snoop valid
+   * - 52:50
+     - header credits returned (0 to 7)
+   * - 55:53
+     - line credits returned (0 to 7)
+   * - 79:56
+     - 0
+
+``tx_fwd_clk`` is driven by the same output stage as the data lanes, with 1 in the high phase and 0 in
+the low phase, so it follows ``core_clk`` with the lanes' delay. It is held low while the core is in
+reset.
+
+The host answers a snoop with the response field of a receive header, giving the frame's tracker entry
+and its result.
+
+Root-port buses
+---------------
+
+A header is sent on ``rp<n>_hdr`` in each cycle in which ``rp<n>_hdr_valid`` is high, at most one a
+cycle. The bus carries a request or a snoop response.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 40 45
+
+   * - rp_hdr bits
+     - request
+     - snoop response
+   * - 41:0
+     - line address
+     - line address of the snoop
+   * - 44:42
+     - opcode (1 read, 2 write)
+     - 3'b100
+   * - 56:45
+     - tag
+     - snoop tag
+   * - 58:57
+     - 0
+     - response result
+   * - 63:59
+     - 0
+     - 0
+
+A line is sent on ``rp<n>_data`` as two beats on consecutive cycles, with ``rp<n>_data_valid`` high on
+both, the low half first. Lines are sent in the order of their write headers at that port, each at the
+earliest in the cycle after its header. Data are sent only for writes. The buses are don't care while
+their valid is low.
+
+A snoop is received on ``rp<n>_snp`` in each cycle in which ``rp<n>_snp_valid`` is high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - rp_snp bits
+     - field
+   * - 41:0
+     - line address
+   * - 44:42
+     - snoop opcode
+   * - 56:45
+     - snoop tag
+   * - 63:57
+     - ignored
+
+Credits
+-------
+
+Upstream credits
+~~~~~~~~~~~~~~~~
+
+The slice grants the host header credits and line credits in the transmit frame, at most 7 of each a
+frame. A read costs the host one header credit, and a write costs one header credit and one line
+credit. A word without a request (opcode 0) costs nothing, even when it carries a response, so the host
+can always answer a snoop.
+
+Header credits stand for free entries of the 32-entry dispatch queue, less headers in the receive and
+decode pipeline and less credits that the host already holds. Line credits stand for the least number
+of free data slots over the four ports (64 each), less writes in the pipeline that have not yet taken a
+slot and less line credits that the host already holds. The host therefore never holds more than 32
+header credits or 64 line credits. A header credit comes back when its request leaves the dispatch
+queue or is dropped (miss, protocol error or reserved opcode). A line credit comes back when the least
+free-slot count over the ports rises, or when a write is dropped without taking a slot.
+
+No credit is granted while ``CONTROL.ENABLE`` is 0, while the core is in reset or while either receive
+cluster is in reset. The host keeps the credits that it holds when ``ENABLE`` is cleared and may use
+them. After any reset the host holds zero credits.
+
+Root-port credits
+~~~~~~~~~~~~~~~~~
+
+Each port keeps a header-credit count and a line-credit count, both zero after a core reset. The count
+rises by one for each rising edge at which ``rp<n>_hdr_credit`` (or ``rp<n>_data_credit``) is sampled
+high. The counts are 8 bits wide, so a root port must never leave more than 255 credits of one kind
+unused at the slice.
+
+Let H(t) be the header-credit count after edge t, counting the credits sampled at edge t and the
+headers issued at edges up to t. A header issues at edge t + 1 (``rp<n>_hdr_valid`` high in the cycle
+after that edge) only when:
+
+* a request: H(t) is at least 2
+* a snoop response: H(t) is at least 1
+
+The last header credit is thus kept for snoop responses, and a response can always issue once the root
+port returns one credit. A credit sampled at edge t can release an issue at edge t + 1, also when
+credits arrive in every cycle, so a port sends one header a cycle under a steady credit stream.
+
+Line credits work the same way without a reserve. The low beat of a line issues at edge t + 1 only when
+the line-credit count after edge t is at least 1 and the line's header issued at edge t or earlier. The
+high beat follows at edge t + 2, and the next line's low beat can go at edge t + 3 at the earliest. A
+line credit that arrives while the bus sends a high half therefore waits one cycle. A write header needs
+only a header credit, and its line needs only a line credit.
+
+Snoop credits
+~~~~~~~~~~~~~
+
+``rp<n>_snp_credit`` grants root port n one snoop credit per cycle asserted, one for each free entry of
+its 4-entry snoop queue. After a core reset the slice grants the four credits one a cycle within the
+first 8 cycles after the reset ends. A credit comes back when a snoop leaves the head of its snoop
+queue. A root port sends a snoop only while it holds a snoop credit, and a snoop sent without one is
+lost.
+
+Control port
+------------
+
+The control port is a four-phase handshake in the ``cfg_clk`` domain, and the registers are in the core
+domain.
+
+1. The master drives ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` and raises ``cfg_req``. These must
+   stay stable until ``cfg_ack`` is high.
+2. The slice carries out the access in the core domain and then raises ``cfg_ack``. After a read,
+   ``cfg_rdata`` is valid while ``cfg_ack`` is high.
+3. The master drops ``cfg_req``.
+4. The slice drops ``cfg_ack``, and the next access may start.
+
+A write has taken effect in the core domain before ``cfg_ack`` rises, so traffic that you start after
+you see ``cfg_ack`` uses the new value. While the core is in reset, ``cfg_ack`` stays low, and an
+access whose ``cfg_req`` is still high when the core leaves reset is carried out then.
+
+Register map
+~~~~~~~~~~~~
+
+Addresses are 12-bit word addresses. Every register resets to 0 with ``rst_core_n`` (``ID`` is a
+constant), and no other reset changes a register. Unlisted addresses read 0 and ignore writes. Bits not
+listed read 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 16 44
+
+   * - address
+     - name
+     - access
+     - content
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x5844_0000 + ``WINDOWS`` x 256 + 0x01 (0x5844_0801 with 8 windows)
+   * - 0x001
+     - ``CONTROL``
+     - RW
+     - [0] ``ENABLE``: upstream credits are granted
+   * - 0x002
+     - ``STATUS``
+     - RO
+     - [4:0] tracker entries outstanding (0 to 16), [8] receive link in reset
+   * - 0x004
+     - ``ERR_MISS``
+     - RO, a write clears
+     - [15:0] saturating count of decode misses
+   * - 0x005
+     - ``MISS_ADDR_LO``
+     - RO
+     - [31:0] line address bits 31:0 of the last miss
+   * - 0x006
+     - ``MISS_ADDR_HI``
+     - RO
+     - [9:0] line address bits 41:32, [27:16] tag of the last miss
+   * - 0x007
+     - ``ERR_PROTOCOL``
+     - RO, a write clears
+     - [15:0] saturating count of reserved opcodes and writes in a high-half word
+   * - 0x008
+     - ``ERR_STALE_RSP``
+     - RO, a write clears
+     - [15:0] saturating count of dropped snoop responses
+   * - 0x100 + 8w
+     - ``WIN<w>_BASE``
+     - RW
+     - [27:0] line address bits 41:14 of the window's first MiB
+   * - 0x101 + 8w
+     - ``WIN<w>_LIMIT``
+     - RW
+     - [27:0] line address bits 41:14 of the window's last MiB (inclusive)
+   * - 0x102 + 8w
+     - ``WIN<w>_MASK0_LO``
+     - RW
+     - [31:0] mask 0 bits 31:0
+   * - 0x103 + 8w
+     - ``WIN<w>_MASK0_HI``
+     - RW
+     - [9:0] mask 0 bits 41:32
+   * - 0x104 + 8w
+     - ``WIN<w>_MASK1_LO``
+     - RW
+     - [31:0] mask 1 bits 31:0
+   * - 0x105 + 8w
+     - ``WIN<w>_MASK1_HI``
+     - RW
+     - [9:0] mask 1 bits 41:32
+   * - 0x106 + 8w
+     - ``WIN<w>_TARGET``
+     - RW
+     - [0] ``ENABLE``, [7:4] ``TARGET[3:0]`` (host bridge for each index)
+   * - 0x200 + 32b + 8r
+     - ``BR<b>_RANGE<r>_BASE`` and the six registers after it
+     - RW
+     - the same seven registers as a window, with ``TARGET`` choosing the bridge's first (0) or second
+       (1) root port
+
+Windows are numbered w = 0 to ``WINDOWS`` - 1 (``WINDOWS`` is 8, and can be set from 4 to 12), bridges
+b = 0, 1 and ranges r = 0 to 3. A write to an error count sets it to 0 whatever the data. When an event
+comes in the same cycle as that write, the count after it is 0 or 1, and which one is free. Every
+accepted write in 0x100 to 0x2FF counts as a decode change (see Ordering and conflicts), also one that
+leaves the value as it was.
+
+Decode
+~~~~~~
+
+With line address a, a window hits when its ``ENABLE`` is 1 and ``BASE`` <= a[41:14] <= ``LIMIT``. The
+lowest-numbered hit wins. Its index is {^(a & ``MASK1``), ^(a & ``MASK0``)}, and ``TARGET[index]``
+selects host bridge 0 (root ports 0, 1) or 1 (root ports 2, 3). The chosen bridge's four ranges are
+compared the same way, the lowest-numbered hit wins, and its ``TARGET[index]`` gives the root port
+2 x bridge + ``TARGET[index]``.
+
+A request that hits no window, or whose bridge has no range hit, is a decode miss. It is discarded,
+with both data beats for a write, and no root port sees it. Its header credit, and its line credit for
+a write, are returned. ``ERR_MISS`` counts it, and ``MISS_ADDR_LO`` and ``MISS_ADDR_HI`` hold its line
+address and tag until the next miss.
+
+Ordering and conflicts
+----------------------
+
+A request is pending from the cycle it enters the dispatch queue until it issues to its root port.
+Requests that are still in the receive and decode pipeline are not pending. The hash of a line address
+is hash(a) = a[11:0] ^ a[23:12] ^ a[35:24] ^ {6'b0, a[41:36]}, and every comparison below is on this
+hash. Two different lines with the same hash are aliases. An alias can only delay a request, snoop or
+response as though it were the same line, and it never changes an order that the table states.
+
+Requests to one root port issue in the order they were received, and their lines follow their headers
+in that order. Between root ports, and between requests to different lines, the order is free except
+where the table says otherwise. A tracker entry is outstanding from the cycle after its snoop is sent
+until its response has issued to the root port that sent the snoop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - case
+     - outcome
+   * - same line in two port queues
+     - Only possible after a decode change with requests queued. A request to line L that decodes to
+       port q after the change issues only after every request to L that was received before it and
+       decoded to another port has issued. Requests received behind it wait with it.
+   * - window change with requests queued
+     - Queued requests keep the port they were decoded to. A request decoded while a window or range
+       register changes uses the old or the new value of that register, and which one is free. Set the
+       window's ``ENABLE`` to 0 while you change its other registers.
+   * - snoop against a queued request
+     - A snoop for line L is sent only after every request to L that was pending when the snoop reached
+       the head of its snoop queue has issued. Requests that became pending later are not waited for.
+   * - request received after a snoop was sent
+     - A request to L at a port queue's head does not issue while an entry for L is outstanding and its
+       response has not been received. It then issues ahead of the response if it was received before
+       the response, and after the response otherwise.
+   * - response against a held request
+     - A snoop response issues to its root port only after every request to L received before the
+       response has issued, whichever port it goes to. Every request to L received after the response
+       issues after it. A ready response issues ahead of the port's request queue.
+   * - write-back sent before a response
+     - The header of a write to L that the host sends before the response for L issues before the
+       response, also when the two go to different root ports. The write's data follow under line
+       credits and can reach the data bus after the response header, so a root port must order a
+       write by its header.
+   * - two snoops for one line
+     - Each is checked and tracked on its own. Snoops from one root port are sent in the order received.
+       Between root ports the order is free (round robin over the four snoop queues).
+   * - credit in the same cycle as an issue
+     - A credit sampled at edge t counts for the issue decision at edge t + 1 (Root-port credits). When
+       a response and a request are both ready, the response takes the cycle, and with a count of 1
+       only the response can issue.
+   * - decode miss
+     - The request is discarded and counted, and no pending state is created (Decode).
+   * - response for an entry that is not outstanding
+     - A response for a free entry, or a second response for an entry already answered, is dropped and
+       counted in ``ERR_STALE_RSP``. It changes nothing else.
+   * - hash aliases
+     - Any of the waits above may also be caused by an alias. Throughput and latency figures assume no
+       aliases. With no decode change since reset, the cross-port check of the first row never stalls.
+   * - all tracker entries in use
+     - A released snoop waits for a free entry. Which free entry a snoop takes is free, and you take it
+       from the frame.
+
+The waits above depend only on older requests, on tracker entries and on root-port credits, and the
+receive path never stalls, so no cycle of waits can form as long as the host and the root ports keep
+the rules below.
+
+Rules for the link partner and the root ports
+---------------------------------------------
+
+The host (link partner) must:
+
+* reset with ``rst_core_n`` and start from zero credits after it
+* send a read only with a header credit, and a write only with a header credit and a line credit
+* send a write's high half in the next accepted word, and never start a write in that word
+* send the same number of half words on both clusters
+* answer every snoop once, with the frame's tracker entry, without waiting for any of its own requests
+  to complete (the slice holds the host's requests to that line until the response)
+* send nothing while either receive cluster is in reset, and nothing after a reset until it has
+  received a frame with ``tx_valid`` high
+* after a receive link reset, discard every response it owes for snoops that it received before its
+  side of the reset, and answer the snoops that the slice sends again
+
+Each root port must:
+
+* reset with ``rst_core_n`` and start from zero credits held by the slice and zero snoop credits
+* send a snoop only with a snoop credit
+* order each write by its header, and match lines to write headers in the order the headers came
+* accept snoop responses past its own waiting requests, and return their header credits whatever the
+  state of its own snoops
+* never leave more than 255 header or line credits unused at the slice
+
+Resets
+------
+
+Every reset input is asserted asynchronously and released through a synchronizer in its own domain.
+A reset ends at the latest at the third rising edge of the domain's clock after its input rises, and
+you may start a transfer in the next cycle. While a reset is asserted, every credit and valid output
+behind it is low and no port behind it accepts a transfer. In shift mode every synchronizer output is
+held inactive.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - reset
+     - what it clears alone
+     - minimum length
+   * - ``rst_core_n``
+     - The core domain (queues, tracker, registers, error counts, credit counts) and both receive
+       domains, so the receive FIFOs restart empty. The host and the root ports are reset with it.
+       Every request and snoop inside the slice is lost.
+     - 16 cycles of ``core_clk`` and of each ``rx_fwd_clk``, all running
+   * - ``rst_rx0_n`` or ``rst_rx1_n``
+     - The receive link: both receive domains and the receive side of the core, whichever cluster is
+       reset. Both FIFOs flush. Requests already out of the FIFOs complete. A write waiting for its
+       high half is dropped and its data slot is returned. No credit is granted and no snoop is sent
+       during the reset. Afterwards the host holds zero credits, the slice grants only free space, and
+       every tracker entry whose response has not been received is sent again, before any new snoop.
+       Registers, queues and root-port credits keep their state.
+     - 16 cycles of ``core_clk`` and of each ``rx_fwd_clk``, all running
+   * - ``rst_cfg_n``
+     - The ``cfg_clk`` side of the control port. The master resets with it and drops ``cfg_req``. An
+       access cut by the reset may have taken effect or not. Registers keep their values.
+     - 8 cycles of ``cfg_clk``
+
+A request whose two halves were both at the receive pins at least 8 cycles before a receive link reset
+is asserted is delivered. A later one may be lost, always with its data, and never delivered twice or
+in part. ``STATUS[8]`` is 1 while the receive link is in reset. The slice sends its first frame after a
+reset only when both receive domains are out of reset.
+
+Latency
+-------
+
+Latency is counted in rising edges of ``core_clk`` with credits available, no conflict and empty
+queues.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - path
+     - from, to
+     - cycles
+   * - read request
+     - the rising edge of ``rx_fwd_clk0`` that samples the header at the pins, both clusters sending the
+       word in the same cycle, to the edge after which ``rp<n>_hdr_valid`` shows it
+     - 10 to 11, depending on the forwarded clock's phase
+   * - write request
+     - the same, for the write header
+     - 11 to 12
+   * - snoop
+     - the edge at which ``rp<n>_snp_valid`` is sampled to the edge at which the frame's high-phase half
+       appears on ``tx_data``
+     - 4
+   * - four snoops together
+     - the same, for four unconflicted snoops sampled at one edge
+     - 4, 5, 6 and 7
+
+A snoop is unconflicted when no pending request matches it, a tracker entry is free and at most three
+other snoops are ahead of it for the transmit slot. The slice accepts one request a cycle and one write
+line every two cycles.
