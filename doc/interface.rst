@@ -329,7 +329,10 @@ header is dropped, its header and line credits are returned, and it is counted i
 earlier write goes on normally with this word's data as its high half. A reserved opcode is dropped,
 its header credit is returned, and it is counted in ``ERR_PROTOCOL``.
 
-When a word carries both a request and a response, the request counts as received before the response.
+A read is received with its word, and a write with the word that carries its high half. When one word
+completes a request and carries a response, the request counts as received before the response. A
+write-back that must reach the root port ahead of a snoop response must therefore have its high half in
+the response's word or in an earlier one.
 
 Transmit lanes
 --------------
