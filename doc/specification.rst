@@ -1,0 +1,662 @@
+Specification
+=============
+
+TAMARIND-XDEC is one interleave decoder slice of the I/O die. It receives requests from one compute-die
+link, decodes each line address through the fixed memory windows and then through the host-bridge
+ranges to one of four root ports, queues the request at that port and drains it under the port's
+credits. Back-invalidate snoops from the root ports go the other way. They are ordered against the
+queued requests and leave on the transmit lanes together with the upstream credits.
+
+The block is built flat in ASAP7 as one level, ``xdec``, at a 1.0 GHz core clock, with twelve kit
+macros and about 50,000 instances (an estimate until the first synthesis). The four root-port channels
+are RTL instances of one module, placed by region and not hardened, because every snoop and every new
+request compares against all four queues in the same cycle. With no hierarchy there is no flat-timing
+step.
+
+Everything that you can see at the ports and registers (pin formats, credit rules, register map,
+ordering outcomes, the rules for the link partner and the root ports, resets and latency) is given in
+the interface document. This document describes how the block meets it. A cycle is a ``core_clk``
+cycle unless another clock is named.
+
+Units and pipeline
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 44 20
+
+   * - unit (module)
+     - clock
+     - function
+     - main state
+   * - ``rx_lane_capture`` x2
+     - ``rx_fwd_clk0``, ``rx_fwd_clk1``
+     - DDR capture of 80 lanes and valid at the north pins, one 160-bit half word a cycle
+     - 162 flops a cluster, next to the pins
+   * - ``rx_cdc_fifo`` x2
+     - receive write, core read
+     - 8-entry asynchronous FIFO with Gray pointers and two-flop synchronizers
+     - 8 x 161 flops
+   * - ``rx_align``
+     - core
+     - pops both FIFOs together and forms the 320-bit word
+     - 320 flops
+   * - ``request_decode``
+     - core
+     - holds ``window_decode`` and both ``bridge_decode``, pairs a write's two words, routes responses
+       to the tracker, counts what the host has used
+     - one held write header
+   * - ``window_decode``
+     - core
+     - ``WINDOWS`` windows, base and limit compare, parity of the line address under two masks,
+       4-entry target list giving the host bridge
+     - window registers
+   * - ``bridge_decode`` x2
+     - core
+     - four ranges per bridge in the same form, giving one of the bridge's two root ports, evaluated
+       beside ``window_decode`` and selected after it
+     - range registers
+   * - ``dispatch``
+     - core
+     - 32-entry dispatch queue (bypassed when empty), cross-queue check of rule 4, write-data slots
+     - 32 x 80 flops
+   * - ``port_channel`` x4
+     - core
+     - request queue (``fakeregfile_128x64``, read ahead), write data (two ``fakeram7_64x256``), low-half
+       and hold registers, 16-entry response queue, credit counters, issue
+     - 3 macros, 2 x 256 + 16 x 6 flops each
+   * - ``pending_lines`` x4
+     - core
+     - 12-bit line hash and valid bit for each of the 128 queue entries, two compare ports
+     - 128 x 13 flops each
+   * - ``snoop_ingress`` x4
+     - core
+     - 4-entry snoop queue, snoop credit out
+     - 4 x 64 flops each
+   * - ``ordering``
+     - core
+     - rule 1 check and counts, 16-entry snoop tracker, rule 3 and 3a holds, resend after a receive
+       link reset, one snoop a cycle to the frame
+     - 16 tracker entries
+   * - ``credit_return``
+     - core
+     - upstream header and line credits
+     - credit counts
+   * - ``tx_lane_launch``
+     - core
+     - DDR launch of 40 lanes, valid and the forwarded clock
+     - next to the pins
+   * - ``cfg_port``
+     - ``cfg_clk`` and core
+     - four-phase handshake, register file in the core domain
+     - registers
+   * - wrappers
+     -
+     - ``clock_gate`` (ICG), ``clock_mux`` (test clock), ``sync_2ff``, ``reset_sync``, ``rq_queue_ram``,
+       ``wd_ram``
+     -
+
+Every SRAM, clock gate and synchronizer sits behind its wrapper, and kit cells are instantiated only
+inside the wrappers.
+
+Receive word
+------------
+
+Each cluster captures its lanes on both edges of its own forwarded clock and writes one 160-bit half
+word into its FIFO for every cycle in which valid was high on both edges. ``rx_align`` pops both FIFOs
+in the cycle in which both are non-empty, so the k-th half word of each cluster forms the k-th word.
+Cluster 0 carries the 64-bit header slot and data bits 95 to 0, and cluster 1 carries data bits 255 to
+96. The header slot holds a request (line address, opcode, tag) and, beside it, a 7-bit snoop response
+field, so a response never takes a request's place. The field layouts are in the interface document,
+section Receive lanes.
+
+A write header carries the low half of its line in the same word, and the high half comes in the next
+word. At most one write therefore starts every two words, which is the stated rate of one request a
+cycle and one write line every two cycles. ``request_decode`` holds the write header until its high
+half is decoded, and the header enters dispatch in the same cycle as its second beat. A write counts as
+received with that second word.
+
+The decode pipeline never stalls. Host requests are admitted by upstream credits, and the forwarded
+clocks share the core clock's reference, so the FIFOs always drain and snoop responses always reach the
+tracker.
+
+Decode
+------
+
+The line hash used by every compare in the block is
+
+   hash(a) = a[11:0] ^ a[23:12] ^ a[35:24] ^ {6'b0, a[41:36]}
+
+for the 42-bit line address a.
+
+A window hits when it is enabled and a[41:14] lies between its ``BASE`` and ``LIMIT`` (both inclusive,
+1 MiB granularity), and the lowest-numbered hit wins. The window's index is the parity of a under
+``MASK1`` and under ``MASK0``, {^(a & ``MASK1``), ^(a & ``MASK0``)}, and ``TARGET[index]`` selects the
+host bridge. Each bridge has four ranges of the same form, and the hit range's ``TARGET[index]``
+selects the bridge's first or second root port, so the port is 2 x bridge + ``TARGET[index]``. Root
+ports 0 and 1 belong to bridge 0, ports 2 and 3 to bridge 1.
+
+Decode takes two cycles. In the first, all windows and the ranges of both bridges are compared in
+parallel, together with both parities of each. In the second, the window hit selects the bridge, and
+the bridge's range hit selects the port. ``WINDOWS`` is 8 and may be set from 4 to 12 after the first
+synthesis count. The address and mask compares of 8 windows and 8 ranges make the first stage 32
+comparators of 28 bits and 32 masked parity trees of 42 inputs, which fit one cycle.
+
+A request that hits no window, or whose chosen bridge has no range hit, is a miss. It is discarded with
+both data beats, never becomes pending, and its credits are returned. ``ERR_MISS`` counts it, and
+``MISS_ADDR_LO`` and ``MISS_ADDR_HI`` capture its line address and tag. A write miss still consumes the
+next word's data as its high half.
+
+A write to any address from 0x100 to 0x2FF raises a one-cycle ``decode_change`` pulse in the core
+domain, which rule 4 uses.
+
+Dispatch and write data
+-----------------------
+
+A decoded request enters the 32-entry dispatch queue, which is bypassed when empty. It leaves in order
+when its port queue has room and rule 4 allows it, and it passes one transport register on its way
+south. Its hash is written into its port's ``pending_lines`` on the edge on which it leaves dispatch,
+so the transport stage is never outside the compare.
+
+Each port has 64 write-data slots. A port's two data macros hold the low and the high half of each line
+at the same slot, and slots are used in the port's write order. The data of a write go into the port's
+macros as soon as the port is decoded, even while its header waits in dispatch. Beat 0 (low half) is
+written into the low macro and beat 1 (high half) into the high macro in the next decoded word, so each
+single-port macro sees at most one write every two cycles. The slot pointer moves only when the high
+half is written, so a write cut by a receive link reset leaves its slot free.
+
+The low half of the next line to drain is read ahead from the low macro in a cycle that no low-half
+write uses. The read data are taken into the port's 256-bit low-half register at the next edge. A drain
+sends the low half from that register, or straight from the macro output in the cycle right after the
+read, and reads the high macro in the same cycle, so the high half follows in the next cycle. Because
+low-half writes are at least two cycles apart, one of every two cycles is free for the read, and a line
+can drain every two cycles.
+
+A drain and an incoming high half can need the single-port high macro in the same cycle. The drain's
+read has priority, and the incoming high half waits one cycle in the port's 256-bit hold register and is
+written in the next cycle. That cycle is always free, because drains and high-half writes each come at
+most every two cycles. The delayed line cannot be read before it is written, because its header enters
+dispatch only in the cycle of its high half and needs at least three more cycles to issue.
+
+The request queue is two-port and never conflicts. It is read ahead, so the oldest entry is already on
+the read port when a credit arrives, and the output register loads it from there.
+
+A snoop response is routed by its tracker entry, not by address. It goes into the 16-entry response
+queue of the port that sent the snoop, which holds tracker entry numbers and so can never fill. The
+response header is built from the tracker entry (line address and snoop tag) and issues ahead of the
+request queue's head when rule 3a allows it.
+
+Credits
+-------
+
+Upstream credits are granted in the transmit frame, at most 7 headers and 7 lines a frame. Header
+credits stand for free dispatch entries, less headers in the receive and decode pipeline and less
+credits the host already holds. Line credits stand for the least number of free data slots over the four
+ports, less writes in the pipeline that have not yet taken a slot and less line credits the host holds.
+No credit is granted while ``CONTROL.ENABLE`` is 0, while the core is in reset or while either receive
+cluster is in reset.
+
+The dispatch queue is sized for the credit loop. A header credit freed at dispatch takes about 3 cycles
+to the transmit pins, at most 8 for the link partner's turnaround and 8 to 9 from the receive pins back
+to dispatch, about 21 cycles in all. One request a cycle needs at least 21 credits in flight, so 32
+entries leave 11 of margin. The 64 slots of a port carry writes at one line every two cycles over the
+same loop, so the line credits never limit the write rate.
+
+Each port counts root-port header and line credits, one for each cycle in which its credit input is
+sampled high. A request may issue only while the header-credit count is at least 2, and a snoop response
+while it is at least 1, counting the credit captured at this edge. The last header credit is kept for
+responses, so requests can never use up the credits that a response needs. This is the fix of the
+header-credit deadlock, in which a root port at zero credits waited for a response that waited for a
+credit.
+
+A credit captured at edge t can release an issue registered at edge t + 1, also with credits every
+cycle. The credit inputs arrive 650 ps into the cycle, so 350 ps remain (320 ps after uncertainty) to
+reach the input registers in the south band. From there the issue decision, the output register's load
+from the queue's read port and the next read address all fit in one cycle, and the next read's data
+(about 220 ps after the edge, an estimate from the typical-only macro view) arrive well before the next
+edge. A line takes two beats, so a line credit that arrives while the data bus sends a high half waits
+one cycle.
+
+Each port grants its root port one snoop credit per free entry of its 4-entry snoop queue, one a cycle.
+
+Ordering
+--------
+
+A request is pending from the cycle it enters the dispatch queue until it issues to its root port. Its
+hash is in the dispatch queue's tags while it is there, and it is written into its port's
+``pending_lines`` on the edge on which it leaves dispatch. Requests still in the receive and decode
+pipeline are not pending. The order of receipt is the word order at ``rx_align``. A write is received
+with its second word, and a request that is completed in the same word as a response counts as received
+before the response.
+
+Rule 1 (snoop release)
+   A snoop from root port p is checked when it reaches the head of its snoop queue. Checks are one a
+   cycle, round robin over the non-empty snoop-queue heads. The snoop's hash is compared with every
+   pending tag of the four port queues and of the dispatch queue. For each queue with a match, the
+   number of entries in that queue at the check is recorded and counted down as the queue pops. The
+   snoop is released when all counts are zero. If the dispatch queue had a match, the snoop is checked
+   again against the port queues when its dispatch count reaches zero, and it is released only when no
+   count is left. Hash matches only delay.
+
+Rule 2 (tracker)
+   A released snoop takes a free tracker entry (16) and is sent in the transmit frame in the same
+   cycle as the release, because release, allocation and framing form one stage. With all entries in
+   use the snoop waits. It is outstanding from the next cycle until its response has issued to root
+   port p.
+
+Rule 3 (host requests to a tracked line)
+   The request at the head of a port queue does not issue while an outstanding tracker entry's hash
+   matches its own, except when that entry's response has been received and the request was received
+   before the response. Requests that the host sent after the snoop left thus wait until the response
+   arrives. Those received before the response then issue ahead of it, and those received after it
+   issue after it.
+
+Rule 3a (response order)
+   A response for entry e is routed by entry to the response queue of e's port. At its arrival, for
+   each port queue q, the slice records how many requests older than the response are destined for q
+   and match e's hash. The count covers the entries in q, the dispatch entries and the transport
+   register decoded to q, and a request that enters dispatch in the arrival cycle. It is zero if none
+   of them match. The count for q falls as q pops. The response may issue only when all its counts are
+   zero, and it then issues ahead of the request-queue head under the header-credit reserve. A
+   write-back that the host sent before the response therefore always reaches the root port first. The
+   tracker entry stays outstanding until the response has issued.
+
+Rule 4 (cross-queue order after a decode change)
+   A new request at the head of the dispatch queue is compared with the pending tags of the other three
+   port queues, but only of queues that still hold requests decoded before the latest
+   ``decode_change``. Each port has a stale count, set at ``decode_change`` to the requests then in the
+   port queue plus those in dispatch, transport and decode destined for it, and counted down as that
+   port pops. With a match the request waits, and everything behind it waits, until the recorded number
+   of entries of each matching queue have issued. With no decode change since reset the check never
+   stalls, so one slow port cannot stop the others through hash aliases.
+
+A response for an entry that is not outstanding (free, or already answered) is dropped and counted in
+``ERR_STALE_RSP``.
+
+No cycle of waits can form. Order every request and response by receipt. Every wait between them points
+to an older one: the dispatch queue and each port queue are in order, rule 4 waits for older requests in
+other port queues, rule 3a makes a response wait for older requests, and rule 3, once the response has
+arrived, makes a request wait only for an older response. The other waits end outside the chain. Before
+its response arrives, rule 3 waits for the host, which answers every snoop without waiting for its own
+requests, and a response needs no upstream credit. A snoop waits under rule 1 for requests that were
+already pending at its check and under rule 2 for tracker entries, which free when responses issue, and
+nothing waits for a snoop's release. Credit waits end because the root ports return credits
+independently of their snoops, and the reserve keeps the last header credit for responses. The oldest
+blocked request or response can therefore always move, and the receive path never stalls.
+
+Latency
+-------
+
+Request latency runs from the rising edge of ``rx_fwd_clk0`` that samples the header at the pins to
+the edge after which ``rp<n>_hdr_valid`` shows it, with credits available, no conflict and empty
+queues.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - request stage
+     - cycles
+   * - DDR capture and FIFO write
+     - 2
+   * - Gray pointer synchronization (phase unknown)
+     - 2 to 3
+   * - FIFO read and cluster alignment
+     - 1
+   * - window and bridge decode
+     - 2
+   * - dispatch (a write waits one more for its high half)
+     - 1 to 2
+   * - transport south
+     - 1
+   * - issue to the output register
+     - 1
+   * - total (limit 12)
+     - 10 to 12
+
+A read takes 10 to 11 cycles and a write 11 to 12, depending on the phase of the forwarded clock.
+
+Snoop latency runs from the edge that samples ``rp<n>_snp_valid`` to the edge at which the frame's
+first half is on ``tx_data``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - snoop stage
+     - cycles
+   * - snoop input register
+     - 1
+   * - snoop queue head and pending-line compare
+     - 1
+   * - release, tracker allocation and framing
+     - 1
+   * - DDR launch to the pins
+     - 1
+   * - total (limit 7)
+     - 4
+
+A snoop is unconflicted when no pending line matches it, a tracker entry is free and at most three other
+snoops are ahead of it for the transmit slot. Checks and the transmit slot take one snoop a cycle, so
+four unconflicted snoops that arrive together leave at 4, 5, 6 and 7 cycles.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 22 30
+
+   * - clock
+     - source
+     - period
+     - reaches
+   * - ``core_clk``
+     - port ``core_clk``, I/O die PLL
+     - 1.0 ns
+     - decode, dispatch, ports, ordering, transmit, registers
+   * - ``rx_fwd_clk0``, ``rx_fwd_clk1``
+     - ports of those names
+     - 1.0 ns, asynchronous to ``core_clk`` and to each other
+     - capture and FIFO write of their cluster
+   * - ``tx_fwd_clk``
+     - generated on the output port ``tx_fwd_clk`` from ``core_clk``
+     - 1.0 ns
+     - forwarded with the transmit lanes
+   * - ``cfg_clk``
+     - port ``cfg_clk``
+     - 10 ns, asynchronous
+     - control port
+   * - ``scan_clk``
+     - port ``scan_clk``
+     - 10 ns, shift mode only
+     - every domain, through a ``clock_mux`` at each domain's root
+
+The setup uncertainty is 30 ps and the hold uncertainty 8 ps on every clock. There are two modes,
+``func`` (``scan_mode`` 0, ``scan_en`` 0) and ``shift`` (both 1, every domain on ``scan_clk`` at 100
+MHz), each with its own constraints. Crossings between the receive, core and control domains go through
+the Gray-pointer FIFOs, ``sync_2ff`` and the four-phase handshake only, and their paths are bounded by a
+maximum delay of 1.0 ns so that no Gray pointer skews by more than a core cycle.
+
+Pin timing
+----------
+
+Receive
+~~~~~~~
+
+Receive inputs are timed against their forwarded clock at the pins, on rising and falling edges. The
+eye of 110 ps on either side of each edge is written as input delays of 0.110 ns (minimum) and 0.390 ns
+(maximum) from the launching edge half a period earlier. The skew of a lane is the delay from its data
+pin to its capture flop less the delay from the ``rx_fwd_clk`` pin to that flop's clock pin.
+
+For setup, the 110 ps before the edge less 30 ps of uncertainty and the flop's setup leave the data at
+most about 25 ps later than the clock. Capture flops on the shared cluster tree would be clocked 100 to
+130 ps after the pin, which puts the lanes at -65 to -95 ps. Each cluster's 162 capture flops therefore
+get their own short branch from the ``rx_fwd_clk`` pin, ahead of the FIFO tree, and are listed as
+registers clocked apart for pin timing. Each data lane is padded with delay cells so that its skew
+centres near -10 ps, built to a window of -50 to +20 ps at SS, inside the report limit of ±50 ps.
+
+Transmit
+~~~~~~~~
+
+Transmit outputs are timed against ``tx_fwd_clk`` at its pin on the same edge (multicycle 0 for setup,
+-1 for hold) with output delays of 0.040 and -0.040 ns. The window of ±40 ps leaves about 10 ps after
+the 30 ps of setup uncertainty. A clock used as data earns no credit for shared buffers, so 5% derate
+on each side of a path of length D spreads the lanes by about 0.1 D. The path from the ``core_clk`` pin
+to every transmit pin is therefore held to about 90 ps at SS, which spreads 9 ps.
+
+Each lane is two flops and a mux, and the forwarded-clock lane is the same stage with constant data.
+The mux select is the clock itself, driven from a short dedicated branch off the ``core_clk`` input
+buffer, so the pin switches at the select edge. Every lane uses the same cells, and the stage and its 42
+pins sit within about 20 um of ``core_clk``. The launch flops stay on the main tree. The mux shows a
+falling-edge flop while the select is high and a rising-edge flop while it is low, so that each flop
+changes while the mux shows the other input. This holds while the main tree's delay to the flops plus
+their clock-to-output delay lies between the select branch's delay and half a period more than it, and
+the data then settle well before the select edge. The flop-to-pin paths through the mux data inputs are
+excepted with that reason, and the mux data inputs are checked against the select instead. The
+forwarded-clock lane shows 1 while the select is high and 0 while it is low, and 0 in both phases while
+the core is in reset.
+
+Root ports and control port
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Root-port ports have 650 ps input and output delays against the mean clock arrival, because the root
+ports sit across the quadrant. Every root-port input and output is registered in the south band under
+its pin, so each boundary path is one register and its wire. Control ports have 5 ns against
+``cfg_clk``.
+
+Resets
+------
+
+Every reset is asserted asynchronously and released through a ``reset_sync`` in its own domain. All
+other flops reset synchronously, because the kit's scan flops have no asynchronous reset. Only the reset
+synchronizers stay out of the scan chains, and in shift mode their outputs are held inactive. Every
+credit and valid output is held low while its logic is in reset, and no port accepts a transfer then.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 56 28
+
+   * - reset
+     - what it does alone
+     - minimum length
+   * - ``rst_core_n``
+     - Clears the core domain (queues, tracker, registers, counts, credit counters). Its level also
+       enters both receive reset synchronizers, so the FIFOs restart empty. The link partner and the
+       root ports reset with it and restart from zero credits.
+     - 16 cycles of ``core_clk`` and of each ``rx_fwd_clk``, all running
+   * - ``rst_rx0_n``, ``rst_rx1_n``
+     - Either one is a receive link reset. Both levels are ANDed with ``rst_core_n`` into each receive
+       synchronizer and into a core-side synchronizer. Both FIFOs flush, because a word needs both
+       halves. A write waiting for its high half is dropped with its slot returned, and requests
+       already out of the FIFOs complete. No credit is granted and no snoop is sent during the reset.
+       Afterwards the slice grants only free space, and every tracker entry whose response has not
+       been received is marked and sent again before any new snoop.
+     - 16 cycles of ``core_clk`` and of each ``rx_fwd_clk``, all running
+   * - ``rst_cfg_n``
+     - Clears the ``cfg_clk`` side of the control port. The master resets with it and drops
+       ``cfg_req``.
+     - 8 cycles of ``cfg_clk``
+
+Sixteen cycles cover the two-flop reset synchronizer, the FIFO's two-flop pointer synchronizers in both
+directions and the deepest pipeline that the reset must empty, with margin. Eight ``cfg_clk`` cycles
+(80 ns) let the core side see ``cfg_req`` fall and drop its acknowledge long before the reset ends. An
+access pending when the core leaves reset is carried out then.
+
+Resending every unanswered entry settles the case in which a receive reset flushes a snoop response
+from the FIFOs. Without it the entry would stay outstanding and rule 3 would block the port for ever.
+The host discards the responses it owes for snoops received before its side of the reset and answers
+the resent ones, so every entry is answered once.
+
+Scan
+----
+
+There are 32 scan chains, each inside one clock domain and one clock edge, stitched by placement. The
+domain and edge groups are the core on the rising edge, the core on the falling edge (transmit), each
+receive cluster on its rising and its falling edge, and the control port. Each small group takes one
+chain and the rest are shared out by flop count, which puts about 700 flops on the longest chain and a
+load of about 7 us at 100 MHz. Flops are mapped to ``DFFHQN*`` and ``DFFLQN*``, with ``DFFHQx4`` not
+used, and are swapped to ``SDFH*`` and ``SDFL*`` after the floorplan. In the RTL ``scan_in`` is unread
+and ``scan_out`` is tied to 0, and each ``scan_out`` is gated by ``scan_mode`` so that it is a constant
+in functional mode.
+
+A ``clock_mux`` at each domain root (``core_clk``, ``rx_fwd_clk0``, ``rx_fwd_clk1``, ``cfg_clk``)
+selects ``scan_clk`` when ``scan_mode`` is 1. Clock gates (``ICGx*``, test enable on ``scan_en``) sit on
+the queue, tag, dispatch and register write banks, so every gated flop shifts.
+
+Floorplan
+---------
+
+The core is sized at 52% utilization, counting standard cells and macros over the core, from the scan
+netlist, and is twice as wide as tall. A register inventory gives about 19,000 flops and 11,500 um2 of
+cells. The hold registers add 1,024 flops, which the scan netlist will include.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - item
+     - count
+     - area
+   * - ``fakeram7_64x256`` (33.25 x 46.8 um)
+     - 8
+     - 12,449 um2
+   * - ``fakeregfile_128x64`` (8.36 x 33.6 um)
+     - 4
+     - 1,124 um2
+   * - standard cells (inventory estimate)
+     -
+     - 11,500 um2
+   * - total at 52%
+     -
+     - 48,216 um2, so about 310 x 155 um (48,050 um2, 52.2%)
+
+Hold buffers at the 2,700 macro inputs, the trees and the taps may bring the placed total near 70,000
+instances, so the first synthesis count decides ``WINDOWS`` and the planned size. A 300 x 150 um core
+would start at 54 to 56%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - band
+     - y (um, approx.)
+     - contents
+   * - north
+     - 112 to 155
+     - receive capture and FIFOs below their pins (cluster 0 west, cluster 1 east), transmit and the
+       core clock root at the centre, alignment, decode, dispatch, ordering, tracker and configuration
+       registers
+   * - middle
+     - 18 to 112
+     - four port columns, west to east
+   * - south
+     - 0 to 18
+     - root-port input and output registers under their pins
+
+Every pin of both macros is on its west edge (M4). In each port column the data macros are stacked on
+the east side (low half above, high half below, orientation R0, pins facing west), which needs 93.6 um
+of the middle band's 94. The request queue macro is on the west side at the bottom, mirrored (MY) so
+that its pins face east. The channel between them holds the port's write path, pending-line tags,
+low-half and hold registers, response queue and issue logic. Every macro pin faces its own port's
+channel, the queue read sits next to the credit inputs, and each column's data macros back onto the next
+column's request queue. Column 0's queue macro is flush with the west edge and column 3's data macros
+with the east edge. West-edge pins stay above that queue macro.
+
+A column needs 74.6 um (8.36 + 33 + 33.25). Four columns take 298.4 um of the 310, and the extra 11.6
+um goes to the channels, so each column is 77.5 um wide with a 35.9 um channel.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - macro in column k (x0 = 77.5 k)
+     - x (um)
+     - y (um)
+     - orientation
+   * - request queue
+     - x0 to x0 + 8.36
+     - 18 to 51.6
+     - MY
+   * - high-half data
+     - x0 + 44.25 to x0 + 77.5
+     - 18 to 64.8
+     - R0
+   * - low-half data
+     - x0 + 44.25 to x0 + 77.5
+     - 64.8 to 111.6
+     - R0
+
+The coordinates are before snapping to the placement grid. The south edge carries 1,560 pins, 390 in
+each 77.5 um quarter, about one every 0.2 um, so they are spread over more than one layer. The west edge
+has 151 pins on the 103 um above column 0's queue macro, and the north edge 207 pins, the 42 transmit
+pins among them within about 20 um of ``core_clk``.
+
+Write data cross from the north band into each channel. Snoops, tracker hashes and check results cross
+east and west over the macros on M6. Macro pins need room for hold buffers, and the macros are clocked a
+little ahead of their channel's registers to keep those buffers few.
+
+Power grid
+----------
+
+Rails are on M1 and M2, with straps on M5, M6, M7 and M8 and macro grids on M5 over the macros' M4
+supply pins. The block's supply pins are its M8 straps, which the top level connects to. Signal routing
+uses M1 to M7.
+
+The limit is 3% static drop per rail at SS (0.63 V), 18.9 mV on each of VDD and VSS, counted from the
+block's own supply pins. The drop in the top-level grid adds to it and is the top level's share. Each
+64x256 macro is taken at 3 mW (4.8 mA) and each 128x64 at 2 mW (3.2 mA), 32 mW and 51 mA for the twelve,
+nearly all of it in the middle band. The macro figures are the specification's, because the SRAM views
+are typical only. The standard-cell power comes from the sustained workload's activity.
+
+Targets
+-------
+
+The sign-off command measures timing in both modes at SS and FF with 5% OCV, port budgets, slew,
+capacitance and fanout, drop, DRC and LVS against the specification's limits. The project's own
+scripts measure the rest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 26 30
+
+   * - target
+     - value
+     - measured by
+   * - core clock
+     - 1.0 GHz in both modes
+     - sign-off timing
+   * - receive lane skew, pin to capture flop, SS and FF
+     - within ±50 ps
+     - lane report
+   * - transmit lane switching at the pins, SS and FF
+     - within ±40 ps of ``tx_fwd_clk``
+     - lane report
+   * - ``core_clk`` skew
+     - 80 ps
+     - clock tree script
+   * - ``core_clk`` insertion delay
+     - 350 ps
+     - clock tree script
+   * - SLVT share of cells
+     - at most 32%
+     - cell count script
+   * - starting utilization
+     - 52%
+     - floorplan check
+   * - routing layers
+     - M1 to M7
+     - floorplan check, sign-off
+   * - static drop per rail
+     - 3%
+     - sign-off
+   * - scan chains
+     - 32, each one domain and edge
+     - shift simulation
+   * - control outputs after reset
+     - none unknown
+     - four-state simulation
+   * - requests
+     - at least 1,000 a thousand cycles
+     - testbench, ``bench_req_per_kcycle``
+   * - write lines
+     - at least 500 a thousand cycles
+     - testbench, ``bench_wline_per_kcycle``
+   * - request latency
+     - at most 12 cycles
+     - testbench, ``bench_max_req_latency_cycles``
+   * - snoop latency
+     - at most 7 cycles
+     - testbench, ``bench_max_snoop_latency_cycles``
+   * - credit to issue
+     - next edge, with credits every cycle
+     - testbench assertion
+   * - cells
+     - at most 100,000
+     - sign-off
+
+Decisions from the protocol models
+----------------------------------
+
+The results of the message model and the pipeline model, and what their writer had to decide, will be
+added here when the models have been run.
