@@ -636,8 +636,8 @@ until its response has issued to the root port that sent the snoop.
        response has issued, whichever port it goes to. Every request to L received after the response
        issues after it. A ready response issues ahead of the port's request queue.
    * - write-back sent before a response
-     - The header of a write to L that the host sends before the response for L issues before the
-       response, also when the two go to different root ports. The write's data follow under line
+     - The header of a write to L that is received before the response for L (Receive lanes) issues
+       before the response, also when the two go to different root ports. The write's data follow under line
        credits and can reach the data bus after the response header, so a root port must order a
        write by its header.
    * - two snoops for one line
