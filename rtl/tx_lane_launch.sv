@@ -1,0 +1,74 @@
+// Transmit lane DDR launch
+
+module tx_lane_launch (
+    input  logic        clk,
+    input  logic        rst,
+    input  logic        frame_valid,
+    input  logic [79:0] frame,
+    output logic        tx_valid,
+    output logic [39:0] tx_data,
+    output logic        tx_fwd_clk
+);
+
+    localparam int LANES = 42;
+
+    logic [LANES-1:0] rise_bit;
+    logic [LANES-1:0] fall_bit;
+    logic [LANES-1:0] lane_out;
+
+    // Assign frame halves, valid and forwarded clock to lanes
+    assign rise_bit = {~rst, frame_valid, frame[39:0]};
+    assign fall_bit = {1'b0, frame_valid, frame[79:40]};
+
+    // Each lane holds the rising half in a falling-edge flop and the falling half in a
+    // rising-edge flop, so every mux input is stable for the whole phase that selects it.
+    for (genvar i = 0; i < LANES; i++) begin : u_lane
+        logic rise_launch;
+        logic fall_launch;
+        logic rise_hold;
+        logic fall_hold;
+        logic select_n;
+
+        // Take the frame
+        always_ff @(posedge clk) begin
+            if (rst) begin
+                rise_launch <= 1'b0;
+                fall_launch <= 1'b0;
+            end else begin
+                rise_launch <= rise_bit[i];
+                fall_launch <= fall_bit[i];
+            end
+        end
+
+        // Hold each half for its phase
+        always_ff @(negedge clk) begin
+            rise_hold <= rise_launch;
+        end
+
+        always_ff @(posedge clk) begin
+            fall_hold <= fall_launch;
+        end
+
+        // Select by the clock in one cell
+        INVx1_ASAP7_75t_R u_select_invert (
+            .A (clk),
+            .Y (select_n)
+        );
+
+        // The third product term covers the select crossover, so equal halves never glitch
+        AO222x2_ASAP7_75t_R u_mux (
+            .A1 (clk),
+            .A2 (rise_hold),
+            .B1 (select_n),
+            .B2 (fall_hold),
+            .C1 (rise_hold),
+            .C2 (fall_hold),
+            .Y  (lane_out[i])
+        );
+    end
+
+    assign tx_data = lane_out[39:0];
+    assign tx_valid = lane_out[40];
+    assign tx_fwd_clk = lane_out[41];
+
+endmodule
