@@ -1,0 +1,517 @@
+// Root-port channel
+
+module port_channel
+    import xdec_pkg::*;
+#(
+    parameter logic [1:0] PORT = 2'd0
+) (
+    input  logic              clk,
+    input  logic              rst,
+    input  logic              scan_en,
+
+    // Tag allocation from dispatch
+    input  logic              alloc_valid,
+    input  logic [11:0]       alloc_hash,
+    output logic              queue_room,
+    output logic [7:0]        queue_count,
+    output logic              request_issued,
+
+    // Transport register
+    input  logic              transport_valid,
+    input  logic [1:0]        transport_port,
+    input  logic [41:0]       transport_addr,
+    input  logic [2:0]        transport_opcode,
+    input  logic [11:0]       transport_tag,
+
+    // Pending-line compares
+    input  logic [11:0]       rule4_hash,
+    input  logic              response_check,
+    input  logic [11:0]       response_hash,
+    output logic              match_a,
+    input  logic [11:0]       check_hash,
+    output logic              match_b,
+
+    // Write data from decode
+    input  logic              wd_valid,
+    input  logic              wd_beat,
+    input  logic [1:0]        wd_port,
+    input  logic [255:0]      wd_data,
+    output logic              slot_taken,
+    output logic [6:0]        free_slots,
+
+    // Response queue
+    input  logic              response_push,
+    input  logic [1:0]        response_push_port,
+    input  logic [3:0]        response_push_entry,
+    output logic [3:0]        response_head_entry,
+    input  logic [63:0]       response_header,
+    input  logic [15:0]       response_clear,
+    output logic              response_issued,
+    output logic [3:0]        response_issued_entry,
+
+    // Tracker view
+    input  logic [15:0]       tracker_valid,
+    input  logic [15:0][11:0] tracker_hash,
+    input  logic [15:0]       tracker_older1,
+    input  logic [15:0]       tracker_older2,
+    input  logic [15:0]       tracker_older3,
+    input  logic              tracker_new_valid,
+    input  logic [11:0]       tracker_new_hash,
+
+    // Root port
+    output logic              rp_hdr_valid,
+    output logic [63:0]       rp_hdr,
+    output logic              rp_data_valid,
+    output logic [255:0]      rp_data,
+    input  logic              rp_hdr_credit,
+    input  logic              rp_data_credit
+);
+
+    typedef struct packed {
+        logic [11:0] tag;
+        logic [2:0]  opcode;
+        logic [41:0] addr;
+    } request_t;
+
+    // Credit input registers
+    logic header_credit;
+    logic data_credit;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            header_credit <= 1'b0;
+            data_credit <= 1'b0;
+        end else begin
+            header_credit <= rp_hdr_credit;
+            data_credit <= rp_data_credit;
+        end
+    end
+
+    // Request queue pointers
+    logic [6:0] alloc_slot;
+    logic [6:0] write_slot;
+    logic [6:0] head_slot;
+    logic [6:0] head_slot_next;
+    logic [7:0] count;
+    logic       transport_here;
+    logic       request_issue;
+
+    assign transport_here = transport_valid & (transport_port == PORT);
+    assign head_slot_next = head_slot + 7'd1;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            alloc_slot <= 7'd0;
+            write_slot <= 7'd0;
+            head_slot <= 7'd0;
+            count <= 8'd0;
+        end else begin
+            if (alloc_valid) begin
+                alloc_slot <= alloc_slot + 7'd1;
+            end
+            if (transport_here) begin
+                write_slot <= write_slot + 7'd1;
+            end
+            if (request_issue) begin
+                head_slot <= head_slot_next;
+            end
+            count <= count + 8'(alloc_valid) - 8'(request_issue);
+        end
+    end
+
+    assign queue_room = ~count[7];
+    assign queue_count = count;
+
+    // Queue memory, read ahead so that the head is always on the read port
+    request_t   transport_entry;
+    logic [63:0] read_data;
+
+    assign transport_entry.tag = transport_tag;
+    assign transport_entry.opcode = transport_opcode;
+    assign transport_entry.addr = transport_addr;
+
+    rq_queue_ram u_rq_ram (
+        .clk           (clk),
+        .write_enable  (transport_here),
+        .write_address (write_slot),
+        .write_data    ({7'd0, transport_entry}),
+        .read_enable   (1'b1),
+        .read_address  (request_issue ? head_slot_next : head_slot),
+        .read_data     (read_data)
+    );
+
+    // Hold the entry written at the last edge, which the read port shows only one edge later
+    logic     landing_valid;
+    request_t landing_entry;
+    logic     landing_clk;
+
+    clock_gate u_landing_gate (
+        .clk_in      (clk),
+        .enable      (transport_here),
+        .test_enable (scan_en),
+        .clk_out     (landing_clk)
+    );
+
+    always_ff @(posedge landing_clk) begin
+        landing_entry <= transport_entry;
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            landing_valid <= 1'b0;
+        end else begin
+            landing_valid <= transport_here;
+        end
+    end
+
+    // Locate the head
+    logic     present;
+    logic     from_transport;
+    logic     from_landing;
+    request_t candidate;
+    logic [11:0] candidate_hash;
+    logic     candidate_write;
+
+    assign present = count != 8'd0;
+    assign from_transport = transport_here & (count == 8'd1);
+    assign from_landing = landing_valid & (((count == 8'd1) & ~transport_here) | ((count == 8'd2) & transport_here));
+    assign candidate = from_transport ? transport_entry : (from_landing ? landing_entry : request_t'(read_data[56:0]));
+    assign candidate_hash = line_hash(candidate.addr);
+    assign candidate_write = candidate.opcode == OPCODE_WRITE;
+
+    // Pending-line tags
+    logic [11:0] next_slot_hash;
+
+    pending_lines u_pending (
+        .clk         (clk),
+        .rst         (rst),
+        .scan_en     (scan_en),
+        .write_valid (alloc_valid),
+        .write_slot  (alloc_slot),
+        .write_hash  (alloc_hash),
+        .clear_valid (request_issue),
+        .clear_slot  (head_slot),
+        .key_a       (response_check ? response_hash : rule4_hash),
+        .match_a     (match_a),
+        .key_b       (check_hash),
+        .match_b     (match_b),
+        .read_slot   (head_slot_next),
+        .read_hash   (next_slot_hash)
+    );
+
+    // Precompute the rule 3 hold for the head and for the entry behind it.
+    // The counts from the ordering unit lag one pop, so the port's own last issue is taken off here.
+    logic [15:0] exempt_head;
+    logic [15:0] exempt_next;
+    logic [11:0] stay_hash;
+    logic [11:0] advance_hash;
+    logic        stay_present;
+    logic        advance_present;
+    logic [15:0] stay_hit;
+    logic [15:0] advance_hit;
+    logic        hold;
+    logic        hold_now;
+
+    assign exempt_head = request_issued ? tracker_older2 : tracker_older1;
+    assign exempt_next = request_issued ? tracker_older3 : tracker_older2;
+    assign stay_hash = present ? candidate_hash : alloc_hash;
+    assign stay_present = present | alloc_valid;
+    assign advance_hash = (count >= 8'd2) ? next_slot_hash : alloc_hash;
+    assign advance_present = (count >= 8'd2) | ((count == 8'd1) & alloc_valid);
+
+    for (genvar e = 0; e < 16; e++) begin : u_hold
+        assign stay_hit[e] = tracker_valid[e] & ~exempt_head[e] & (tracker_hash[e] == stay_hash);
+        assign advance_hit[e] = tracker_valid[e] & ~exempt_next[e] & (tracker_hash[e] == advance_hash);
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            hold <= 1'b0;
+        end else if (request_issue) begin
+            hold <= advance_present & (|advance_hit);
+        end else begin
+            hold <= stay_present & (|stay_hit);
+        end
+    end
+
+    // Add the entry allocated at the last edge, which the precompute could not see
+    assign hold_now = hold | (tracker_new_valid & (tracker_new_hash == candidate_hash));
+
+    // Response queue
+    logic [15:0][3:0] response_queue;
+    logic [3:0]       response_read;
+    logic [3:0]       response_write;
+    logic [4:0]       response_count;
+    logic             response_here;
+    logic             response_ready;
+    logic [63:0]      response_stage;
+    logic             response_issue;
+
+    assign response_here = response_push & (response_push_port == PORT);
+    assign response_head_entry = response_queue[response_read];
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            response_read <= 4'd0;
+            response_write <= 4'd0;
+            response_count <= 5'd0;
+        end else begin
+            if (response_here) begin
+                response_write <= response_write + 4'd1;
+            end
+            if (response_issue) begin
+                response_read <= response_read + 4'd1;
+            end
+            response_count <= response_count + 5'(response_here) - 5'(response_issue);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (response_here) begin
+            response_queue[response_write] <= response_push_entry;
+        end
+    end
+
+    // Stage the head response a cycle ahead of its issue
+    logic response_stage_clk;
+
+    clock_gate u_response_gate (
+        .clk_in      (clk),
+        .enable      (response_count != 5'd0),
+        .test_enable (scan_en),
+        .clk_out     (response_stage_clk)
+    );
+
+    always_ff @(posedge response_stage_clk) begin
+        response_stage <= response_header;
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            response_ready <= 1'b0;
+        end else begin
+            response_ready <= ~response_issue & (response_count != 5'd0) & response_clear[response_head_entry];
+        end
+    end
+
+    // Issue under header credits, keeping the last credit for responses
+    logic [7:0] header_count;
+    logic       header_one;
+    logic       header_two;
+    logic       request_ready;
+    logic       issue;
+
+    assign header_one = (header_count != 8'd0) | header_credit;
+    assign header_two = (header_count >= 8'd2) | ((header_count == 8'd1) & header_credit);
+    assign request_ready = present & ~hold_now & ~response_ready;
+    assign response_issue = response_ready & header_one;
+    assign request_issue = request_ready & header_two;
+    assign issue = response_issue | request_issue;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            header_count <= 8'd0;
+        end else begin
+            header_count <= header_count + 8'(header_credit) - 8'(issue);
+        end
+    end
+
+    // Header output register
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            rp_hdr_valid <= 1'b0;
+            rp_hdr <= '0;
+            request_issued <= 1'b0;
+            response_issued <= 1'b0;
+            response_issued_entry <= 4'd0;
+        end else begin
+            rp_hdr_valid <= issue;
+            if (response_ready | present) begin
+                rp_hdr <= response_ready ? response_stage : {7'd0, candidate};
+            end
+            request_issued <= request_issue;
+            response_issued <= response_issue;
+            response_issued_entry <= response_head_entry;
+        end
+    end
+
+    // Write data input register near the port
+    logic         beat_valid;
+    logic         beat_high;
+    logic [255:0] beat_data;
+    logic         beat_clk;
+    logic         beat_here;
+
+    assign beat_here = wd_valid & (wd_port == PORT);
+
+    clock_gate u_beat_gate (
+        .clk_in      (clk),
+        .enable      (beat_here),
+        .test_enable (scan_en),
+        .clk_out     (beat_clk)
+    );
+
+    always_ff @(posedge beat_clk) begin
+        beat_high <= wd_beat;
+        beat_data <= wd_data;
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            beat_valid <= 1'b0;
+        end else begin
+            beat_valid <= beat_here;
+        end
+    end
+
+    // Data slot state
+    logic [5:0] fill_slot;
+    logic [5:0] drain_slot;
+    logic [5:0] drain_slot_after;
+    logic [6:0] used;
+    logic [6:0] full_lines;
+    logic [6:0] header_lines;
+    logic [7:0] data_count;
+    logic       low_valid;
+    logic       low_pending;
+    logic       sending_high;
+    logic       hold_valid;
+    logic [5:0] hold_slot;
+    logic       low_write;
+    logic       high_arrive;
+    logic       drain;
+    logic       low_ready;
+    logic       lines_after;
+    logic       write_through;
+    logic       low_read;
+    logic       low_capture;
+    logic       high_write;
+    logic       hold_load;
+
+    assign low_write = beat_valid & ~beat_high;
+    assign high_arrive = beat_valid & beat_high;
+    assign low_ready = low_valid | low_pending;
+    assign drain = low_ready & (full_lines != 7'd0) & (header_lines != 7'd0)
+                 & ((data_count != 8'd0) | data_credit) & ~sending_high;
+    assign drain_slot_after = drain ? drain_slot + 6'd1 : drain_slot;
+    assign lines_after = used > 7'(drain);
+
+    // A low half that arrives for the next line to drain goes straight into the low-half register
+    assign write_through = low_write & ~lines_after;
+    assign low_read = ~low_write & lines_after & ~(~drain & low_ready);
+    assign low_capture = low_pending & ~drain;
+
+    // The drain reads the high macro first, and a high half that meets it waits in the hold register
+    assign hold_load = high_arrive & drain;
+    assign high_write = ~drain & (hold_valid | high_arrive);
+
+    assign slot_taken = high_arrive;
+    assign free_slots = 7'd64 - used;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            fill_slot <= 6'd0;
+            drain_slot <= 6'd0;
+            used <= 7'd0;
+            full_lines <= 7'd0;
+            header_lines <= 7'd0;
+            data_count <= 8'd0;
+            low_valid <= 1'b0;
+            low_pending <= 1'b0;
+            sending_high <= 1'b0;
+            hold_valid <= 1'b0;
+            hold_slot <= 6'd0;
+        end else begin
+            if (high_arrive) begin
+                fill_slot <= fill_slot + 6'd1;
+            end
+            drain_slot <= drain_slot_after;
+            used <= used + 7'(high_arrive) - 7'(drain);
+            full_lines <= full_lines + 7'(high_write) - 7'(drain);
+            header_lines <= header_lines + 7'(request_issue & candidate_write) - 7'(drain);
+            data_count <= data_count + 8'(data_credit) - 8'(drain);
+            low_valid <= write_through | low_capture | (low_valid & ~drain);
+            low_pending <= low_read;
+            sending_high <= drain;
+            hold_valid <= hold_load;
+            if (hold_load) begin
+                hold_slot <= fill_slot;
+            end
+        end
+    end
+
+    // Data macros
+    logic [255:0] low_read_data;
+    logic [255:0] high_read_data;
+    logic [255:0] hold_data;
+
+    wd_ram u_wd_low (
+        .clk          (clk),
+        .enable       (low_write | low_read),
+        .write_enable (low_write),
+        .address      (low_write ? fill_slot : drain_slot_after),
+        .write_data   (beat_data),
+        .read_data    (low_read_data)
+    );
+
+    wd_ram u_wd_high (
+        .clk          (clk),
+        .enable       (drain | high_write),
+        .write_enable (~drain),
+        .address      (drain ? drain_slot : (hold_valid ? hold_slot : fill_slot)),
+        .write_data   (hold_valid ? hold_data : beat_data),
+        .read_data    (high_read_data)
+    );
+
+    // Hold register
+    logic hold_clk;
+
+    clock_gate u_hold_gate (
+        .clk_in      (clk),
+        .enable      (hold_load),
+        .test_enable (scan_en),
+        .clk_out     (hold_clk)
+    );
+
+    always_ff @(posedge hold_clk) begin
+        hold_data <= beat_data;
+    end
+
+    // Low-half register
+    logic [255:0] low_data;
+    logic         low_clk;
+
+    clock_gate u_low_gate (
+        .clk_in      (clk),
+        .enable      (write_through | low_capture),
+        .test_enable (scan_en),
+        .clk_out     (low_clk)
+    );
+
+    always_ff @(posedge low_clk) begin
+        low_data <= write_through ? beat_data : low_read_data;
+    end
+
+    // Data output register
+    logic data_clk;
+
+    clock_gate u_data_gate (
+        .clk_in      (clk),
+        .enable      (drain | sending_high),
+        .test_enable (scan_en),
+        .clk_out     (data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+        rp_data <= sending_high ? high_read_data : (low_pending ? low_read_data : low_data);
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            rp_data_valid <= 1'b0;
+        end else begin
+            rp_data_valid <= drain | sending_high;
+        end
+    end
+
+endmodule
