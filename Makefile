@@ -1,0 +1,56 @@
+# xdec build
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.PHONY: all synth eqcheck bench early signoff ci FORCE
+
+all: synth
+
+# Tool recipes and layout stages
+include tools/tools.mk
+-include tools/pnr.mk
+-include flow/flow.mk
+-include model/model.mk
+
+SIGNOFF_CONFIG := signoff/xdec.toml
+SIGNOFF_OUT ?= build/signoff-make
+BENCH_CHECKS := lock,design,bench
+PLACED_DEF ?= build/pnr/3_place.def
+FINAL_TARGET ?= final
+
+# Synthesis
+synth: $(SYNTH_NETLIST)
+
+# Equivalence of the placed netlist with the RTL
+eqcheck: equivalence
+
+# Testbench on the RTL through sign-off
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) --out $(SIGNOFF_OUT)/bench
+
+# Constraints and taps on the placed design
+early: $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
+
+# Layout to GDS and the whole sign-off
+signoff: synth
+	$(MAKE) $(FINAL_TARGET)
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full
+
+# Continuous integration
+# Steps run in order and the first failure ends the run.
+CI_STEPS := synth bench place check-floorplan early eqcheck
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "ci: $$step"; start=$$SECONDS; \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        passed=$$((passed + 1)); echo "ci: $$step passed in $$((SECONDS - start)) s"; \
+	    else \
+	        failed=$$((failed + 1)); echo "ci: $$step failed after $$((SECONDS - start)) s"; break; \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+FORCE:
