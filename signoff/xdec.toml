@@ -21,3 +21,48 @@ model = ["macros/fakeram7_64x256.sv"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.sv"]
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*.write_gray", "*.read_gray"]
+reason = "receive FIFO pointers, Gray coded, each through a two-flop synchronizer into the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*.storage"]
+reason = "receive FIFO entries, read in the core domain only once the synchronized write pointer covers them"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*.request_hold", "*.ack_core"]
+reason = "control port request and acknowledge, each registered and then passed through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*.write_hold", "*.address_hold", "*.wdata_hold", "*.rdata_core"]
+reason = "control port write, address, write data and read data, held stable by the four-phase handshake and sampled when the synchronized request or acknowledge rises"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_rx0_n", "rst_rx1_n", "rst_cfg_n"]
+modes = ["func"]
+reason = "resets asserted asynchronously from outside pins and released through a reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_rx0_n", "rst_rx1_n", "rst_cfg_n"]
+modes = ["shift"]
+reason = "in shift mode scan_mode holds every reset synchronizer output inactive, so the resets reach no shifting register"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the 32 chains are stitched by placement, and scan_out is gated by scan_mode"
+
+[[timing.offset]]
+name = ["*.rise_valid", "*.rise_data", "*.fall_valid", "*.fall_data"]
+reason = "receive capture flops of each cluster, on their own short branch from the forwarded-clock pin ahead of the FIFO tree, for pin-to-flop skew"
+
+[power]
+workload = "test=workload"
