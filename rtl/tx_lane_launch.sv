@@ -20,33 +20,21 @@ module tx_lane_launch (
     assign rise_bit = {~rst, frame_valid, frame[39:0]};
     assign fall_bit = {1'b0, frame_valid, frame[79:40]};
 
-    // Each lane holds the rising half in a falling-edge flop and the falling half in a
-    // rising-edge flop, so every mux input is stable for the whole phase that selects it.
+    // Each lane shows a falling-edge flop while the clock is high and a rising-edge flop while it
+    // is low, so every mux input is stable for the whole phase that selects it. The rising half is
+    // sampled half a cycle after the frame changes, so the frame must come straight from a register.
     for (genvar i = 0; i < LANES; i++) begin : u_lane
-        logic rise_launch;
-        logic fall_launch;
         logic rise_hold;
         logic fall_hold;
         logic select_n;
 
-        // Take the frame
-        always_ff @(posedge clk) begin
-            if (rst) begin
-                rise_launch <= 1'b0;
-                fall_launch <= 1'b0;
-            end else begin
-                rise_launch <= rise_bit[i];
-                fall_launch <= fall_bit[i];
-            end
-        end
-
         // Hold each half for its phase
         always_ff @(negedge clk) begin
-            rise_hold <= rise_launch;
+            rise_hold <= rise_bit[i];
         end
 
         always_ff @(posedge clk) begin
-            fall_hold <= fall_launch;
+            fall_hold <= fall_bit[i];
         end
 
         // Select by the clock in one cell
