@@ -356,7 +356,7 @@ module cfg_port #(
         end
     end
 
-    // Count errors; a clearing write keeps an event of the same cycle
+    // An event in the same cycle as a clearing write is still counted
     assign clear_miss = write_strobe & (access_address == 12'h004);
     assign clear_protocol = write_strobe & (access_address == 12'h007);
     assign clear_stale = write_strobe & (access_address == 12'h008);

@@ -107,7 +107,7 @@ module request_decode #(
     assign word_is_write = word_opcode == OPCODE_WRITE;
     assign word_is_reserved = (word_opcode != OPCODE_NONE) & ~word_is_read & ~word_is_write;
 
-    // Stage 1: classify the header and pair a write with the next word
+    // Classify the header and pair a write with the next word
     always_ff @(posedge clk) begin
         if (rst) begin
             expect_high <= 1'b0;
@@ -175,11 +175,11 @@ module request_decode #(
         );
     end
 
-    // Stage 2: select the bridge, then its root port
+    // Select the bridge, then its root port
     assign decode_miss = ~window_hit | ~range_hit[window_bridge];
     assign decode_port = {window_bridge, range_port[window_bridge]};
 
-    // A write completes with its high half; a miss has already been dropped
+    // Complete a write with its high half, unless its header missed
     assign write_ready = stage_high_half & held_valid & ~held_miss;
     assign read_ready = stage_read & ~decode_miss;
     assign beat0_ready = stage_write_header & ~decode_miss;
@@ -210,7 +210,7 @@ module request_decode #(
         end
     end
 
-    // Issue in arrival order: a deferred read first, then a completing write, then this word's read
+    // Keep arrival order with a deferred read first, then a completing write, then this word's read
     always_ff @(posedge clk) begin
         if (rst) begin
             req_valid <= 1'b0;

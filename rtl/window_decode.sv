@@ -20,7 +20,7 @@ module window_decode #(
     logic [WINDOWS-1:0] lower_hit;
     logic [WINDOWS-1:0] first_hit;
 
-    // Stage 1: compare and pick each entry's target by the mask parities
+    // Compare and pick each entry's target by the mask parities
     for (genvar w = 0; w < WINDOWS; w++) begin : u_entry
         logic       above_base;
         logic       below_limit;
@@ -36,7 +36,7 @@ module window_decode #(
         end
     end
 
-    // Stage 2: the lowest-numbered hit wins
+    // Let the lowest-numbered hit win
     assign lower_hit[0] = 1'b0;
 
     for (genvar w = 1; w < WINDOWS; w++) begin : u_lower
