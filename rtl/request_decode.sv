@@ -271,7 +271,8 @@ module request_decode #(
         wd_data <= stage_data;
     end
 
-    // Snoop responses
+    // Send a response with its own word. A read that this word defers behind a completing write
+    // enters dispatch a cycle later, so it counts as received after the response and only waits longer.
     always_ff @(posedge clk) begin
         if (rst) begin
             rsp_valid <= 1'b0;
