@@ -1,0 +1,3 @@
++incdir+tb
+tb/xdec_ref.sv
+tb/xdec_tb.sv

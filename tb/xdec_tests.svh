@@ -1,0 +1,1106 @@
+// Bench runs
+
+  // Clocks for each run: the workload wanders around the core period, the latency run
+  // sweeps the phase, the others drift apart at 0.1%.
+  task automatic set_clocks();
+    int base;
+    base = int'(period * 1000.0);
+    rx_phase[0] = period * (0.05 + rng.below(900) / 1000.0);
+    rx_phase[1] = period * (0.05 + rng.below(900) / 1000.0);
+    case (test_name)
+      "workload": begin
+        rx_period_ps = '{base, base};
+        rx_wander_leg[0] = 250 + rng.below(100);
+        rx_wander_leg[1] = 350 + rng.below(100);
+      end
+      "latency": begin
+        rx_period_ps = '{base - 2, base - 2};
+        rx_phase[1] = rx_phase[0] + period * (rng.below(300) / 1000.0);
+      end
+      default: begin
+        rx_period_ps = '{base - 1, base + 1};
+      end
+    endcase
+  endtask
+
+  // Helpers
+  task automatic wait_host_idle(int timeout);
+    int start;
+    start = cycle;
+    while (host_todo.size() != 0 || host_high_due || half_queue0.size() != 0 || half_queue1.size() != 0) begin
+      @(cycle_done);
+      if (cycle - start > timeout) begin
+        fail($sformatf("host still has %0d items after %0d cycles", host_todo.size(), timeout));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_issued(logic [11:0] tag, int timeout);
+    int id;
+    int start;
+    start = cycle;
+    forever begin
+      id = find_request(tag);
+      if (id >= 0 && model.requests[id].issue_cycle >= 0) return;
+      @(cycle_done);
+      if (cycle - start > timeout) begin
+        fail($sformatf("request with tag %h not issued after %0d cycles", tag, timeout));
+        return;
+      end
+    end
+  endtask
+
+  // Send a snoop and wait until it is framed
+  task automatic snoop_framed(int p, logic [41:0] a, output int s, input int timeout);
+    int n;
+    int start;
+    n = model.snoops.size();
+    snoop_from(p, a);
+    start = cycle;
+    s = -1;
+    forever begin
+      if (s < 0) begin
+        for (int i = n; i < model.snoops.size(); i++) if (model.snoops[i].port == p && model.snoops[i].addr == a) s = i;
+      end
+      if (s >= 0 && model.snoops[s].frame_cycle >= 0) return;
+      @(cycle_done);
+      if (cycle - start > timeout) begin
+        fail($sformatf("snoop for line %h from port %0d not sent after %0d cycles", a, p, timeout));
+        return;
+      end
+    end
+  endtask
+
+  // Take the host's owed answer for a snoop, so that a test places it itself
+  function automatic host_item_t take_answer(int s);
+    host_item_t it;
+    it = read_item('0);
+    it.kind = ITEM_RESPONSE;
+    it.entry = model.snoops[s].entry;
+    it.result = model.snoops[s].result;
+    foreach (host_owed[i]) begin
+      if (host_owed[i].snoop == s) begin
+        host_owed.delete(i);
+        break;
+      end
+    end
+    return it;
+  endfunction
+
+  function automatic host_item_t response_item(int entry, logic [1:0] result);
+    host_item_t it;
+    it = read_item('0);
+    it.kind = ITEM_RESPONSE;
+    it.entry = entry;
+    it.result = result;
+    return it;
+  endfunction
+
+  task automatic wait_stable_credits(int quiet_cycles);
+    int last;
+    int same;
+    last = host_requests_sent;
+    same = 0;
+    while (same < quiet_cycles) begin
+      @(cycle_done);
+      if (host_requests_sent == last) same++;
+      else begin
+        same = 0;
+        last = host_requests_sent;
+      end
+    end
+  endtask
+
+  // Sustained workload
+  task automatic test_workload();
+    int window;
+    real start_ns;
+    start_run(40000);
+    configure_full();
+    ports_credit(85, 24, 70, 12);
+    ports_snoop(3);
+    snoop_recent_percent = 40;
+    host_answer_delay = 3;
+    generator_alternate = 1;
+    generator_on = 1;
+    note("workload: traffic on");
+    wait_cycles(1000);
+    measured_requests = 0;
+    measured_lines = 0;
+    measured_cycles = 0;
+    start_ns = $realtime;
+    measuring = 1;
+    window = 4000;
+    wait_cycles(window);
+    measuring = 0;
+    note($sformatf("workload: %0d requests and %0d lines in %0d cycles", measured_requests, measured_lines,
+                   measured_cycles));
+    $display("FIGURE req_per_kcycle %0d", (measured_requests * 1000 + measured_cycles / 2) / measured_cycles);
+    $display("FIGURE wline_per_kcycle %0d", (measured_lines * 1000 + measured_cycles / 2) / measured_cycles);
+    $display("FIGURE power_from_ns %0d", int'(start_ns));
+    $display("FIGURE power_to_ns %0d", int'($realtime));
+    if (measured_requests * 1000 < 999 * measured_cycles)
+      fail($sformatf("workload: %0d requests in %0d cycles, below one a cycle", measured_requests, measured_cycles));
+    if (measured_lines * 2000 < 999 * measured_cycles)
+      fail($sformatf("workload: %0d lines in %0d cycles, below one every two cycles", measured_lines, measured_cycles));
+    ports_snoop(0);
+    quiesce("workload");
+    check_errors("workload");
+    check_status(0, 0);
+  endtask
+
+  // Unloaded latency of requests and snoops
+  task automatic test_latency();
+    int lone_max;
+    int group_max;
+    start_run(30000);
+    configure_basic();
+    ports_credit(100, 64, 100, 64);
+    model.record_latency = 1;
+    model.max_read_latency = 0;
+    model.max_write_latency = 0;
+    model.min_read_latency = 1000;
+    model.min_write_latency = 1000;
+    model.max_snoop_latency = 0;
+    wait_cycles(40);
+
+    // Requests one at a time over every phase of the forwarded clocks
+    for (int i = 0; i < 96; i++) begin
+      logic [41:0] a;
+      a = line_for_port(i % 4);
+      if ((i / 4) % 2 != 0) send_write(a); else send_read(a);
+      wait_issued(next_tag - 1, 100);
+      wait_cycles(3 + rng.below(9));
+    end
+    note($sformatf("latency: reads %0d to %0d, writes %0d to %0d cycles", model.min_read_latency,
+                   model.max_read_latency, model.min_write_latency, model.max_write_latency));
+    if (model.max_read_latency > 11) fail($sformatf("read latency %0d cycles, above 11", model.max_read_latency));
+    if (model.max_write_latency > 12) fail($sformatf("write latency %0d cycles, above 12", model.max_write_latency));
+
+    // Lone snoops
+    lone_max = 0;
+    for (int i = 0; i < 12; i++) begin
+      int s;
+      snoop_framed(i % 4, line_for_port(rng.below(4)), s, 50);
+      if (s >= 0) begin
+        if (model.snoops[s].latency > 4) fail($sformatf("lone snoop took %0d cycles, above 4", model.snoops[s].latency));
+        if (model.snoops[s].latency > lone_max) lone_max = model.snoops[s].latency;
+      end
+      wait_cycles(20);
+    end
+
+    // Four snoops sampled at one edge
+    group_max = 0;
+    for (int k = 0; k < 6; k++) begin
+      int n;
+      int lat[$];
+      n = model.snoops.size();
+      for (int p = 0; p < ROOT_PORTS; p++) snoop_from(p, line_for_port(rng.below(4)));
+      wait_cycles(30);
+      for (int i = n; i < model.snoops.size(); i++) lat.push_back(model.snoops[i].latency);
+      lat.sort();
+      if (lat.size() != 4) fail($sformatf("four snoops: %0d were sent", lat.size()));
+      else begin
+        if (model.snoops[n].capture_cycle != model.snoops[n + 3].capture_cycle)
+          fail("bench: four snoops not sampled at one edge");
+        for (int i = 0; i < 4; i++) begin
+          if (lat[i] < 0 || lat[i] > 4 + i) fail($sformatf("four snoops: latencies %p, above 4, 5, 6 and 7", lat));
+          if (lat[i] > group_max) group_max = lat[i];
+        end
+      end
+      wait_cycles(20);
+    end
+    note($sformatf("latency: lone snoop %0d, four together up to %0d cycles", lone_max, group_max));
+    begin
+      int request_max;
+      request_max = model.max_read_latency > model.max_write_latency ? model.max_read_latency : model.max_write_latency;
+      $display("FIGURE req_latency_cycles %0d", request_max);
+      $display("FIGURE max_req_latency_cycles %0d", request_max);
+      $display("FIGURE snoop_latency_cycles %0d", model.max_snoop_latency);
+      $display("FIGURE max_snoop_latency_cycles %0d", model.max_snoop_latency);
+    end
+    model.record_latency = 0;
+    quiesce("latency");
+  endtask
+
+  // Credits every cycle to one port
+  task automatic test_credits();
+    int port;
+    int issued;
+    start_run(30000);
+    configure_basic();
+    ports_credit(60, 16, 60, 16);
+    port = 2;
+    header_percent[port] = 0;
+    line_percent[port] = 0;
+    wait_cycles(30);
+
+    // Fill the port with reads and writes while it returns no credit
+    for (int i = 0; i < 120; i++) begin
+      if (i % 3 == 0) send_write(line_for_port(port)); else send_read(line_for_port(port));
+    end
+    wait_host_idle(2000);
+    wait_cycles(40);
+
+    // One credit is the reserve: only a response may use it
+    header_pulses[port] = 1;
+    wait_cycles(30);
+    if (model.requests_seen[port] != 0) fail("credits: a request issued on the reserved credit");
+    begin
+      int s;
+      snoop_framed(port, line_for_port(0), s, 60);
+      wait_cycles(40);
+      if (model.responses_seen[port] != 1) fail("credits: the response did not issue on the reserved credit");
+    end
+
+    // Credits every cycle: one header a cycle, one line every two cycles
+    note("credits: every cycle");
+    model.strict_headers[port] = 1;
+    model.strict_lines[port] = 1;
+    header_percent[port] = 100;
+    header_cap[port] = 255;
+    line_percent[port] = 100;
+    line_cap[port] = 255;
+    wait_drained("credits every cycle", 2000);
+
+    // Random credit patterns with a write stream into the draining port
+    note("credits: patterns with writes streaming");
+    header_percent[port] = 50;
+    line_percent[port] = 50;
+    header_cap[port] = 8;
+    line_cap[port] = 4;
+    for (int i = 0; i < 160; i++) begin
+      if (i % 2 == 0) send_write(line_for_port(port)); else send_read(line_for_port(port));
+    end
+    wait_drained("credit patterns", 3000);
+    header_percent[port] = 100;
+    line_percent[port] = 100;
+    for (int i = 0; i < 100; i++) begin
+      if (i % 2 == 0) send_write(line_for_port(port)); else send_read(line_for_port(port));
+    end
+    wait_drained("credits with writes", 3000);
+    model.strict_headers[port] = 0;
+    model.strict_lines[port] = 0;
+    quiesce("credits");
+  endtask
+
+  // Snoops against queued requests in each stage, held requests and responses, aliases
+  task automatic test_ordering();
+    start_run(60000);
+    configure_basic();
+    ports_credit(70, 16, 70, 16);
+    glitch_percent = 3;
+    wait_cycles(30);
+    ordering_port_queue();
+    ordering_dispatch();
+    ordering_sweep();
+    ordering_held();
+    ordering_writeback();
+    ordering_reserve();
+    ordering_two_snoops();
+    quiesce("ordering");
+    check_errors("ordering");
+  endtask
+
+  // Snoop against a same-line read and write and an alias in the port queue
+  task automatic ordering_port_queue();
+    logic [41:0] a;
+    logic [41:0] b;
+    note("ordering: snoop against the port queue");
+    header_percent[0] = 0;
+    a = line_for_port(0);
+    b = alias_for_port(a, 0);
+    send_read(line_for_port(0));
+    send_read(a);
+    send_write(a);
+    send_read(b);
+    wait_host_idle(200);
+    wait_cycles(30);
+    snoop_from(1, a);
+    snoop_from(3, b);
+    wait_cycles(40);
+    header_percent[0] = 50;
+    wait_drained("snoop against the port queue", 500);
+  endtask
+
+  // Snoop against requests that wait in the dispatch queue behind a full port queue
+  task automatic ordering_dispatch();
+    logic [41:0] a;
+    logic [41:0] b;
+    note("ordering: snoop against the dispatch queue");
+    header_percent[0] = 0;
+    for (int i = 0; i < QUEUE_ENTRIES + 10; i++) send_read(line_for_port(0));
+    a = line_for_port(1);
+    b = line_for_port(0);
+    send_read(a);
+    send_write(b);
+    wait_host_idle(500);
+    wait_cycles(30);
+    snoop_from(2, a);
+    snoop_from(3, b);
+    wait_cycles(60);
+    header_percent[0] = 100;
+    header_cap[0] = 64;
+    wait_drained("snoop against the dispatch queue", 1500);
+    header_percent[0] = 70;
+    header_cap[0] = 16;
+  endtask
+
+  // Sweep the snoop's arrival across the receive, decode, dispatch and transport stages
+  task automatic ordering_sweep();
+    note("ordering: snoop sweep over the request pipeline");
+    for (int d = 0; d < 16; d++) begin
+      logic [41:0] a;
+      int sent;
+      a = line_for_port(d % 4);
+      sent = host_requests_sent;
+      if (d % 3 == 2) send_write(a); else send_read(a);
+      while (host_requests_sent == sent) @(cycle_done);
+      wait_cycles(d);
+      snoop_from((d + 1) % 4, a);
+      wait_cycles(30);
+    end
+    wait_drained("snoop sweep", 500);
+  endtask
+
+  // Requests sent after a snoop wait for its response; one sent after the response issues after it
+  task automatic ordering_held();
+    logic [41:0] a;
+    int s;
+    host_item_t answer;
+    note("ordering: requests held behind a snoop");
+    host_answer = 0;
+    a = line_for_port(1);
+    snoop_framed(0, a, s, 100);
+    send_read(a);
+    send_write(a);
+    send_read(alias_for_port(a, 2));
+    send_read(line_for_port(3));
+    wait_host_idle(200);
+    wait_cycles(40);
+    if (s >= 0) begin
+      answer = take_answer(s);
+      host_todo.push_back(answer);
+      send_read(a);
+      send_write(alias_for_port(a, 3));
+    end
+    host_answer = 1;
+    wait_drained("requests held behind a snoop", 500);
+  endtask
+
+  // A write-back with the response after its high half, in its high-half word and in its header word
+  task automatic ordering_writeback();
+    note("ordering: write-back against the response");
+    for (int v = 0; v < 6; v++) begin
+      logic [41:0] a;
+      int s;
+      host_item_t answer;
+      host_item_t wb;
+      host_answer = 0;
+      a = line_for_port((v + 1) % 4);
+      snoop_framed(v % 2 == 0 ? 0 : (v + 1) % 4, a, s, 100);
+      if (s < 0) continue;
+      answer = take_answer(s);
+      wb = write_item(a);
+      case (v % 3)
+        0: begin
+          host_todo.push_back(wb);
+          send_read(line_for_port(v % 4));
+          host_todo.push_back(answer);
+        end
+        1: begin
+          host_todo.push_back(wb);
+          host_todo.push_back(answer);
+        end
+        default: begin
+          wb.with_response = 1;
+          wb.entry = answer.entry;
+          wb.result = answer.result;
+          host_todo.push_back(wb);
+        end
+      endcase
+      send_read(a);
+      host_answer = 1;
+      wait_drained("write-back", 500);
+    end
+  endtask
+
+  // A response while the port queue and dispatch are full, on the reserved credit
+  task automatic ordering_reserve();
+    int accepted_start;
+    int s;
+    note("ordering: response with port 0 and dispatch full");
+    header_percent[0] = 0;
+    wait_drained("before the reserve case", 500);
+    accepted_start = host_requests_sent;
+    for (int i = 0; i < QUEUE_ENTRIES + DISPATCH_ENTRIES + 12; i++) send_read(line_for_port(0));
+    wait_stable_credits(80);
+    if (host_requests_sent - accepted_start != QUEUE_ENTRIES + DISPATCH_ENTRIES)
+      fail($sformatf("port 0 full: %0d requests accepted, expected %0d", host_requests_sent - accepted_start,
+                     QUEUE_ENTRIES + DISPATCH_ENTRIES));
+    header_pulses[0] = model.header_count[0] == 0 ? 1 : 0;
+    wait_cycles(5);
+    snoop_framed(0, line_for_port(2), s, 100);
+    wait_cycles(60);
+    if (s >= 0 && model.snoops[s].issue_cycle < 0) fail("port 0 full: the response did not issue on the reserved credit");
+
+    // The root port returns no credit while its snoop waits for the response
+    hold_for_response[0] = 1;
+    header_percent[0] = 40;
+    snoop_percent[0] = 4;
+    wait_host_idle(3000);
+    snoop_percent[0] = 0;
+    wait_drained("root port holding credits for its response", 3000);
+    hold_for_response[0] = 0;
+    header_percent[0] = 70;
+  endtask
+
+  // Two snoops for one line from two ports, with a held request to the line
+  task automatic ordering_two_snoops();
+    logic [41:0] a;
+    note("ordering: two snoops for one line");
+    header_percent[3] = 0;
+    a = line_for_port(3);
+    send_write(a);
+    send_read(a);
+    wait_host_idle(200);
+    wait_cycles(30);
+    snoop_from(1, a);
+    snoop_from(2, a);
+    snoop_from(2, line_for_port(0));
+    wait_cycles(40);
+    header_percent[3] = 70;
+    wait_drained("two snoops", 500);
+  endtask
+
+  // Decode, rule 4 and misses
+  task automatic test_decode();
+    start_run(60000);
+    configure_full();
+    ports_credit(80, 16, 80, 16);
+    glitch_percent = 3;
+    wait_cycles(30);
+    decode_slow_port();
+    decode_spread();
+    decode_misses();
+    decode_change();
+    quiesce("decode");
+    check_errors("decode");
+  endtask
+
+  // One slow port with aliases and no decode change must not slow the others
+  task automatic decode_slow_port();
+    logic [41:0] lines[$];
+    note("decode: slow port with aliases");
+    ports_credit(100, 64, 100, 64);
+    header_percent[0] = 3;
+    for (int i = 0; i < 30; i++) begin
+      lines.push_back(line_for_port(0));
+      send_read(lines[i]);
+    end
+    wait_host_idle(500);
+    model.latency_limit = 12;
+    model.latency_limit_mask = 4'b1110;
+    for (int i = 0; i < 300; i++) begin
+      int p;
+      p = 1 + i % 3;
+      if (i % 2 == 0) send_read(alias_for_port(lines[i % 30], p));
+      else send_write(line_for_port(p));
+    end
+    wait_host_idle(2000);
+    wait_cycles(40);
+    model.latency_limit = 0;
+    header_percent[0] = 100;
+    wait_drained("slow port", 2000);
+    ports_credit(80, 16, 80, 16);
+  endtask
+
+  // Traffic over every window and range
+  task automatic decode_spread();
+    note("decode: all windows");
+    for (int i = 0; i < 400; i++) begin
+      logic [41:0] a;
+      a = line_for_port(rng.below(4));
+      if (i % 3 == 0) send_write(a); else send_read(a);
+    end
+    wait_drained("all windows", 3000);
+  endtask
+
+  // Misses: no window, a disabled window, no range in the chosen bridge
+  task automatic decode_misses();
+    logic [41:0] a;
+    logic [41:0] last;
+    logic [31:0] data;
+    note("decode: misses");
+    for (int i = 0; i < 24; i++) begin
+      a = rng.line();
+      case (i % 3)
+        0: a[41:14] = 28'hF00_0000 + 28'(rng.below(1000));
+        1: a[41:14] = 28'h900 + 28'(rng.below(256));
+        default: a[41:14] = 28'h808 + 28'(rng.below(8));
+      endcase
+      if (model.decode(a) >= 0) fail("bench: miss line decodes");
+      if (i % 2 == 0) send_write(a); else send_read(a);
+      send_read(line_for_port(i % 4));
+      last = a;
+    end
+    // The last miss is a write whose high-half word carries a read that hits
+    a = rng.line();
+    a[41:14] = 28'h808;
+    send_write(a);
+    send_read(line_for_port(1));
+    quiesce("misses");
+    cfg_check(12'h004);
+    cfg_check(12'h005);
+    cfg_check(12'h006);
+    cfg_write_reg(12'h004, 32'h1234);
+    cfg_check(12'h004);
+    cfg_check(12'h005);
+  endtask
+
+  // A window changed with requests queued
+  task automatic decode_change();
+    logic [41:0] old_lines[$];
+    int old_tags[$];
+    int new_tags[$];
+    int last_old;
+    note("decode: window change with requests queued");
+    header_percent[0] = 0;
+    for (int i = 0; i < 200 && old_lines.size() < 8; i++) begin
+      logic [41:0] a;
+      a = line_in_window(0);
+      if (model.decode(a) == 0) begin
+        old_lines.push_back(a);
+        old_tags.push_back(next_tag);
+        send_read(a);
+      end
+    end
+    wait_host_idle(300);
+    wait_cycles(30);
+
+    // Window 0 now sends each index to the other bridge
+    cfg_write_reg(window_addr(0) + 6, {24'b0, 4'b1101, 3'b0, 1'b1});
+    for (int i = 0; i < 4; i++) begin
+      if (model.decode(old_lines[i]) == 0) fail("bench: line still decodes to port 0");
+      new_tags.push_back(next_tag);
+      send_read(old_lines[i]);
+    end
+    for (int i = 0; i < 20; i++) begin
+      new_tags.push_back(next_tag);
+      send_read(line_for_port(1 + i % 3));
+    end
+    wait_host_idle(300);
+    wait_cycles(60);
+    header_percent[0] = 80;
+    wait_drained("window change", 1000);
+    last_old = 0;
+    foreach (old_tags[i]) begin
+      int id;
+      id = find_request(12'(old_tags[i]));
+      if (id >= 0 && model.requests[id].issue_cycle > last_old) last_old = model.requests[id].issue_cycle;
+    end
+    foreach (new_tags[i]) begin
+      int id;
+      id = find_request(12'(new_tags[i]));
+      if (id >= 0 && model.requests[id].issue_cycle <= last_old)
+        fail($sformatf("window change: request %h issued at %0d, before the old requests finished at %0d",
+                       model.requests[id].addr, model.requests[id].issue_cycle, last_old));
+    end
+    cfg_write_reg(window_addr(0) + 6, {24'b0, 4'b0010, 3'b0, 1'b1});
+  endtask
+
+  // Protocol errors, stale responses, exhausted resources, drain against writes
+  task automatic test_errors();
+    start_run(60000);
+    configure_basic();
+    ports_credit(80, 16, 80, 16);
+    wait_cycles(30);
+    errors_protocol();
+    errors_stale();
+    errors_tracker();
+    errors_lines();
+    errors_headers();
+    errors_drain_collision();
+    quiesce("errors");
+    check_errors("errors");
+  endtask
+
+  task automatic errors_protocol();
+    host_item_t it;
+    note("errors: reserved opcodes and a write in a high-half word");
+    for (int op = 3; op < 8; op++) begin
+      it = read_item(line_for_port(op % 4));
+      it.kind = ITEM_RESERVED;
+      it.opcode = 3'(op);
+      host_todo.push_back(it);
+      send_read(line_for_port(op % 4));
+    end
+    send_write(line_for_port(1));
+    it = write_item(line_for_port(2));
+    it.kind = ITEM_WRITE_IN_HIGH;
+    host_todo.push_back(it);
+    send_read(line_for_port(3));
+    send_write(line_for_port(0));
+    quiesce("protocol errors");
+    cfg_check(12'h007);
+    cfg_write_reg(12'h007, 0);
+    cfg_check(12'h007);
+  endtask
+
+  task automatic errors_stale();
+    int s;
+    host_item_t answer;
+    note("errors: stale responses");
+    host_todo.push_back(response_item(5, 2'b01));
+    host_answer = 0;
+    snoop_framed(1, line_for_port(2), s, 100);
+    if (s >= 0) begin
+      answer = take_answer(s);
+      host_todo.push_back(answer);
+      host_todo.push_back(answer);
+    end
+    host_answer = 1;
+    wait_drained("stale responses", 300);
+    if (s >= 0) host_todo.push_back(answer);
+    quiesce("stale responses");
+    cfg_check(12'h008);
+    cfg_write_reg(12'h008, 0);
+    cfg_check(12'h008);
+  endtask
+
+  // Every tracker entry in use, further snoops wait
+  task automatic errors_tracker();
+    note("errors: tracker full");
+    host_answer = 0;
+    ports_snoop(100);
+    wait_cycles(120);
+    ports_snoop(0);
+    if (model.outstanding_entries() != TRACKER_ENTRIES)
+      fail($sformatf("tracker: %0d entries outstanding, expected all %0d", model.outstanding_entries(), TRACKER_ENTRIES));
+    check_status(TRACKER_ENTRIES, 0);
+    host_answer = 1;
+    wait_drained("tracker full", 1000);
+    check_status(0, 0);
+  endtask
+
+  // Line credits run out when one port returns no line credit
+  task automatic errors_lines();
+    int accepted_start;
+    note("errors: line credits exhausted");
+    line_percent[1] = 0;
+    accepted_start = host_writes_sent;
+    for (int i = 0; i < DATA_SLOTS + 8; i++) send_write(line_for_port(1));
+    wait_stable_credits(80);
+    if (host_writes_sent - accepted_start != DATA_SLOTS || host_line_credits != 0)
+      fail($sformatf("line credits: %0d writes accepted and %0d credits held, expected %0d and 0",
+                     host_writes_sent - accepted_start, host_line_credits, DATA_SLOTS));
+    line_percent[1] = 100;
+    wait_drained("line credits", 1500);
+    line_percent[1] = 80;
+  endtask
+
+  // Header credits run out when one port returns no header credit
+  task automatic errors_headers();
+    int accepted_start;
+    note("errors: header credits exhausted");
+    header_percent[3] = 0;
+    accepted_start = host_requests_sent;
+    for (int i = 0; i < QUEUE_ENTRIES + DISPATCH_ENTRIES + 20; i++) send_read(line_for_port(3));
+    wait_stable_credits(80);
+    if (host_requests_sent - accepted_start != QUEUE_ENTRIES + DISPATCH_ENTRIES || host_header_credits != 0)
+      fail($sformatf("header credits: %0d requests accepted and %0d credits held, expected %0d and 0",
+                     host_requests_sent - accepted_start, host_header_credits, QUEUE_ENTRIES + DISPATCH_ENTRIES));
+    header_percent[3] = 100;
+    header_cap[3] = 64;
+    wait_drained("header credits", 2000);
+    header_percent[3] = 80;
+    header_cap[3] = 16;
+  endtask
+
+  // Drains against incoming high halves at every phase
+  task automatic errors_drain_collision();
+    note("errors: drains against incoming writes");
+    for (int k = 0; k < 3; k++) begin
+      line_percent[2] = k == 0 ? 100 : 50 + 20 * k;
+      header_percent[2] = 100;
+      for (int i = 0; i < 120; i++) begin
+        if (i % 2 == 0) send_write(line_for_port(2)); else send_read(line_for_port(k == 1 ? 2 : rng.below(4)));
+      end
+      wait_drained("drain collision", 2000);
+    end
+    line_percent[2] = 80;
+    header_percent[2] = 80;
+  endtask
+
+  // Registers, enable and the control reset
+  task automatic test_control();
+    logic [11:0] unlisted[$];
+    start_run(100000);
+    note("control: reset values");
+    cfg_check(12'h000);
+    cfg_check(12'h001);
+    check_status(0, 0);
+    for (int a = 4; a < 9; a++) cfg_check(12'(a));
+    for (int a = 'h100; a < 'h100 + 8 * WINDOWS; a++) cfg_check(12'(a));
+    for (int a = 'h200; a < 'h240; a++) cfg_check(12'(a));
+
+    // Every read-write register
+    note("control: read back");
+    for (int a = 'h100; a < 'h100 + 8 * WINDOWS; a++) if (a % 8 != 7) cfg_write_reg(12'(a), rng.next());
+    for (int a = 'h200; a < 'h240; a++) if (a % 8 != 7) cfg_write_reg(12'(a), rng.next());
+    for (int a = 'h100; a < 'h100 + 8 * WINDOWS; a++) cfg_check(12'(a));
+    for (int a = 'h200; a < 'h240; a++) cfg_check(12'(a));
+    for (int a = 'h100; a < 'h100 + 8 * WINDOWS; a += 3) begin
+      cfg_write_reg(12'(a), 32'hFFFF_FFFF);
+      cfg_check(12'(a));
+    end
+    for (int a = 'h201; a < 'h240; a += 3) begin
+      cfg_write_reg(12'(a), 32'hFFFF_FFFF);
+      cfg_check(12'(a));
+    end
+
+    // Unlisted and read-only addresses
+    note("control: unlisted addresses");
+    unlisted = '{12'h000, 12'h002, 12'h003, 12'h005, 12'h006, 12'h009, 12'h00F, 12'h0FF, 12'h107,
+                 12'h1FF, 12'h207, 12'h23F, 12'h240, 12'h2FF, 12'h300, 12'h801, 12'hFFF};
+    unlisted.push_back(12'h100 + 12'(8 * WINDOWS));
+    foreach (unlisted[i]) begin
+      cfg_write_reg(unlisted[i], 32'hFFFF_FFFF);
+      cfg_check(unlisted[i]);
+    end
+    cfg_check(12'h001);
+    cfg_write_reg(12'h001, 32'hFFFF_FFFE);
+    cfg_check(12'h001);
+
+    // Credits only while enabled
+    note("control: enable");
+    for (int a = 'h100; a < 'h100 + 8 * WINDOWS; a++) if (a % 8 == 6) cfg_write_reg(12'(a), 0);
+    for (int a = 'h200; a < 'h240; a++) if (a % 8 == 6) cfg_write_reg(12'(a), 0);
+    configure_basic();
+    ports_credit(80, 16, 80, 16);
+    wait_cycles(60);
+    if (host_header_credits != DISPATCH_ENTRIES || host_line_credits != DATA_SLOTS)
+      fail($sformatf("enable: host holds %0d and %0d credits", host_header_credits, host_line_credits));
+    cfg_write_reg(12'h001, 0);
+    for (int i = 0; i < 20; i++) send_read(line_for_port(i % 4));
+    send_write(line_for_port(1));
+    wait_host_idle(300);
+    wait_drained("disabled", 500);
+    wait_cycles(50);
+    if (host_header_credits != DISPATCH_ENTRIES - 21 || host_line_credits != DATA_SLOTS - 1)
+      fail($sformatf("enable: host holds %0d header and %0d line credits while disabled, expected %0d and %0d",
+                     host_header_credits, host_line_credits, DISPATCH_ENTRIES - 21, DATA_SLOTS - 1));
+    cfg_write_reg(12'h001, 1);
+    cfg_check(12'h001);
+    quiesce("enable");
+
+    // Error counts
+    note("control: error counts");
+    begin
+      host_item_t it;
+      logic [41:0] a;
+      a = rng.line();
+      a[41:14] = 28'h3FF_FFFF;
+      send_read(a);
+      it = read_item(line_for_port(0));
+      it.kind = ITEM_RESERVED;
+      it.opcode = 3'd7;
+      host_todo.push_back(it);
+      host_todo.push_back(response_item(9, 2'b11));
+      quiesce("error counts");
+      check_errors("error counts");
+      cfg_write_reg(12'h004, 0);
+      cfg_write_reg(12'h007, 0);
+      cfg_write_reg(12'h008, 0);
+      check_errors("error counts cleared");
+    end
+
+    // Control reset in the middle of an access
+    note("control: control reset during an access");
+    control_reset_during_access();
+    cfg_check(12'h000);
+    for (int a = 'h100; a < 'h108; a++) cfg_check(12'(a));
+    generator_on = 1;
+    wait_cycles(200);
+    quiesce("control");
+  endtask
+
+  task automatic control_reset_during_access();
+    logic [31:0] data;
+    logic [31:0] old_value;
+    old_value = model.reg_read(window_addr(1) + 0);
+    @(posedge cfg_clk);
+    #1;
+    cfg_write = 1;
+    cfg_addr = window_addr(1) + 0;
+    cfg_wdata = 32'h0ABC_DEF1;
+    cfg_req = 1;
+    @(posedge cfg_clk);
+    #2;
+    rst_cfg_n = 0;
+    cfg_reset_active = 1;
+    cfg_req = 0;
+    repeat (8) @(posedge cfg_clk);
+    #1;
+    rst_cfg_n = 1;
+    repeat (3) @(posedge cfg_clk);
+    cfg_reset_active = 0;
+
+    // An access in the first cycle after the reset ends
+    cfg_access(0, window_addr(1) + 0, 0, data);
+    if (data !== old_value && data !== 32'h0ABC_DEF1)
+      fail($sformatf("control reset: register reads %h, expected %h or the cut write", data, old_value));
+    if (data === 32'h0ABC_DEF1) model.reg_write(window_addr(1) + 0, data);
+    cfg_write_reg(window_addr(1) + 0, 32'h0000_0180);
+    cfg_check(window_addr(1) + 0);
+  endtask
+
+  // Core reset alone in mid-traffic, at its minimum length
+  task automatic test_reset_core();
+    start_run(60000);
+    configure_basic();
+    ports_credit(70, 16, 70, 16);
+    generator_on = 1;
+    ports_snoop(2);
+    wait_cycles(200);
+
+    // Credits held and snoops outstanding at the reset
+    for (int round = 0; round < 2; round++) begin
+      note("reset: core reset in mid-traffic");
+      header_percent[0] = 0;
+      host_answer = 0;
+      wait_cycles(80);
+      fork
+        core_reset(16, round == 0);
+        begin
+          wait_cycles(6);
+          cfg_write_reg(window_addr(0) + 0, 28'h100);
+        end
+      join_any
+      after_core_reset();
+    end
+    ports_snoop(0);
+    quiesce("core reset");
+    check_errors("core reset");
+  endtask
+
+  // Accesses in the first cycle after a core reset ends
+  task automatic after_core_reset();
+    int start;
+    host_answer = 1;
+    header_pulses = '{2, 3, 2, 2};
+    line_pulses = '{1, 1, 1, 1};
+    header_percent = '{0, 0, 0, 0};
+    line_percent = '{0, 0, 0, 0};
+    ports_snoop(0);
+    snoop_from(1, rng.line());
+    ports_enabled = 1;
+    start = cycle;
+    wait_cycles(10);
+    for (int p = 0; p < ROOT_PORTS; p++) begin
+      int held;
+      held = model.snoop_credits_total[p] - model.snoops_sent_total[p];
+      if (held != (p == 1 ? 3 : 4)) fail($sformatf("core reset: port %0d holds %0d snoop credits 10 cycles after", p, held));
+    end
+    cfg_check(window_addr(0) + 0);
+    cfg_check(12'h001);
+    configure_basic();
+
+    // Two credits from the first cycle release one request, and one line credit one line
+    model.strict_headers = '{1, 1, 1, 1};
+    model.strict_lines = '{1, 1, 1, 1};
+    for (int p = 0; p < ROOT_PORTS; p++) send_write(line_for_port(p));
+    wait_host_idle(200);
+    wait_cycles(30);
+    for (int p = 0; p < ROOT_PORTS; p++) begin
+      if (model.requests_seen[p] != 1 || model.lines_seen[p] != 1)
+        fail($sformatf("core reset: port %0d issued %0d headers and %0d lines on the first credits", p,
+                       model.requests_seen[p], model.lines_seen[p]));
+    end
+    model.strict_headers = '{0, 0, 0, 0};
+    model.strict_lines = '{0, 0, 0, 0};
+    ports_credit(70, 16, 70, 16);
+    ports_snoop(2);
+    generator_on = 1;
+  endtask
+
+  // Receive link resets: with port 0 full, in each cycle of a write, with a lost response
+  task automatic test_reset_link();
+    start_run(60000);
+    configure_basic();
+    ports_credit(70, 16, 70, 16);
+    wait_cycles(30);
+    link_port_full(0);
+    link_port_full(1);
+    link_write_sweep();
+    link_lost_response();
+    link_response_sweep();
+    link_status();
+    generator_on = 1;
+    ports_snoop(2);
+    wait_cycles(100);
+    link_reset(0, 16, 0);
+    wait_cycles(100);
+    link_reset(1, 16, 1);
+    wait_cycles(100);
+    ports_snoop(0);
+    quiesce("receive link reset");
+    check_errors("receive link reset");
+  endtask
+
+  // After a link reset with port 0 full, only free space is granted
+  task automatic link_port_full(int cluster);
+    note($sformatf("reset: cluster %0d reset with port 0 full", cluster));
+    header_percent[0] = 0;
+    line_percent[0] = 0;
+    for (int i = 0; i < DATA_SLOTS; i++) send_write(line_for_port(0));
+    for (int i = 0; i < QUEUE_ENTRIES; i++) send_read(line_for_port(0));
+    wait_stable_credits(80);
+    link_reset(cluster, 16, 1);
+    wait_cycles(100);
+    if (host_header_granted != 0 || host_line_granted != 0)
+      fail($sformatf("cluster %0d reset with port 0 full: %0d header and %0d line credits granted", cluster,
+                     host_header_granted, host_line_granted));
+    header_percent[0] = 100;
+    header_cap[0] = 64;
+    line_percent[0] = 100;
+    wait_drained("port 0 full", 4000);
+    header_percent[0] = 70;
+    header_cap[0] = 16;
+    line_percent[0] = 70;
+    expect_idle_credits("port 0 full");
+  endtask
+
+  // A link reset in each cycle of a write's two words
+  task automatic link_write_sweep();
+    note("reset: link reset in each cycle of a write");
+    for (int d = 0; d < 14; d++) begin
+      int sent;
+      logic [41:0] a;
+      a = line_for_port(d % 4);
+      sent = host_writes_sent;
+      send_write(a);
+      send_read(line_for_port((d + 1) % 4));
+      while (host_writes_sent == sent) @(cycle_done);
+      if (d > 0) wait_cycles(d);
+      link_reset(d % 2, 16, 0);
+      wait_drained("write cut by a link reset", 500);
+      send_write(a);
+      send_read(a);
+      wait_drained("write after a link reset", 500);
+    end
+    expect_idle_credits("link reset in a write");
+  endtask
+
+  // A tracker entry whose response is lost in the reset is sent again and answered
+  task automatic link_lost_response();
+    int s;
+    int resends;
+    logic [41:0] a;
+    note("reset: response lost to a link reset");
+    host_answer = 0;
+    a = line_for_port(2);
+    snoop_framed(1, a, s, 100);
+    send_read(a);
+    send_write(alias_for_port(a, 3));
+    wait_host_idle(200);
+    wait_cycles(20);
+    resends = model.resends_seen;
+    host_answer = 1;
+    fork
+      link_reset(0, 16, 0);
+      begin
+        wait_cycles(8);
+        snoop_from(3, line_for_port(0));
+      end
+    join
+    wait_drained("lost response", 500);
+    if (model.resends_seen != resends + 1) fail("lost response: the entry was not sent again");
+  endtask
+
+  // A link reset a few cycles after a response was sent
+  task automatic link_response_sweep();
+    note("reset: link reset with a response in flight");
+    for (int d = 0; d < 10; d++) begin
+      int s;
+      host_answer_delay = 0;
+      snoop_framed(d % 4, line_for_port(d % 4), s, 100);
+      wait_cycles(d);
+      link_reset(d % 2, 16, 0);
+      wait_drained("response in flight", 500);
+    end
+    host_answer_delay = 2;
+  endtask
+
+  // STATUS shows the receive link reset
+  task automatic link_status();
+    note("reset: status during a link reset");
+    fork
+      link_reset(1, 200, 0);
+      begin
+        wait_cycles(30);
+        check_status(0, 1);
+      end
+    join
+    check_status(0, 0);
+  endtask
+
+  // All resets together from the start state of the run
+  task automatic test_reset_all();
+    start_run(60000);
+    configure_basic();
+    cfg_check(12'h000);
+    ports_credit(70, 16, 70, 16);
+    generator_on = 1;
+    ports_snoop(2);
+    wait_cycles(300);
+    note("reset: all resets together");
+    host_answer = 0;
+    fork
+      core_reset(16, 1);
+      begin
+        @(cycle_done);
+        @(posedge core_clk);
+        #(0.4 * period);
+        rst_rx0_n = 0;
+        rst_rx1_n = 0;
+        #(16 * period * 1.002);
+        rst_rx0_n = 1;
+        rst_rx1_n = 1;
+      end
+      begin
+        @(posedge core_clk);
+        #(0.4 * period);
+        rst_cfg_n = 0;
+        cfg_reset_active = 1;
+        repeat (8) @(posedge cfg_clk);
+        #0.5;
+        rst_cfg_n = 1;
+        repeat (3) @(posedge cfg_clk);
+        cfg_reset_active = 0;
+      end
+    join_any
+    after_core_reset();
+    cfg_check(12'h000);
+    wait_cycles(500);
+    ports_snoop(0);
+    quiesce("all resets");
+    check_errors("all resets");
+  endtask
+
+  task automatic run_test();
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "credits": test_credits();
+      "ordering": test_ordering();
+      "decode": test_decode();
+      "errors": test_errors();
+      "control": test_control();
+      "reset_core": test_reset_core();
+      "reset_link": test_reset_link();
+      "reset_all": test_reset_all();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+  endtask
