@@ -1,0 +1,26 @@
+# Layout tools
+
+LAYPNR ?= laypnr
+OPENROAD ?= openroad
+PNR_THREADS ?= 8
+
+# Messages that the layout may pass under --no-guess, each with its reason:
+# STA-9737 and STA-9740, the transmit pins are compared on the launching edge on purpose
+# (multicycle 0 for setup, -1 for hold), which the constraints explain.
+PNR_ALLOW ?= STA-9737,STA-9740
+
+# One stage: $(1) is the script in flow/, $(2) the name of its log
+layout_stage = cd $(CURDIR) && nice $(LAYPNR) -threads $(PNR_THREADS) -exit -log $(PNR_DIR)/$(2).log \
+	flow/$(1).tcl > /dev/null
+
+# A report that stops at what the constraints leave open or match nothing
+layout_report = cd $(CURDIR) && PNR_REPORT_HOOK=tools/hooks/report_checks.tcl nice $(LAYPNR) -threads $(PNR_THREADS) --no-guess --allow $(PNR_ALLOW) -exit \
+	-log $(PNR_DIR)/$(2).log flow/$(1).tcl > /dev/null
+
+# The floorplan and scan check: $(1) the scan netlist's DEF, $(2) the placed DEF, $(3) its report
+layout_check = cd $(CURDIR) && START_DEF=$(1) PLACED_DEF=$(2) nice $(LAYPNR) -threads $(PNR_THREADS) -exit \
+	-log $(3) scripts/check_floorplan.tcl > /dev/null
+
+# A picture: $(1) the DEF, $(2) the PNG, $(3) its width in pixels
+layout_picture = cd $(CURDIR) && QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_PNG=$(2) PICTURE_WIDTH=$(3) \
+	nice $(OPENROAD) -no_splash -exit flow/picture.tcl > $(PNR_DIR)/picture.log
