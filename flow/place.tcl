@@ -1,0 +1,75 @@
+# Global placement
+source flow/settings.tcl
+set load_from 2_scan_swap
+source flow/load.tcl
+source flow/units.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_llx [expr {double([$core xMin]) / $dbu}]
+set core_urx [expr {double([$core xMax]) / $dbu}]
+set core_ury [expr {double([$core yMax]) / $dbu}]
+set centre_x [expr {($core_llx + $core_urx) / 2.0}]
+
+# Feed the transmit lane selects from a branch of their own, and keep the stage as built
+# The lane muxes switch the pins on the clock itself, so their selects (the clock pins of the
+# muxes and of the select inverters) leave the clock net on one buffer beside the core clock pin,
+# which the clock tree must leave alone.
+set lane_muxes [transmit_lane_muxes]
+set root_net [get_nets -of_objects [get_pins -of_objects [core_clock_root] -filter "direction==output"]]
+set select_pins [transmit_select_pins $root_net]
+set select_cells [lsort -unique [lmap pin $select_pins {get_cells -of_objects $pin}]]
+puts "place: [llength $lane_muxes] lane muxes, [llength $select_pins] select pins on [get_full_name $root_net]"
+if {[llength $select_pins] != 2 * [llength $lane_muxes]} {
+  error "place: expected two select pins for each lane mux"
+}
+set branch_x [expr {double([[[$block findBTerm core_clk] getBBox] xMin]) / $dbu}]
+set branch_y [expr {$core_ury - 2.0}]
+set branch [insert_buffer -buffer_cell $transmit_select_buffer -load_pins $select_pins -location [list $branch_x $branch_y] \
+  -buffer_name transmit_select -net_name transmit_select]
+
+# Take the fastest threshold for the stage and the clock root, alike in every lane
+# The pins switch on the select path itself, which the 90 ps budget from the core_clk pin bounds.
+set db [ord::get_db]
+foreach cell [concat $select_cells $branch [core_clock_root]] {
+  set inst [$block findInst [get_full_name $cell]]
+  regsub {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] _ASAP7_75t_$transmit_vt twin
+  $inst swapMaster [$db findMaster $twin]
+}
+set lane_nets [get_nets -of_objects [get_pins -of_objects [concat $lane_muxes $select_cells $branch] -filter "direction==output"]]
+set_dont_touch [concat $select_cells $branch $lane_nets]
+
+# Fence a unit into a box of the core
+proc fence {name cells box} {
+  global block dbu
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region {*}[lmap value $box {expr {int(round($value * $dbu))}}]
+  set group [odb::dbGroup_create $region $name]
+  foreach cell $cells {
+    $group addInst [$block findInst [get_full_name $cell]]
+  }
+  puts "place: [llength $cells] cells of $name in [join [lmap value $box {format %.1f $value}] { }]"
+}
+
+# Hold the transmit stage and the core clock root beside the core clock pin
+fence transmit [concat [core_clock_root] $select_cells $branch [transmit_flops]] \
+  [list [expr {$centre_x - $transmit_reach}] [expr {$core_ury - $transmit_depth}] [expr {$centre_x + $transmit_reach}] $core_ury]
+
+# Hold the receive capture flops under their cluster's pins
+set half_span [expr {$transmit_pin_span / 2.0}]
+fence receive0 [receive_capture_flops 0] \
+  [list $core_llx [expr {$core_ury - $capture_depth}] [expr {$centre_x - $half_span}] $core_ury]
+fence receive1 [receive_capture_flops 1] \
+  [list [expr {$centre_x + $half_span}] [expr {$core_ury - $capture_depth}] $core_urx $core_ury]
+
+# Join the supply pins of the new cells
+global_connect
+
+global_placement -timing_driven -density $place_density -random_seed $place_seed
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns -max
+write_db $results_dir/3_1_global.odb
+write_def $results_dir/3_1_global.def

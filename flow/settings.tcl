@@ -1,0 +1,82 @@
+# Layout settings
+
+# Inputs and outputs
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set results_dir [expr {[info exists ::env(PNR_DIR)] ? $::env(PNR_DIR) : "build/pnr"}]
+set netlist_file [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "build/syn/xdec.v"}]
+set sdc_file [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/func.sdc"}]
+set top_module xdec
+
+# Kit views at the slow corner
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs {}
+foreach vt {R L SL} {
+  lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+set macro_masters {fakeram7_64x256 fakeregfile_128x64}
+set macro_lefs {}
+foreach master $macro_masters {
+  lappend macro_lefs $platform_dir/lef/$master.lef
+}
+set slow_libs {}
+foreach vt {RVT LVT SLVT} {
+  foreach group {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz OA_%s_SS_nldm_211120.lib.gz
+                 SEQ_%s_SS_nldm_220123.lib SIMPLE_%s_SS_nldm_211120.lib.gz} {
+    lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_[format $group $vt]
+  }
+}
+# The macros have a typical view only, read last because the first library sets the units.
+foreach master $macro_masters {
+  lappend slow_libs $platform_dir/lib/NLDM/$master.lib
+}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
+set tap_master TAPCELL_ASAP7_75t_R
+
+# Floorplan
+set target_utilization 0.52
+set core_aspect 2.0
+set core_margin 2.16
+set row_height 0.27
+set site_width 0.054
+set macro_y_grid 2.16
+set south_band_height 18.0
+set column_count 4
+set macro_halo 1.08
+set pin_keepout_width 5.0
+set tap_distance 25
+set min_channel_width 30.0
+
+# Pins and routing layers
+set pin_hor_layer M4
+set pin_ver_layer M5
+set transmit_pin_span 24.0
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# Power grid
+set rail_width 0.018
+set m5_strap {0.12 5.4 0.300}
+set m6_strap {0.288 5.4 0.513}
+set m7_strap {0.544 10.8 2.0}
+set m8_strap {1.6 21.6 4.0}
+set macro_m5_strap {0.12 2.16 0.5}
+set upper_cut_pitch 0.078
+
+# Scan
+set scan_chain_count 32
+set scan_swap_map {DFFHQN SDFH DFFLQN SDFL}
+set scan_and_cell AND2x2_ASAP7_75t_R
+set scan_stripe_height 10.0
+
+# Placement
+set place_density 0.60
+set place_seed 1
+set transmit_select_buffer BUFx12f_ASAP7_75t_R
+set transmit_reach 16.0
+set transmit_depth 10.0
+set capture_depth 8.0
+set transmit_vt SL
+
+# Transmit trial
+set transmit_budget 90.0
+set clock_trunk_buffer BUFx24_ASAP7_75t_R

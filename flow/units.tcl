@@ -1,0 +1,108 @@
+# Unit queries
+
+# Lane muxes of the transmit stage, the cells that drive the transmit pins
+proc transmit_lane_muxes {} {
+  set muxes {}
+  foreach port [get_ports {tx_fwd_clk tx_valid tx_data*}] {
+    set driver [get_pins -of_objects [get_nets -of_objects $port] -filter "direction==output"]
+    if {[llength $driver] != 1} {
+      error "units: transmit pin [get_full_name $port] has [llength $driver] drivers"
+    }
+    lappend muxes [get_cells -of_objects $driver]
+  }
+  return $muxes
+}
+
+# Cells whose every load is one of the given cells
+proc drives_only {cell targets} {
+  set loads [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction==output"]] -filter "direction==input"]
+  foreach load $loads {
+    if {[get_full_name [get_cells -of_objects $load]] ni $targets} {
+      return 0
+    }
+  }
+  return [expr {[llength $loads] > 0}]
+}
+
+# Root cell of the core clock, the first cell behind the core_clk pin
+proc core_clock_root {} {
+  return [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_ports core_clk]] -filter "direction==input"]]
+}
+
+# Select pins of the lane muxes on the core clock net: the muxes' own and those of the select inverters
+proc transmit_select_pins {clock_net} {
+  set mux_names [lmap mux [transmit_lane_muxes] {get_full_name $mux}]
+  set pins {}
+  foreach pin [get_pins -of_objects $clock_net -filter "direction==input"] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_full_name $cell] in $mux_names || [drives_only $cell $mux_names]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# Register behind a pin, through buffers and inverters, or nothing
+proc register_behind {pin} {
+  for {set depth 0} {$depth < 4} {incr depth} {
+    set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction==output"]
+    if {[llength $driver] != 1 || [get_property $driver is_port]} {
+      return {}
+    }
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if {[regexp {^(SDF|DFF)} $master]} {
+      return $cell
+    }
+    if {![regexp {^(INV|BUF)} $master]} {
+      return {}
+    }
+    set pin [get_pins -of_objects $cell -filter "direction==input"]
+  }
+  return {}
+}
+
+# Launch flops of the transmit stage: the registers that feed the lane muxes and those before them
+proc transmit_flops {} {
+  set flops {}
+  set front [transmit_lane_muxes]
+  for {set level 0} {$level < 2} {incr level} {
+    set next {}
+    foreach cell $front {
+      foreach input [get_pins -of_objects $cell -filter "direction==input && name != CLK && name != SE && name != SI"] {
+        set register [register_behind $input]
+        if {$register ne {}} {
+          lappend next $register
+        }
+      }
+    }
+    set flops [concat $flops $next]
+    set front $next
+  }
+  return [lsort -unique $flops]
+}
+
+# Capture flops of a receive cluster, the registers that its lane pins feed
+proc receive_capture_flops {cluster} {
+  set flops {}
+  foreach port [get_ports [list rx${cluster}_valid rx${cluster}_data*]] {
+    foreach load [get_pins -of_objects [get_nets -of_objects $port] -filter "direction==input"] {
+      lappend flops [get_cells -of_objects $load]
+    }
+  }
+  return $flops
+}
+
+# Stand in for the core clock tree with one buffer before every load but the transmit branch
+# Until the tree is built, the clock root drives every register pin, which the transmit pins
+# would see through the select branch.
+proc stand_in_clock_trunk {buffer_cell} {
+  set root_net [get_nets -of_objects [get_pins -of_objects [core_clock_root] -filter "direction==output"]]
+  set loads {}
+  foreach pin [get_pins -of_objects $root_net -filter "direction==input"] {
+    if {![[[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]] isDoNotTouch]} {
+      lappend loads $pin
+    }
+  }
+  return [insert_buffer -buffer_cell $buffer_cell -load_pins $loads -buffer_name clock_trunk -net_name clock_trunk]
+}
