@@ -1,0 +1,27 @@
+# Protocol model checks
+
+MODEL_CHECK := sh model/check_model.sh
+
+.PHONY: model model-messages model-pipeline
+
+model: model-messages model-pipeline
+
+# Run the message model and its rule variants
+model-messages:
+	$(MODEL_CHECK) messages messages pass
+	$(MODEL_CHECK) messages messages-no-reserve deadlock CREDIT_RESERVE=0
+	$(MODEL_CHECK) messages messages-plan-rule3 "before a write-back" RESPONSE_COUNTS=0
+	$(MODEL_CHECK) messages messages-snoop-count deadlock SNOOP_COUNT_EXACT=0
+	$(MODEL_CHECK) messages messages-response-fifo deadlock RESPONSE_ANY_ORDER=0
+	$(MODEL_CHECK) messages messages-host-in-order deadlock HOST_ANY_ORDER=0
+	$(MODEL_CHECK) messages messages-root-returns pass ROOT_HOLDS_READ=0 SNOOP_COUNT_EXACT=0 RESPONSE_ANY_ORDER=0
+
+# Run the pipeline model and its rule variants
+model-pipeline:
+	$(MODEL_CHECK) pipeline pipeline pass
+	$(MODEL_CHECK) pipeline pipeline-alias pass HASH_ALIAS=1
+	$(MODEL_CHECK) pipeline pipeline-no-recheck "ahead of an earlier request" SNOOP_RECHECK=0
+	$(MODEL_CHECK) pipeline pipeline-plan-rule3 "before an older write" RESPONSE_COUNTS=0
+	$(MODEL_CHECK) pipeline pipeline-same-word "before an older write" SAME_CYCLE_COUNT=0
+	$(MODEL_CHECK) pipeline pipeline-no-cross-check "out of order" CROSS_QUEUE_CHECK=0
+	$(MODEL_CHECK) pipeline pipeline-root-holds "traffic drains" ROOT_HOLDS_READ=1
