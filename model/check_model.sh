@@ -63,7 +63,7 @@ if [ "$expect" = pass ]; then
         exit 0
     fi
     echo "model: $name: FAIL, see $build/$name.log" >&2
-    grep -A1 "error trace for the error\|property .* violated" $build/$name.log >&2
+    grep -A2 "error trace for the error\|property .* violated" $build/$name.log | grep -v "^[[:space:]]*$" >&2
     exit 1
 fi
 message=$(grep -A2 "error trace for the error:" $build/$name.log | grep -v "error trace\|^[[:space:]]*$" | head -1 | sed "s/^[[:space:]]*//")
