@@ -25,6 +25,11 @@ set_clock_uncertainty -hold 8 [all_clocks]
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 
+# Hold the scan inputs low
+# Each scan input feeds only the scan input of the first flop of its chain, which scan_en
+# leaves unselected, so in functional mode the pins are held low and carry no path.
+set_case_analysis 0 [get_ports scan_in*]
+
 # Drive and load every port
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
