@@ -94,6 +94,7 @@ set vt_counts [dict create LVT 0 RVT 0 SLVT 0 other 0]
 set flops 0
 set clock_gates 0
 set macros 0
+set macro_area 0.0
 set async_flops {}
 foreach cell [get_cells *] {
     set type [get_property $cell ref_name]
@@ -102,6 +103,7 @@ foreach cell [get_cells *] {
     dict incr counts $type
     if {[get_property $cell is_macro] || [get_property $cell is_memory]} {
         incr macros
+        set macro_area [expr {$macro_area + [get_property $cell area]}]
         continue
     }
     switch -glob -- $type {
@@ -126,6 +128,8 @@ puts $report [format "%-28s %10d" flops $flops]
 puts $report [format "%-28s %10d" clock_gates $clock_gates]
 puts $report [format "%-28s %10d" reset_sync_flops [llength $async_flops]]
 puts $report [format "%-28s %10.1f" area_um2 $area]
+puts $report [format "%-28s %10.1f" standard_cell_area_um2 [expr {$area - $macro_area}]]
+puts $report [format "%-28s %10.1f" macro_area_um2 $macro_area]
 foreach vt {LVT RVT SLVT other} {
     set share [expr {$standard_cells ? 100.0 * [dict get $vt_counts $vt] / $standard_cells : 0.0}]
     puts $report [format "%-28s %10.1f" [string tolower $vt]_share_pct $share]

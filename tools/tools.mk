@@ -28,7 +28,7 @@ $(SYNTH_NETLIST): $(SYN_DIR)/inputs.sha256
 	@nice gatesyn tools/synth.tcl $(SYN_DIR) $(RTL_LIST) $(SYN_SDC) $(SYN_THREADS) $(SYN_VT) \
 	    > $(SYN_DIR)/synth.log 2>&1 || { tail -40 $(SYN_DIR)/synth.log; exit 1; }
 	@grep -E '^synth:|FLOW-04[012]' $(SYN_DIR)/synth.log
-	@sed -n '3,14p' $(SYN_DIR)/xdec.report.txt
+	@sed -n '3,17p' $(SYN_DIR)/xdec.report.txt
 
 # Equivalence settings
 # eqcheck refuses paths through links and inputs in its working folder, so the job runs in
