@@ -53,9 +53,6 @@ module ordering
     output logic [15:0][11:0] tracker_hash,
     output logic [3:0][15:0]  tracker_older1,
     output logic [3:0][15:0]  tracker_older2,
-    output logic [3:0][15:0]  tracker_older3,
-    output logic              tracker_new_valid,
-    output logic [11:0]       tracker_new_hash,
 
     // Transmit frame
     input  logic [2:0]        header_credits,
@@ -352,7 +349,6 @@ module ordering
         for (genvar q = 0; q < 4; q++) begin : u_older
             assign tracker_older1[q][e] = entry_answered[e] & (entry_count[e][q] >= 8'd1);
             assign tracker_older2[q][e] = entry_answered[e] & (entry_count[e][q] >= 8'd2);
-            assign tracker_older3[q][e] = entry_answered[e] & (entry_count[e][q] >= 8'd3);
         end
     end
 
@@ -366,17 +362,6 @@ module ordering
                                       entry_tag[head],
                                       OPCODE_RESPONSE,
                                       entry_addr[head]};
-    end
-
-    // Newest entry, for the hold precomputed a cycle earlier
-    always_ff @(posedge clk) begin
-        if (rst) begin
-            tracker_new_valid <= 1'b0;
-            tracker_new_hash <= '0;
-        end else begin
-            tracker_new_valid <= send_release;
-            tracker_new_hash <= head_hash[release_port];
-        end
     end
 
     // Frame register

@@ -18,17 +18,12 @@ module pending_lines (
     input  logic [11:0] key_a,
     output logic        match_a,
     input  logic [11:0] key_b,
-    output logic        match_b,
-
-    // Tag read
-    input  logic [6:0]  read_slot,
-    output logic [11:0] read_hash
+    output logic        match_b
 );
 
-    logic [127:0]       valid;
-    logic [127:0][11:0] tag;
-    logic [7:0]         bank_hit_a;
-    logic [7:0]         bank_hit_b;
+    logic [127:0] valid;
+    logic [7:0]   bank_hit_a;
+    logic [7:0]   bank_hit_b;
 
     // Valid bits
     always_ff @(posedge clk) begin
@@ -45,41 +40,36 @@ module pending_lines (
         end
     end
 
-    // Tag banks of 16, each on its own gated clock
+    // Tags, each entry on its own gated clock so that no flop needs a load mux
     for (genvar b = 0; b < 8; b++) begin : u_bank
-        logic             bank_clk;
-        logic [15:0][11:0] bank_tag;
-        logic [15:0]      hit_a;
-        logic [15:0]      hit_b;
+        logic [15:0] hit_a;
+        logic [15:0] hit_b;
 
-        clock_gate u_gate (
-            .clk_in      (clk),
-            .enable      (write_valid & (write_slot[6:4] == 3'(b))),
-            .test_enable (scan_en),
-            .clk_out     (bank_clk)
-        );
+        for (genvar i = 0; i < 16; i++) begin : u_entry
+            logic        entry_clk;
+            logic [11:0] tag;
 
-        always_ff @(posedge bank_clk) begin
-            for (int i = 0; i < 16; i++) begin
-                if (write_slot[3:0] == 4'(i)) begin
-                    bank_tag[i] <= write_hash;
-                end
+            clock_gate u_gate (
+                .clk_in      (clk),
+                .enable      (write_valid & (write_slot == 7'(16 * b + i))),
+                .test_enable (scan_en),
+                .clk_out     (entry_clk)
+            );
+
+            always_ff @(posedge entry_clk) begin
+                tag <= write_hash;
             end
+
+            assign hit_a[i] = valid[16 * b + i] & (tag == key_a);
+            assign hit_b[i] = valid[16 * b + i] & (tag == key_b);
         end
 
-        // Compare the bank and reduce it locally
-        for (genvar i = 0; i < 16; i++) begin : u_compare
-            assign hit_a[i] = valid[16 * b + i] & (bank_tag[i] == key_a);
-            assign hit_b[i] = valid[16 * b + i] & (bank_tag[i] == key_b);
-        end
-
+        // Reduce each bank locally
         assign bank_hit_a[b] = |hit_a;
         assign bank_hit_b[b] = |hit_b;
-        assign tag[16 * b +: 16] = bank_tag;
     end
 
     assign match_a = |bank_hit_a;
     assign match_b = |bank_hit_b;
-    assign read_hash = tag[read_slot];
 
 endmodule

@@ -54,9 +54,6 @@ module port_channel
     input  logic [15:0][11:0] tracker_hash,
     input  logic [15:0]       tracker_older1,
     input  logic [15:0]       tracker_older2,
-    input  logic [15:0]       tracker_older3,
-    input  logic              tracker_new_valid,
-    input  logic [11:0]       tracker_new_hash,
 
     // Root port
     output logic              rp_hdr_valid,
@@ -180,8 +177,6 @@ module port_channel
     assign candidate_write = candidate.opcode == OPCODE_WRITE;
 
     // Pending-line tags
-    logic [11:0] next_slot_hash;
-
     pending_lines u_pending (
         .clk         (clk),
         .rst         (rst),
@@ -194,48 +189,22 @@ module port_channel
         .key_a       (response_check ? response_hash : rule4_hash),
         .match_a     (match_a),
         .key_b       (check_hash),
-        .match_b     (match_b),
-        .read_slot   (head_slot_next),
-        .read_hash   (next_slot_hash)
+        .match_b     (match_b)
     );
 
-    // Precompute the rule 3 hold for the head and for the entry behind it.
-    // The counts from the ordering unit lag one pop, so the port's own last issue is taken off here.
-    logic [15:0] exempt_head;
-    logic [15:0] exempt_next;
-    logic [11:0] stay_hash;
-    logic [11:0] advance_hash;
-    logic        stay_present;
-    logic        advance_present;
-    logic [15:0] stay_hit;
-    logic [15:0] advance_hit;
-    logic        hold;
+    // Rule 3 hold of the head, from the current tracker state. The ordering unit's counts take
+    // a pop off one cycle late, so the port's own issue at the last edge is taken off here.
+    logic [15:0] exempt;
+    logic [15:0] tracked;
     logic        hold_now;
 
-    assign exempt_head = request_issued ? tracker_older2 : tracker_older1;
-    assign exempt_next = request_issued ? tracker_older3 : tracker_older2;
-    assign stay_hash = present ? candidate_hash : alloc_hash;
-    assign stay_present = present | alloc_valid;
-    assign advance_hash = (count >= 8'd2) ? next_slot_hash : alloc_hash;
-    assign advance_present = (count >= 8'd2) | ((count == 8'd1) & alloc_valid);
+    assign exempt = request_issued ? tracker_older2 : tracker_older1;
 
     for (genvar e = 0; e < 16; e++) begin : u_hold
-        assign stay_hit[e] = tracker_valid[e] & ~exempt_head[e] & (tracker_hash[e] == stay_hash);
-        assign advance_hit[e] = tracker_valid[e] & ~exempt_next[e] & (tracker_hash[e] == advance_hash);
+        assign tracked[e] = tracker_valid[e] & ~exempt[e] & (tracker_hash[e] == candidate_hash);
     end
 
-    always_ff @(posedge clk) begin
-        if (rst) begin
-            hold <= 1'b0;
-        end else if (request_issue) begin
-            hold <= advance_present & (|advance_hit);
-        end else begin
-            hold <= stay_present & (|stay_hit);
-        end
-    end
-
-    // Add the entry allocated at the last edge, which the precompute could not see
-    assign hold_now = hold | (tracker_new_valid & (tracker_new_hash == candidate_hash));
+    assign hold_now = |tracked;
 
     // Response queue
     logic [15:0][3:0] response_queue;

@@ -369,9 +369,6 @@ module xdec #(
     logic [15:0][11:0] tracker_hash;
     logic [3:0][15:0]  tracker_older1;
     logic [3:0][15:0]  tracker_older2;
-    logic [3:0][15:0]  tracker_older3;
-    logic              tracker_new_valid;
-    logic [11:0]       tracker_new_hash;
     logic              frame_valid;
     logic [79:0]       frame;
     logic              stale_response;
@@ -451,9 +448,6 @@ module xdec #(
         .tracker_hash          (tracker_hash),
         .tracker_older1        (tracker_older1[0]),
         .tracker_older2        (tracker_older2[0]),
-        .tracker_older3        (tracker_older3[0]),
-        .tracker_new_valid     (tracker_new_valid),
-        .tracker_new_hash      (tracker_new_hash),
         .rp_hdr_valid          (rp0_hdr_valid),
         .rp_hdr                (rp0_hdr),
         .rp_data_valid         (rp0_data_valid),
@@ -514,9 +508,6 @@ module xdec #(
         .tracker_hash          (tracker_hash),
         .tracker_older1        (tracker_older1[1]),
         .tracker_older2        (tracker_older2[1]),
-        .tracker_older3        (tracker_older3[1]),
-        .tracker_new_valid     (tracker_new_valid),
-        .tracker_new_hash      (tracker_new_hash),
         .rp_hdr_valid          (rp1_hdr_valid),
         .rp_hdr                (rp1_hdr),
         .rp_data_valid         (rp1_data_valid),
@@ -577,9 +568,6 @@ module xdec #(
         .tracker_hash          (tracker_hash),
         .tracker_older1        (tracker_older1[2]),
         .tracker_older2        (tracker_older2[2]),
-        .tracker_older3        (tracker_older3[2]),
-        .tracker_new_valid     (tracker_new_valid),
-        .tracker_new_hash      (tracker_new_hash),
         .rp_hdr_valid          (rp2_hdr_valid),
         .rp_hdr                (rp2_hdr),
         .rp_data_valid         (rp2_data_valid),
@@ -640,9 +628,6 @@ module xdec #(
         .tracker_hash          (tracker_hash),
         .tracker_older1        (tracker_older1[3]),
         .tracker_older2        (tracker_older2[3]),
-        .tracker_older3        (tracker_older3[3]),
-        .tracker_new_valid     (tracker_new_valid),
-        .tracker_new_hash      (tracker_new_hash),
         .rp_hdr_valid          (rp3_hdr_valid),
         .rp_hdr                (rp3_hdr),
         .rp_data_valid         (rp3_data_valid),
@@ -702,9 +687,6 @@ module xdec #(
         .tracker_hash            (tracker_hash),
         .tracker_older1          (tracker_older1),
         .tracker_older2          (tracker_older2),
-        .tracker_older3          (tracker_older3),
-        .tracker_new_valid       (tracker_new_valid),
-        .tracker_new_hash        (tracker_new_hash),
         .header_credits          (header_credits),
         .line_credits            (line_credits),
         .frame_valid             (frame_valid),
