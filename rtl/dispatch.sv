@@ -28,8 +28,7 @@ module dispatch
     output logic [11:0]     alloc_hash,
 
     // Transport register
-    output logic            transport_valid,
-    output logic [1:0]      transport_port,
+    output logic [3:0]      transport_valid,
     output logic [41:0]     transport_addr,
     output logic [2:0]      transport_opcode,
     output logic [11:0]     transport_tag,
@@ -300,7 +299,6 @@ module dispatch
     );
 
     always_ff @(posedge transport_clk) begin
-        transport_port <= leaving.port;
         transport_addr <= leaving.addr;
         transport_opcode <= leaving.opcode;
         transport_tag <= leaving.tag;
@@ -308,9 +306,9 @@ module dispatch
 
     always_ff @(posedge clk) begin
         if (rst) begin
-            transport_valid <= 1'b0;
+            transport_valid <= 4'd0;
         end else begin
-            transport_valid <= leave;
+            transport_valid <= alloc_valid;
         end
     end
 

@@ -18,7 +18,6 @@ module port_channel
 
     // Transport register
     input  logic              transport_valid,
-    input  logic [1:0]        transport_port,
     input  logic [41:0]       transport_addr,
     input  logic [2:0]        transport_opcode,
     input  logic [11:0]       transport_tag,
@@ -93,7 +92,7 @@ module port_channel
     logic       transport_here;
     logic       request_issue;
 
-    assign transport_here = transport_valid & (transport_port == PORT);
+    assign transport_here = transport_valid;
     assign head_slot_next = head_slot + 7'd1;
 
     always_ff @(posedge clk) begin
@@ -138,7 +137,6 @@ module port_channel
     );
 
     // Hold the entry written at the last edge, which the read port shows only one edge later
-    logic     landing_valid;
     request_t landing_entry;
     logic     landing_clk;
 
@@ -153,25 +151,33 @@ module port_channel
         landing_entry <= transport_entry;
     end
 
+    // Locate the head, with the selects registered from the next count
+    logic        present;
+    logic        from_transport;
+    logic        from_landing;
+    logic [7:0]  count_base;
+    logic        next_one;
+    logic        next_two;
+    request_t    candidate;
+    logic [11:0] candidate_hash;
+    logic        candidate_write;
+
+    assign count_base = count + 8'(alloc_valid);
+    assign next_one = request_issue ? (count_base == 8'd2) : (count_base == 8'd1);
+    assign next_two = request_issue ? (count_base == 8'd3) : (count_base == 8'd2);
+
     always_ff @(posedge clk) begin
         if (rst) begin
-            landing_valid <= 1'b0;
+            present <= 1'b0;
+            from_transport <= 1'b0;
+            from_landing <= 1'b0;
         end else begin
-            landing_valid <= transport_here;
+            present <= request_issue ? (count_base >= 8'd2) : (count_base != 8'd0);
+            from_transport <= alloc_valid & next_one;
+            from_landing <= transport_here & ((next_one & ~alloc_valid) | (next_two & alloc_valid));
         end
     end
 
-    // Locate the head
-    logic     present;
-    logic     from_transport;
-    logic     from_landing;
-    request_t candidate;
-    logic [11:0] candidate_hash;
-    logic     candidate_write;
-
-    assign present = count != 8'd0;
-    assign from_transport = transport_here & (count == 8'd1);
-    assign from_landing = landing_valid & (((count == 8'd1) & ~transport_here) | ((count == 8'd2) & transport_here));
     assign candidate = from_transport ? transport_entry : (from_landing ? landing_entry : request_t'(read_data[56:0]));
     assign candidate_hash = line_hash(candidate.addr);
     assign candidate_write = candidate.opcode == OPCODE_WRITE;

@@ -340,8 +340,7 @@ module xdec #(
     // Dispatch
     logic [3:0]        alloc_valid;
     logic [11:0]       alloc_hash;
-    logic              transport_valid;
-    logic [1:0]        transport_port;
+    logic [3:0]        transport_valid;
     logic [41:0]       transport_addr;
     logic [2:0]        transport_opcode;
     logic [11:0]       transport_tag;
@@ -393,7 +392,6 @@ module xdec #(
         .alloc_valid      (alloc_valid),
         .alloc_hash       (alloc_hash),
         .transport_valid  (transport_valid),
-        .transport_port   (transport_port),
         .transport_addr   (transport_addr),
         .transport_opcode (transport_opcode),
         .transport_tag    (transport_tag),
@@ -419,8 +417,7 @@ module xdec #(
         .queue_room            (queue_room[0]),
         .queue_count           (queue_count[0]),
         .request_issued        (request_issued[0]),
-        .transport_valid       (transport_valid),
-        .transport_port        (transport_port),
+        .transport_valid       (transport_valid[0]),
         .transport_addr        (transport_addr),
         .transport_opcode      (transport_opcode),
         .transport_tag         (transport_tag),
@@ -479,8 +476,7 @@ module xdec #(
         .queue_room            (queue_room[1]),
         .queue_count           (queue_count[1]),
         .request_issued        (request_issued[1]),
-        .transport_valid       (transport_valid),
-        .transport_port        (transport_port),
+        .transport_valid       (transport_valid[1]),
         .transport_addr        (transport_addr),
         .transport_opcode      (transport_opcode),
         .transport_tag         (transport_tag),
@@ -539,8 +535,7 @@ module xdec #(
         .queue_room            (queue_room[2]),
         .queue_count           (queue_count[2]),
         .request_issued        (request_issued[2]),
-        .transport_valid       (transport_valid),
-        .transport_port        (transport_port),
+        .transport_valid       (transport_valid[2]),
         .transport_addr        (transport_addr),
         .transport_opcode      (transport_opcode),
         .transport_tag         (transport_tag),
@@ -599,8 +594,7 @@ module xdec #(
         .queue_room            (queue_room[3]),
         .queue_count           (queue_count[3]),
         .request_issued        (request_issued[3]),
-        .transport_valid       (transport_valid),
-        .transport_port        (transport_port),
+        .transport_valid       (transport_valid[3]),
         .transport_addr        (transport_addr),
         .transport_opcode      (transport_opcode),
         .transport_tag         (transport_tag),
