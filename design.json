@@ -1,6 +1,6 @@
 {
   "top": "xdec",
-  "files": [],
+  "files": ["rtl/xdec_pkg.sv", "rtl/clock_gate.sv", "rtl/clock_mux.sv", "rtl/sync_2ff.sv", "rtl/reset_sync.sv", "rtl/rq_queue_ram.sv", "rtl/wd_ram.sv", "rtl/rx_lane_capture.sv", "rtl/rx_cdc_fifo.sv", "rtl/rx_align.sv", "rtl/window_decode.sv", "rtl/bridge_decode.sv", "rtl/request_decode.sv", "rtl/dispatch.sv", "rtl/pending_lines.sv", "rtl/port_channel.sv", "rtl/snoop_ingress.sv", "rtl/ordering.sv", "rtl/credit_return.sv", "rtl/tx_lane_launch.sv", "rtl/cfg_port.sv", "rtl/xdec.sv"],
   "inc": [],
   "clocks": [
     {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0},
@@ -17,17 +17,26 @@
   ],
   "bench": {
     "top": "xdec_tb",
-    "files": [],
-    "inc": [],
+    "files": ["tb/xdec_ref.sv", "tb/xdec_tb.sv"],
+    "inc": ["tb"],
     "data": [],
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "seconds": 30,
+    "plusargs": ["+test=workload", "+test=latency", "+test=credits", "+test=ordering", "+test=decode", "+test=errors", "+test=control", "+test=reset_core", "+test=reset_link", "+test=reset_all"]
   },
   "spec": "doc/specification.rst",
   "model": "tb/xdec_ref.sv",
   "macros": ["fakeram7_64x256", "fakeregfile_128x64"],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]},
-  "goal": {"figure": "period_ns", "claimed": 1.0},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]
+  },
+  "goal": {
+    "figure": "period_ns",
+    "claimed": 1.0
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
