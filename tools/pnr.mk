@@ -19,7 +19,7 @@ layout_report = cd $(CURDIR) && PNR_REPORT_HOOK=tools/hooks/report_checks.tcl ni
 
 # The floorplan and scan check: $(1) the scan netlist's DEF, $(2) the placed DEF, $(3) its report
 layout_check = cd $(CURDIR) && START_DEF=$(1) PLACED_DEF=$(2) nice $(LAYPNR) -threads $(PNR_THREADS) -exit \
-	-log $(3) scripts/check_floorplan.tcl > /dev/null
+	-log $(3) scripts/check_floorplan.tcl > /dev/null || { grep -E '^(PASS|FAIL)|Error' $(3); exit 1; }
 
 # A picture: $(1) the DEF, $(2) the PNG, $(3) its width in pixels
 layout_picture = cd $(CURDIR) && QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_PNG=$(2) PICTURE_WIDTH=$(3) \
