@@ -8,7 +8,17 @@ source flow/load.tcl
 estimate_parasitics -placement
 repair_design -case_ports
 
-# Legalize and refine
+# Legalize, then repair setup on the legal placement and refine
+detailed_placement
+estimate_parasitics -placement
+repair_design
+
+# Leave the transmit pins out of setup repair
+# Until the clock tree is built the lane selects see the whole clock net as data, which no
+# repair can mend; the transmit trial times them with a stand-in trunk instead. The exception
+# lives in this session only and is not written to the constraints.
+set_false_path -to [get_ports {tx_fwd_clk tx_valid tx_data*}]
+repair_timing -setup -setup_margin $place_setup_margin
 detailed_placement
 improve_placement
 check_placement -verbose

@@ -1,7 +1,5 @@
 # Layout stages
 
-include tools/pnr.mk
-
 PNR_DIR ?= build/pnr
 NETLIST ?= build/syn/xdec.v
 SDC ?= constraints/func.sdc
@@ -60,7 +58,7 @@ $(PNR_DIR)/reports/check_floorplan.rpt: $(PNR_DIR)/3_check.sum
 $(PNR_DIR)/3_place.png: $(PNR_DIR)/3_picture.sum
 	$(call layout_picture,$(PNR_DIR)/3_place.def,$@,1200)
 
-.PHONY: floorplan place placement-picture FORCE
+.PHONY: floorplan place check-floorplan placement-picture FORCE
 FORCE:
 
 # A failed stage leaves no output that looks finished
@@ -70,6 +68,8 @@ floorplan: $(PNR_DIR)/1_floorplan.def
 
 place: $(PNR_DIR)/3_place.def $(PNR_DIR)/reports/3_place.done $(PNR_DIR)/reports/transmit_trial.rpt \
        $(PNR_DIR)/reports/check_floorplan.rpt $(PNR_DIR)/3_place.png
+
+check-floorplan: $(PNR_DIR)/reports/check_floorplan.rpt
 
 # Refresh the picture for the README from the last placement
 placement-picture: $(PNR_DIR)/3_place.png

@@ -204,6 +204,7 @@ foreach item $chains {
   [$gate findITerm A] connect $scan_mode
   [$gate findITerm B] connect $previous
   [$gate findITerm Y] connect $out_net
+  $gate setDoNotTouch 1
   set box [$out_port getBBox]
   $gate setLocation [expr {max([[$block getCoreArea] xMin], [$box xMin])}] [$box yMin]
   $gate setPlacementStatus PLACED

@@ -76,6 +76,7 @@ set transmit_reach 16.0
 set transmit_depth 10.0
 set capture_depth 8.0
 set transmit_vt SL
+set place_setup_margin 0.0
 
 # Transmit trial
 set transmit_budget 90.0

@@ -106,3 +106,30 @@ proc stand_in_clock_trunk {buffer_cell} {
   }
   return [insert_buffer -buffer_cell $buffer_cell -load_pins $loads -buffer_name clock_trunk -net_name clock_trunk]
 }
+
+# Hierarchy prefix and column of each root port, from its macros
+# The port index is the first digit after "port" in a macro's name, and the prefix is the part
+# of the name up to and including that word.
+proc port_columns {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set columns [dict create]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    if {![regexp {^(.*?port[^0-9.]*([0-9]+))[.]} [$inst getName] -> prefix port]} {
+      error "units: no port in macro [$inst getName]"
+    }
+    set box [$inst getBBox]
+    set west [expr {double([$box xMin]) / $dbu}]
+    set east [expr {double([$box xMax]) / $dbu}]
+    if {[dict exists $columns $port]} {
+      lassign [dict get $columns $port] - old_west old_east
+      set west [expr {min($west, $old_west)}]
+      set east [expr {max($east, $old_east)}]
+    }
+    dict set columns $port [list $prefix $west $east]
+  }
+  return $columns
+}

@@ -235,7 +235,7 @@ proc scan_loads {net {depth 0}} {
 proc root_net {net} {
   for {set depth 0} {$depth < 8} {incr depth} {
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+    if {$driver eq "NULL" || ![regexp {^(BUF|HB|INV)} [[[$driver getInst] getMaster] getName]]} {
       break
     }
     set net [[[$driver getInst] findITerm A] getNet]
