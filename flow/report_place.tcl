@@ -26,6 +26,34 @@ report_checks -path_delay min -group_count 5 -digits 1 > $results_dir/reports/3_
 report_failing_paths -format tsv -max_count 200 -file $results_dir/reports/3_place_failing.tsv
 report_design_area
 report_cell_usage
+
+# Sum the slack by clock and count the threshold voltages
+set summary [open $results_dir/reports/3_place_summary.rpt w]
+puts $summary [format "%-14s %10s %12s %8s" group wns_ps tns_ps failing]
+foreach clock [all_clocks] {
+  set group [get_property $clock name]
+  set paths [find_timing_paths -path_group $group -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+  set worst 0.0
+  set total 0.0
+  foreach path $paths {
+    set slack [expr {[$path slack] * 1e12}]
+    set worst [expr {min($worst, $slack)}]
+    set total [expr {$total + $slack}]
+  }
+  puts $summary [format "%-14s %10.1f %12.1f %8d" $group $worst $total [llength $paths]]
+}
+set counts [dict create R 0 L 0 SL 0]
+set cells 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {_ASAP7_75t_([A-Z]+)$} [[$inst getMaster] getName] -> vt] && ![string match TAPCELL* [[$inst getMaster] getName]]} {
+    dict incr counts $vt
+    incr cells
+  }
+}
+dict for {vt count} $counts {
+  puts $summary [format "cells %-3s %6d %5.1f%%" $vt $count [expr {100.0 * $count / $cells}]]
+}
+close $summary
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_worst_slack -min -digits 1
