@@ -24,10 +24,25 @@ puts "place: [llength $lane_muxes] lane muxes, [llength $select_pins] select pin
 if {[llength $select_pins] != 2 * [llength $lane_muxes]} {
   error "place: expected two select pins for each lane mux"
 }
+# The mux selects and the select inverters get one buffer each, so that each edge of the
+# clock drives half the load.
 set branch_x [expr {double([[[$block findBTerm core_clk] getBBox] xMin]) / $dbu}]
 set branch_y [expr {$core_ury - 2.0}]
-set branch [insert_buffer -buffer_cell $transmit_select_buffer -load_pins $select_pins -location [list $branch_x $branch_y] \
-  -buffer_name transmit_select -net_name transmit_select]
+set mux_names [lmap mux $lane_muxes {get_full_name $mux}]
+set mux_selects {}
+set inverter_inputs {}
+foreach pin $select_pins {
+  if {[get_full_name [get_cells -of_objects $pin]] in $mux_names} {
+    lappend mux_selects $pin
+  } else {
+    lappend inverter_inputs $pin
+  }
+}
+set branch {}
+foreach {name loads} [list transmit_select $mux_selects transmit_select_invert $inverter_inputs] {
+  lappend branch [insert_buffer -buffer_cell $transmit_select_buffer -load_pins $loads -location [list $branch_x $branch_y] \
+    -buffer_name $name -net_name $name]
+}
 
 # Take the fastest threshold for the stage and the clock root, alike in every lane
 # The pins switch on the select path itself, which the 90 ps budget from the core_clk pin bounds.
@@ -52,8 +67,50 @@ proc fence {name cells box} {
   puts "place: [llength $cells] cells of $name in [join [lmap value $box {format %.1f $value}] { }]"
 }
 
-# Hold the transmit stage and the core clock root beside the core clock pin
-fence transmit [concat [core_clock_root] $select_cells $branch [transmit_flops]] \
+# Fix the core clock root on the first free sites under the core clock pin
+set root [$block findInst [get_full_name [core_clock_root]]]
+set root_width [[$root getMaster] getWidth]
+set row_step [expr {int(round($row_height * $dbu))}]
+set site_step [expr {int(round($site_width * $dbu))}]
+set pin_x [expr {int(round($centre_x * $dbu))}]
+set taken {}
+foreach inst [$block getInsts] {
+  if {[$inst isPlaced] && [[$inst getBBox] yMax] > [$core yMax] - 8 * $row_step} {
+    lappend taken [$inst getBBox]
+  }
+}
+set root_site {}
+for {set row 1} {$row <= 4 && $root_site eq {}} {incr row} {
+  set y [expr {[$core yMax] - $row * $row_step}]
+  foreach shift {0 -1 1 -2 2 -3 3 -4 4 -5 5 -6 6} {
+    set x [expr {[$core xMin] + (($pin_x - [$core xMin]) / $site_step + $shift * 4) * $site_step - $root_width / 2 / $site_step * $site_step}]
+    set free 1
+    foreach box $taken {
+      if {[$box xMin] < $x + $root_width && [$box xMax] > $x && [$box yMin] < $y + $row_step && [$box yMax] > $y} {
+        set free 0
+      }
+    }
+    if {$free} {
+      set root_site [list $x $y]
+      break
+    }
+  }
+}
+if {$root_site eq {}} {
+  error "place: no free site for the core clock root under core_clk"
+}
+foreach row [$block getRows] {
+  set row_box [$row getBBox]
+  if {[$row_box yMin] == [lindex $root_site 1] && [$row_box xMin] <= [lindex $root_site 0] && [lindex $root_site 0] < [$row_box xMax]} {
+    $root setOrient [$row getOrient]
+  }
+}
+$root setLocation {*}$root_site
+$root setPlacementStatus FIRM
+puts "place: core clock root [$root getName] at [lmap value $root_site {format %.2f [expr {double($value) / $dbu}]}]"
+
+# Hold the transmit stage beside the core clock pin
+fence transmit [concat $select_cells $branch [transmit_flops]] \
   [list [expr {$centre_x - $transmit_reach}] [expr {$core_ury - $transmit_depth}] [expr {$centre_x + $transmit_reach}] $core_ury]
 
 # Hold the receive capture flops under their cluster's pins

@@ -104,7 +104,10 @@ proc stand_in_clock_trunk {buffer_cell} {
       lappend loads $pin
     }
   }
-  return [insert_buffer -buffer_cell $buffer_cell -load_pins $loads -buffer_name clock_trunk -net_name clock_trunk]
+  set block [ord::get_db_block]
+  lassign [[$block findInst [get_full_name [core_clock_root]]] getLocation] x y
+  set location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]]
+  return [insert_buffer -buffer_cell $buffer_cell -load_pins $loads -location $location -buffer_name clock_trunk -net_name clock_trunk]
 }
 
 # Hierarchy prefix and column of each root port, from its macros

@@ -226,7 +226,7 @@ proc scan_loads {net {depth 0}} {
     set master [[$inst getMaster] getName]
     if {[[$iterm getMTerm] getName] eq "SI" && [regexp {^SDF[HL]} $master]} {
       lappend loads $inst
-    } elseif {[regexp {^(BUF|INV|HB)} $master] && $depth < 8} {
+    } elseif {[regexp {^(BUF|INV|HB)} $master] && $depth < 32} {
       set loads [concat $loads [scan_loads [[$inst findITerm Y] getNet] [expr {$depth + 1}]]]
     }
   }
