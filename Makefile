@@ -14,6 +14,7 @@ include tools/tools.mk
 
 SIGNOFF_CONFIG := signoff/xdec.toml
 SIGNOFF_OUT ?= build/signoff-make
+SIGNOFF_JOBS ?= $(shell nproc)
 BENCH_CHECKS := lock,design,bench
 PLACED_DEF ?= build/pnr/3_place.def
 FINAL_TARGET ?= final
@@ -26,16 +27,16 @@ eqcheck: equivalence
 
 # Testbench on the RTL through sign-off
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) --out $(SIGNOFF_OUT)/bench
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only $(BENCH_CHECKS) --out $(SIGNOFF_OUT)/bench
 
 # Constraints and taps on the placed design
 early: $(PLACED_DEF)
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
 
 # Layout to GDS and the whole sign-off
 signoff: synth
 	$(MAKE) $(FINAL_TARGET)
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/full
 
 # Continuous integration
 # Steps run in order and the first failure ends the run.
