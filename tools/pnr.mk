@@ -9,14 +9,23 @@ PNR_THREADS ?= 8
 # (multicycle 0 for setup, -1 for hold), which the constraints explain.
 # STA-3438, the transmit window is written as -max -40 and -min 40 ps against the forwarded
 # clock, the form in which sign-off takes a window of 40 ps on either side of its edge.
-PNR_ALLOW ?= STA-9737,STA-9740,STA-3438
+# The check messages below pass only with exactly the count given, so that one more gap of
+# their kind stops the report again:
+# STA-9760 (check_setup, 5 inputs; report_checks, 1), the four resets are bounded by
+# set_max_delay alone, as asynchronous inputs with no port budget, and scan_clk has no
+# clock in functional mode.
+# STA-9761 and STA-9764 (1 output, 1 end), tx_fwd_clk is the forwarded clock's own port,
+# which carries its generated clock and so takes no output delay.
+# STA-9767 (2 pins), the forwarded-clock lane's mux meets the clock at its constant data
+# pins, which the lane's data checks cover.
+PNR_ALLOW ?= STA-9737,STA-9740,STA-3438,STA-9760:5 input port(s) missing set_input_delay,STA-9760:1 input(s) have no delay,STA-9761:1 output port(s) missing set_output_delay,STA-9764:1 unconstrained endpoint(s),STA-9767:2 data pin(s) beside a clock with no clock gating check
 
 # One stage: $(1) is the script in flow/, $(2) the name of its log
 layout_stage = cd $(CURDIR) && nice $(LAYPNR) -threads $(PNR_THREADS) -exit -log $(PNR_DIR)/$(2).log \
 	flow/$(1).tcl > /dev/null
 
 # A report that stops at what the constraints leave open or match nothing
-layout_report = cd $(CURDIR) && PNR_REPORT_HOOK=tools/hooks/report_checks.tcl nice $(LAYPNR) -threads $(PNR_THREADS) --no-guess --allow $(PNR_ALLOW) -exit \
+layout_report = cd $(CURDIR) && PNR_REPORT_HOOK=tools/hooks/report_checks.tcl nice $(LAYPNR) -threads $(PNR_THREADS) --no-guess --allow '$(PNR_ALLOW)' -exit \
 	-log $(PNR_DIR)/$(2).log flow/$(1).tcl > /dev/null
 
 # The floorplan and scan check: $(1) the scan netlist's DEF, $(2) the placed DEF, $(3) its report
