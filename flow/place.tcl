@@ -114,11 +114,17 @@ fence transmit [concat $select_cells $branch [transmit_flops]] \
   [list [expr {$centre_x - $transmit_reach}] [expr {$core_ury - $transmit_depth}] [expr {$centre_x + $transmit_reach}] $core_ury]
 
 # Hold the receive capture flops under their cluster's pins
-set half_span [expr {$transmit_pin_span / 2.0}]
-fence receive0 [receive_capture_flops 0] \
-  [list $core_llx [expr {$core_ury - $capture_depth}] [expr {$centre_x - $half_span}] $core_ury]
-fence receive1 [receive_capture_flops 1] \
-  [list [expr {$centre_x + $half_span}] [expr {$core_ury - $capture_depth}] $core_urx $core_ury]
+# The box spans the cluster's placed pins, so that no lane runs far along the edge.
+foreach cluster {0 1} {
+  set pin_xs {}
+  foreach port [get_ports [list rx${cluster}_valid rx${cluster}_data* rx_fwd_clk$cluster]] {
+    set box [[$block findBTerm [get_full_name $port]] getBBox]
+    lappend pin_xs [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+  }
+  set west [expr {max($core_llx, [tcl::mathfunc::min {*}$pin_xs] - $capture_margin)}]
+  set east [expr {min($core_urx, [tcl::mathfunc::max {*}$pin_xs] + $capture_margin)}]
+  fence receive$cluster [receive_capture_flops $cluster] [list $west [expr {$core_ury - $capture_depth}] $east $core_ury]
+}
 
 # Join the supply pins of the new cells
 global_connect

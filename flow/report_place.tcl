@@ -32,13 +32,12 @@ set summary [open $results_dir/reports/3_place_summary.rpt w]
 puts $summary [format "%-14s %10s %12s %8s" group wns_ps tns_ps failing]
 foreach clock [all_clocks] {
   set group [get_property $clock name]
+  set worst_path [find_timing_paths -path_group $group -path_delay max -group_path_count 1]
+  set worst [expr {$worst_path eq {} ? 0.0 : [[lindex $worst_path 0] slack] * 1e12}]
   set paths [find_timing_paths -path_group $group -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
-  set worst 0.0
   set total 0.0
   foreach path $paths {
-    set slack [expr {[$path slack] * 1e12}]
-    set worst [expr {min($worst, $slack)}]
-    set total [expr {$total + $slack}]
+    set total [expr {$total + [$path slack] * 1e12}]
   }
   puts $summary [format "%-14s %10.1f %12.1f %8d" $group $worst $total [llength $paths]]
 }

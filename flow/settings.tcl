@@ -75,6 +75,7 @@ set transmit_select_buffer BUFx12f_ASAP7_75t_R
 set transmit_reach 16.0
 set transmit_depth 10.0
 set capture_depth 8.0
+set capture_margin 4.0
 set transmit_vt SL
 set place_setup_margin 0.0
 

@@ -215,7 +215,11 @@ proc sampling {inst} {
 }
 
 # Trace the scan chains from scan_in to scan_out
-# Repairs may have put buffers into a chain, so the trace passes through them.
+# Repairs may have put buffers and inverters into a chain, so the trace passes through them.
+proc repeater {inst} {
+  set cell [get_cells [$inst getName]]
+  return [expr {[get_property $cell is_buffer] || [get_property $cell is_inverter]}]
+}
 proc scan_loads {net {depth 0}} {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -226,7 +230,7 @@ proc scan_loads {net {depth 0}} {
     set master [[$inst getMaster] getName]
     if {[[$iterm getMTerm] getName] eq "SI" && [regexp {^SDF[HL]} $master]} {
       lappend loads $inst
-    } elseif {[regexp {^(BUF|INV|HB)} $master] && $depth < 32} {
+    } elseif {$depth < 32 && [repeater $inst]} {
       set loads [concat $loads [scan_loads [[$inst findITerm Y] getNet] [expr {$depth + 1}]]]
     }
   }
@@ -235,7 +239,7 @@ proc scan_loads {net {depth 0}} {
 proc root_net {net} {
   for {set depth 0} {$depth < 8} {incr depth} {
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![regexp {^(BUF|HB|INV)} [[[$driver getInst] getMaster] getName]]} {
+    if {$driver eq "NULL" || ![repeater [$driver getInst]]} {
       break
     }
     set net [[[$driver getInst] findITerm A] getNet]
