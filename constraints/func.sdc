@@ -59,11 +59,14 @@ foreach cluster {0 1} {
 }
 
 # Transmit outputs at the pins
+# Each lane must switch within 40 ps of its forwarded-clock edge, so it may arrive up to
+# 40 ps after the edge (a negative maximum) and no earlier than 40 ps before it (a
+# positive minimum).
 set transmit_ports [get_ports {tx_valid tx_data*}]
-set_output_delay -clock tx_fwd_clk -max 40 $transmit_ports
-set_output_delay -clock tx_fwd_clk -min -40 $transmit_ports
-set_output_delay -clock tx_fwd_clk -clock_fall -max 40 -add_delay $transmit_ports
-set_output_delay -clock tx_fwd_clk -clock_fall -min -40 -add_delay $transmit_ports
+set_output_delay -clock tx_fwd_clk -max -40 $transmit_ports
+set_output_delay -clock tx_fwd_clk -min 40 $transmit_ports
+set_output_delay -clock tx_fwd_clk -clock_fall -max -40 -add_delay $transmit_ports
+set_output_delay -clock tx_fwd_clk -clock_fall -min 40 -add_delay $transmit_ports
 
 # Compare each transmit lane with the forwarded clock on the same edge
 # Data and forwarded clock leave the same launch stage together, so the lane is checked
@@ -71,6 +74,13 @@ set_output_delay -clock tx_fwd_clk -clock_fall -min -40 -add_delay $transmit_por
 # window of 40 ps on either side.
 set_multicycle_path 0 -setup -to $transmit_ports
 set_multicycle_path -1 -hold -to $transmit_ports
+
+# Pair each transmit edge with the forwarded-clock edge that leaves beside it
+# A lane switches on both core_clk edges, each through the select that also switches the
+# forwarded clock. The output delay of the other edge would pair a rising launch with a
+# falling forwarded-clock edge half a cycle away, which no lane ever sees.
+set_false_path -rise_from [get_clocks core_clk] -fall_to [get_clocks tx_fwd_clk]
+set_false_path -fall_from [get_clocks core_clk] -rise_to [get_clocks tx_fwd_clk]
 
 # Time the transmit lanes through the mux selects alone
 # Each lane mux passes its rising-half flop while core_clk is high and its falling-half
@@ -81,23 +91,20 @@ set transmit_muxes [get_cells *u_lane*.u_mux]
 set_false_path -through [get_pins -of_objects $transmit_muxes -filter "name == A2 || name == B2 || name == C1 || name == C2"] -to [get_ports {tx_fwd_clk tx_valid tx_data*}]
 
 # Check the mux data inputs against their selects
-# A data input must settle before the select edge that opens it and hold until the select
-# edge that closes it.
-set transmit_mux_data [get_pins -of_objects $transmit_muxes -filter "name == A2 || name == B2"]
+# A data input must settle 20 ps before the select edge that opens it and hold 20 ps past
+# the select edge that closes it. A data check measures from the related edge of its
+# launch cycle, half a cycle before the opening edge and one cycle before the closing
+# edge, so both margins carry one core period.
+set core_period 1000
+set open_margin [expr {20 - $core_period}]
+set close_margin [expr {20 + $core_period}]
 foreach mux $transmit_muxes {
     set name [get_full_name $mux]
-    set_data_check -rise_from [get_pins $name/A1] -to [get_pins $name/A2] -setup 20
-    set_data_check -fall_from [get_pins $name/A1] -to [get_pins $name/A2] -hold 20
-    set_data_check -rise_from [get_pins $name/B1] -to [get_pins $name/B2] -setup 20
-    set_data_check -fall_from [get_pins $name/B1] -to [get_pins $name/B2] -hold 20
+    set_data_check -rise_from [get_pins $name/A1] -to [get_pins $name/A2] -setup $open_margin
+    set_data_check -fall_from [get_pins $name/A1] -to [get_pins $name/A2] -hold $close_margin
+    set_data_check -rise_from [get_pins $name/B1] -to [get_pins $name/B2] -setup $open_margin
+    set_data_check -fall_from [get_pins $name/B1] -to [get_pins $name/B2] -hold $close_margin
 }
-
-# Move the data checks onto the select edges that open and close each input
-# A data check compares with the related edge of its launch cycle. Each input is launched
-# half a cycle before the select edge that opens it, and the edge that closes it launches
-# the next value, so setup moves one cycle on and hold moves onto the launch edge.
-set_multicycle_path 1 -setup -to $transmit_mux_data
-set_multicycle_path -1 -hold -to $transmit_mux_data
 
 # Root-port channels against the mean core_clk arrival
 set core_outside [at_mean_arrival core_clk]

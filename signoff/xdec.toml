@@ -1,10 +1,13 @@
 include = "signoff/xdec.limits.toml"
 design = "design.json"
 
+[vars]
+layout = "build/pnr/6_final"
+
 [files]
 synth = "build/syn/xdec.v"
-def = "build/pnr/6_final.def"
-gds = "build/pnr/6_final.gds"
+def = "$layout.def"
+gds = "$layout.gds"
 
 [[mode]]
 name = "func"
