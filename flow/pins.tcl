@@ -13,18 +13,24 @@ proc port_names {patterns} {
 set centre_x [expr {($core_llx + $core_urx) / 2.0}]
 set span_west [expr {$centre_x - $transmit_pin_span / 2.0}]
 set span_east [expr {$centre_x + $transmit_pin_span / 2.0}]
+set receive_west [expr {max($core_llx, $span_west - $receive_pin_span)}]
+set receive_east [expr {min($core_urx, $span_east + $receive_pin_span)}]
 set edge_groups [list \
-  top [list $core_llx $span_west] {rx0_* rx_fwd_clk0} \
-  top [list $span_east $core_urx] {rx1_* rx_fwd_clk1} \
+  top [list $receive_west $span_west] {rx0_*} \
+  top [list $span_east $receive_east] {rx1_*} \
   top [list $span_west $span_east] {tx_*} \
   left [list [expr {$queue_top + 1.0}] $core_ury] {cfg_* rst_* scan_*}]
 dict for {port edges} $column_edges {
   lappend edge_groups bottom $edges [list rp${port}_*]
 }
 
-# Place the core clock at the centre of the north edge
+# Place the core clock at the centre of the north edge, each forwarded clock amid its lanes
+# The receive clusters lie next to the transmit pins, each within a span of its own, so that
+# the capture flops' own clock branch stays short.
 place_pin -pin_name core_clk -layer $pin_ver_layer -location [list $centre_x $die_height] -force_to_die_boundary
-set placed core_clk
+place_pin -pin_name rx_fwd_clk0 -layer $pin_ver_layer -location [list [expr {$span_west - $receive_pin_span / 2.0}] $die_height] -force_to_die_boundary
+place_pin -pin_name rx_fwd_clk1 -layer $pin_ver_layer -location [list [expr {$span_east + $receive_pin_span / 2.0}] $die_height] -force_to_die_boundary
+set placed {core_clk rx_fwd_clk0 rx_fwd_clk1}
 
 # Constrain every other port to its stretch of edge
 foreach {edge span patterns} $edge_groups {

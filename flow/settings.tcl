@@ -50,6 +50,7 @@ set min_channel_width 30.0
 set pin_hor_layer M4
 set pin_ver_layer M5
 set transmit_pin_span 24.0
+set receive_pin_span 40.0
 set signal_layers M2-M7
 set clock_layers M4-M7
 
