@@ -87,7 +87,8 @@ package xdec_ref_pkg;
     bit           sent1;
     bit           optional;   // may be lost to a receive link reset
     bit           lost;       // never delivered
-    int           request;    // request completed by this word
+    int           request;    // read received with this word
+    int           completed;  // write completed by this word's data
     int           response;   // snoop answered by this word
   } word_t;
 
@@ -187,6 +188,7 @@ package xdec_ref_pkg;
     int min_write_latency;
     int max_snoop_latency;
     bit record_latency;
+    bit trace;
     int latency_limit;
     int latency_limit_mask;
     real period;
@@ -232,6 +234,10 @@ package xdec_ref_pkg;
         snoop_credits_total[p] = 0;
         snoops_sent_total[p] = 0;
         snoops_framed_total[p] = 0;
+        header_seen[p] = 0;
+        lines_seen[p] = 0;
+        requests_seen[p] = 0;
+        responses_seen[p] = 0;
       end
       for (int h = 0; h < 4096; h++) bucket[h].delete();
       foreach (entry_owner[e]) entry_owner[e] = -1;
@@ -352,6 +358,7 @@ package xdec_ref_pkg;
       w.optional = 0;
       w.lost = 0;
       w.request = -1;
+      w.completed = -1;
       w.response = -1;
       words.push_back(w);
       index = words.size() - 1;
@@ -361,7 +368,7 @@ package xdec_ref_pkg;
       if (held_write >= 0) begin
         requests[held_write].high = data;
         requests[held_write].word = index;
-        words[index].request = held_write;
+        words[index].completed = held_write;
         complete_request(held_write);
         held_write = -1;
         if (opcode == OPCODE_WRITE) begin
@@ -400,6 +407,8 @@ package xdec_ref_pkg;
 
       // Response field
       if (hdr[57]) words[index].response = take_response(index, int'(hdr[61:58]), hdr[63:62]);
+      if (trace && hdr[57]) $display("[%0d] trace: word %0d answers entry %0d result %0d (snoop %0d)", cycle, index,
+                                     hdr[61:58], hdr[63:62], words[index].response);
       return index;
     endfunction
 
@@ -456,8 +465,18 @@ package xdec_ref_pkg;
       return issue - edge_index(words[w].time0);
     endfunction
 
+    // From the later of the two halves, for runs whose clusters drift apart
+    function automatic int request_latency_later(int id, int issue);
+      int w;
+      real t;
+      w = requests[id].header_word;
+      t = words[w].time0 > words[w].time1 ? words[w].time0 : words[w].time1;
+      return issue - edge_index(t);
+    endfunction
+
     // Receive link reset: words not yet at the pins are dropped by the host, recent ones may be lost
     function void link_reset(int now);
+      if (trace) $display("[%0d] trace: link reset", now);
       link_reset_active = 1;
       link_reset_cycle = now;
       for (int w = words.size() - 1; w >= 0; w--) begin
@@ -497,13 +516,13 @@ package xdec_ref_pkg;
     endfunction
 
     function void mark_word(int w, bit lost);
-      int id;
-      id = words[w].request;
-      if (id >= 0) begin
-        if (lost) begin
-          drop_request(id);
-        end else begin
-          requests[id].optional = 1;
+      int ids[2];
+      ids[0] = words[w].request;
+      ids[1] = words[w].completed;
+      foreach (ids[i]) begin
+        if (ids[i] >= 0) begin
+          if (lost) drop_request(ids[i]);
+          else requests[ids[i]].optional = 1;
         end
       end
       if (lost && words[w].response >= 0) begin
@@ -660,9 +679,9 @@ package xdec_ref_pkg;
       check_rule4(id, p, c);
       if (requests[id].write) line_queue[p].push_back(id);
 
-      if (latency_limit > 0 && latency_limit_mask[p] && request_latency(id, c) > latency_limit)
+      if (latency_limit > 0 && latency_limit_mask[p] && request_latency_later(id, c) > latency_limit)
         fail($sformatf("port %0d: request %h took %0d cycles, above %0d", p, requests[id].addr,
-                       request_latency(id, c), latency_limit));
+                       request_latency_later(id, c), latency_limit));
       if (record_latency) begin
         int lat;
         lat = request_latency(id, c);
@@ -740,6 +759,7 @@ package xdec_ref_pkg;
       if (header_count[p] < 1)
         fail($sformatf("port %0d: snoop response issued with no header credit", p));
       snoops[pick].issue_cycle = c;
+      if (trace) $display("[%0d] trace: port %0d response entry %0d line %h", c, p, snoops[pick].entry, h[41:0]);
 
       // Rule 3a: every older request to the line has issued
       begin
@@ -750,8 +770,10 @@ package xdec_ref_pkg;
           o = bucket[hs][i];
           if (requests[o].word <= snoops[pick].response_word && !requests[o].optional &&
               (requests[o].issue_cycle < 0 || requests[o].issue_cycle >= c))
-            fail($sformatf("port %0d: response for line %h issued ahead of older request %h (port %0d)",
-                           p, snoops[pick].addr, requests[o].addr, requests[o].port));
+            fail($sformatf("port %0d: response for line %h (entry %0d, snoop sent at %0d, answer in word %0d) issued ahead of older request %h (port %0d, tag %h, word %0d, write %0d)",
+                           p, snoops[pick].addr, snoops[pick].entry, snoops[pick].frame_cycle,
+                           snoops[pick].response_word, requests[o].addr, requests[o].port, requests[o].tag,
+                           requests[o].word, requests[o].write));
         end
       end
     endfunction
@@ -832,6 +854,8 @@ package xdec_ref_pkg;
       if (!frame[49]) return;
       p = int'(frame[44:43]);
       e = int'(frame[48:45]);
+      if (trace) $display("[%0d] trace: frame entry %0d line %h opcode %0d owner %0d", c, e, frame[41:0], frame[44:42],
+                          entry_owner[e]);
       if (link_reset_active && c > link_reset_cycle + 3)
         fail("snoop sent during a receive link reset");
 
@@ -853,6 +877,13 @@ package xdec_ref_pkg;
           snoops[s].resend_allowed = 1;
         end
         resends_seen++;
+        return;
+      end
+
+      if (s >= 0 && snoops[s].issue_cycle >= 0 && frame[44:0] == {snoops[s].opcode, snoops[s].addr} &&
+          (snoop_queue[p].size() == 0 || frame[44:0] != {snoops[snoop_queue[p][0]].opcode, snoops[snoop_queue[p][0]].addr})) begin
+        fail($sformatf("entry %0d (line %h) sent again after its response issued at %0d", e, snoops[s].addr,
+                       snoops[s].issue_cycle));
         return;
       end
 

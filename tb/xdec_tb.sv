@@ -126,6 +126,7 @@ module xdec_tb;
   bit cfg_reset_active = 1;
   bit ports_enabled = 0;
   bit garbage = 0;
+  bit port_garbage = 0;
   bit control_in_flight = 0;
 
   // Host
@@ -311,6 +312,9 @@ module xdec_tb;
         drive_lanes(n, 0, half[79:0]);
       end
       wait_rx_posedge(n);
+
+      // A half popped just before a receive link reset is not sent
+      if (sending && !host_listening) sending = 0;
       if (sending) model.half_sent(n, word, $realtime);
       #(quarter);
       if (garbage) drive_lanes(n, rng.chance(50), half[159:80]);
@@ -464,15 +468,33 @@ module xdec_tb;
     return '0;
   endfunction
 
+  // An alias at port p where the decode allows one, else at any port
   function automatic logic [41:0] alias_for_port(logic [41:0] line, int p);
     logic [41:0] a;
-    for (int i = 0; i < 400; i++) begin
-      a = line_for_port(p);
-      a[11:0] = line_hash(line) ^ a[23:12] ^ a[35:24] ^ {6'b0, a[41:36]};
-      if (a != line && model.decode(a) == p && line_hash(a) == line_hash(line)) return a;
+    for (int k = 0; k < ROOT_PORTS; k++) begin
+      for (int i = 0; i < 200; i++) begin
+        a = line_for_port((p + k) % ROOT_PORTS);
+        a[11:0] = line_hash(line) ^ a[23:12] ^ a[35:24] ^ {6'b0, a[41:36]};
+        if (a != line && model.decode(a) == (p + k) % ROOT_PORTS && line_hash(a) == line_hash(line)) return a;
+      end
     end
-    fail($sformatf("bench: no alias found for port %0d", p));
+    fail("bench: no alias found");
     return '0;
+  endfunction
+
+  // A line whose hash matches no pending request and no snoop the bench knows of
+  function automatic logic [41:0] fresh_line(int p);
+    logic [41:0] a;
+    for (int i = 0; i < 400; i++) begin
+      bit clash;
+      a = line_for_port(p);
+      clash = model.bucket[line_hash(a)].size() != 0;
+      foreach (model.snoops[s]) if (model.snoops[s].issue_cycle < 0 && line_hash(model.snoops[s].addr) == line_hash(a)) clash = 1;
+      foreach (recent_lines[i]) if (line_hash(recent_lines[i]) == line_hash(a)) clash = 1;
+      if (!clash) return a;
+    end
+    fail("bench: no fresh line found");
+    return a;
   endfunction
 
   function automatic logic [41:0] any_line();
@@ -518,7 +540,7 @@ module xdec_tb;
       rp_data_credit[p] = 0;
       rp_snp_valid[p] = 0;
       rp_snp[p] = {rng.next(), rng.next()};
-      if (garbage) begin
+      if (port_garbage) begin
         rp_hdr_credit[p] = rng.chance(50);
         rp_data_credit[p] = rng.chance(50);
         rp_snp_valid[p] = rng.chance(50);
@@ -532,7 +554,9 @@ module xdec_tb;
         waiting_snoop[p] = -1;
       unused = model.header_count[p] + int'(credit_sampled_header[p]);
       give = unused < header_cap[p] && rng.chance(header_percent[p]);
-      if (hold_for_response[p] && waiting_snoop[p] >= 0) give = 0;
+      // A holding root port still leaves one credit at the slice, as the interface requires
+      if (hold_for_response[p] && waiting_snoop[p] >= 0 && model.snoops[waiting_snoop[p]].frame_cycle >= 0)
+        give = unused < 1;
       if (header_pulses[p] > 0) begin
         give = 1;
         header_pulses[p]--;
@@ -559,6 +583,8 @@ module xdec_tb;
         end else if (snoop_percent[p] > 0 && rng.chance(snoop_percent[p])) begin
           if (recent_lines.size() != 0 && rng.chance(snoop_recent_percent))
             it.addr = recent_lines[rng.below(recent_lines.size())];
+          else if (snoop_recent_percent == 0)
+            it.addr = fresh_line(rng.below(ROOT_PORTS));
           else
             it.addr = any_line();
           it.opcode_bit = rng.next() % 2;
@@ -622,8 +648,8 @@ module xdec_tb;
   task automatic cfg_check(logic [11:0] addr);
     logic [31:0] data;
     logic [31:0] expected;
-    expected = model.reg_read(addr);
     cfg_access(0, addr, 0, data);
+    expected = model.reg_read(addr);
     if (data !== expected) fail($sformatf("register %h reads %h, expected %h", addr, data, expected));
   endtask
 
@@ -800,8 +826,10 @@ module xdec_tb;
     host_todo.delete();
     generator_on = 0;
     garbage = with_garbage;
+    port_garbage = with_garbage;
     #(cycles * period * 1.002 - 1.2 * period);
     garbage = 0;
+    port_garbage = 0;
     #(1.2 * period);
     rst_core_n = 1;
     core_release_cycle = cycle;
@@ -993,6 +1021,7 @@ module xdec_tb;
     if (!$value$plusargs("period_ns=%f", period)) period = 1.0;
     rng = new(longint'(seed) * 7919 + 17);
     model = new(WINDOWS, longint'(seed), period);
+    model.trace = $test$plusargs("trace");
     watchdog_cycles = 200000;
     set_clocks();
     clocks_set = 1;

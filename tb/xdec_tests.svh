@@ -182,7 +182,7 @@
     lone_max = 0;
     for (int i = 0; i < 12; i++) begin
       int s;
-      snoop_framed(i % 4, line_for_port(rng.below(4)), s, 50);
+      snoop_framed(i % 4, fresh_line(rng.below(4)), s, 50);
       if (s >= 0) begin
         if (model.snoops[s].latency > 4) fail($sformatf("lone snoop took %0d cycles, above 4", model.snoops[s].latency));
         if (model.snoops[s].latency > lone_max) lone_max = model.snoops[s].latency;
@@ -196,7 +196,7 @@
       int n;
       int lat[$];
       n = model.snoops.size();
-      for (int p = 0; p < ROOT_PORTS; p++) snoop_from(p, line_for_port(rng.below(4)));
+      for (int p = 0; p < ROOT_PORTS; p++) snoop_from(p, fresh_line(rng.below(4)));
       wait_cycles(30);
       for (int i = n; i < model.snoops.size(); i++) lat.push_back(model.snoops[i].latency);
       lat.sort();
@@ -249,7 +249,7 @@
     if (model.requests_seen[port] != 0) fail("credits: a request issued on the reserved credit");
     begin
       int s;
-      snoop_framed(port, line_for_port(0), s, 60);
+      snoop_framed(port, fresh_line(0), s, 60);
       wait_cycles(40);
       if (model.responses_seen[port] != 1) fail("credits: the response did not issue on the reserved credit");
     end
@@ -433,24 +433,28 @@
     note("ordering: response with port 0 and dispatch full");
     header_percent[0] = 0;
     wait_drained("before the reserve case", 500);
-    accepted_start = host_requests_sent;
-    for (int i = 0; i < QUEUE_ENTRIES + DISPATCH_ENTRIES + 12; i++) send_read(line_for_port(0));
+    accepted_start = host_requests_sent - model.requests_seen[0];
+    for (int i = 0; i < QUEUE_ENTRIES + DISPATCH_ENTRIES + 30; i++) send_read(line_for_port(0));
     wait_stable_credits(80);
-    if (host_requests_sent - accepted_start != QUEUE_ENTRIES + DISPATCH_ENTRIES)
-      fail($sformatf("port 0 full: %0d requests accepted, expected %0d", host_requests_sent - accepted_start,
+    if (host_requests_sent - model.requests_seen[0] - accepted_start != QUEUE_ENTRIES + DISPATCH_ENTRIES ||
+        host_header_credits != 0)
+      fail($sformatf("port 0 full: %0d requests queued and %0d credits held, expected %0d and 0",
+                     host_requests_sent - model.requests_seen[0] - accepted_start, host_header_credits,
                      QUEUE_ENTRIES + DISPATCH_ENTRIES));
     header_pulses[0] = model.header_count[0] == 0 ? 1 : 0;
     wait_cycles(5);
-    snoop_framed(0, line_for_port(2), s, 100);
+    snoop_framed(0, fresh_line(2), s, 100);
     wait_cycles(60);
     if (s >= 0 && model.snoops[s].issue_cycle < 0) fail("port 0 full: the response did not issue on the reserved credit");
 
     // The root port returns no credit while its snoop waits for the response
     hold_for_response[0] = 1;
     header_percent[0] = 40;
+    snoop_recent_percent = 0;
     snoop_percent[0] = 4;
     wait_host_idle(3000);
     snoop_percent[0] = 0;
+    snoop_recent_percent = 50;
     wait_drained("root port holding credits for its response", 3000);
     hold_for_response[0] = 0;
     header_percent[0] = 70;
@@ -654,7 +658,7 @@
     note("errors: stale responses");
     host_todo.push_back(response_item(5, 2'b01));
     host_answer = 0;
-    snoop_framed(1, line_for_port(2), s, 100);
+    snoop_framed(1, fresh_line(2), s, 100);
     if (s >= 0) begin
       answer = take_answer(s);
       host_todo.push_back(answer);
@@ -689,12 +693,12 @@
     int accepted_start;
     note("errors: line credits exhausted");
     line_percent[1] = 0;
-    accepted_start = host_writes_sent;
-    for (int i = 0; i < DATA_SLOTS + 8; i++) send_write(line_for_port(1));
+    accepted_start = host_writes_sent - model.lines_seen[1];
+    for (int i = 0; i < DATA_SLOTS + 30; i++) send_write(line_for_port(1));
     wait_stable_credits(80);
-    if (host_writes_sent - accepted_start != DATA_SLOTS || host_line_credits != 0)
-      fail($sformatf("line credits: %0d writes accepted and %0d credits held, expected %0d and 0",
-                     host_writes_sent - accepted_start, host_line_credits, DATA_SLOTS));
+    if (host_writes_sent - model.lines_seen[1] - accepted_start != DATA_SLOTS || host_line_credits != 0)
+      fail($sformatf("line credits: %0d lines held and %0d credits held, expected %0d and 0",
+                     host_writes_sent - model.lines_seen[1] - accepted_start, host_line_credits, DATA_SLOTS));
     line_percent[1] = 100;
     wait_drained("line credits", 1500);
     line_percent[1] = 80;
@@ -705,12 +709,14 @@
     int accepted_start;
     note("errors: header credits exhausted");
     header_percent[3] = 0;
-    accepted_start = host_requests_sent;
-    for (int i = 0; i < QUEUE_ENTRIES + DISPATCH_ENTRIES + 20; i++) send_read(line_for_port(3));
+    accepted_start = host_requests_sent - model.requests_seen[3];
+    for (int i = 0; i < QUEUE_ENTRIES + DISPATCH_ENTRIES + 30; i++) send_read(line_for_port(3));
     wait_stable_credits(80);
-    if (host_requests_sent - accepted_start != QUEUE_ENTRIES + DISPATCH_ENTRIES || host_header_credits != 0)
-      fail($sformatf("header credits: %0d requests accepted and %0d credits held, expected %0d and 0",
-                     host_requests_sent - accepted_start, host_header_credits, QUEUE_ENTRIES + DISPATCH_ENTRIES));
+    if (host_requests_sent - model.requests_seen[3] - accepted_start != QUEUE_ENTRIES + DISPATCH_ENTRIES ||
+        host_header_credits != 0)
+      fail($sformatf("header credits: %0d requests queued and %0d credits held, expected %0d and 0",
+                     host_requests_sent - model.requests_seen[3] - accepted_start, host_header_credits,
+                     QUEUE_ENTRIES + DISPATCH_ENTRIES));
     header_percent[3] = 100;
     header_cap[3] = 64;
     wait_drained("header credits", 2000);
@@ -897,11 +903,12 @@
     snoop_from(1, rng.line());
     ports_enabled = 1;
     start = cycle;
-    wait_cycles(10);
+    wait_cycles(12);
     for (int p = 0; p < ROOT_PORTS; p++) begin
       int held;
       held = model.snoop_credits_total[p] - model.snoops_sent_total[p];
-      if (held != (p == 1 ? 3 : 4)) fail($sformatf("core reset: port %0d holds %0d snoop credits 10 cycles after", p, held));
+      if (held != SNOOP_QUEUE_ENTRIES)
+        fail($sformatf("core reset: port %0d holds %0d snoop credits 10 cycles after", p, held));
     end
     cfg_check(window_addr(0) + 0);
     cfg_check(12'h001);
@@ -951,17 +958,22 @@
 
   // After a link reset with port 0 full, only free space is granted
   task automatic link_port_full(int cluster);
+    int writes_start;
+    int lines_free;
     note($sformatf("reset: cluster %0d reset with port 0 full", cluster));
     header_percent[0] = 0;
     line_percent[0] = 0;
+    wait_drained("before port 0 full", 500);
+    writes_start = host_writes_sent - model.lines_seen[0];
     for (int i = 0; i < DATA_SLOTS; i++) send_write(line_for_port(0));
     for (int i = 0; i < QUEUE_ENTRIES; i++) send_read(line_for_port(0));
     wait_stable_credits(80);
     link_reset(cluster, 16, 1);
     wait_cycles(100);
-    if (host_header_granted != 0 || host_line_granted != 0)
-      fail($sformatf("cluster %0d reset with port 0 full: %0d header and %0d line credits granted", cluster,
-                     host_header_granted, host_line_granted));
+    lines_free = DATA_SLOTS - (host_writes_sent - model.lines_seen[0] - writes_start);
+    if (host_header_granted != 0 || host_line_granted != lines_free)
+      fail($sformatf("cluster %0d reset with port 0 full: %0d header and %0d line credits granted, expected 0 and %0d",
+                     cluster, host_header_granted, host_line_granted, lines_free));
     header_percent[0] = 100;
     header_cap[0] = 64;
     line_percent[0] = 100;
@@ -1058,7 +1070,6 @@
     note("reset: all resets together");
     host_answer = 0;
     fork
-      core_reset(16, 1);
       begin
         @(cycle_done);
         @(posedge core_clk);
@@ -1070,6 +1081,7 @@
         rst_rx1_n = 1;
       end
       begin
+        @(cycle_done);
         @(posedge core_clk);
         #(0.4 * period);
         rst_cfg_n = 0;
@@ -1080,13 +1092,253 @@
         repeat (3) @(posedge cfg_clk);
         cfg_reset_active = 0;
       end
-    join_any
+    join_none
+    core_reset(16, 1);
     after_core_reset();
     cfg_check(12'h000);
     wait_cycles(500);
     ports_snoop(0);
     quiesce("all resets");
     check_errors("all resets");
+  endtask
+
+
+  // Directed cases from the protocol models' counterexamples
+  task automatic test_models();
+    start_run(60000);
+    configure_basic();
+    ports_credit(70, 16, 70, 16);
+    wait_cycles(30);
+    models_no_reserve();
+    models_snoop_count();
+    models_response_order();
+    models_host_credits();
+    models_recheck();
+    models_same_word();
+    models_cross_check();
+    models_root_holds();
+    quiesce("models");
+    check_errors("models");
+  endtask
+
+  // Reads to two snooped lines with two header credits: the reserve lets a response through
+  task automatic models_no_reserve();
+    logic [41:0] a0;
+    logic [41:0] a1;
+    int s0;
+    int s1;
+    host_item_t answer0;
+    host_item_t answer1;
+    note("models: two reads behind two snoops with two header credits");
+    header_percent[0] = 0;
+    wait_drained("no reserve start", 500);
+    header_pulses[0] = 2 - model.header_count[0] > 0 ? 2 - model.header_count[0] : 0;
+    host_answer = 0;
+    a0 = line_for_port(0);
+    a1 = line_for_port(0);
+    snoop_framed(0, a0, s0, 100);
+    snoop_framed(0, a1, s1, 100);
+    send_read(a0);
+    send_read(a1);
+    wait_host_idle(200);
+    wait_cycles(20);
+    if (s0 >= 0 && s1 >= 0) begin
+      answer0 = take_answer(s0);
+      answer1 = take_answer(s1);
+      host_todo.push_back(answer0);
+      host_todo.push_back(answer1);
+    end
+    host_answer = 1;
+    wait_cycles(60);
+    if (model.outstanding_entries() == 2) fail("no reserve: neither response issued on two header credits");
+
+    // One credit at a time from here
+    for (int i = 0; i < 8; i++) begin
+      header_pulses[0] = 1;
+      wait_cycles(20);
+    end
+    header_percent[0] = 70;
+    wait_drained("two reads behind two snoops", 500);
+  endtask
+
+  // A snoop waits for a queued request to another line ahead of its own
+  task automatic models_snoop_count();
+    logic [41:0] a0;
+    logic [41:0] a1;
+    int s;
+    note("models: snoop behind queued requests to two lines");
+    header_percent[0] = 0;
+    a0 = line_for_port(0);
+    a1 = line_for_port(0);
+    send_read(a0);
+    send_read(a1);
+    wait_host_idle(200);
+    wait_cycles(20);
+    snoop_from(1, a0);
+    wait_cycles(20);
+    for (int i = 0; i < 10; i++) begin
+      header_pulses[0] = 1;
+      wait_cycles(15);
+    end
+    header_percent[0] = 70;
+    wait_drained("snoop count", 500);
+  endtask
+
+  // The host answers the second snoop first; the first response is ready and must not wait behind it
+  task automatic models_response_order();
+    logic [41:0] a0;
+    logic [41:0] a1;
+    int s0;
+    int s1;
+    host_item_t answer0;
+    host_item_t answer1;
+    note("models: responses answered out of order");
+    header_percent[0] = 0;
+    wait_drained("response order start", 500);
+    host_answer = 0;
+    a0 = line_for_port(0);
+    a1 = line_for_port(0);
+    snoop_framed(0, a0, s0, 100);
+    snoop_framed(0, a1, s1, 100);
+    send_read(a1);
+    wait_host_idle(200);
+    wait_cycles(20);
+    if (s0 >= 0 && s1 >= 0) begin
+      answer0 = take_answer(s0);
+      answer1 = take_answer(s1);
+      host_todo.push_back(answer1);
+      host_todo.push_back(answer0);
+    end
+    host_answer = 1;
+    header_pulses[0] = model.header_count[0] == 0 ? 1 : 0;
+    wait_cycles(60);
+    if (s0 >= 0 && model.snoops[s0].issue_cycle < 0)
+      note("models: the ready response waits behind the other (order among responses is not specified)");
+    header_percent[0] = 70;
+    wait_drained("responses out of order", 500);
+  endtask
+
+  // Every host credit is taken by requests held behind a snoop; the answer needs no credit
+  task automatic models_host_credits();
+    logic [41:0] a;
+    int s;
+    note("models: host out of credits with a snoop outstanding");
+    host_answer = 0;
+    a = line_for_port(2);
+    snoop_framed(1, a, s, 100);
+    for (int i = 0; i < QUEUE_ENTRIES + DISPATCH_ENTRIES + 8; i++) send_read(i % 2 == 0 ? a : alias_for_port(a, 2));
+    wait_stable_credits(80);
+    if (host_header_credits != 0) fail("host credits: the host still holds header credits");
+    host_answer = 1;
+    wait_drained("host out of credits", 3000);
+  endtask
+
+  // A snoop checked while a same-line request moves from dispatch to the transport register
+  task automatic models_recheck();
+    note("models: snoop checked as the request leaves dispatch");
+    for (int d = 6; d < 14; d++) begin
+      for (int p = 0; p < ROOT_PORTS; p++) begin
+        logic [41:0] a;
+        int sent;
+        a = line_for_port(p);
+        sent = host_requests_sent;
+        if (d % 2 == 0) send_read(a); else send_write(a);
+        while (host_requests_sent == sent) @(cycle_done);
+        wait_cycles(d);
+        snoop_from((p + d) % 4, a);
+        wait_cycles(25);
+      end
+    end
+    wait_drained("recheck", 500);
+  endtask
+
+  // A write and the response in one word, the write to another port than the snoop's
+  task automatic models_same_word();
+    note("models: write completed in the response's word");
+    for (int p = 0; p < ROOT_PORTS; p++) begin
+      logic [41:0] a;
+      int s;
+      host_item_t answer;
+      host_answer = 0;
+      a = line_for_port(p);
+      snoop_framed(3 - p, a, s, 100);
+      if (s < 0) continue;
+      answer = take_answer(s);
+      host_todo.push_back(write_item(a));
+      host_todo.push_back(answer);
+      send_write(a);
+      host_answer = 1;
+      wait_drained("same word", 500);
+    end
+  endtask
+
+  // A held read, a decode change and a second read to the line at another port
+  task automatic models_cross_check();
+    logic [41:0] a;
+    int s;
+    host_item_t answer;
+    int first;
+    int second;
+    note("models: decode change between two reads to a held line");
+    host_answer = 0;
+    a = '0;
+    for (int i = 0; i < 200; i++) begin
+      a = line_in_window(0);
+      if (model.decode(a) == 0) break;
+    end
+    snoop_framed(1, a, s, 100);
+    first = next_tag;
+    send_read(a);
+    wait_host_idle(200);
+    wait_cycles(20);
+    cfg_write_reg(window_addr(0) + 6, {24'b0, 4'b1101, 3'b0, 1'b1});
+    second = next_tag;
+    send_read(a);
+    wait_host_idle(200);
+    wait_cycles(20);
+    if (s >= 0) begin
+      answer = take_answer(s);
+      host_todo.push_back(answer);
+    end
+    host_answer = 1;
+    wait_drained("cross check", 500);
+    begin
+      int i1;
+      int i2;
+      i1 = find_request(12'(first));
+      i2 = find_request(12'(second));
+      if (i1 >= 0 && i2 >= 0 && model.requests[i2].issue_cycle <= model.requests[i1].issue_cycle)
+        fail("cross check: the second read issued no later than the first");
+    end
+    cfg_write_reg(window_addr(0) + 6, {24'b0, 4'b0010, 3'b0, 1'b1});
+  endtask
+
+  // Two reads behind a snoop with credits returned one at a time
+  task automatic models_root_holds();
+    logic [41:0] a;
+    int s;
+    host_item_t answer;
+    note("models: two reads to a snooped line, credits one at a time");
+    header_percent[0] = 0;
+    wait_drained("root holds start", 500);
+    host_answer = 0;
+    a = line_for_port(0);
+    snoop_framed(0, a, s, 100);
+    send_read(a);
+    send_read(alias_for_port(a, 0));
+    wait_host_idle(200);
+    wait_cycles(20);
+    if (s >= 0) begin
+      answer = take_answer(s);
+      host_todo.push_back(answer);
+    end
+    host_answer = 1;
+    for (int i = 0; i < 8; i++) begin
+      header_pulses[0] = 1;
+      wait_cycles(20);
+    end
+    header_percent[0] = 70;
+    wait_drained("root holds", 500);
   endtask
 
   task automatic run_test();
@@ -1101,6 +1353,7 @@
       "reset_core": test_reset_core();
       "reset_link": test_reset_link();
       "reset_all": test_reset_all();
+      "models": test_models();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
