@@ -8,7 +8,8 @@ credits. Back-invalidate snoops from the root ports go the other way. They are o
 queued requests and leave on the transmit lanes together with the upstream credits.
 
 The block is built flat in ASAP7 as one level, ``xdec``, at a 1.0 GHz core clock, with twelve kit
-macros and about 50,000 instances (an estimate until the first synthesis). The four root-port channels
+macros. It was planned at about 50,000 instances, and the first synthesis count set ``WINDOWS`` to 4
+(section Floorplan). The four root-port channels
 are RTL instances of one module, placed by region and not hardened, because every snoop and every new
 request compares against all four queues in the same cycle. With no hierarchy there is no flat-timing
 step.
@@ -114,7 +115,8 @@ A write header carries the low half of its line in the same word, and the high h
 word. At most one write therefore starts every two words, which is the stated rate of one request a
 cycle and one write line every two cycles. ``request_decode`` holds the write header until its high
 half is decoded, and the header enters dispatch in the same cycle as its second beat. A write counts as
-received with that second word.
+received with that second word. A read in the same word as that high half is sent to dispatch one cycle
+after the write, and while reads follow in every word each of them is one cycle late in the same way.
 
 The decode pipeline never stalls. Host requests are admitted by upstream credits, and the forwarded
 clocks share the core clock's reference, so the FIFOs always drain and snoop responses always reach the
@@ -138,9 +140,10 @@ ports 0 and 1 belong to bridge 0, ports 2 and 3 to bridge 1.
 
 Decode takes two cycles. In the first, all windows and the ranges of both bridges are compared in
 parallel, together with both parities of each. In the second, the window hit selects the bridge, and
-the bridge's range hit selects the port. ``WINDOWS`` is 8 and may be set from 4 to 12 after the first
-synthesis count. The address and mask compares of 8 windows and 8 ranges make the first stage 32
-comparators of 28 bits and 32 masked parity trees of 42 inputs, which fit one cycle.
+the bridge's range hit selects the port. ``WINDOWS`` can be set from 4 to 12, and it is 4, the value
+that the first synthesis count chose (section Floorplan). The address and mask compares of 4 windows
+and 8 ranges make the first stage 24 comparators of 28 bits and 24 masked parity trees of 42 inputs,
+which fit one cycle. Twelve windows would make it 40 of each.
 
 A request that hits no window, or whose chosen bridge has no range hit, is a miss. It is discarded with
 both data beats, never becomes pending, and its credits are returned. ``ERR_MISS`` counts it, and
@@ -184,7 +187,9 @@ the read port when a credit arrives, and the output register loads it from there
 A snoop response is routed by its tracker entry, not by address. It goes into the 16-entry response
 queue of the port that sent the snoop, which holds tracker entry numbers and so can never fill. The
 response header is built from the tracker entry (line address and snoop tag) and issues ahead of the
-request queue's head when rule 3a allows it.
+request queue's head when rule 3a allows it. The head response is staged in a register one cycle ahead
+of its issue, so a port issues at most one response every two cycles, and a request can take the cycle
+between two responses.
 
 Credits
 -------
@@ -209,9 +214,12 @@ responses, so requests can never use up the credits that a response needs. This 
 header-credit deadlock, in which a root port at zero credits waited for a response that waited for a
 credit.
 
-A credit captured at edge t can release an issue registered at edge t + 1, also with credits every
-cycle. The credit inputs arrive 650 ps into the cycle, so 350 ps remain (320 ps after uncertainty) to
-reach the input registers in the south band. From there the issue decision, the output register's load
+The credit inputs are registered at the pins, in the south band. A credit sampled at edge t is in the
+count that the issue decision reads in the next cycle, so it can release an issue registered at edge
+t + 1, also with credits every cycle. This meets the requirement that a credit received in one cycle
+can release an issue in the next. The credit inputs arrive 650 ps into the cycle, so 350 ps remain
+(320 ps after uncertainty) for the wire to the input register. From there the issue decision, the
+output register's load
 from the queue's read port and the next read address all fit in one cycle, and the next read's data
 (about 220 ps after the edge, an estimate from the typical-only macro view) arrive well before the next
 edge. A line takes two beats, so a line credit that arrives while the data bus sends a high half waits
@@ -225,9 +233,12 @@ Ordering
 A request is pending from the cycle it enters the dispatch queue until it issues to its root port. Its
 hash is in the dispatch queue's tags while it is there, and it is written into its port's
 ``pending_lines`` on the edge on which it leaves dispatch. Requests still in the receive and decode
-pipeline are not pending. The order of receipt is the word order at ``rx_align``. A write is received
-with its second word, and a request that is completed in the same word as a response counts as received
-before the response.
+pipeline are not pending. The order of receipt is the word order at ``rx_align``, and a write is
+received with its second word. In a word that carries a response, a write completed by that word counts
+as received before the response, and so does a read when the word completes no write. A read in the
+word that carries a write's high half enters dispatch one cycle after the write, so it counts as
+received after the response and may then wait for it under rule 3. This is allowed because the order
+of a read and a response in one word is free (interface document, section Ordering and conflicts).
 
 Rule 1 (snoop release)
    A snoop from root port p is checked when it reaches the head of its snoop queue. Checks are one a
@@ -253,10 +264,11 @@ Rule 3 (host requests to a tracked line)
 
 Rule 3a (response order)
    A response for entry e is routed by entry to the response queue of e's port. At its arrival, for
-   each port queue q, the slice records how many requests older than the response are destined for q
-   and match e's hash. The count covers the entries in q, the dispatch entries and the transport
-   register decoded to q, and a request that enters dispatch in the arrival cycle. It is zero if none
-   of them match. The count for q falls as q pops. The response may issue only when all its counts are
+   each port queue q, the slice records a count of the requests older than the response that are
+   destined for q. These are the entries in q, the dispatch entries and the transport register decoded
+   to q, and a request that enters dispatch in the arrival cycle, the transport register counted once.
+   If any of them matches e's hash, the count is all of them, and otherwise it is zero, so a match
+   only delays the response. The count for q falls as q pops. The response may issue only when all its counts are
    zero, and it then issues ahead of the request-queue head under the header-credit reserve. A
    write-back that the host sent before the response therefore always reaches the root port first. The
    tracker entry stays outstanding until the response has issued.
@@ -267,8 +279,9 @@ Rule 4 (cross-queue order after a decode change)
    ``decode_change``. Each port has a stale count, set at ``decode_change`` to the requests then in the
    port queue plus those in dispatch, transport and decode destined for it, and counted down as that
    port pops. With a match the request waits, and everything behind it waits, until the recorded number
-   of entries of each matching queue have issued. With no decode change since reset the check never
-   stalls, so one slow port cannot stop the others through hash aliases.
+   of entries of each matching queue have issued. While the stale count of any other port is not zero,
+   the check takes each dispatch head two extra cycles. With no decode change since reset it costs
+   nothing and never stalls, so one slow port cannot stop the others through hash aliases.
 
 A response for an entry that is not outstanding (free, or already answered) is dropped and counted in
 ``ERR_STALE_RSP``.
@@ -277,12 +290,25 @@ No cycle of waits can form. Order every request and response by receipt. Every w
 to an older one: the dispatch queue and each port queue are in order, rule 4 waits for older requests in
 other port queues, rule 3a makes a response wait for older requests, and rule 3, once the response has
 arrived, makes a request wait only for an older response. The other waits end outside the chain. Before
-its response arrives, rule 3 waits for the host, which answers every snoop without waiting for its own
-requests, and a response needs no upstream credit. A snoop waits under rule 1 for requests that were
-already pending at its check and under rule 2 for tracker entries, which free when responses issue, and
-nothing waits for a snoop's release. Credit waits end because the root ports return credits
-independently of their snoops, and the reserve keeps the last header credit for responses. The oldest
-blocked request or response can therefore always move, and the receive path never stalls.
+its response arrives, rule 3 waits for the host, which answers snoops in any order and never holds an
+answer behind a write-back that waits for an upstream credit, and a response needs no upstream credit.
+A snoop waits under rule 1 for requests that were already pending at its check and under rule 2 for
+tracker entries, which free when responses issue, and nothing waits for a snoop's release. Credit waits
+end because the root ports return header credits independently of their own snoops, and the reserve
+keeps the last header credit for responses when requests have used every other one. The oldest blocked
+request or response can therefore always move, and the receive path never stalls. The one exception
+is the hash alias case below.
+
+Known limitation
+~~~~~~~~~~~~~~~~
+
+Rule 3 compares 12-bit hashes. With a snoop outstanding for line L, sustained host traffic to a line
+that aliases L can fill the port queue and then the dispatch queue with requests that rule 3 holds. If
+the host then needs a header credit for the write-back that answers the snoop, no dispatch entry frees,
+no credit comes, and the slice deadlocks. An exact compare of the 42-bit line address against the
+tracker entry in rule 3 would remove the case. It was found by reasoning, it is not fixed, and the
+design review lists it as open. The pipeline model passes with aliased lines only because its host
+writes nothing back.
 
 Latency
 -------
@@ -305,16 +331,19 @@ queues.
      - 1
    * - window and bridge decode
      - 2
-   * - dispatch (a write waits one more for its high half)
-     - 1 to 2
-   * - transport south
+   * - dispatch and transport south
      - 1
    * - issue to the output register
      - 1
-   * - total (limit 12)
-     - 10 to 12
+   * - total for a read (limit 12)
+     - 9 to 10
 
-A read takes 10 to 11 cycles and a write 11 to 12, depending on the phase of the forwarded clock.
+A read takes 9 or 10 cycles, depending on the phase of the forwarded clock. A write enters dispatch
+with its second word, so with that word in the next cycle it takes one cycle more than a read (10 to
+11). A read deferred behind a completing write (section Receive word) also takes one more. The back
+end takes 2 edges from the decode output to the output register. A smoke simulation of the RTL gave 9
+edges for one read, and the testbench's latency run gives the measured maximum over its traffic
+(``bench_max_req_latency_cycles``, limit 12).
 
 Snoop latency runs from the edge that samples ``rp<n>_snp_valid`` to the edge at which the frame's
 first half is on ``tx_data``.
@@ -336,6 +365,8 @@ first half is on ``tx_data``.
    * - total (limit 7)
      - 4
 
+The snoop queue shows its input register as the head while the queue is empty, so the compare of a
+snoop that finds the queue empty starts in the cycle after it is sampled, which gives the 4-cycle path.
 A snoop is unconflicted when no pending line matches it, a tracker entry is free and at most three other
 snoops are ahead of it for the transmit slot. Checks and the transmit slot take one snoop a cycle, so
 four unconflicted snoops that arrive together leave at 4, 5, 6 and 7 cycles.
@@ -405,17 +436,27 @@ the 30 ps of setup uncertainty. A clock used as data earns no credit for shared 
 on each side of a path of length D spreads the lanes by about 0.1 D. The path from the ``core_clk`` pin
 to every transmit pin is therefore held to about 90 ps at SS, which spreads 9 ps.
 
-Each lane is two flops and a mux, and the forwarded-clock lane is the same stage with constant data.
-The mux select is the clock itself, driven from a short dedicated branch off the ``core_clk`` input
-buffer, so the pin switches at the select edge. Every lane uses the same cells, and the stage and its 42
-pins sit within about 20 um of ``core_clk``. The launch flops stay on the main tree. The mux shows a
-falling-edge flop while the select is high and a rising-edge flop while it is low, so that each flop
-changes while the mux shows the other input. This holds while the main tree's delay to the flops plus
-their clock-to-output delay lies between the select branch's delay and half a period more than it, and
-the data then settle well before the select edge. The flop-to-pin paths through the mux data inputs are
-excepted with that reason, and the mux data inputs are checked against the select instead. The
-forwarded-clock lane shows 1 while the select is high and 0 while it is low, and 0 in both phases while
-the core is in reset.
+Each lane is two flops, one ``AO222`` cell and one inverter, the same cells in all 42 lanes, and the
+forwarded-clock lane is the same stage with constant data. The rising half of the frame (bits 39 to 0)
+is held in a falling-edge flop and shown while the clock is high, and the falling half (bits 79 to 40)
+in a rising-edge flop shown while it is low. The cell forms clock and rising half, inverted clock and
+falling half, and the product of the two halves, and the third term keeps the pin from glitching at
+the select crossover when both halves are 1. The falling-edge flop samples the frame half a cycle after
+it changes, so the frame comes straight from a register.
+
+The select is the clock itself, driven from a short dedicated branch off the ``core_clk`` input buffer,
+so the pin switches at the select edge. The stage and its 42 pins sit within about 20 um of
+``core_clk``. The launch flops stay on the main tree, and each flop changes while the cell shows the
+other one. This holds while the main tree's delay to the flops plus their clock-to-output delay lies
+between the select branch's delay and half a period more than it, and the data then settle well before
+the select edge. The flop-to-pin paths through the cell's data inputs are excepted with that reason,
+and the data inputs are checked against the select instead. The forwarded-clock lane shows 1 while the
+select is high and 0 while it is low, and 0 in both phases while the core is in reset.
+
+A placed trial of the stage, an estimate at the placement stage before the clock tree, gives 98 to 152
+ps at SS from the ``core_clk`` pin to the transmit pins against the 90 ps budget. The four cells of the
+chain (clock mux, select buffer, select inverter and lane ``AO222``) take about 144 ps alone, so the
+chain is over the budget before any wire. This is open in the design review, finding 9.
 
 Root ports and control port
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -465,8 +506,11 @@ access pending when the core leaves reset is carried out then.
 
 Resending every unanswered entry settles the case in which a receive reset flushes a snoop response
 from the FIFOs. Without it the entry would stay outstanding and rule 3 would block the port for ever.
-The host discards the responses it owes for snoops received before its side of the reset and answers
-the resent ones, so every entry is answered once.
+The host never answers a snoop that it received before the end of the reset, and answers the resent
+ones, so every entry is answered once. Requests on the receive lanes at the reset are lost, and the
+host's link layer replays them, including a write-back owed for an outstanding snoop, ahead of its
+answer to the resent snoop. The response therefore still follows its write-back. The reset and the
+resend are not in the protocol models.
 
 Scan
 ----
@@ -488,32 +532,40 @@ Floorplan
 ---------
 
 The core is sized at 52% utilization, counting standard cells and macros over the core, from the scan
-netlist, and is twice as wide as tall. A register inventory gives about 19,000 flops and 11,500 um2 of
-cells. The hold registers add 1,024 flops, which the scan netlist will include.
+netlist, and is twice as wide as tall. The plan took its cell area from a register inventory of about
+19,000 flops.
+
+The first synthesis, at ``WINDOWS`` = 8, gave 88,960 cells and 25,060 flops, or about 103,000 placed
+instances with the taps and the repair buffers, far above the estimate of 50,000. ``WINDOWS`` is
+therefore set to 4, the value in its range nearest the estimate, which saves about 2,600 cells. The
+scan netlist at ``WINDOWS`` = 8 holds 15,700 um2 of cells rather than 11,500, so the first placement run sized the core
+at 335.9 x 167.9 um (die 340.2 x 172.3 um) instead of 310 x 155 um. The size below is that of the first
+placement run, and it will be restated after the synthesis at ``WINDOWS`` = 4.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 15 45
+   :widths: 34 10 28 28
 
    * - item
      - count
-     - area
+     - plan
+     - first placement run (``WINDOWS`` = 8)
    * - ``fakeram7_64x256`` (33.25 x 46.8 um)
      - 8
+     - 12,449 um2
      - 12,449 um2
    * - ``fakeregfile_128x64`` (8.36 x 33.6 um)
      - 4
      - 1,124 um2
-   * - standard cells (inventory estimate)
+     - 1,124 um2
+   * - standard cells
      -
-     - 11,500 um2
-   * - total at 52%
+     - 11,500 um2 (inventory estimate)
+     - 15,700 um2 (scan netlist)
+   * - core at 52%
      -
-     - 48,216 um2, so about 310 x 155 um (48,050 um2, 52.2%)
-
-Hold buffers at the 2,700 macro inputs, the trees and the taps may bring the placed total near 70,000
-instances, so the first synthesis count decides ``WINDOWS`` and the planned size. A 300 x 150 um core
-would start at 54 to 56%.
+     - 48,216 um2, about 310 x 155 um
+     - 56,300 um2, 335.9 x 167.9 um
 
 .. list-table::
    :header-rows: 1
@@ -523,7 +575,7 @@ would start at 54 to 56%.
      - y (um, approx.)
      - contents
    * - north
-     - 112 to 155
+     - 112 to the top (167.9)
      - receive capture and FIFOs below their pins (cluster 0 west, cluster 1 east), transmit and the
        core clock root at the centre, alignment, decode, dispatch, ordering, tracker and configuration
        registers
@@ -543,14 +595,15 @@ channel, the queue read sits next to the credit inputs, and each column's data m
 column's request queue. Column 0's queue macro is flush with the west edge and column 3's data macros
 with the east edge. West-edge pins stay above that queue macro.
 
-A column needs 74.6 um (8.36 + 33 + 33.25). Four columns take 298.4 um of the 310, and the extra 11.6
-um goes to the channels, so each column is 77.5 um wide with a 35.9 um channel.
+A column needs 74.6 um (8.36 + 33 + 33.25). The core width is shared equally between the four
+columns, and all width beyond 298.4 um goes to the channels. The first placement run gives columns of
+84.0 um with a 42.4 um channel, where the plan's 310 um gave 77.5 um and 35.9 um.
 
 .. list-table::
    :header-rows: 1
    :widths: 28 24 24 24
 
-   * - macro in column k (x0 = 77.5 k)
+   * - macro in column k (width w, x0 = k w)
      - x (um)
      - y (um)
      - orientation
@@ -559,18 +612,18 @@ um goes to the channels, so each column is 77.5 um wide with a 35.9 um channel.
      - 18 to 51.6
      - MY
    * - high-half data
-     - x0 + 44.25 to x0 + 77.5
+     - x0 + w - 33.25 to x0 + w
      - 18 to 64.8
      - R0
    * - low-half data
-     - x0 + 44.25 to x0 + 77.5
+     - x0 + w - 33.25 to x0 + w
      - 64.8 to 111.6
      - R0
 
 The coordinates are before snapping to the placement grid. The south edge carries 1,560 pins, 390 in
-each 77.5 um quarter, about one every 0.2 um, so they are spread over more than one layer. The west edge
-has 151 pins on the 103 um above column 0's queue macro, and the north edge 207 pins, the 42 transmit
-pins among them within about 20 um of ``core_clk``.
+each quarter of about 84 um, about one every 0.2 um, so they are spread over more than one layer. The
+west edge has 151 pins on the 116 um above column 0's queue macro, and the north edge 207 pins, the 42
+transmit pins among them within about 20 um of ``core_clk``.
 
 Write data cross from the north band into each channel. Snoops, tracker hashes and check results cross
 east and west over the macros on M6. Macro pins need room for hold buffers, and the macros are clocked a
@@ -658,5 +711,126 @@ scripts measure the rest.
 Decisions from the protocol models
 ----------------------------------
 
-The results of the message model and the pipeline model, and what their writer had to decide, will be
-added here when the models have been run.
+Two Murphi models check the ordering and credit rules at the smallest sizes at which requests collide,
+and ``make model`` runs them with Rumur outside CI. The whole target, with the configurations that must
+fail, takes 6 minutes 22 seconds, and no configuration runs for more than 77 seconds, so neither model
+was cut down.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 36 36 16
+
+   * - model
+     - covers
+     - leaves out
+     - passing runs
+   * - message model
+     - The host, the slice and one root port with two lines, with every message on an ordered channel
+       and a message that a state does not expect as an error. The slice is one request queue, the
+       snoop queue, 2 tracker entries and the response queue. It checks ownership, data, order of
+       requests to one line, and deadlock.
+     - The receive and decode pipeline and its timing, the split into dispatch and port queues (so
+       rule 4 does not apply), the two data beats, the limit of 7 credits a frame, both resets and the
+       resend, decode misses and protocol errors, read data back to the host, and hash aliases.
+     - 8,140,925 states in 51 s, and 12,177,333 in 77 s with the rules as written and a root
+       port that holds no credit
+   * - pipeline model
+     - The slice cycle by cycle: 2 dispatch entries, the transport register, two port queues of 2, the
+       snoop queue of root port 0 with the rule 1 counts and recheck, 2 tracker entries with the rule 3a
+       counts, the response queue and the root-port credits, with 3 requests, 2 snoops and a decode
+       change a run. It checks order, data, that no request is lost or issued twice, the snoop release
+       and response conditions, and that the empty state stays reachable.
+     - A host that is a cache (it writes nothing back and sends any request while dispatch has room),
+       so ownership is not checked. Snoops from the other root ports, the receive and decode latency,
+       the two data beats, the transmit frame and the resets.
+     - 220,099 states in 44 s, and 273,298 in 59 s with one hash for both lines
+
+The models had to decide these points, and the rules above follow them:
+
+* A request in the same receive word as a response is older than it, for rule 3 and for the rule 3a
+  counts. This covers a write whose high half shares the response's word. The design's later read in
+  such a word is the other order of a read and a response, which is free.
+* The rule 3a count of a port queue is its entries plus the dispatch and transport entries decoded to
+  it, with the transport register counted once. A count that takes it twice never reaches zero.
+* A snoop check records its counts after the issues of its own cycle.
+* A host that is snooped for a line with its own read in flight answers with a conflict result, and the
+  root port keeps the line held.
+* The host answers the snoops that it holds in any order.
+* In the base message model the root port holds a read to a line with its own snoop outstanding,
+  keeping that read's header credit, which is the only way a root port can keep a credit from a
+  response.
+
+They settled three rules for the host and the root ports, which the interface document states in
+section Rules for the link partner and the root ports:
+
+* A root port returns header credits independently of its own snoops and never withholds a request's
+  header credit while it waits for a snoop response. With that rule both models pass with the rules as
+  written. Without it, counterexamples 3, 4 and 10 below deadlock even with the one-credit reserve. The
+  reserve stays, because it lets responses through when requests have used every other credit.
+* The host answers snoops in any order and never holds an answer behind a write-back that waits for an
+  upstream credit (counterexample 5).
+* The host never answers a snoop that it received before the end of a receive link reset, and its link
+  layer replays the requests lost at the reset, a write-back owed for an outstanding snoop included,
+  ahead of its answer to the resent snoop (section Resets). The models do not contain the reset and
+  the resend.
+
+Each counterexample is a directed test for the testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 56 18
+
+   * - #
+     - configuration
+     - failing case
+     - testbench run
+   * - 1
+     - message model without the reserve
+     - Two reads that the root port holds behind its own snoops take both header credits, and neither
+       response can issue.
+     - bench run to be named
+   * - 2
+     - message model with rule 3 of the plan
+     - The write-back that the host sends before its response waits behind the response, which
+       reaches the root port first.
+     - bench run to be named
+   * - 3
+     - message model, rule 1 counting every entry, root port holding a read
+     - A snoop waits for an unrelated read behind the held read, and that read needs 2 header credits
+       with 1 left.
+     - bench run to be named
+   * - 4
+     - message model, in-order response queue, root port holding a read
+     - A response that waits for a read to its line blocks a ready response behind it while the held
+       read keeps one credit.
+     - bench run to be named
+   * - 5
+     - message model, host answering in order
+     - The host waits to send a write-back for its first snoop, which needs a header credit while rule
+       3 holds every queued request on its second snoop, so neither snoop is answered.
+     - bench run to be named
+   * - 6
+     - pipeline model without the recheck
+     - A snoop checked while a read to its line moves from dispatch to the transport register is
+       released while the read is still in its port queue.
+     - bench run to be named
+   * - 7
+     - pipeline model with rule 3 of the plan
+     - A write and the response in one word leave the write held, and the response issues ahead of it.
+     - bench run to be named
+   * - 8
+     - pipeline model, rule 3a not counting the arrival cycle
+     - The response issues ahead of a write that enters dispatch in the cycle of its arrival.
+     - bench run to be named
+   * - 9
+     - pipeline model without rule 4
+     - Two reads to one line, decoded to two ports on either side of a decode change, issue in the same
+       cycle with nothing ordering the second after the first.
+     - bench run to be named
+   * - 10
+     - pipeline model, root port holding a read
+     - The held first read keeps one header credit, the response waits under rule 3a for a second read
+       to the line, and that read needs 2 credits, so nothing drains.
+     - bench run to be named
+
+The models do not cover the hash alias deadlock of section Ordering, which was found by reasoning.
