@@ -329,10 +329,11 @@ header is dropped, its header and line credits are returned, and it is counted i
 earlier write goes on normally with this word's data as its high half. A reserved opcode is dropped,
 its header credit is returned, and it is counted in ``ERR_PROTOCOL``.
 
-A read is received with its word, and a write with the word that carries its high half. When one word
-completes a request and carries a response, the request counts as received before the response. A
-write-back that must reach the root port ahead of a snoop response must therefore have its high half in
-the response's word or in an earlier one.
+A read is received with its word, and a write with the word that carries its high half. When a word
+carries a response, a write completed by that word counts as received before the response. The order
+of the response and a read in the same word is free (see Ordering and conflicts). A write-back that
+must reach the root port ahead of a snoop response must therefore have its high half in the response's
+word or in an earlier one.
 
 Transmit lanes
 --------------
@@ -461,7 +462,8 @@ after that edge) only when:
 
 The last header credit is thus kept for snoop responses, and a response can always issue once the root
 port returns one credit. A credit sampled at edge t can release an issue at edge t + 1, also when
-credits arrive in every cycle, so a port sends one header a cycle under a steady credit stream.
+credits arrive in every cycle, so a port sends one header a cycle under a steady credit stream. A port
+issues at most one snoop response every two cycles, and a request can issue in the cycle between.
 
 Line credits work the same way without a reserve. The low beat of a line issues at edge t + 1 only when
 the line-credit count after edge t is at least 1 and the line's header issued at edge t or earlier. The
@@ -513,7 +515,7 @@ listed read 0.
    * - 0x000
      - ``ID``
      - RO
-     - 0x5844_0000 + ``WINDOWS`` x 256 + 0x01 (0x5844_0801 with 8 windows)
+     - 0x5844_0000 + ``WINDOWS`` x 256 + 0x01 (0x5844_0401 with the 4 windows built)
    * - 0x001
      - ``CONTROL``
      - RW
@@ -576,7 +578,7 @@ listed read 0.
      - the same seven registers as a window, with ``TARGET`` choosing the bridge's first (0) or second
        (1) root port
 
-Windows are numbered w = 0 to ``WINDOWS`` - 1 (``WINDOWS`` is 8, and can be set from 4 to 12), bridges
+Windows are numbered w = 0 to ``WINDOWS`` - 1 (``WINDOWS`` is 4, and can be set from 4 to 12), bridges
 b = 0, 1 and ranges r = 0 to 3. A write to an error count sets it to 0 whatever the data. When an event
 comes in the same cycle as that write, the count after it is 0 or 1, and which one is free. Every
 accepted write in 0x100 to 0x2FF counts as a decode change (see Ordering and conflicts), also one that
@@ -635,6 +637,10 @@ until its response has issued to the root port that sent the snoop.
      - A snoop response issues to its root port only after every request to L received before the
        response has issued, whichever port it goes to. Every request to L received after the response
        issues after it. A ready response issues ahead of the port's request queue.
+   * - read and response in one word
+     - Which of the two counts as received first is free. A read in a word that also carries a write's
+       high half counts as received after the response, and it may then wait for the response as the
+       rows above describe. A write completed by the response's word counts as received before it.
    * - write-back sent before a response
      - The header of a write to L that is received before the response for L (Receive lanes) issues
        before the response, also when the two go to different root ports. The write's data follow under line
@@ -674,18 +680,23 @@ The host (link partner) must:
 * send the same number of half words on both clusters
 * answer every snoop once, with the frame's tracker entry, without waiting for any of its own requests
   to complete (the slice holds the host's requests to that line until the response)
+* answer snoops in any order, and never hold an answer behind a write-back for another snoop that waits
+  for an upstream credit
 * send nothing while either receive cluster is in reset, and nothing after a reset until it has
   received a frame with ``tx_valid`` high
-* after a receive link reset, discard every response it owes for snoops that it received before its
-  side of the reset, and answer the snoops that the slice sends again
+* never answer a snoop that it received before the end of a receive link reset, because the slice
+  sends every unanswered entry again afterwards, and answer the snoops sent again
+* replay the requests on the receive lanes that a receive link reset lost (see Resets), including a
+  write-back owed for an outstanding snoop, ahead of its answer to that snoop sent again
 
 Each root port must:
 
 * reset with ``rst_core_n`` and start from zero credits held by the slice and zero snoop credits
 * send a snoop only with a snoop credit
 * order each write by its header, and match lines to write headers in the order the headers came
-* accept snoop responses past its own waiting requests, and return their header credits whatever the
-  state of its own snoops
+* accept snoop responses past its own waiting requests
+* return header credits independently of its own snoops, and never withhold a request's header credit
+  while it waits for a snoop response, because the reserve alone does not prevent a deadlock then
 * never leave more than 255 header or line credits unused at the slice
 
 Resets
@@ -743,10 +754,14 @@ queues.
    * - read request
      - the rising edge of ``rx_fwd_clk0`` that samples the header at the pins, both clusters sending the
        word in the same cycle, to the edge after which ``rp<n>_hdr_valid`` shows it
-     - 10 to 11, depending on the forwarded clock's phase
+     - 9 to 10, depending on the forwarded clock's phase
    * - write request
-     - the same, for the write header
-     - 11 to 12
+     - the same, for the write header, with its second word in the next cycle
+     - 10 to 11
+   * - read in a write's second word
+     - the same, for a read in the word that carries a write's high half, and for a read in each
+       following word while every word carries a read
+     - 10 to 11
    * - snoop
      - the edge at which ``rp<n>_snp_valid`` is sampled to the edge at which the frame's high-phase half
        appears on ``tx_data``
@@ -755,6 +770,7 @@ queues.
      - the same, for four unconflicted snoops sampled at one edge
      - 4, 5, 6 and 7
 
-A snoop is unconflicted when no pending request matches it, a tracker entry is free and at most three
-other snoops are ahead of it for the transmit slot. The slice accepts one request a cycle and one write
-line every two cycles.
+No request takes more than 12 cycles (the specification's limit), and the testbench's latency run
+reports the maximum that it measures. A snoop is unconflicted when no pending request matches it, a
+tracker entry is free and at most three other snoops are ahead of it for the transmit slot. The slice
+accepts one request a cycle and one write line every two cycles.
