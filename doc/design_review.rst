@@ -4,15 +4,16 @@ Design review
 The plan of the slice was reviewed before design work by working concrete cases through it and
 recomputing its budgets: area and pins against the floorplan, timing across boundaries and corners, the
 clock and power plans, and the ordering, credit and reset hazards. Every finding below has its failing
-case, the fix now in the specification, and the test or run that must show it. The outcome column is
-updated as those runs are made.
+case, the fix now in the specification or the reason for none, and the test or run that must show it.
+The outcome column is updated as those runs are made, and "open" means that no run has shown it yet.
+The counterexamples are numbered as in the specification, section Decisions from the protocol models.
 
 Plan review
 -----------
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 34 8 28 18 8
+   :widths: 4 30 8 26 18 14
 
    * - #
      - failing case
@@ -29,7 +30,7 @@ Plan review
        the edge on which it leaves dispatch. A snoop whose dispatch count is passed is compared again
        with the port queues (rule 1).
      - testbench ordering runs with both sequences, pipeline model with the transport stage
-     - open
+     - pipeline model passes, fails without the recheck (counterexample 6), bench open
    * - 2
      - A snoop response meets a full port queue (root port 0 withholding credits, dispatch full), or a
        dispatched request at the queue's single write port. Queued behind a held request to its line,
@@ -39,7 +40,7 @@ Plan review
        of the request head, and the tracker entry and the rule 3 hold last until the response has
        issued.
      - testbench run with a response while port 0 is full and dispatch writes port 0, message model
-     - open
+     - message model passes, bench open
    * - 3
      - Header credits every cycle to one port give one issue every two cycles, because the queue read
        lands after the output register needs it. A line credit waits for the low macro's read and
@@ -105,7 +106,8 @@ Plan review
        ``core_clk``, and a written exception for the flop-to-pin paths with the data checked against
        the select.
      - placed trial of the transmit stage before the full layout, lane report at SS and FF
-     - open
+     - open, placed trial misses: 98 to 152 ps at SS, the chain's four cells alone about 144 ps
+       (placement estimate before the clock tree)
    * - 10
      - The receive setup budget leaves data at most about 25 ps late, and capture flops on the shared
        cluster tree are clocked 100 to 130 ps after the pin, so the lanes sit at -65 to -95 ps.
@@ -122,7 +124,8 @@ Plan review
        channels. The first synthesis count sets ``WINDOWS`` and the size, and the macros are clocked
        slightly early to save hold buffers.
      - utilization check at the first floorplan, cell count of the first synthesis in the run table
-     - open
+     - 88,960 cells at 8 windows, so ``WINDOWS`` = 4. First placement run 335.9 x 167.9 um, to be
+       restated at 4 windows
 
 Ordering and reset cases
 ------------------------
@@ -131,93 +134,150 @@ A second reading of the ordering, credit and reset rules found these cases.
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 40 8 30 18
+   :widths: 4 30 8 26 18 14
 
    * - #
      - failing case
      - severity
-     - outcome
+     - fix
      - covered by
+     - outcome
    * - 12
      - The host evicts dirty line L and sends write W. The snoop for L found no pending match and was
        sent, W is held by rule 3, and the response issues ahead of W, so the device reads stale memory.
      - high
-     - Fixed in the specification by rules 3 and 3a. A request received before the response issues
-       ahead of it, and the response waits for every older request to its line.
+     - Rules 3 and 3a. A request received before the response issues ahead of it, and the response
+       waits for every older request to its line.
      - testbench write-back run, message model
+     - both models pass, both fail with rule 3 of the plan (counterexamples 2 and 7), bench open
    * - 13
      - Snoop responses share header credits with requests, so a root port at zero credits deadlocks
        while its requests wait for a response that waits for a credit.
      - high
-     - Settled by the header-credit reserve (a request needs 2, a response 1) and the root-port rule
-       in the interface document, section Rules for the link partner and the root ports.
+     - The header-credit reserve (a request needs 2, a response 1), and root ports that return header
+       credits independently of their own snoops and never withhold a request's credit while they
+       wait for a response.
      - testbench run with a root port that returns one credit at a time
+     - both models pass with the root-port rule. Without it counterexamples 3, 4 and 10 deadlock even
+       with the reserve. Bench open
    * - 14
      - A reset of one receive cluster flushes a snoop response from the FIFOs. The entry stays
        outstanding and rule 3 blocks its port for ever.
      - high
-     - Settled by resending every tracker entry whose response has not been received after the
-       receive link reset, and the host rule to discard owed responses and answer the resent snoops.
-     - testbench receive reset with responses in the FIFOs, message model
+     - Every tracker entry whose response has not been received is sent again after the receive link
+       reset, and the host answers only the snoops sent again.
+     - testbench receive reset with responses in the FIFOs
+     - open, not in the models
    * - 15
      - A drain and an incoming write need the single-port high-half macro in the same cycle.
      - high
-     - Settled by the drain's read priority and a 256-bit hold register per port that delays the
-       incoming high half by one cycle.
+     - The drain's read has priority, and a 256-bit hold register per port delays the incoming high
+       half by one cycle.
      - testbench sustained write workload, ``bench_wline_per_kcycle``
+     - open
    * - 16
      - Hash aliases in the cross-queue check let one slow port stop the other three.
      - medium
-     - Fixed in the specification by rule 4, which compares only with queues whose stale count after a
-       decode change is not zero.
+     - Rule 4 compares only with queues whose stale count after a decode change is not zero.
      - testbench run with aliased lines and one port without credits, with and without a decode change
+     - pipeline model passes with aliases, fails without rule 4 (counterexample 9), bench open
    * - 17
      - A request that hits no window or bridge range has no defined outcome.
      - medium
-     - Settled by the miss rule: the request is discarded with both beats, its credits are returned,
-       and it is counted in ``ERR_MISS`` with its address in ``MISS_ADDR_LO`` and ``MISS_ADDR_HI``.
+     - The miss rule: the request is discarded with both beats, its credits are returned, and it is
+       counted in ``ERR_MISS`` with its address in ``MISS_ADDR_LO`` and ``MISS_ADDR_HI``.
      - testbench miss run for reads and writes
+     - open
 
 Found while writing the specification
 -------------------------------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 40 8 30 18
+   :widths: 4 30 8 26 18 14
 
    * - #
      - failing case
      - severity
-     - outcome
+     - fix
      - covered by
+     - outcome
    * - 18
      - A transmit lane that shows a rising-edge launch flop while the select is high glitches, because
        the flop on the main tree changes about 350 ps after the edge, inside the phase in which it is
        shown.
      - high
-     - Fixed in the specification, section Pin timing. The high phase shows a falling-edge flop and the
-       low phase a rising-edge flop, each changing while the other is shown.
+     - The high phase shows a falling-edge flop and the low phase a rising-edge flop, each changing
+       while the other is shown (specification, section Pin timing).
      - sign-off check of the mux data inputs against the select, lane report at SS and FF
+     - open
    * - 19
      - The host sends a snoop response in the word of a write-back's header. The write enters dispatch
        only with its high half, after the response's rule 3a counts are taken, so the response
        overtakes the write-back.
      - high
-     - Fixed in the specification, section Ordering. A write counts as received with its second word,
-       and rule 3a counts a request that enters dispatch in the response's arrival cycle.
+     - A write counts as received with its second word, and rule 3a counts a request that enters
+       dispatch in the response's arrival cycle (specification, section Ordering).
      - testbench write-back runs with the response in each word of the write
+     - pipeline model passes, fails without the arrival cycle (counterexample 8), bench open
    * - 20
      - With low-half writes and drains both every two cycles and in phase, the low-half read ahead can
        only use the cycle just before a drain, and the register loads at the drain's own edge, so lines
        drain at half rate.
      - medium
-     - Fixed in the specification, section Dispatch and write data. A drain takes the low half straight
-       from the macro output in the cycle right after the read.
+     - A drain takes the low half straight from the macro output in the cycle right after the read
+       (specification, section Dispatch and write data).
      - testbench sustained write workload, ``bench_wline_per_kcycle``
+     - open
    * - 21
      - A reset of one receive cluster also resets the other cluster's domain, which cannot clear while
        that cluster's forwarded clock is stopped.
      - low
-     - Settled in the specification, section Resets. The minimum length counts cycles of both forwarded
-       clocks, and both must run.
+     - The minimum length counts cycles of both forwarded clocks, and both must run (specification,
+       section Resets).
      - testbench receive resets at the minimum length
+     - open
+
+Found by the protocol models and by reasoning
+---------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 26 18 14
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - outcome
+   * - 22
+     - A host that answers snoops in order waits to send the write-back for its first snoop, which needs
+       a header credit while rule 3 holds every queued request on its second snoop, so neither snoop is
+       answered (counterexample 5).
+     - high
+     - The host answers snoops in any order and never holds an answer behind a write-back that waits
+       for an upstream credit.
+     - message model, bench run to be named
+     - message model passes with the rule, bench open
+   * - 23
+     - At a receive link reset the host answers a snoop that was on the transmit lanes, and the slice
+       sends it again, so one entry gets two responses and the second may meet the entry after its
+       reuse. A write-back flushed from the FIFOs is lost, and the response to the resent snoop reaches
+       the root port ahead of the data.
+     - high
+     - The host never answers a snoop that it received before the end of the reset, and its link layer
+       replays the lost requests, a write-back owed for an outstanding snoop included, ahead of its
+       answer to the resent snoop.
+     - testbench receive reset with a snoop on the transmit lanes and a write-back in the FIFOs, bench
+       run to be named
+     - open, not in the models
+   * - 24
+     - Rule 3 compares 12-bit hashes. With a snoop outstanding for line L, sustained host traffic to a
+       line that aliases L fills the port queue and the dispatch queue with held requests. The
+       write-back that answers the snoop then finds no header credit, and the slice deadlocks.
+     - high
+     - None yet. An exact compare of the 42-bit line address against the tracker entry in rule 3 would
+       remove it. Listed in the specification, section Ordering, as a known limitation.
+     - bench run to be named
+     - open, not fixed
