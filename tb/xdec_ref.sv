@@ -542,7 +542,7 @@ package xdec_ref_pkg;
       unlist(id);
       p = requests[id].port;
       if (p < 0) return;
-      foreach (port_queue[p][i]) begin
+      for (int i = 0; i < port_queue[p].size(); i++) begin
         if (port_queue[p][i] == id) begin
           port_queue[p].delete(i);
           break;
@@ -554,7 +554,7 @@ package xdec_ref_pkg;
       int h;
       if (!requests[id].listed) return;
       h = line_hash(requests[id].addr);
-      foreach (bucket[h][i]) begin
+      for (int i = 0; i < bucket[h].size(); i++) begin
         if (bucket[h][i] == id) begin
           bucket[h].delete(i);
           break;
@@ -646,7 +646,7 @@ package xdec_ref_pkg;
 
       // Skip requests that a receive link reset may have lost
       pick = -1;
-      foreach (port_queue[p][i]) begin
+      for (int i = 0; i < port_queue[p].size(); i++) begin
         id = port_queue[p][i];
         if (request_matches(id, h)) begin
           pick = i;
@@ -724,7 +724,7 @@ package xdec_ref_pkg;
     function void check_rule4(int id, int p, int c);
       logic [11:0] h;
       h = line_hash(requests[id].addr);
-      foreach (bucket[h][i]) begin
+      for (int i = 0; i < bucket[h].size(); i++) begin
         int o;
         o = bucket[h][i];
         if (o != id && requests[o].port != p && requests[o].addr == requests[id].addr &&
@@ -765,10 +765,12 @@ package xdec_ref_pkg;
       begin
         logic [11:0] hs;
         hs = line_hash(snoops[pick].addr);
-        foreach (bucket[hs][i]) begin
+        for (int i = 0; i < bucket[hs].size(); i++) begin
           int o;
           o = bucket[hs][i];
-          if (requests[o].word <= snoops[pick].response_word && !requests[o].optional &&
+          // A read in the response's own word may go either side of it
+          if ((requests[o].word < snoops[pick].response_word ||
+               (requests[o].word == snoops[pick].response_word && requests[o].write)) && !requests[o].optional &&
               (requests[o].issue_cycle < 0 || requests[o].issue_cycle >= c))
             fail($sformatf("port %0d: response for line %h (entry %0d, snoop sent at %0d, answer in word %0d) issued ahead of older request %h (port %0d, tag %h, word %0d, write %0d)",
                            p, snoops[pick].addr, snoops[pick].entry, snoops[pick].frame_cycle,
@@ -923,7 +925,7 @@ package xdec_ref_pkg;
       begin
         logic [11:0] h;
         h = line_hash(snoops[s].addr);
-        foreach (bucket[h][i]) begin
+        for (int i = 0; i < bucket[h].size(); i++) begin
           int o;
           o = bucket[h][i];
           if (!requests[o].optional && word_pin_cycle(requests[o].word) + PENDING_BY <= snoops[s].capture_cycle + 1 &&
@@ -951,7 +953,7 @@ package xdec_ref_pkg;
     // Everything sent has arrived
     function automatic bit drained();
       for (int p = 0; p < PORTS; p++) begin
-        foreach (port_queue[p][i]) if (!requests[port_queue[p][i]].optional) return 0;
+        for (int i = 0; i < port_queue[p].size(); i++) if (!requests[port_queue[p][i]].optional) return 0;
         if (line_queue[p].size() != 0 || high_beat_due[p] >= 0) return 0;
         if (snoop_queue[p].size() != 0) return 0;
       end

@@ -4,7 +4,8 @@
 module xdec_tb;
   import xdec_ref_pkg::*;
 
-  localparam int WINDOWS = 8;
+  // The specification's built window count, checked against ID in the control run
+  localparam int SPEC_WINDOWS = 4;
   localparam int ROOT_PORTS = 4;
 
   localparam int ITEM_REQUEST = 0;
@@ -131,6 +132,11 @@ module xdec_tb;
 
   // Host
   host_item_t host_todo[$];
+  host_item_t word_item[int];      // write completed by each host word
+  host_item_t word_read[int];      // read in each host word
+  host_item_t held_item;           // write whose high half is not yet built
+  host_item_t host_todo_last;
+  bit host_replay = 1;
   owed_t host_owed[$];
   logic [159:0] half_queue0[$];
   logic [159:0] half_queue1[$];
@@ -387,6 +393,7 @@ module xdec_tb;
               data = it.low;
               host_high = it.high;
               host_high_due = 1;
+              held_item = it;
               host_header_credits--;
               host_line_credits--;
               host_writes_sent++;
@@ -397,6 +404,7 @@ module xdec_tb;
             hdr[56:0] = {it.tag, it.opcode, it.addr};
             host_header_credits--;
             host_requests_sent++;
+            host_todo_last = it;
             void'(host_todo.pop_front());
           end
         end
@@ -434,6 +442,8 @@ module xdec_tb;
     any = any || hdr[44:42] != 0 || hdr[57];
     if (!any) return;
     w = model.add_word(hdr, data);
+    if (in_high) word_item[w] = held_item;
+    if (hdr[44:42] == OPCODE_READ) word_read[w] = host_todo_last;
     half_queue0.push_back({data[95:0], hdr});
     half_word0.push_back(w);
     half_queue1.push_back(data[255:96]);
@@ -458,7 +468,7 @@ module xdec_tb;
     logic [41:0] a;
     for (int i = 0; i < 400; i++) begin
       int w;
-      w = rng.below(WINDOWS);
+      w = rng.below(model.windows);
       if (model.window[w].enable) begin
         a = line_in_window(w);
         if (model.decode(a) == p) return a;
@@ -801,6 +811,25 @@ module xdec_tb;
     half_word1.delete();
   endfunction
 
+  // Put back the requests of words that never reached the pins, in their order
+  function automatic void host_replay_lost();
+    host_item_t again[$];
+    int seen[int];
+    if (!host_replay) return;
+    for (int i = 0; i < half_word0.size(); i++) seen[half_word0[i]] = 1;
+    for (int i = 0; i < half_word1.size(); i++) seen[half_word1[i]] = 1;
+    foreach (seen[w]) begin
+      if (word_item.exists(w)) again.push_back(word_item[w]);
+      if (word_read.exists(w)) again.push_back(word_read[w]);
+    end
+    if (host_high_due) again.push_back(held_item);
+    for (int i = again.size() - 1; i >= 0; i--) begin
+      host_todo.push_front(again[i]);
+      host_requests_sent--;
+      if (again[i].opcode == OPCODE_WRITE) host_writes_sent--;
+    end
+  endfunction
+
   function automatic void root_ports_reset();
     for (int p = 0; p < ROOT_PORTS; p++) begin
       snoop_todo[p].delete();
@@ -852,6 +881,7 @@ module xdec_tb;
     if (n == 0) rst_rx0_n = 0; else rst_rx1_n = 0;
     link_reset_active = 1;
     link_reset_cycle = cycle;
+    host_replay_lost();
     host_reset();
     model.link_reset(cycle);
     garbage = with_garbage;
@@ -981,7 +1011,8 @@ module xdec_tb;
                  4'b1001, 1);
     write_region(window_addr(2), 28'h800, 28'h80F, '0, '0, 4'b1111, 1);
     write_region(window_addr(3), 28'h900, 28'h9FF, '0, '0, 4'b0000, 0);
-    write_region(window_addr(WINDOWS - 1), 28'hA00, 28'hA3F, 42'(1) << 3, 42'(1) << 4, 4'b0110, 1);
+    if (model.windows > 4)
+      write_region(window_addr(model.windows - 1), 28'hA00, 28'hA3F, 42'(1) << 3, 42'(1) << 4, 4'b0110, 1);
     write_region(range_addr(0, 0), 28'h000, 28'h1FF, 42'(1) << 7, '0, 4'b0010, 1);
     write_region(range_addr(0, 1), 28'h000, 28'hFFF, (42'(1) << 6) | (42'(1) << 33), 42'(1) << 12, 4'b0110, 1);
     write_region(range_addr(1, 0), 28'h100, 28'h2FF, (42'(1) << 5) | (42'(1) << 41), 42'(1) << 11, 4'b1100, 1);
@@ -1010,6 +1041,21 @@ module xdec_tb;
     host_listening = 1;
     ports_enabled = 1;
     note("resets released");
+    read_windows();
+  endtask
+
+  // Size the model from ID, so that decode checks follow the built window count
+  task automatic read_windows();
+    logic [31:0] id;
+    int count;
+    cfg_read(12'h000, id);
+    count = int'((id - 32'h5844_0001) >> 8);
+    if (id[31:16] !== 16'h5844 || id[7:0] !== 8'h01 || count < 4 || count > 12) begin
+      fail($sformatf("ID reads %h", id));
+      count = SPEC_WINDOWS;
+    end
+    model.windows = count;
+    note($sformatf("%0d windows", count));
   endtask
 
   // Tests
@@ -1020,7 +1066,7 @@ module xdec_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", period)) period = 1.0;
     rng = new(longint'(seed) * 7919 + 17);
-    model = new(WINDOWS, longint'(seed), period);
+    model = new(SPEC_WINDOWS, longint'(seed), period);
     model.trace = $test$plusargs("trace");
     watchdog_cycles = 200000;
     set_clocks();

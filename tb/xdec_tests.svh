@@ -175,8 +175,8 @@
     end
     note($sformatf("latency: reads %0d to %0d, writes %0d to %0d cycles", model.min_read_latency,
                    model.max_read_latency, model.min_write_latency, model.max_write_latency));
-    if (model.max_read_latency > 11) fail($sformatf("read latency %0d cycles, above 11", model.max_read_latency));
-    if (model.max_write_latency > 12) fail($sformatf("write latency %0d cycles, above 12", model.max_write_latency));
+    if (model.max_read_latency > 10) fail($sformatf("read latency %0d cycles, above 10", model.max_read_latency));
+    if (model.max_write_latency > 11) fail($sformatf("write latency %0d cycles, above 11", model.max_write_latency));
 
     // Lone snoops
     lone_max = 0;
@@ -742,22 +742,26 @@
   // Registers, enable and the control reset
   task automatic test_control();
     logic [11:0] unlisted[$];
+    logic [31:0] id;
     start_run(100000);
     note("control: reset values");
-    cfg_check(12'h000);
+    cfg_read(12'h000, id);
+    if (id !== 32'h5844_0001 + 32'(SPEC_WINDOWS * 256))
+      fail($sformatf("ID reads %h, expected %h for the %0d windows of the specification", id,
+                     32'h5844_0001 + 32'(SPEC_WINDOWS * 256), SPEC_WINDOWS));
     cfg_check(12'h001);
     check_status(0, 0);
     for (int a = 4; a < 9; a++) cfg_check(12'(a));
-    for (int a = 'h100; a < 'h100 + 8 * WINDOWS; a++) cfg_check(12'(a));
+    for (int a = 'h100; a < 'h100 + 8 * model.windows; a++) cfg_check(12'(a));
     for (int a = 'h200; a < 'h240; a++) cfg_check(12'(a));
 
     // Every read-write register
     note("control: read back");
-    for (int a = 'h100; a < 'h100 + 8 * WINDOWS; a++) if (a % 8 != 7) cfg_write_reg(12'(a), rng.next());
+    for (int a = 'h100; a < 'h100 + 8 * model.windows; a++) if (a % 8 != 7) cfg_write_reg(12'(a), rng.next());
     for (int a = 'h200; a < 'h240; a++) if (a % 8 != 7) cfg_write_reg(12'(a), rng.next());
-    for (int a = 'h100; a < 'h100 + 8 * WINDOWS; a++) cfg_check(12'(a));
+    for (int a = 'h100; a < 'h100 + 8 * model.windows; a++) cfg_check(12'(a));
     for (int a = 'h200; a < 'h240; a++) cfg_check(12'(a));
-    for (int a = 'h100; a < 'h100 + 8 * WINDOWS; a += 3) begin
+    for (int a = 'h100; a < 'h100 + 8 * model.windows; a += 3) begin
       cfg_write_reg(12'(a), 32'hFFFF_FFFF);
       cfg_check(12'(a));
     end
@@ -770,7 +774,7 @@
     note("control: unlisted addresses");
     unlisted = '{12'h000, 12'h002, 12'h003, 12'h005, 12'h006, 12'h009, 12'h00F, 12'h0FF, 12'h107,
                  12'h1FF, 12'h207, 12'h23F, 12'h240, 12'h2FF, 12'h300, 12'h801, 12'hFFF};
-    unlisted.push_back(12'h100 + 12'(8 * WINDOWS));
+    unlisted.push_back(12'h100 + 12'(8 * model.windows));
     foreach (unlisted[i]) begin
       cfg_write_reg(unlisted[i], 32'hFFFF_FFFF);
       cfg_check(unlisted[i]);
@@ -781,7 +785,7 @@
 
     // Credits only while enabled
     note("control: enable");
-    for (int a = 'h100; a < 'h100 + 8 * WINDOWS; a++) if (a % 8 == 6) cfg_write_reg(12'(a), 0);
+    for (int a = 'h100; a < 'h100 + 8 * model.windows; a++) if (a % 8 == 6) cfg_write_reg(12'(a), 0);
     for (int a = 'h200; a < 'h240; a++) if (a % 8 == 6) cfg_write_reg(12'(a), 0);
     configure_basic();
     ports_credit(80, 16, 80, 16);
@@ -1270,6 +1274,28 @@
       host_answer = 1;
       wait_drained("same word", 500);
     end
+
+    // A read to the line in the high-half word of another write, beside the response
+    note("models: read in the response's word, behind a completing write");
+    for (int p = 0; p < ROOT_PORTS; p++) begin
+      logic [41:0] a;
+      int s;
+      host_item_t answer;
+      host_item_t rd;
+      host_answer = 0;
+      a = line_for_port(p);
+      snoop_framed((p + 1) % 4, a, s, 100);
+      if (s < 0) continue;
+      answer = take_answer(s);
+      rd = read_item(p % 2 == 0 ? a : alias_for_port(a, p));
+      rd.with_response = 1;
+      rd.entry = answer.entry;
+      rd.result = answer.result;
+      host_todo.push_back(write_item(line_for_port((p + 2) % 4)));
+      host_todo.push_back(rd);
+      host_answer = 1;
+      wait_drained("read in the response's word", 500);
+    end
   endtask
 
   // A held read, a decode change and a second read to the line at another port
@@ -1341,6 +1367,44 @@
     wait_drained("root holds", 500);
   endtask
 
+  // Random mix: credit patterns, snoops against recent lines, glitches, decode changes between phases
+  task automatic test_mix();
+    start_run(60000);
+    configure_full();
+    glitch_percent = 4;
+    snoop_recent_percent = 60;
+    generator_alternate = 0;
+    generator_write_percent = 40;
+    for (int phase = 0; phase < 6; phase++) begin
+      note($sformatf("mix: phase %0d", phase));
+      for (int p = 0; p < ROOT_PORTS; p++) begin
+        header_percent[p] = rng.below(4) == 0 ? 5 + rng.below(20) : 40 + rng.below(61);
+        header_cap[p] = 2 + rng.below(40);
+        line_percent[p] = rng.below(4) == 0 ? 5 + rng.below(20) : 30 + rng.below(71);
+        line_cap[p] = 1 + rng.below(20);
+        snoop_percent[p] = rng.below(6);
+      end
+      host_answer_delay = rng.below(12);
+      generator_port_mask = phase % 3 == 2 ? 4'b0001 << rng.below(4) | 4'b0001 << rng.below(4) : 4'hF;
+      generator_on = 1;
+      wait_cycles(600 + rng.below(400));
+      generator_on = 0;
+      if (phase % 2 == 1) begin
+        ports_snoop(0);
+        ports_credit(80, 16, 80, 16);
+        quiesce("mix");
+        cfg_write_reg(window_addr(1) + 6, {24'b0, 4'(rng.next()), 3'b0, 1'b1});
+        cfg_write_reg(range_addr(0, 1) + 2, rng.next());
+      end
+    end
+    generator_port_mask = 4'hF;
+    ports_snoop(0);
+    ports_credit(80, 16, 80, 16);
+    quiesce("mix");
+    check_errors("mix");
+    check_status(0, 0);
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
@@ -1354,6 +1418,7 @@
       "reset_link": test_reset_link();
       "reset_all": test_reset_all();
       "models": test_models();
+      "mix": test_mix();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
