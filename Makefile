@@ -11,6 +11,8 @@ include tools/tools.mk
 -include tools/pnr.mk
 -include flow/flow.mk
 -include model/model.mk
+-include tools/checks.mk
+-include scripts/checks.mk
 
 SIGNOFF_CONFIG := signoff/xdec.toml
 SIGNOFF_OUT ?= build/signoff-make
