@@ -10,7 +10,10 @@ create_clock -name rx_fwd_clk0 -period 1000 [get_ports rx_fwd_clk0]
 create_clock -name rx_fwd_clk1 -period 1000 [get_ports rx_fwd_clk1]
 
 # Transmit forwarded clock
-create_generated_clock -name tx_fwd_clk -source [get_ports core_clk] -divide_by 1 [get_ports tx_fwd_clk]
+# The clock is followed through gates only, so that its latency is the select path through
+# its own lane mux. Traced through registers, the timer takes the path through the clock tree
+# and the lane's launch flop, about 300 ps late once the tree is built.
+create_generated_clock -name tx_fwd_clk -source [get_ports core_clk] -divide_by 1 -combinational [get_ports tx_fwd_clk]
 
 # Control clock
 create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
