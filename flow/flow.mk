@@ -4,6 +4,7 @@ PNR_DIR ?= build/pnr
 NETLIST ?= build/syn/xdec.v
 SDC ?= constraints/func.sdc
 PLACEMENT_PICTURE ?= doc/images/placement.png
+LAYOUT_PICTURE ?= doc/images/layout.png
 export PNR_DIR NETLIST SDC
 
 FLOW_COMMON := flow/settings.tcl flow/load.tcl
@@ -27,6 +28,13 @@ $(eval $(call stage_sum,3_report,$(FLOW_COMMON) flow/report_place.tcl $(SDC),$(P
 $(eval $(call stage_sum,3_transmit,$(FLOW_COMMON) flow/units.tcl flow/transmit_trial.tcl $(SDC),$(PNR_DIR)/3_place.def))
 $(eval $(call stage_sum,3_check,flow/settings.tcl scripts/check_floorplan.tcl $(SDC),$(PNR_DIR)/2_scan_swap.def $(PNR_DIR)/3_place.def))
 $(eval $(call stage_sum,3_picture,flow/settings.tcl flow/picture.tcl,$(PNR_DIR)/3_place.def))
+$(eval $(call stage_sum,4_cts,$(FLOW_COMMON) flow/units.tcl flow/stage_report.tcl flow/cts.tcl $(SDC),$(PNR_DIR)/3_place.def))
+$(eval $(call stage_sum,5_1_grt,$(FLOW_COMMON) flow/stage_report.tcl flow/global_route.tcl $(SDC),$(PNR_DIR)/4_cts.def))
+$(eval $(call stage_sum,5_2_route,$(FLOW_COMMON) flow/stage_report.tcl flow/route.tcl $(SDC),$(PNR_DIR)/5_1_grt.def))
+$(eval $(call stage_sum,6_final,$(FLOW_COMMON) flow/stage_report.tcl flow/finish.tcl $(SDC),$(PNR_DIR)/5_2_route.def))
+$(eval $(call stage_sum,6_gds,flow/gds.py,$(PNR_DIR)/6_final.def))
+$(eval $(call stage_sum,6_picture,flow/settings.tcl flow/picture.tcl,$(PNR_DIR)/6_final.def))
+$(eval $(call stage_sum,7_eco,$(FLOW_COMMON) flow/stage_report.tcl flow/eco.tcl $(SDC),$(PNR_DIR)/6_final.def))
 
 # Stages
 $(PNR_DIR)/1_floorplan.def: $(PNR_DIR)/1_floorplan.sum
@@ -44,6 +52,25 @@ $(PNR_DIR)/3_2_stitch.def: $(PNR_DIR)/3_2_stitch.sum
 $(PNR_DIR)/3_place.def: $(PNR_DIR)/3_place.sum
 	$(call layout_stage,detail_place,3_place)
 
+$(PNR_DIR)/4_cts.def: $(PNR_DIR)/4_cts.sum
+	$(call layout_stage,cts,4_cts)
+
+$(PNR_DIR)/5_1_grt.def: $(PNR_DIR)/5_1_grt.sum
+	$(call layout_stage,global_route,5_1_grt)
+
+$(PNR_DIR)/5_2_route.def: $(PNR_DIR)/5_2_route.sum
+	$(call layout_stage,route,5_2_route)
+
+$(PNR_DIR)/6_final.def: $(PNR_DIR)/6_final.sum
+	$(call layout_stage,finish,6_final)
+
+$(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_gds.sum
+	$(call layout_gds,$(PNR_DIR)/6_final.def,$@)
+
+# The ECO round on the routed database, run on demand
+$(PNR_DIR)/7_eco.def: $(PNR_DIR)/7_eco.sum
+	$(call layout_stage,eco,7_eco)
+
 # Reports, checks and pictures of the placement
 $(PNR_DIR)/reports/3_place.done: $(PNR_DIR)/3_report.sum
 	$(call layout_report,report_place,3_report)
@@ -58,7 +85,10 @@ $(PNR_DIR)/reports/check_floorplan.rpt: $(PNR_DIR)/3_check.sum
 $(PNR_DIR)/3_place.png: $(PNR_DIR)/3_picture.sum
 	$(call layout_picture,$(PNR_DIR)/3_place.def,$@,1200)
 
-.PHONY: floorplan place check-floorplan placement-picture FORCE
+$(PNR_DIR)/6_final.png: $(PNR_DIR)/6_picture.sum
+	$(call layout_picture,$(PNR_DIR)/6_final.def,$@,1200)
+
+.PHONY: floorplan place check-floorplan placement-picture cts route gds layout layout-picture eco FORCE
 FORCE:
 
 # A failed stage leaves no output that looks finished
@@ -74,3 +104,17 @@ check-floorplan: $(PNR_DIR)/reports/check_floorplan.rpt
 # Refresh the picture for the README from the last placement
 placement-picture: $(PNR_DIR)/3_place.png
 	$(call layout_picture,$(PNR_DIR)/3_place.def,$(PLACEMENT_PICTURE),600)
+
+cts: $(PNR_DIR)/4_cts.def
+
+route: $(PNR_DIR)/6_final.def
+
+gds: $(PNR_DIR)/6_final.gds
+
+layout: place gds $(PNR_DIR)/6_final.png
+
+eco: $(PNR_DIR)/7_eco.def
+
+# Refresh the routed picture for the README from the last layout
+layout-picture: $(PNR_DIR)/6_final.png
+	$(call layout_picture,$(PNR_DIR)/6_final.def,$(LAYOUT_PICTURE),600)

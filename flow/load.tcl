@@ -1,8 +1,18 @@
 # Design loading
 
-# Read the libraries
-foreach lib $slow_libs {
-  read_liberty $lib
+# Read the libraries, with the fast corner beside the slow one where a stage asks for it
+if {[info exists load_corners] && $load_corners eq "slow fast"} {
+  define_corners slow fast
+  foreach lib $slow_libs {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $fast_libs {
+    read_liberty -corner fast $lib
+  }
+} else {
+  foreach lib $slow_libs {
+    read_liberty $lib
+  }
 }
 
 # Read the design, from the netlist or from the previous stage

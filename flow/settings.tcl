@@ -29,6 +29,17 @@ foreach vt {RVT LVT SLVT} {
 foreach master $macro_masters {
   lappend slow_libs $platform_dir/lib/NLDM/$master.lib
 }
+# Kit views at the fast corner, for hold from the clock tree on
+set fast_libs {}
+foreach vt {RVT LVT SLVT} {
+  foreach group {AO_%s_FF_nldm_211120.lib.gz INVBUF_%s_FF_nldm_220122.lib.gz OA_%s_FF_nldm_211120.lib.gz
+                 SEQ_%s_FF_nldm_220123.lib SIMPLE_%s_FF_nldm_211120.lib.gz} {
+    lappend fast_libs $platform_dir/lib/NLDM/asap7sc7p5t_[format $group $vt]
+  }
+}
+foreach master $macro_masters {
+  lappend fast_libs $platform_dir/lib/NLDM/$master.lib
+}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
 set tap_master TAPCELL_ASAP7_75t_R
 
@@ -83,3 +94,17 @@ set place_setup_margin 0.0
 # Transmit trial
 set transmit_budget 90.0
 set clock_trunk_buffer BUFx24_ASAP7_75t_R
+
+# Clock tree
+set clock_wire_layer M5
+set clock_buffers {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_max_skew 40
+set capture_buffer BUFx12f_ASAP7_75t_L
+set capture_group_size 28
+set hold_margin 10
+
+# Routing
+set routing_adjustment 0.25
+set route_setup_floor -60.0
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

@@ -1,0 +1,33 @@
+# Detailed routing
+source flow/settings.tcl
+set load_from 5_1_grt
+set load_corners {slow fast}
+set ::clock_tree_built 1
+source flow/load.tcl
+set_propagated_clock [all_clocks]
+source flow/stage_report.tcl
+
+# Route the global guides again, since the database keeps no guides
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+global_route -congestion_report_file $results_dir/reports/5_2_congestion.rpt
+
+# Route in detail
+detailed_route -output_drc $results_dir/reports/5_2_route_drc.rpt -verbose 1
+set violations [detailed_route_num_drvs]
+puts "route: $violations violations after detailed routing"
+
+# Check antennas and mend any with bridges, then route again
+set antennas [check_antennas -report_file $results_dir/reports/5_2_antenna.rpt]
+puts "route: $antennas antenna violations"
+if {$antennas > 0} {
+  repair_antennas "" -jumper_only
+  detailed_route -output_drc $results_dir/reports/5_2_route_drc.rpt -verbose 1
+  set antennas [check_antennas -report_file $results_dir/reports/5_2_antenna.rpt]
+  puts "route: $antennas antenna violations after repair"
+}
+
+# Check the wiring
+check_wiring
+write_db $results_dir/5_2_route.odb
+write_def $results_dir/5_2_route.def
