@@ -3,6 +3,7 @@
 LAYPNR ?= laypnr
 OPENROAD ?= openroad
 PNR_THREADS ?= 8
+PYTHON_EXE ?= python3
 
 # Messages that the layout may pass under --no-guess, each with its reason:
 # STA-9737 and STA-9740, the transmit pins are compared on the launching edge on purpose
@@ -21,8 +22,12 @@ PNR_THREADS ?= 8
 PNR_ALLOW ?= STA-9737,STA-9740,STA-3438,STA-9760:5 input port(s) missing set_input_delay,STA-9760:1 input(s) have no delay,STA-9761:1 output port(s) missing set_output_delay,STA-9764:1 unconstrained endpoint(s),STA-9767:2 data pin(s) beside a clock with no clock gating check
 
 # One stage: $(1) is the script in flow/, $(2) the name of its log
-layout_stage = cd $(CURDIR) && nice $(LAYPNR) -threads $(PNR_THREADS) -exit -log $(PNR_DIR)/$(2).log \
-	flow/$(1).tcl > /dev/null
+# The wall time and peak memory of each stage go to its .time file.
+layout_stage = cd $(CURDIR) && nice /usr/bin/time -f '%e s wall, %M kB peak' -o $(PNR_DIR)/$(2).time \
+	$(LAYPNR) -threads $(PNR_THREADS) -exit -log $(PNR_DIR)/$(2).log flow/$(1).tcl > /dev/null
+
+# The GDS merge in KLayout: $(1) the routed DEF, $(2) the GDS
+layout_gds = cd $(CURDIR) && nice $(PYTHON_EXE) flow/gds.py $(1) $(2) xdec > $(PNR_DIR)/6_gds.log
 
 # A report that stops at what the constraints leave open or match nothing
 layout_report = cd $(CURDIR) && PNR_REPORT_HOOK=tools/hooks/report_checks.tcl nice $(LAYPNR) -threads $(PNR_THREADS) --no-guess --allow '$(PNR_ALLOW)' -exit \
