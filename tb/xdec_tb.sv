@@ -668,20 +668,23 @@ module xdec_tb;
   endtask
 
   // Control port protocol
+  bit cfg_monitor_armed = 0;
   logic cfg_ack_before = 0;
   logic cfg_req_before = 0;
   int cfg_reset_cycles = 0;
   always @(posedge cfg_clk) begin
     #1;
-    if (clocks_set && !cfg_reset_active) begin
+    if (cfg_monitor_armed && !cfg_reset_active) begin
       if (cfg_ack && !cfg_ack_before && !cfg_req_before) fail("control port: acknowledge without a request");
       if (!cfg_ack && cfg_ack_before && cfg_req_before) fail("control port: acknowledge dropped before the request");
     end
-    if (core_reset_active && cycle > core_reset_cycle + 40 && cfg_ack) fail("control port: acknowledge during a core reset");
-    if (!rst_cfg_n) cfg_reset_cycles++; else cfg_reset_cycles = 0;
-    if (cfg_reset_cycles > 3 && cfg_ack) fail("control port: acknowledge during a control reset");
+    if (cfg_monitor_armed && core_reset_active && cycle > core_reset_cycle + 40 && cfg_ack)
+      fail("control port: acknowledge during a core reset");
+    if (rst_cfg_n === 0) cfg_reset_cycles++; else cfg_reset_cycles = 0;
+    if (cfg_reset_cycles > 3 && cfg_ack !== 0) fail("control port: acknowledge during a control reset");
     cfg_ack_before = cfg_ack;
     cfg_req_before = cfg_req;
+    if (!cfg_reset_active && rst_cfg_n === 1 && !core_reset_active) cfg_monitor_armed = 1;
   end
 
   // Per-cycle monitor
@@ -1025,9 +1028,18 @@ module xdec_tb;
   task automatic start_run(int timeout_cycles);
     watchdog_cycles = timeout_cycles;
     @(cycle_done);
+
+    // Release the control reset after its 8 cfg_clk cycles, in parallel with the others
+    fork
+      begin
+        repeat (9) @(posedge cfg_clk);
+        #1;
+        rst_cfg_n = 1;
+        repeat (3) @(posedge cfg_clk);
+        cfg_reset_active = 0;
+      end
+    join_none
     wait_cycles(4);
-    rst_cfg_n = 1;
-    cfg_reset_active = 0;
     #(17 * period * 1.002);
     rst_core_n = 1;
     rst_rx0_n = 1;

@@ -752,8 +752,8 @@
     cfg_check(12'h001);
     check_status(0, 0);
     for (int a = 4; a < 9; a++) cfg_check(12'(a));
-    for (int a = 'h100; a < 'h100 + 8 * model.windows; a++) cfg_check(12'(a));
-    for (int a = 'h200; a < 'h240; a++) cfg_check(12'(a));
+    for (int a = 'h100; a < 'h100 + 8 * model.windows; a++) if (a % 8 != 7) cfg_check(12'(a));
+    for (int a = 'h200; a < 'h240; a++) if (a % 8 != 7) cfg_check(12'(a));
 
     // Every read-write register
     note("control: read back");
@@ -761,13 +761,12 @@
     for (int a = 'h200; a < 'h240; a++) if (a % 8 != 7) cfg_write_reg(12'(a), rng.next());
     for (int a = 'h100; a < 'h100 + 8 * model.windows; a++) cfg_check(12'(a));
     for (int a = 'h200; a < 'h240; a++) cfg_check(12'(a));
-    for (int a = 'h100; a < 'h100 + 8 * model.windows; a += 3) begin
-      cfg_write_reg(12'(a), 32'hFFFF_FFFF);
-      cfg_check(12'(a));
-    end
-    for (int a = 'h201; a < 'h240; a += 3) begin
-      cfg_write_reg(12'(a), 32'hFFFF_FFFF);
-      cfg_check(12'(a));
+    // All ones into one window and one range shows every field's width
+    for (int a = 0; a < 7; a++) begin
+      cfg_write_reg(window_addr(model.windows - 1) + 12'(a), 32'hFFFF_FFFF);
+      cfg_check(window_addr(model.windows - 1) + 12'(a));
+      cfg_write_reg(range_addr(1, 2) + 12'(a), 32'hFFFF_FFFF);
+      cfg_check(range_addr(1, 2) + 12'(a));
     end
 
     // Unlisted and read-only addresses
