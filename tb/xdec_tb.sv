@@ -980,13 +980,12 @@ module xdec_tb;
   // Configuration
   task automatic write_region(logic [11:0] base_addr, logic [27:0] base, logic [27:0] limit,
                               logic [41:0] mask0, logic [41:0] mask1, logic [3:0] target, bit enable);
-    cfg_write_reg(base_addr + 0, {4'b0, base});
-    cfg_write_reg(base_addr + 1, {4'b0, limit});
-    if (mask0[31:0] != 0) cfg_write_reg(base_addr + 2, mask0[31:0]);
-    if (mask0[41:32] != 0) cfg_write_reg(base_addr + 3, {22'b0, mask0[41:32]});
-    if (mask1[31:0] != 0) cfg_write_reg(base_addr + 4, mask1[31:0]);
-    if (mask1[41:32] != 0) cfg_write_reg(base_addr + 5, {22'b0, mask1[41:32]});
-    cfg_write_reg(base_addr + 6, {24'b0, target, 3'b0, enable});
+    logic [31:0] value[7];
+    value = '{{4'b0, base}, {4'b0, limit}, mask0[31:0], {22'b0, mask0[41:32]}, mask1[31:0], {22'b0, mask1[41:32]},
+              {24'b0, target, 3'b0, enable}};
+
+    // Write only what differs, with the enable last
+    for (int i = 0; i < 7; i++) if (i == 6 || model.reg_read(base_addr + 12'(i)) !== value[i]) cfg_write_reg(base_addr + 12'(i), value[i]);
   endtask
 
   function automatic logic [11:0] window_addr(int w);

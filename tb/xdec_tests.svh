@@ -826,12 +826,15 @@
     end
 
     // Control reset in the middle of an access
-    note("control: control reset during an access");
+    note("control: control reset during an access, in mid-traffic");
+    ports_snoop(2);
+    generator_on = 1;
+    wait_cycles(100);
     control_reset_during_access();
     cfg_check(12'h000);
     for (int a = 'h100; a < 'h108; a++) cfg_check(12'(a));
-    generator_on = 1;
-    wait_cycles(200);
+    wait_cycles(100);
+    ports_snoop(0);
     quiesce("control");
   endtask
 
