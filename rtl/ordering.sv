@@ -221,7 +221,10 @@ module ordering
     logic       response_accept;
     logic [3:0] response_entry;
 
-    assign response_accept = rsp_valid & entry_valid[rsp_entry] & ~entry_responded[rsp_entry] & ~entry_resend[rsp_entry];
+    // A response still in the decode pipeline when the link reset starts was sent before it, so it
+    // is taken during the reset even for an entry already marked for resend, and clears the mark.
+    assign response_accept = rsp_valid & entry_valid[rsp_entry] & ~entry_responded[rsp_entry]
+                           & (~entry_resend[rsp_entry] | link_rst);
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -320,7 +323,9 @@ module ordering
                 end
 
                 // Mark unanswered entries while the link is in reset
-                if (link_rst & entry_valid[e] & ~entry_responded[e]) begin
+                if (respond) begin
+                    entry_resend[e] <= 1'b0;
+                end else if (link_rst & entry_valid[e] & ~entry_responded[e]) begin
                     entry_resend[e] <= 1'b1;
                 end else if (send_resend & (resend_select == 4'(e))) begin
                     entry_resend[e] <= 1'b0;
