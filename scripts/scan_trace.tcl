@@ -39,6 +39,23 @@ if {[dict size $listed] != $scan_chain_count} {
   error "scan trace: $listing lists [dict size $listed] chains, not $scan_chain_count"
 }
 
+# Tell buffers and inverters by their Liberty function, whatever their names
+set kinds [dict create]
+proc cell_kind {master} {
+  global kinds
+  if {![dict exists $kinds $master]} {
+    set cell [get_lib_cells -quiet */$master]
+    set kind other
+    if {[llength $cell] == 1 && [get_property $cell is_buffer]} {
+      set kind buffer
+    } elseif {[llength $cell] == 1 && [get_property $cell is_inverter]} {
+      set kind inverter
+    }
+    dict set kinds $master $kind
+  }
+  return [dict get $kinds $master]
+}
+
 # Find the scan loads of a net through buffers and inverters
 # A load is the scan input of a flop, or a scan_out port behind a gate with one more
 # input. Each load comes with the parity of the inverters on its way.
@@ -74,9 +91,9 @@ proc scan_loads {net parity depth} {
     if {$output eq "NULL"} {
       continue
     }
-    if {[regexp {^(BUF|HB)} $master]} {
+    if {[cell_kind $master] eq "buffer"} {
       lappend found {*}[scan_loads $output $parity [expr {$depth + 1}]]
-    } elseif {[regexp {^INV} $master]} {
+    } elseif {[cell_kind $master] eq "inverter"} {
       lappend found {*}[scan_loads $output [expr {1 - $parity}] [expr {$depth + 1}]]
     } elseif {[regexp {^AND2} $master]} {
       # Keep only what reaches a scan_out port, as a functional AND gate may also load the net.
