@@ -1,7 +1,7 @@
 // Control port and register file
 
 module cfg_port #(
-    parameter int WINDOWS = 8
+    parameter int WINDOWS = 4
 ) (
     input  logic                     cfg_clk,
     input  logic                     cfg_rst,

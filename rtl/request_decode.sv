@@ -1,7 +1,7 @@
 // Request decode pipeline
 
 module request_decode #(
-    parameter int WINDOWS = 8
+    parameter int WINDOWS = 4
 ) (
     input  logic                     clk,
     input  logic                     rst,

@@ -1,7 +1,7 @@
 // Address window decoder
 
 module window_decode #(
-    parameter int WINDOWS = 8
+    parameter int WINDOWS = 4
 ) (
     input  logic                     clk,
     input  logic [41:0]              address,

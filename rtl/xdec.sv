@@ -1,7 +1,7 @@
 // Interleave decoder slice
 
 module xdec #(
-    parameter int WINDOWS = 8
+    parameter int WINDOWS = 4
 ) (
     // Receive clusters
     input  logic         rx_fwd_clk0,
