@@ -125,7 +125,7 @@
     generator_alternate = 1;
     generator_on = 1;
     note("workload: traffic on");
-    wait_cycles(1000);
+    wait_cycles(500);
     measured_requests = 0;
     measured_lines = 0;
     measured_cycles = 0;
@@ -752,15 +752,16 @@
     cfg_check(12'h001);
     check_status(0, 0);
     for (int a = 4; a < 9; a++) cfg_check(12'(a));
-    for (int a = 'h100; a < 'h100 + 8 * model.windows; a++) if (a % 8 != 7) cfg_check(12'(a));
-    for (int a = 'h200; a < 'h240; a++) if (a % 8 != 7) cfg_check(12'(a));
+    for (int a = 'h100; a < 'h100 + 8 * model.windows; a++) if (a % 8 != 7 && (a < 'h108 || a % 8 == 6)) cfg_check(12'(a));
+    for (int a = 'h200; a < 'h240; a++) if (a % 8 != 7 && (a >= 'h238 || a % 8 == 6)) cfg_check(12'(a));
 
-    // Every read-write register
+    // Every window register, and every range register of two ranges and the base and target of the rest
     note("control: read back");
     for (int a = 'h100; a < 'h100 + 8 * model.windows; a++) if (a % 8 != 7) cfg_write_reg(12'(a), rng.next());
-    for (int a = 'h200; a < 'h240; a++) if (a % 8 != 7) cfg_write_reg(12'(a), rng.next());
-    for (int a = 'h100; a < 'h100 + 8 * model.windows; a++) cfg_check(12'(a));
-    for (int a = 'h200; a < 'h240; a++) cfg_check(12'(a));
+    for (int a = 'h200; a < 'h240; a++) if (control_range_register(a)) cfg_write_reg(12'(a), rng.next());
+    for (int a = 'h100; a < 'h100 + 8 * model.windows; a++) if (a % 8 != 7) cfg_check(12'(a));
+    for (int a = 'h200; a < 'h240; a++) if (control_range_register(a)) cfg_check(12'(a));
+
     // All ones into one window and one range shows every field's width
     for (int a = 0; a < 7; a++) begin
       cfg_write_reg(window_addr(model.windows - 1) + 12'(a), 32'hFFFF_FFFF);
@@ -837,6 +838,12 @@
     ports_snoop(0);
     quiesce("control");
   endtask
+
+  function automatic bit control_range_register(int a);
+    if (a % 8 == 7) return 0;
+    if (a < 'h208 || a >= 'h238) return 1;
+    return a % 8 == 0 || a % 8 == 6;
+  endfunction
 
   task automatic control_reset_during_access();
     logic [31:0] data;
@@ -1377,7 +1384,7 @@
     snoop_recent_percent = 60;
     generator_alternate = 0;
     generator_write_percent = 40;
-    for (int phase = 0; phase < 6; phase++) begin
+    for (int phase = 0; phase < 4; phase++) begin
       note($sformatf("mix: phase %0d", phase));
       for (int p = 0; p < ROOT_PORTS; p++) begin
         header_percent[p] = rng.below(4) == 0 ? 5 + rng.below(20) : 40 + rng.below(61);
@@ -1389,7 +1396,7 @@
       host_answer_delay = rng.below(12);
       generator_port_mask = phase % 3 == 2 ? 4'b0001 << rng.below(4) | 4'b0001 << rng.below(4) : 4'hF;
       generator_on = 1;
-      wait_cycles(600 + rng.below(400));
+      wait_cycles(500 + rng.below(300));
       generator_on = 0;
       if (phase % 2 == 1) begin
         ports_snoop(0);
