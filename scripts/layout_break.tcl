@@ -88,6 +88,18 @@ switch $mode {
     error "layout break: unknown mode $mode"
   }
 }
+# Drop the signal routing
+# The fault moves or resizes cells under their wires, which extraction refuses, so the
+# copy is timed on wires estimated from its placement.
+set dropped 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr dropped
+  }
+}
+puts "layout break: dropped the wiring of $dropped nets"
+
 write_def $::env(BREAK_OUTPUT)
 set handle [open $::env(BREAK_OUTPUT).fault w]
 puts $handle $fault
