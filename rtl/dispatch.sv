@@ -50,6 +50,7 @@ module dispatch
     output logic            leave
 );
 
+    // The head register is one of the 32 entries, so the ring behind it holds 31
     localparam int RING = 31;
 
     typedef struct packed {
@@ -79,6 +80,12 @@ module dispatch
     logic                ring_empty;
 
     assign ring_empty = ring_count == 5'd0;
+
+    // Read the ring through 32 slots. The pointers wrap at 30, and the unused slot 31 reads 0
+    // so that the read never falls outside the ring.
+    entry_t [31:0] ring_slots;
+
+    assign ring_slots = {entry_t'('0), ring};
 
     // Stale counts of rule 4
     logic [3:0][7:0] stale;
@@ -117,7 +124,7 @@ module dispatch
     assign leave = head_leave | bypass;
     assign ring_write = req_valid & head_valid & ~(head_leave & ring_empty);
     assign head_load = head_leave | (~head_valid & req_valid & ~bypass);
-    assign head_next = (head_valid & ~ring_empty) ? ring[read_pointer] : incoming;
+    assign head_next = (head_valid & ~ring_empty) ? ring_slots[read_pointer] : incoming;
 
     for (genvar q = 0; q < 4; q++) begin : u_alloc
         assign alloc_valid[q] = head_leave ? (head.port == 2'(q)) : (bypass & (req_port == 2'(q)));
