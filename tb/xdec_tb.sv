@@ -618,12 +618,18 @@ module xdec_tb;
   // Control port master
   bit cfg_busy = 0;
 
+  realtime cfg_done_time = -1;
+
   task automatic cfg_access(bit write, logic [11:0] addr, logic [31:0] wdata, output logic [31:0] rdata);
     int waited;
-    @(posedge cfg_clk);
-    while (cfg_busy || cfg_reset_active) @(posedge cfg_clk);
+
+    // Start right after the previous access, which ended 1 ns after a cfg_clk edge
+    if ($realtime != cfg_done_time || cfg_busy) begin
+      @(posedge cfg_clk);
+      while (cfg_busy || cfg_reset_active) @(posedge cfg_clk);
+      #1;
+    end
     cfg_busy = 1;
-    #1;
     cfg_write = write;
     cfg_addr = addr;
     cfg_wdata = wdata;
@@ -648,6 +654,7 @@ module xdec_tb;
     if (cfg_ack) fail("control port: acknowledge stays high");
     control_in_flight = 0;
     cfg_busy = 0;
+    cfg_done_time = $realtime;
   endtask
 
   task automatic cfg_write_reg(logic [11:0] addr, logic [31:0] data);
