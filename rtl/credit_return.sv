@@ -16,7 +16,7 @@ module credit_return (
     // Free space
     input  logic [5:0]      dispatch_count,
     input  logic [3:0]      slot_taken,
-    input  logic [3:0][6:0] free_slots,
+    input  logic [3:0][6:0] free_slots_next,
 
     // Counts for this cycle's frame
     output logic [2:0]      header_credits,
@@ -31,15 +31,22 @@ module credit_return (
     logic [7:0] line_held;
     logic [7:0] line_inflight;
 
-    // Least free slots over the ports
+    // Register the least free slots over the ports from their next counts, so that the
+    // register equals the least of the current counts and the long path ends here
+    logic [6:0] least_west;
+    logic [6:0] least_east;
+    logic [6:0] least_next;
     logic [6:0] least_free;
 
-    always_comb begin
-        least_free = free_slots[0];
-        for (int q = 1; q < 4; q++) begin
-            if (free_slots[q] < least_free) begin
-                least_free = free_slots[q];
-            end
+    assign least_west = (free_slots_next[1] < free_slots_next[0]) ? free_slots_next[1] : free_slots_next[0];
+    assign least_east = (free_slots_next[3] < free_slots_next[2]) ? free_slots_next[3] : free_slots_next[2];
+    assign least_next = (least_east < least_west) ? least_east : least_west;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            least_free <= 7'd64;
+        end else begin
+            least_free <= least_next;
         end
     end
 

@@ -36,7 +36,7 @@ module port_channel
     input  logic [1:0]        wd_port,
     input  logic [255:0]      wd_data,
     output logic              slot_taken,
-    output logic [6:0]        free_slots,
+    output logic [6:0]        free_slots_next,
 
     // Response queue
     input  logic              response_push,
@@ -89,6 +89,7 @@ module port_channel
     logic [6:0] head_slot;
     logic [6:0] head_slot_next;
     logic [7:0] count;
+    logic [7:0] count_base;
     logic       transport_here;
     logic       request_issue;
 
@@ -111,7 +112,7 @@ module port_channel
             if (request_issue) begin
                 head_slot <= head_slot_next;
             end
-            count <= count + 8'(alloc_valid) - 8'(request_issue);
+            count <= request_issue ? count_base - 8'd1 : count_base;
         end
     end
 
@@ -155,7 +156,6 @@ module port_channel
     logic        present;
     logic        from_transport;
     logic        from_landing;
-    logic [7:0]  count_base;
     logic        next_one;
     logic        next_two;
     request_t    candidate;
@@ -271,6 +271,7 @@ module port_channel
 
     // Issue under header credits, keeping the last credit for responses
     logic [7:0] header_count;
+    logic [7:0] header_base;
     logic       header_one;
     logic       header_two;
     logic       request_ready;
@@ -282,12 +283,13 @@ module port_channel
     assign response_issue = response_ready & header_one;
     assign request_issue = request_ready & header_two;
     assign issue = response_issue | request_issue;
+    assign header_base = header_count + 8'(header_credit);
 
     always_ff @(posedge clk) begin
         if (rst) begin
             header_count <= 8'd0;
         end else begin
-            header_count <= header_count + 8'(header_credit) - 8'(issue);
+            header_count <= issue ? header_base - 8'd1 : header_base;
         end
     end
 
@@ -344,8 +346,10 @@ module port_channel
     logic [5:0] drain_slot;
     logic [5:0] drain_slot_after;
     logic [6:0] used;
+    logic [6:0] used_next;
     logic [6:0] full_lines;
     logic [6:0] header_lines;
+    logic [6:0] header_lines_base;
     logic [7:0] data_count;
     logic       low_valid;
     logic       low_pending;
@@ -380,8 +384,10 @@ module port_channel
     assign hold_load = high_arrive & drain;
     assign high_write = ~drain & (hold_valid | high_arrive);
 
+    assign header_lines_base = header_lines - 7'(drain);
     assign slot_taken = high_arrive;
-    assign free_slots = 7'd64 - used;
+    assign used_next = used + 7'(high_arrive) - 7'(drain);
+    assign free_slots_next = 7'd64 - used_next;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -401,9 +407,9 @@ module port_channel
                 fill_slot <= fill_slot + 6'd1;
             end
             drain_slot <= drain_slot_after;
-            used <= used + 7'(high_arrive) - 7'(drain);
+            used <= used_next;
             full_lines <= full_lines + 7'(high_write) - 7'(drain);
-            header_lines <= header_lines + 7'(request_issue & candidate_write) - 7'(drain);
+            header_lines <= (request_issue & candidate_write) ? header_lines_base + 7'd1 : header_lines_base;
             data_count <= data_count + 8'(data_credit) - 8'(drain);
             low_valid <= write_through | low_capture | (low_valid & ~drain);
             low_pending <= low_read;

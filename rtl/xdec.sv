@@ -331,7 +331,7 @@ module xdec #(
     logic [3:0]        match_a;
     logic [3:0]        match_b;
     logic [3:0]        slot_taken;
-    logic [3:0][6:0]   free_slots;
+    logic [3:0][6:0]   free_slots_next;
     logic [3:0][3:0]   response_head_entry;
     logic [3:0][63:0]  response_header;
     logic [3:0]        response_issued;
@@ -432,7 +432,7 @@ module xdec #(
         .wd_port               (wd_port),
         .wd_data               (wd_data),
         .slot_taken            (slot_taken[0]),
-        .free_slots            (free_slots[0]),
+        .free_slots_next       (free_slots_next[0]),
         .response_push         (response_push),
         .response_push_port    (response_push_port),
         .response_push_entry   (response_push_entry),
@@ -491,7 +491,7 @@ module xdec #(
         .wd_port               (wd_port),
         .wd_data               (wd_data),
         .slot_taken            (slot_taken[1]),
-        .free_slots            (free_slots[1]),
+        .free_slots_next       (free_slots_next[1]),
         .response_push         (response_push),
         .response_push_port    (response_push_port),
         .response_push_entry   (response_push_entry),
@@ -550,7 +550,7 @@ module xdec #(
         .wd_port               (wd_port),
         .wd_data               (wd_data),
         .slot_taken            (slot_taken[2]),
-        .free_slots            (free_slots[2]),
+        .free_slots_next       (free_slots_next[2]),
         .response_push         (response_push),
         .response_push_port    (response_push_port),
         .response_push_entry   (response_push_entry),
@@ -609,7 +609,7 @@ module xdec #(
         .wd_port               (wd_port),
         .wd_data               (wd_data),
         .slot_taken            (slot_taken[3]),
-        .free_slots            (free_slots[3]),
+        .free_slots_next       (free_slots_next[3]),
         .response_push         (response_push),
         .response_push_port    (response_push_port),
         .response_push_entry   (response_push_entry),
@@ -691,20 +691,20 @@ module xdec #(
 
     // Upstream credits
     credit_return u_credit (
-        .clk            (clk),
-        .rst            (rst),
-        .link_rst       (link_rst),
-        .enable         (ctrl_enable),
-        .hdr_received   (hdr_received),
-        .write_received (write_received),
-        .hdr_dropped    (hdr_dropped),
-        .write_dropped  (write_dropped),
-        .req_valid      (req_valid),
-        .dispatch_count (dispatch_count),
-        .slot_taken     (slot_taken),
-        .free_slots     (free_slots),
-        .header_credits (header_credits),
-        .line_credits   (line_credits)
+        .clk             (clk),
+        .rst             (rst),
+        .link_rst        (link_rst),
+        .enable          (ctrl_enable),
+        .hdr_received    (hdr_received),
+        .write_received  (write_received),
+        .hdr_dropped     (hdr_dropped),
+        .write_dropped   (write_dropped),
+        .req_valid       (req_valid),
+        .dispatch_count  (dispatch_count),
+        .slot_taken      (slot_taken),
+        .free_slots_next (free_slots_next),
+        .header_credits  (header_credits),
+        .line_credits    (line_credits)
     );
 
     // Transmit lanes
