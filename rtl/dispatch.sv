@@ -29,7 +29,8 @@ module dispatch
 
     // Transport register
     output logic [3:0]      transport_valid,
-    output logic [41:0]     transport_addr,
+    output logic [29:0]     transport_upper,
+    output logic [11:0]     transport_hash,
     output logic [2:0]      transport_opcode,
     output logic [11:0]     transport_tag,
 
@@ -53,8 +54,9 @@ module dispatch
     // The head register is one of the 32 entries, so the ring behind it holds 31
     localparam int RING = 31;
 
+    // An entry keeps address bits 41:12 and the line hash, from which the port rebuilds bits 11:0
     typedef struct packed {
-        logic [41:0] addr;
+        logic [29:0] upper;
         logic [2:0]  opcode;
         logic [11:0] tag;
         logic [1:0]  port;
@@ -63,7 +65,7 @@ module dispatch
 
     entry_t incoming;
 
-    assign incoming.addr = req_addr;
+    assign incoming.upper = req_addr[41:12];
     assign incoming.opcode = req_opcode;
     assign incoming.tag = req_tag;
     assign incoming.port = req_port;
@@ -306,7 +308,8 @@ module dispatch
     );
 
     always_ff @(posedge transport_clk) begin
-        transport_addr <= leaving.addr;
+        transport_upper <= leaving.upper;
+        transport_hash <= leaving.hash;
         transport_opcode <= leaving.opcode;
         transport_tag <= leaving.tag;
     end

@@ -18,7 +18,8 @@ module port_channel
 
     // Transport register
     input  logic              transport_valid,
-    input  logic [41:0]       transport_addr,
+    input  logic [29:0]       transport_upper,
+    input  logic [11:0]       transport_hash,
     input  logic [2:0]        transport_opcode,
     input  logic [11:0]       transport_tag,
 
@@ -63,10 +64,13 @@ module port_channel
     input  logic              rp_data_credit
 );
 
+    // A queued request holds its line hash in place of address bits 11:0, which are rebuilt
+    // from it at the output, so that the rule 3 compare takes the hash straight from the queue
     typedef struct packed {
         logic [11:0] tag;
         logic [2:0]  opcode;
-        logic [41:0] addr;
+        logic [29:0] upper;
+        logic [11:0] hash;
     } request_t;
 
     // Credit input registers
@@ -125,7 +129,8 @@ module port_channel
 
     assign transport_entry.tag = transport_tag;
     assign transport_entry.opcode = transport_opcode;
-    assign transport_entry.addr = transport_addr;
+    assign transport_entry.upper = transport_upper;
+    assign transport_entry.hash = transport_hash;
 
     rq_queue_ram u_rq_ram (
         .clk           (clk),
@@ -160,6 +165,7 @@ module port_channel
     logic        next_two;
     request_t    candidate;
     logic [11:0] candidate_hash;
+    logic [11:0] candidate_low;
     logic        candidate_write;
 
     assign count_base = count + 8'(alloc_valid);
@@ -179,7 +185,8 @@ module port_channel
     end
 
     assign candidate = from_transport ? transport_entry : (from_landing ? landing_entry : request_t'(read_data[56:0]));
-    assign candidate_hash = line_hash(candidate.addr);
+    assign candidate_hash = candidate.hash;
+    assign candidate_low = candidate.hash ^ candidate.upper[11:0] ^ candidate.upper[23:12] ^ {6'b0, candidate.upper[29:24]};
     assign candidate_write = candidate.opcode == OPCODE_WRITE;
 
     // Pending-line tags
@@ -304,7 +311,7 @@ module port_channel
         end else begin
             rp_hdr_valid <= issue;
             if (response_ready | present) begin
-                rp_hdr <= response_ready ? response_stage : {7'd0, candidate};
+                rp_hdr <= response_ready ? response_stage : {7'd0, candidate.tag, candidate.opcode, candidate.upper, candidate_low};
             end
             request_issued <= request_issue;
             response_issued <= response_issue;

@@ -341,7 +341,8 @@ module xdec #(
     logic [3:0]        alloc_valid;
     logic [11:0]       alloc_hash;
     logic [3:0]        transport_valid;
-    logic [41:0]       transport_addr;
+    logic [29:0]       transport_upper;
+    logic [11:0]       transport_hash;
     logic [2:0]        transport_opcode;
     logic [11:0]       transport_tag;
     logic [11:0]       rule4_hash;
@@ -392,7 +393,8 @@ module xdec #(
         .alloc_valid      (alloc_valid),
         .alloc_hash       (alloc_hash),
         .transport_valid  (transport_valid),
-        .transport_addr   (transport_addr),
+        .transport_upper  (transport_upper),
+        .transport_hash   (transport_hash),
         .transport_opcode (transport_opcode),
         .transport_tag    (transport_tag),
         .rule4_hash       (rule4_hash),
@@ -418,7 +420,8 @@ module xdec #(
         .queue_count           (queue_count[0]),
         .request_issued        (request_issued[0]),
         .transport_valid       (transport_valid[0]),
-        .transport_addr        (transport_addr),
+        .transport_upper       (transport_upper),
+        .transport_hash        (transport_hash),
         .transport_opcode      (transport_opcode),
         .transport_tag         (transport_tag),
         .rule4_hash            (rule4_hash),
@@ -477,7 +480,8 @@ module xdec #(
         .queue_count           (queue_count[1]),
         .request_issued        (request_issued[1]),
         .transport_valid       (transport_valid[1]),
-        .transport_addr        (transport_addr),
+        .transport_upper       (transport_upper),
+        .transport_hash        (transport_hash),
         .transport_opcode      (transport_opcode),
         .transport_tag         (transport_tag),
         .rule4_hash            (rule4_hash),
@@ -536,7 +540,8 @@ module xdec #(
         .queue_count           (queue_count[2]),
         .request_issued        (request_issued[2]),
         .transport_valid       (transport_valid[2]),
-        .transport_addr        (transport_addr),
+        .transport_upper       (transport_upper),
+        .transport_hash        (transport_hash),
         .transport_opcode      (transport_opcode),
         .transport_tag         (transport_tag),
         .rule4_hash            (rule4_hash),
@@ -595,7 +600,8 @@ module xdec #(
         .queue_count           (queue_count[3]),
         .request_issued        (request_issued[3]),
         .transport_valid       (transport_valid[3]),
-        .transport_addr        (transport_addr),
+        .transport_upper       (transport_upper),
+        .transport_hash        (transport_hash),
         .transport_opcode      (transport_opcode),
         .transport_tag         (transport_tag),
         .rule4_hash            (rule4_hash),
