@@ -31,39 +31,92 @@ $(SYNTH_NETLIST): $(SYN_DIR)/inputs.sha256
 	@sed -n '3,17p' $(SYN_DIR)/xdec.report.txt
 
 # Equivalence settings
-# eqcheck refuses paths through links and inputs in its working folder, so the job runs in
+# eqcheck refuses paths through links and inputs in its working folder, so each job runs in
 # the real build folder with its inputs one folder below.
 EQ_DIR := build/eq
 EQ_NETLIST ?= build/pnr/3_place.v
 EQ_THREADS := 4
-EQ_WALL_S := 2400
+EQ_RTL_WALL_S := 360
+EQ_LAYOUT_WALL_S := 240
 EQ_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,$(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
           $(foreach macro,$(MACRO_NAMES),$(KIT_LIB_DIR)/$(macro).lib)
 comma := ,
 space := $(subst x, ,x)
 EQ_LIB_LIST = $(subst $(space),$(comma)$(space),$(strip $(patsubst %,'%',$(EQ_LIBS))))
 EQ_REMOVED_PORTS := scan_out
+EQ_FAULT_CELL := AND2x2_ASAP7_75t_R
+EQ_FAULT_SWAP := OR2x2_ASAP7_75t_R
 
-# Prove the netlist equal to the RTL
+# Write a job file: $(1) template, $(2) folder, $(3) wall budget, $(4) extra sed edits
+eq_job = sed -e "s\#@LIBERTY@\#$(EQ_LIB_LIST)\#" -e "s\#@THREADS@\#$(EQ_THREADS)\#" -e "s\#@WALL@\#$(3)\#" $(4) \
+	    tools/eqcheck/$(1) > $(2)/job.yaml
+
+# Run a job in its real folder and keep its exit status: $(1) folder, $(2) step name
+eq_run = cd $$(readlink -f $(1)) && start=$$SECONDS && nice eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
+	grep -v 'search is at work' run.log | tail -12; echo "eqcheck: $(2) exit $$status after $$((SECONDS - start)) s"
+
+# Prove the placed netlist equal to the RTL in two steps
+# The RTL is proved equal to the synthesized netlist, then the synthesized netlist equal to
+# the placed one register by register. Each step is a full proof, so together they prove the
+# placed netlist equal to the RTL, as long as both steps read the same synthesized netlist.
+# A placed netlist left from another synthesis fails the second step within two minutes,
+# where a direct proof of such a pair ended undecided after 15.
+.PHONY: equivalence equivalence-rtl equivalence-layout equivalence-fault
+.NOTPARALLEL: equivalence
+equivalence: equivalence-rtl equivalence-layout
+	@if [ -f $(EQ_DIR)/layout/in/golden.v ] && ! cmp -s $(EQ_DIR)/rtl/in/net.v $(EQ_DIR)/layout/in/golden.v; then \
+	    echo "eqcheck: $(SYNTH_NETLIST) changed between the two steps, so they prove nothing together"; exit 1; \
+	fi
+	@echo "eqcheck: $(EQ_NETLIST) is equal to the RTL"
+
+# Prove the synthesized netlist equal to the RTL
+# The reference must be written from exactly the RTL that was synthesized, so the synthesis
+# stamp is checked again once the reference is written.
 # Scan is compared in functional mode: scan_en and scan_mode are held at 0 and the scan
 # outputs come off both designs. Several clocks need control_rule off, so glitches and
 # crossings are left to the crossings check of sign-off.
-equivalence: $(EQ_NETLIST) $(SYNTH_NETLIST)
-	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+equivalence-rtl: $(SYNTH_NETLIST)
+	@rm -rf $(EQ_DIR)/rtl && mkdir -p $(EQ_DIR)/rtl/in
 	@echo "eqcheck: reference from $(RTL_LIST)"
 	@gatesyn ref --top xdec $(addprefix --lib ,$(EQ_LIBS)) $(addprefix --remove-port ,$(EQ_REMOVED_PORTS)) \
-	    --findings $(EQ_DIR)/in/ref.findings -o $(EQ_DIR)/in/ref.v $(RTL_SOURCES) > $(EQ_DIR)/ref.log 2>&1 \
-	    || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
-	@echo "eqcheck: candidate $(EQ_NETLIST) without $(EQ_REMOVED_PORTS)"
-	@python3 tools/eqcheck/strip_ports.py xdec $(EQ_REMOVED_PORTS) < $(EQ_NETLIST) > $(EQ_DIR)/in/net.v
-	@cp -r $(SYN_DIR)/stages $(EQ_DIR)/in/stages
+	    --findings $(EQ_DIR)/rtl/in/ref.findings -o $(EQ_DIR)/rtl/in/ref.v $(RTL_SOURCES) > $(EQ_DIR)/rtl/ref.log 2>&1 \
+	    || { tail -20 $(EQ_DIR)/rtl/ref.log; exit 1; }
+	@sed '$$d' $(SYN_DIR)/inputs.sha256 | sha256sum --check --quiet > /dev/null 2>&1 \
+	    || { echo "eqcheck: the synthesis inputs changed since $(SYNTH_NETLIST) was written, so run again"; exit 1; }
+	@echo "eqcheck: candidate $(SYNTH_NETLIST) without $(EQ_REMOVED_PORTS)"
+	@python3 tools/eqcheck/strip_ports.py xdec $(EQ_REMOVED_PORTS) < $(SYNTH_NETLIST) > $(EQ_DIR)/rtl/in/net.v
+	@cp -r $(SYN_DIR)/stages $(EQ_DIR)/rtl/in/stages
 	@golden_x=free; \
-	if grep -q -E '^(x|undriven|full_case|parallel_case)\b' $(EQ_DIR)/in/ref.findings; then \
+	if grep -q -E '^(x|undriven|full_case|parallel_case)\b' $(EQ_DIR)/rtl/in/ref.findings; then \
 	    golden_x=dont_care; echo "eqcheck: the reference holds x, undriven nets or full cases, so golden_x is dont_care"; \
 	fi; \
-	sed -e "s#@LIBERTY@#$(EQ_LIB_LIST)#" \
-	    -e "s#@GOLDEN_X@#$$golden_x#" -e "s#@THREADS@#$(EQ_THREADS)#" -e "s#@WALL@#$(EQ_WALL_S)#" \
-	    tools/eqcheck/job.yaml.in > $(EQ_DIR)/job.yaml
-	@echo "eqcheck: proving, at most $(EQ_WALL_S) s on $(EQ_THREADS) threads"
-	@cd $$(readlink -f $(EQ_DIR)) && nice eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
-	tail -15 run.log; echo "eqcheck: exit $$status"; exit $$status
+	$(call eq_job,job.yaml.in,$(EQ_DIR)/rtl,$(EQ_RTL_WALL_S),-e "s#@GOLDEN_X@#$$golden_x#")
+	@echo "eqcheck: RTL against the synthesized netlist, at most $(EQ_RTL_WALL_S) s on $(EQ_THREADS) threads"
+	@$(call eq_run,$(EQ_DIR)/rtl,RTL against synthesis); exit $$status
+
+# Prove the placed netlist equal to the synthesized one
+# Both are netlists of the same libraries and the layout keeps every register's name, so
+# registers pair one to one and the layout's buffers, resized cells and inverter pairs are
+# compared cone by cone. A placed netlist from another synthesis fails here.
+equivalence-layout: $(EQ_NETLIST) $(SYNTH_NETLIST)
+	@rm -rf $(EQ_DIR)/layout && mkdir -p $(EQ_DIR)/layout/in
+	@if [ "$$(readlink -f $(EQ_NETLIST))" = "$$(readlink -f $(SYNTH_NETLIST))" ]; then \
+	    echo "eqcheck: $(EQ_NETLIST) is the synthesized netlist, so the RTL step alone proves it"; exit 0; \
+	fi; \
+	echo "eqcheck: golden $(SYNTH_NETLIST), candidate $(EQ_NETLIST), both without $(EQ_REMOVED_PORTS)"; \
+	python3 tools/eqcheck/strip_ports.py xdec $(EQ_REMOVED_PORTS) < $(SYNTH_NETLIST) > $(EQ_DIR)/layout/in/golden.v && \
+	python3 tools/eqcheck/strip_ports.py xdec $(EQ_REMOVED_PORTS) < $(EQ_NETLIST) > $(EQ_DIR)/layout/in/net.v && \
+	$(call eq_job,netlist.yaml.in,$(EQ_DIR)/layout,$(EQ_LAYOUT_WALL_S)) && \
+	echo "eqcheck: synthesized against placed netlist, at most $(EQ_LAYOUT_WALL_S) s on $(EQ_THREADS) threads" && \
+	$(call eq_run,$(EQ_DIR)/layout,synthesis against layout); exit $$status
+
+# Show that the layout step fails on a bad netlist
+# One gate of a copy of the placed netlist changes function, and only exit 1 passes here.
+equivalence-fault: $(EQ_NETLIST) $(SYNTH_NETLIST)
+	@rm -rf $(EQ_DIR)/fault && mkdir -p $(EQ_DIR)/fault/in
+	@python3 tools/eqcheck/strip_ports.py xdec $(EQ_REMOVED_PORTS) < $(SYNTH_NETLIST) > $(EQ_DIR)/fault/in/golden.v
+	@python3 tools/eqcheck/strip_ports.py xdec $(EQ_REMOVED_PORTS) < $(EQ_NETLIST) \
+	    | python3 tools/eqcheck/swap_gate.py $(EQ_FAULT_CELL) $(EQ_FAULT_SWAP) > $(EQ_DIR)/fault/in/net.v
+	@$(call eq_job,netlist.yaml.in,$(EQ_DIR)/fault,$(EQ_LAYOUT_WALL_S))
+	@echo "eqcheck: synthesized against a placed netlist with one swapped gate, exit 1 expected"
+	@$(call eq_run,$(EQ_DIR)/fault,swapped gate); test $$status -eq 1
