@@ -2,11 +2,33 @@
 source flow/settings.tcl
 set load_from 3_2_stitch
 source flow/load.tcl
+source flow/units.tcl
+
+# Put a buffer on every port and keep it through the repairs
+# Sign-off asks for a buffer at each port that switches. The clock ports get theirs from
+# the clock tree, as the root buffer ahead of each clock mux.
+set_opt_config -keep_port_buffers 1
+buffer_ports -inputs -outputs
+
+# Buffer the inputs that buffer_ports leaves out, which case analysis holds in functional mode
+set block [ord::get_db_block]
+foreach port [get_ports {scan_mode scan_en scan_in*}] {
+  set net [get_nets -of_objects $port]
+  set loads [get_pins -of_objects $net -filter "direction==input"]
+  if {[llength $loads] == 1 && [regexp {^BUF} [get_property [get_cells -of_objects $loads] ref_name]]} {
+    continue
+  }
+  set pin_box [[$block findBTerm [get_full_name $port]] getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  set location [list [expr {double([[$block getCoreArea] xMin]) / $dbu + 1.0}] [expr {double([$pin_box yMin] + [$pin_box yMax]) / 2 / $dbu}]]
+  insert_buffer -buffer_cell $port_buffer -net $net -location $location -buffer_name scan_port -net_name scan_port
+}
 
 # Buffer the scan enable and repair slew, load and fanout
 # The scan enable is held by case analysis in the functional constraints, so its net is named to the repair.
 estimate_parasitics -placement
 repair_design -case_ports
+join_fences
 
 # Legalize, then repair setup on the legal placement and refine
 detailed_placement
@@ -19,6 +41,7 @@ repair_design
 # lives in this session only and is not written to the constraints.
 set_false_path -to [get_ports {tx_fwd_clk tx_valid tx_data*}]
 repair_timing -setup -setup_margin $place_setup_margin
+join_fences
 detailed_placement
 improve_placement
 check_placement -verbose

@@ -5,12 +5,13 @@ set load_corners {slow fast}
 set ::clock_tree_built 1
 source flow/load.tcl
 set_propagated_clock [all_clocks]
+source flow/units.tcl
 source flow/stage_report.tcl
 
 set block [ord::get_db_block]
 
 # Time the routed layout on extracted wires
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
@@ -42,6 +43,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+join_fences
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -93,5 +95,5 @@ write_def $results_dir/7_eco.def
 write_verilog -remove_cells $filler_cells $results_dir/7_eco.v
 
 # Time the result on extracted wires
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 stage_summary 7_eco

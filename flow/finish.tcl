@@ -1,4 +1,4 @@
-# Fill and final views
+# Final views
 source flow/settings.tcl
 set load_from 5_2_route
 set load_corners {slow fast}
@@ -7,9 +7,7 @@ source flow/load.tcl
 set_propagated_clock [all_clocks]
 source flow/stage_report.tcl
 
-# Fill every gap in the rows, beside the taps
-filler_placement $filler_cells
-global_connect
+# Check the filled rows and the supplies
 check_placement -verbose
 foreach net {VDD VSS} {
   check_power_grid -net $net
@@ -21,5 +19,5 @@ write_def $results_dir/6_final.def
 write_verilog -remove_cells $filler_cells $results_dir/6_final.v
 
 # Time the extracted layout at both corners
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 stage_summary 6_final

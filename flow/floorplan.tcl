@@ -104,14 +104,14 @@ dict for {port roles} $macro_roles {
   set data_x [expr {$column_east - $data_width}]
   place_macro -macro_name [[dict get $roles queue] getName] -location [list $column_west $macro_y] -orientation MY -exact
   place_macro -macro_name [[dict get $roles high] getName] -location [list $data_x $macro_y] -orientation R0 -exact
-  place_macro -macro_name [[dict get $roles low] getName] -location [list $data_x [expr {$macro_y + $data_height}]] -orientation R0 -exact
+  place_macro -macro_name [[dict get $roles low] getName] -location [list $data_x [expr {$macro_y + $data_height + $data_macro_gap}]] -orientation R0 -exact
   foreach role {queue high low} {
     [dict get $roles $role] setPlacementStatus FIRM
   }
   dict set column_edges $port [list $column_west $column_east]
 }
 set queue_top [expr {$macro_y + $queue_height}]
-set data_top [expr {$macro_y + 2 * $data_height}]
+set data_top [expr {$macro_y + 2 * $data_height + $data_macro_gap}]
 puts [format "floorplan: macros from y %.2f, queue top %.2f, data top %.2f" $macro_y $queue_top $data_top]
 
 # Keep room for hold buffers at the macro pins
@@ -137,6 +137,21 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 source flow/pdn.tcl
+
+# Keep M5 off the edge of each macro over its pins
+# Wires that cross a macro on M6 would otherwise drop onto its pins from directly above, on
+# M5 at the macro's edge, and break spacing with the macro grid's vias beside the pins. The
+# guard stops short of the nearest macro strap.
+set m5 [[ord::get_db_tech] findLayer M5]
+set guard [expr {int(round($pin_edge_guard * $dbu))}]
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "MY"} {
+    odb::dbObstruction_create $block $m5 [expr {[$box xMax] - $guard}] [$box yMin] [$box xMax] [$box yMax]
+  } else {
+    odb::dbObstruction_create $block $m5 [$box xMin] [$box yMin] [expr {[$box xMin] + $guard}] [$box yMax]
+  }
+}
 
 write_db $results_dir/1_floorplan.odb
 write_def $results_dir/1_floorplan.def

@@ -7,7 +7,7 @@ PLACEMENT_PICTURE ?= doc/images/placement.png
 LAYOUT_PICTURE ?= doc/images/layout.png
 export PNR_DIR NETLIST SDC
 
-FLOW_COMMON := flow/settings.tcl flow/load.tcl
+FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/units.tcl flow/stage_report.tcl
 
 # Each stage runs again when the content of its inputs changes. A stage's sum file is
 # rewritten only when the sums differ, so its date moves only then.
@@ -21,20 +21,20 @@ endef
 
 $(eval $(call stage_sum,1_floorplan,$(FLOW_COMMON) flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl $(NETLIST) $(SDC)))
 $(eval $(call stage_sum,2_scan_swap,$(FLOW_COMMON) flow/scan_swap.tcl $(SDC),$(PNR_DIR)/1_floorplan.def))
-$(eval $(call stage_sum,3_1_global,$(FLOW_COMMON) flow/units.tcl flow/place.tcl $(SDC),$(PNR_DIR)/2_scan_swap.def))
+$(eval $(call stage_sum,3_1_global,$(FLOW_COMMON) flow/place.tcl $(SDC),$(PNR_DIR)/2_scan_swap.def))
 $(eval $(call stage_sum,3_2_stitch,$(FLOW_COMMON) flow/scan_stitch.tcl $(SDC),$(PNR_DIR)/3_1_global.def))
 $(eval $(call stage_sum,3_place,$(FLOW_COMMON) flow/detail_place.tcl $(SDC),$(PNR_DIR)/3_2_stitch.def))
 $(eval $(call stage_sum,3_report,$(FLOW_COMMON) flow/report_place.tcl $(SDC),$(PNR_DIR)/3_place.def))
-$(eval $(call stage_sum,3_transmit,$(FLOW_COMMON) flow/units.tcl flow/transmit_trial.tcl $(SDC),$(PNR_DIR)/3_place.def))
+$(eval $(call stage_sum,3_transmit,$(FLOW_COMMON) flow/transmit_trial.tcl $(SDC),$(PNR_DIR)/3_place.def))
 $(eval $(call stage_sum,3_check,flow/settings.tcl scripts/check_floorplan.tcl $(SDC),$(PNR_DIR)/2_scan_swap.def $(PNR_DIR)/3_place.def))
 $(eval $(call stage_sum,3_picture,flow/settings.tcl flow/picture.tcl,$(PNR_DIR)/3_place.def))
-$(eval $(call stage_sum,4_cts,$(FLOW_COMMON) flow/units.tcl flow/stage_report.tcl flow/cts.tcl $(SDC),$(PNR_DIR)/3_place.def))
-$(eval $(call stage_sum,5_1_grt,$(FLOW_COMMON) flow/stage_report.tcl flow/global_route.tcl $(SDC),$(PNR_DIR)/4_cts.def))
-$(eval $(call stage_sum,5_2_route,$(FLOW_COMMON) flow/stage_report.tcl flow/route.tcl $(SDC),$(PNR_DIR)/5_1_grt.def))
-$(eval $(call stage_sum,6_final,$(FLOW_COMMON) flow/stage_report.tcl flow/finish.tcl $(SDC),$(PNR_DIR)/5_2_route.def))
+$(eval $(call stage_sum,4_cts,$(FLOW_COMMON) flow/cts.tcl $(SDC),$(PNR_DIR)/3_place.def))
+$(eval $(call stage_sum,5_1_grt,$(FLOW_COMMON) flow/global_route.tcl $(SDC),$(PNR_DIR)/4_cts.def))
+$(eval $(call stage_sum,5_2_route,$(FLOW_COMMON) flow/route.tcl $(SDC),$(PNR_DIR)/5_1_grt.def))
+$(eval $(call stage_sum,6_final,$(FLOW_COMMON) flow/finish.tcl $(SDC),$(PNR_DIR)/5_2_route.def))
 $(eval $(call stage_sum,6_gds,flow/gds.py,$(PNR_DIR)/6_final.def))
 $(eval $(call stage_sum,6_picture,flow/settings.tcl flow/picture.tcl,$(PNR_DIR)/6_final.def))
-$(eval $(call stage_sum,7_eco,$(FLOW_COMMON) flow/stage_report.tcl flow/eco.tcl $(SDC),$(PNR_DIR)/6_final.def))
+$(eval $(call stage_sum,7_eco,$(FLOW_COMMON) flow/eco.tcl $(SDC),$(PNR_DIR)/6_final.def))
 
 # Stages
 $(PNR_DIR)/1_floorplan.def: $(PNR_DIR)/1_floorplan.sum

@@ -5,6 +5,7 @@ set load_corners {slow fast}
 set ::clock_tree_built 1
 source flow/load.tcl
 set_propagated_clock [all_clocks]
+source flow/units.tcl
 source flow/stage_report.tcl
 
 # Route every signal on M2 to M7 and leave M8 to the supply straps
@@ -18,9 +19,10 @@ report_worst_slack -min -digits 1
 
 # Repair on the global routes, then update the routes that the repair touched
 global_route -start_incremental
-repair_design
+repair_design -case_ports -slew_margin $route_slew_margin
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+join_fences
 detailed_placement
 global_connect
 global_route -end_incremental -congestion_report_file $results_dir/reports/5_1_congestion.rpt

@@ -1,4 +1,6 @@
 # Layout picture
+# doc/images/placement.png comes from make placement-picture, doc/images/layout.png (routed)
+# from make layout-picture, both through this script in OpenROAD.
 source flow/settings.tcl
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {

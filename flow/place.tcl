@@ -52,8 +52,21 @@ foreach cell [concat $select_cells $branch [core_clock_root]] {
   regsub {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] _ASAP7_75t_$transmit_vt twin
   $inst swapMaster [$db findMaster $twin]
 }
-set lane_nets [get_nets -of_objects [get_pins -of_objects [concat $lane_muxes $select_cells $branch] -filter "direction==output"]]
-set_dont_touch [concat $select_cells $branch $lane_nets]
+
+# Give every transmit pin the same output buffer behind its lane mux
+# Each port needs a buffer, and one cell of one size at every pin also takes the pin load off
+# the muxes, whose rising and falling edges differ most under it.
+set output_buffers {}
+foreach mux $lane_muxes {
+  set net [get_nets -of_objects [get_pins -of_objects $mux -filter "direction==output"]]
+  set port [get_ports -of_objects $net]
+  set pin_box [[$block findBTerm [get_full_name $port]] getBBox]
+  set location [list [expr {double([$pin_box xMin] + [$pin_box xMax]) / 2 / $dbu}] [expr {$core_ury - 1.0}]]
+  lappend output_buffers [insert_buffer -buffer_cell $transmit_output_buffer -net $net -location $location \
+    -buffer_name transmit_output -net_name transmit_output]
+}
+set lane_nets [get_nets -of_objects [get_pins -of_objects [concat $lane_muxes $select_cells $branch $output_buffers] -filter "direction==output"]]
+set_dont_touch [concat $select_cells $branch $output_buffers $lane_nets]
 
 # Fence a unit into a box of the core
 proc fence {name cells box} {
@@ -67,50 +80,67 @@ proc fence {name cells box} {
   puts "place: [llength $cells] cells of $name in [join [lmap value $box {format %.1f $value}] { }]"
 }
 
-# Fix the core clock root on the first free sites under the core clock pin
-set root [$block findInst [get_full_name [core_clock_root]]]
-set root_width [[$root getMaster] getWidth]
-set row_step [expr {int(round($row_height * $dbu))}]
-set site_step [expr {int(round($site_width * $dbu))}]
-set pin_x [expr {int(round($centre_x * $dbu))}]
-set taken {}
-foreach inst [$block getInsts] {
-  if {[$inst isPlaced] && [[$inst getBBox] yMax] > [$core yMax] - 8 * $row_step} {
-    lappend taken [$inst getBBox]
+# Fix a cell on the first free sites under a pin of the north edge
+proc fix_under_pin {inst pin_x} {
+  global block core row_height site_width dbu
+  set width [[$inst getMaster] getWidth]
+  set row_step [expr {int(round($row_height * $dbu))}]
+  set site_step [expr {int(round($site_width * $dbu))}]
+  set pin_x [expr {int(round($pin_x * $dbu))}]
+  set taken {}
+  foreach other [$block getInsts] {
+    if {[$other isPlaced] && [[$other getBBox] yMax] > [$core yMax] - 8 * $row_step} {
+      lappend taken [$other getBBox]
+    }
   }
-}
-set root_site {}
-for {set row 1} {$row <= 4 && $root_site eq {}} {incr row} {
-  set y [expr {[$core yMax] - $row * $row_step}]
-  foreach shift {0 -1 1 -2 2 -3 3 -4 4 -5 5 -6 6} {
-    set x [expr {[$core xMin] + (($pin_x - [$core xMin]) / $site_step + $shift * 4) * $site_step - $root_width / 2 / $site_step * $site_step}]
-    set free 1
-    foreach box $taken {
-      if {[$box xMin] < $x + $root_width && [$box xMax] > $x && [$box yMin] < $y + $row_step && [$box yMax] > $y} {
-        set free 0
+  set site {}
+  for {set row 1} {$row <= 4 && $site eq {}} {incr row} {
+    set y [expr {[$core yMax] - $row * $row_step}]
+    foreach shift {0 -1 1 -2 2 -3 3 -4 4 -5 5 -6 6} {
+      set x [expr {[$core xMin] + (($pin_x - [$core xMin]) / $site_step + $shift * 4) * $site_step - $width / 2 / $site_step * $site_step}]
+      set free 1
+      foreach box $taken {
+        if {[$box xMin] < $x + $width && [$box xMax] > $x && [$box yMin] < $y + $row_step && [$box yMax] > $y} {
+          set free 0
+        }
+      }
+      if {$free} {
+        set site [list $x $y]
+        break
       }
     }
-    if {$free} {
-      set root_site [list $x $y]
-      break
+  }
+  if {$site eq {}} {
+    error "place: no free site for [$inst getName] under its pin"
+  }
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMin] == [lindex $site 1] && [$row_box xMin] <= [lindex $site 0] && [lindex $site 0] < [$row_box xMax]} {
+      $inst setOrient [$row getOrient]
     }
   }
+  $inst setLocation {*}$site
+  $inst setPlacementStatus FIRM
+  puts "place: [$inst getName] fixed at [lmap value $site {format %.2f [expr {double($value) / $dbu}]}]"
 }
-if {$root_site eq {}} {
-  error "place: no free site for the core clock root under core_clk"
-}
-foreach row [$block getRows] {
-  set row_box [$row getBBox]
-  if {[$row_box yMin] == [lindex $root_site 1] && [$row_box xMin] <= [lindex $root_site 0] && [lindex $root_site 0] < [$row_box xMax]} {
-    $root setOrient [$row getOrient]
+
+# Fix the core clock root under the core clock pin
+fix_under_pin [$block findInst [get_full_name [core_clock_root]]] $centre_x
+
+# Fix each receive clock mux under its forwarded-clock pin
+# The capture flops' own branch starts at the mux, so a mux placed away from its pin would
+# delay every capture clock by the wire to it and back.
+foreach cluster {0 1} {
+  set pin_box [[$block findBTerm rx_fwd_clk$cluster] getBBox]
+  set mux [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_ports rx_fwd_clk$cluster]] -filter "direction==input"]]
+  if {[llength $mux] != 1} {
+    error "place: rx_fwd_clk$cluster drives [llength $mux] cells"
   }
+  fix_under_pin [$block findInst [get_full_name $mux]] [expr {double([$pin_box xMin] + [$pin_box xMax]) / 2 / $dbu}]
 }
-$root setLocation {*}$root_site
-$root setPlacementStatus FIRM
-puts "place: core clock root [$root getName] at [lmap value $root_site {format %.2f [expr {double($value) / $dbu}]}]"
 
 # Hold the transmit stage beside the core clock pin
-fence transmit [concat $select_cells $branch [transmit_flops]] \
+fence transmit [concat $select_cells $branch $output_buffers [transmit_flops]] \
   [list [expr {$centre_x - $transmit_reach}] [expr {$core_ury - $transmit_depth}] [expr {$centre_x + $transmit_reach}] $core_ury]
 
 # Hold the receive capture flops under their cluster's pins

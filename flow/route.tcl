@@ -12,6 +12,12 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 global_route -congestion_report_file $results_dir/reports/5_2_congestion.rpt
 
+# Fill every gap in the rows, beside the taps
+# The fill goes in before detailed routing, so that the router sees the decaps' M1.
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+
 # Route in detail
 detailed_route -output_drc $results_dir/reports/5_2_route_drc.rpt -verbose 1
 set violations [detailed_route_num_drvs]

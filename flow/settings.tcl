@@ -53,6 +53,8 @@ set macro_y_grid 2.16
 set south_band_height 18.0
 set column_count 4
 set macro_halo 1.08
+set data_macro_gap 2.16
+set pin_edge_guard 0.20
 set pin_keepout_width 5.0
 set tap_distance 25
 set min_channel_width 30.0
@@ -84,6 +86,8 @@ set scan_stripe_height 10.0
 set place_density 0.60
 set place_seed 1
 set transmit_select_buffer BUFx12f_ASAP7_75t_R
+set transmit_output_buffer BUFx6f_ASAP7_75t_SL
+set port_buffer BUFx3_ASAP7_75t_R
 set transmit_reach 16.0
 set transmit_depth 10.0
 set capture_depth 8.0
@@ -97,14 +101,23 @@ set clock_trunk_buffer BUFx24_ASAP7_75t_R
 
 # Clock tree
 set clock_wire_layer M5
-set clock_buffers {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_buffers {BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set macro_clock_reach 25.0
 set clock_max_skew 40
-set capture_buffer BUFx12f_ASAP7_75t_L
+set capture_buffer BUFx12f_ASAP7_75t_SL
 set capture_group_size 28
 set hold_margin 10
+set scan_balance_buffer BUFx4_ASAP7_75t_R
+set scan_balance_step 25.0
 
 # Routing
 set routing_adjustment 0.25
 set route_setup_floor -60.0
-set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set route_slew_margin 10
+set filler_cells {}
+foreach vt {R L SL} {
+  foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend filler_cells ${size}_ASAP7_75t_$vt
+  }
+}

@@ -29,12 +29,27 @@ proc stage_summary {stage} {
   # The registers are those that the port budgets count from, without the macros and clock gates.
   puts $summary ""
   puts $summary [format "%-8s %-10s %8s %8s %8s %8s %6s" corner sinks min_ps mean_ps max_ps skew_ps count]
+  set block [ord::get_db_block]
   dict for {scene pins} [::clock_arrival::sinks core_clk] {
-    set times [dict values $pins]
+    set times {}
+    set macro_times {}
+    dict for {pin time} $pins {
+      if {[[[$block findInst [get_full_name [get_cells -of_objects $pin]]] getMaster] isBlock]} {
+        lappend macro_times $time
+      } else {
+        lappend times $time
+      }
+    }
     set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
     set low [tcl::mathfunc::min {*}$times]
     set high [tcl::mathfunc::max {*}$times]
     puts $summary [format "%-8s %-10s %8.1f %8.1f %8.1f %8.1f %6d" $scene registers $low $mean $high [expr {$high - $low}] [llength $times]]
+    if {$macro_times ne {}} {
+      set low [tcl::mathfunc::min {*}$macro_times]
+      set high [tcl::mathfunc::max {*}$macro_times]
+      set mean [expr {[tcl::mathop::+ {*}$macro_times] / [llength $macro_times]}]
+      puts $summary [format "%-8s %-10s %8.1f %8.1f %8.1f %8.1f %6d" $scene macros $low $mean $high [expr {$high - $low}] [llength $macro_times]]
+    }
   }
   close $summary
   foreach scene [lmap scene [sta::scenes] {$scene name}] {

@@ -1,10 +1,14 @@
 # Unit queries
 
-# Lane muxes of the transmit stage, the cells that drive the transmit pins
+# Lane muxes of the transmit stage, the cells that drive the transmit pins, or their output buffers
 proc transmit_lane_muxes {} {
   set muxes {}
   foreach port [get_ports {tx_fwd_clk tx_valid tx_data*}] {
     set driver [get_pins -of_objects [get_nets -of_objects $port] -filter "direction==output"]
+    if {[llength $driver] == 1 && [regexp {^BUF} [get_property [get_cells -of_objects $driver] ref_name]]} {
+      set input [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction==input"]
+      set driver [get_pins -of_objects [get_nets -of_objects $input] -filter "direction==output"]
+    }
     if {[llength $driver] != 1} {
       error "units: transmit pin [get_full_name $port] has [llength $driver] drivers"
     }
@@ -24,9 +28,14 @@ proc drives_only {cell targets} {
   return [expr {[llength $loads] > 0}]
 }
 
-# Root cell of the core clock, the first cell behind the core_clk pin
+# Root cell of the core clock, the first cell behind the core_clk pin and its port buffer
 proc core_clock_root {} {
-  return [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_ports core_clk]] -filter "direction==input"]]
+  set cell [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_ports core_clk]] -filter "direction==input"]]
+  if {[llength $cell] == 1 && [regexp {^BUF} [get_property $cell ref_name]]} {
+    set output [get_pins -of_objects $cell -filter "direction==output"]
+    set cell [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $output] -filter "direction==input"]]
+  }
+  return $cell
 }
 
 # Select pins of the lane muxes on the core clock net: the muxes' own and those of the select inverters
@@ -82,11 +91,16 @@ proc transmit_flops {} {
   return [lsort -unique $flops]
 }
 
-# Capture flops of a receive cluster, the registers that its lane pins feed
+# Capture flops of a receive cluster, the registers that its lane pins feed, through a port buffer
 proc receive_capture_flops {cluster} {
   set flops {}
   foreach port [get_ports [list rx${cluster}_valid rx${cluster}_data*]] {
-    foreach load [get_pins -of_objects [get_nets -of_objects $port] -filter "direction==input"] {
+    set loads [get_pins -of_objects [get_nets -of_objects $port] -filter "direction==input"]
+    if {[llength $loads] == 1 && [regexp {^BUF} [get_property [get_cells -of_objects $loads] ref_name]]} {
+      set output [get_pins -of_objects [get_cells -of_objects $loads] -filter "direction==output"]
+      set loads [get_pins -of_objects [get_nets -of_objects $output] -filter "direction==input"]
+    }
+    foreach load $loads {
       lappend flops [get_cells -of_objects $load]
     }
   }
@@ -135,4 +149,34 @@ proc port_columns {} {
     dict set columns $port [list $prefix $west $east]
   }
   return $columns
+}
+
+# Join the cells that stand inside a fence to its group
+# Repairs add and resize cells without a group, and an exclusive fence may hold only its
+# members, so each cell whose centre lies in a fence joins that fence before legalizing.
+proc join_fences {} {
+  set block [ord::get_db_block]
+  set joined 0
+  foreach region [$block getRegions] {
+    set groups [$region getGroups]
+    if {[llength $groups] == 0} {
+      continue
+    }
+    set group [lindex $groups 0]
+    foreach box [$region getBoundaries] {
+      foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
+          continue
+        }
+        set cell_box [$inst getBBox]
+        set x [expr {([$cell_box xMin] + [$cell_box xMax]) / 2}]
+        set y [expr {([$cell_box yMin] + [$cell_box yMax]) / 2}]
+        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+          $group addInst $inst
+          incr joined
+        }
+      }
+    }
+  }
+  puts "units: $joined cells joined the fence they stand in"
 }
