@@ -368,6 +368,7 @@ module port_channel
     logic       drain;
     logic       low_ready;
     logic       lines_after;
+    logic       lines_to_read;
     logic       write_through;
     logic       low_read;
     logic       low_capture;
@@ -384,7 +385,11 @@ module port_channel
 
     // A low half that arrives for the next line to drain goes straight into the low-half register
     assign write_through = low_write & ~lines_after;
-    assign low_read = ~low_write & lines_after & ~(~drain & low_ready);
+
+    // Read a line's low half ahead from the cycle its high half arrives, which no low-half write
+    // uses, so that the line can drain right after its header
+    assign lines_to_read = (used + 7'(high_arrive)) > 7'(drain);
+    assign low_read = ~low_write & lines_to_read & ~(~drain & low_ready);
     assign low_capture = low_pending & ~drain;
 
     // The drain reads the high macro first, and a high half that meets it waits in the hold register
