@@ -29,7 +29,7 @@ foreach inst [$block getInsts] {
 
 # Mend the last setup and hold misses without moving the cells that stay
 repair_timing -setup -skip_cell_moves -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
+repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves
 
 # Legalize the new and resized cells alone
 # Unchanged cells are locked around the legalization, so that only the cells of the repair

@@ -3,9 +3,10 @@
 PNR_DIR ?= build/pnr
 NETLIST ?= build/syn/xdec.v
 SDC ?= constraints/func.sdc
+SHIFT_SDC ?= constraints/shift.sdc
 PLACEMENT_PICTURE ?= doc/images/placement.png
 LAYOUT_PICTURE ?= doc/images/layout.png
-export PNR_DIR NETLIST SDC
+export PNR_DIR NETLIST SDC SHIFT_SDC
 
 FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/units.tcl flow/stage_report.tcl
 
@@ -29,7 +30,8 @@ $(eval $(call stage_sum,3_transmit,$(FLOW_COMMON) flow/transmit_trial.tcl $(SDC)
 $(eval $(call stage_sum,3_check,flow/settings.tcl scripts/check_floorplan.tcl $(SDC),$(PNR_DIR)/2_scan_swap.def $(PNR_DIR)/3_place.def))
 $(eval $(call stage_sum,3_picture,flow/settings.tcl flow/picture.tcl,$(PNR_DIR)/3_place.def))
 $(eval $(call stage_sum,4_cts,$(FLOW_COMMON) flow/cts.tcl $(SDC),$(PNR_DIR)/3_place.def))
-$(eval $(call stage_sum,5_1_grt,$(FLOW_COMMON) flow/global_route.tcl $(SDC),$(PNR_DIR)/4_cts.def))
+$(eval $(call stage_sum,4_shift,$(FLOW_COMMON) flow/shift_hold.tcl $(SHIFT_SDC),$(PNR_DIR)/4_cts.def))
+$(eval $(call stage_sum,5_1_grt,$(FLOW_COMMON) flow/global_route.tcl $(SDC),$(PNR_DIR)/4_shift.def))
 $(eval $(call stage_sum,5_2_route,$(FLOW_COMMON) flow/route.tcl $(SDC),$(PNR_DIR)/5_1_grt.def))
 $(eval $(call stage_sum,6_final,$(FLOW_COMMON) flow/finish.tcl $(SDC),$(PNR_DIR)/5_2_route.def))
 $(eval $(call stage_sum,6_gds,flow/gds.py,$(PNR_DIR)/6_final.def))
@@ -54,6 +56,9 @@ $(PNR_DIR)/3_place.def: $(PNR_DIR)/3_place.sum
 
 $(PNR_DIR)/4_cts.def: $(PNR_DIR)/4_cts.sum
 	$(call layout_stage,cts,4_cts)
+
+$(PNR_DIR)/4_shift.def: $(PNR_DIR)/4_shift.sum
+	$(call layout_stage,shift_hold,4_shift)
 
 $(PNR_DIR)/5_1_grt.def: $(PNR_DIR)/5_1_grt.sum
 	$(call layout_stage,global_route,5_1_grt)

@@ -144,7 +144,11 @@ fence transmit [concat $select_cells $branch $output_buffers [transmit_flops]] \
   [list [expr {$centre_x - $transmit_reach}] [expr {$core_ury - $transmit_depth}] [expr {$centre_x + $transmit_reach}] $core_ury]
 
 # Hold the receive capture flops under their cluster's pins
-# The box spans the cluster's placed pins, so that no lane runs far along the edge.
+# The box spans the cluster's placed pins, so that no lane runs far along the edge, and ends
+# at the transmit fence, since the clusters' pins lie beside the transmit pins and fences
+# must not overlap.
+set transmit_west [expr {$centre_x - $transmit_reach}]
+set transmit_east [expr {$centre_x + $transmit_reach}]
 foreach cluster {0 1} {
   set pin_xs {}
   foreach port [get_ports [list rx${cluster}_valid rx${cluster}_data* rx_fwd_clk$cluster]] {
@@ -153,6 +157,11 @@ foreach cluster {0 1} {
   }
   set west [expr {max($core_llx, [tcl::mathfunc::min {*}$pin_xs] - $capture_margin)}]
   set east [expr {min($core_urx, [tcl::mathfunc::max {*}$pin_xs] + $capture_margin)}]
+  if {$cluster == 0} {
+    set east [expr {min($east, $transmit_west)}]
+  } else {
+    set west [expr {max($west, $transmit_east)}]
+  }
   fence receive$cluster [receive_capture_flops $cluster] [list $west [expr {$core_ury - $capture_depth}] $east $core_ury]
 }
 

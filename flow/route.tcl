@@ -6,6 +6,7 @@ set ::clock_tree_built 1
 source flow/load.tcl
 set_propagated_clock [all_clocks]
 source flow/stage_report.tcl
+file mkdir $results_dir/reports
 
 # Route the global guides again, since the database keeps no guides
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -22,6 +23,10 @@ check_placement -verbose
 detailed_route -output_drc $results_dir/reports/5_2_route_drc.rpt -verbose 1
 set violations [detailed_route_num_drvs]
 puts "route: $violations violations after detailed routing"
+
+# Repair the last misses on extracted wires, routing each round again
+repair_routed_timing -rounds 2 -hold_margin 0 -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
+puts "route: [detailed_route_num_drvs] violations after the repair on extracted wires"
 
 # Check antennas and mend any with bridges, then route again
 set antennas [check_antennas -report_file $results_dir/reports/5_2_antenna.rpt]

@@ -167,6 +167,7 @@ proc pin_net {inst pin} {
 # The flops have QN only, so the data inverts at each stage.
 set scan_mode [[$block findBTerm scan_mode] getNet]
 set and_master [$db findMaster $scan_and_cell]
+set buffer_master [$db findMaster $port_buffer]
 set report [open $results_dir/scan_chains.txt w]
 set index 0
 foreach item $chains {
@@ -200,14 +201,23 @@ foreach item $chains {
       }
     }
   }
+  # A buffer behind the gate drives the pin, since every port that switches needs one.
   set gate [odb::dbInst_create $block $and_master "scan_out_gate_$index"]
+  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
+  set gated_net [odb::dbNet_create $block "scan_out_gated_$index"]
   [$gate findITerm A] connect $scan_mode
   [$gate findITerm B] connect $previous
-  [$gate findITerm Y] connect $out_net
-  $gate setDoNotTouch 1
+  [$gate findITerm Y] connect $gated_net
+  [$buffer findITerm A] connect $gated_net
+  [$buffer findITerm Y] connect $out_net
   set box [$out_port getBBox]
-  $gate setLocation [expr {max([[$block getCoreArea] xMin], [$box xMin])}] [$box yMin]
-  $gate setPlacementStatus PLACED
+  set x [expr {max([[$block getCoreArea] xMin], [$box xMin])}]
+  $gate setLocation $x [$box yMin]
+  $buffer setLocation [expr {$x + [[$gate getMaster] getWidth]}] [$box yMin]
+  foreach inst [list $gate $buffer] {
+    $inst setDoNotTouch 1
+    $inst setPlacementStatus PLACED
+  }
 
   puts $report "chain $index [lindex $key 0] [lindex $key 1] [llength $chain] [join [lmap inst $chain {$inst getName}] { }]"
   puts "scan_stitch: chain $index [lindex $key 0] [lindex $key 1] [llength $chain] flops"

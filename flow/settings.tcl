@@ -5,6 +5,7 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set results_dir [expr {[info exists ::env(PNR_DIR)] ? $::env(PNR_DIR) : "build/pnr"}]
 set netlist_file [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "build/syn/xdec.v"}]
 set sdc_file [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/func.sdc"}]
+set shift_sdc_file [expr {[info exists ::env(SHIFT_SDC)] ? $::env(SHIFT_SDC) : "constraints/shift.sdc"}]
 set top_module xdec
 
 # Kit views at the slow corner
@@ -87,7 +88,7 @@ set place_density 0.60
 set place_seed 1
 set transmit_select_buffer BUFx12f_ASAP7_75t_R
 set transmit_output_buffer BUFx6f_ASAP7_75t_SL
-set port_buffer BUFx3_ASAP7_75t_R
+set port_buffer BUFx12f_ASAP7_75t_R
 set transmit_reach 16.0
 set transmit_depth 10.0
 set capture_depth 8.0
@@ -108,6 +109,7 @@ set clock_max_skew 40
 set capture_buffer BUFx12f_ASAP7_75t_SL
 set capture_group_size 28
 set hold_margin 10
+set shift_hold_margin 5
 set scan_balance_buffer BUFx4_ASAP7_75t_R
 set scan_balance_step 25.0
 
@@ -115,9 +117,14 @@ set scan_balance_step 25.0
 set routing_adjustment 0.25
 set route_setup_floor -60.0
 set route_slew_margin 10
+
 set filler_cells {}
 foreach vt {R L SL} {
   foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
     lappend filler_cells ${size}_ASAP7_75t_$vt
   }
 }
+
+# ECO
+# The ECO pads only the ends that miss hold, since every buffer it adds costs routing.
+set eco_hold_margin 0

@@ -1,8 +1,8 @@
 # Stage report
 
-# Sum setup and hold by clock at each corner, and the core clock's latency and skew
+# Sum setup and hold by clock at each corner, and one clock's latency and skew
 # The caller names the stage in report_stage and has the parasitics in place.
-proc stage_summary {stage} {
+proc stage_summary {stage {clock_name core_clk}} {
   global results_dir
   file mkdir $results_dir/reports
   set summary [open $results_dir/reports/${stage}_summary.rpt w]
@@ -30,7 +30,7 @@ proc stage_summary {stage} {
   puts $summary ""
   puts $summary [format "%-8s %-10s %8s %8s %8s %8s %6s" corner sinks min_ps mean_ps max_ps skew_ps count]
   set block [ord::get_db_block]
-  dict for {scene pins} [::clock_arrival::sinks core_clk] {
+  dict for {scene pins} [::clock_arrival::sinks $clock_name] {
     set times {}
     set macro_times {}
     dict for {pin time} $pins {
@@ -53,9 +53,9 @@ proc stage_summary {stage} {
   }
   close $summary
   foreach scene [lmap scene [sta::scenes] {$scene name}] {
-    puts "$stage: core_clk at corner $scene"
-    report_clock_latency -clocks core_clk -scenes $scene -digits 1
-    report_clock_skew -clocks core_clk -scenes $scene -digits 1
+    puts "$stage: $clock_name at corner $scene"
+    report_clock_latency -clocks $clock_name -scenes $scene -digits 1
+    report_clock_skew -clocks $clock_name -scenes $scene -digits 1
   }
   report_worst_slack -max -digits 1
   report_tns -max -digits 1
