@@ -17,9 +17,11 @@ include tools/tools.mk
 SIGNOFF_CONFIG := signoff/xdec.toml
 SIGNOFF_OUT ?= build/signoff-make
 SIGNOFF_JOBS ?= $(shell nproc)
+# A whole run at about 110,000 instances needs about 36 GB at full width, so it runs on 4 cores.
+SIGNOFF_FULL_JOBS ?= 4
 BENCH_CHECKS := lock,design,bench
 PLACED_DEF ?= build/pnr/3_place.def
-FINAL_TARGET ?= final
+FINAL_TARGET ?= layout
 
 # Synthesis
 synth: $(SYNTH_NETLIST)
@@ -36,9 +38,13 @@ early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
 
 # Layout to GDS and the whole sign-off
+# Both the sign-off command and the project's own checks always run, and either failure fails the target.
 signoff: synth
 	$(MAKE) $(FINAL_TARGET)
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/full
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_FULL_JOBS) --out $(SIGNOFF_OUT)/full || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 # Continuous integration
 # Steps run in order and the first failure ends the run.
