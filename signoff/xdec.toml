@@ -68,4 +68,6 @@ name = ["*.rise_valid", "*.rise_data", "*.fall_valid", "*.fall_data"]
 reason = "receive capture flops of each cluster, on their own short branch from the forwarded-clock pin ahead of the FIFO tree, for pin-to-flop skew"
 
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
