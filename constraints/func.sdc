@@ -74,7 +74,8 @@ set_output_delay -clock tx_fwd_clk -clock_fall -min 40 -add_delay $transmit_port
 # Compare each transmit lane with the forwarded clock on the same edge
 # Data and forwarded clock leave the same launch stage together, so the lane is checked
 # against the edge that launches it (setup) and that edge alone (hold), which gives the
-# window of 40 ps on either side.
+# window of 40 ps on either side. The testbench asserts in every cycle that each frame half is on
+# the pins in the phase of tx_fwd_clk that the same edge opens, which is the pairing assumed here.
 set_multicycle_path 0 -setup -to $transmit_ports
 set_multicycle_path -1 -hold -to $transmit_ports
 
