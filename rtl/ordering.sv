@@ -43,7 +43,9 @@ module ordering
     output logic [1:0]        response_push_port,
     output logic [3:0]        response_push_entry,
     input  logic [3:0][3:0]   response_head_entry,
-    output logic [3:0][63:0]  response_header,
+    input  logic [3:0]        response_stage_need,
+    output logic [3:0]        response_stage_grant,
+    output logic [63:0]       response_header,
     output logic [15:0]       response_clear,
     input  logic [3:0]        response_issued,
     input  logic [3:0][3:0]   response_issued_entry,
@@ -357,17 +359,31 @@ module ordering
         end
     end
 
-    // Response headers for the queue heads
-    for (genvar p = 0; p < 4; p++) begin : u_response_header
-        logic [3:0] head;
+    // Build one response header a cycle, for the next port in turn whose head needs staging
+    logic [1:0] stage_pointer;
+    logic [1:0] stage_port;
+    logic [3:0] stage_head;
 
-        assign head = response_head_entry[p];
-        assign response_header[p] = {5'd0,
-                                      entry_result[head],
-                                      entry_tag[head],
-                                      OPCODE_RESPONSE,
-                                      entry_addr[head]};
+    assign stage_port = round_robin(response_stage_need, stage_pointer);
+    assign stage_head = response_head_entry[stage_port];
+
+    for (genvar p = 0; p < 4; p++) begin : u_stage_grant
+        assign response_stage_grant[p] = response_stage_need[p] & (stage_port == 2'(p));
     end
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            stage_pointer <= 2'd0;
+        end else if (|response_stage_need) begin
+            stage_pointer <= stage_port + 2'd1;
+        end
+    end
+
+    assign response_header = {5'd0,
+                              entry_result[stage_head],
+                              entry_tag[stage_head],
+                              OPCODE_RESPONSE,
+                              entry_addr[stage_head]};
 
     // Frame register
     always_ff @(posedge clk) begin

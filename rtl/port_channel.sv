@@ -44,6 +44,8 @@ module port_channel
     input  logic [1:0]        response_push_port,
     input  logic [3:0]        response_push_entry,
     output logic [3:0]        response_head_entry,
+    output logic              response_stage_need,
+    input  logic              response_stage_grant,
     input  logic [63:0]       response_header,
     input  logic [15:0]       response_clear,
     output logic              response_issued,
@@ -227,6 +229,7 @@ module port_channel
     logic             response_here;
     logic             response_ready;
     logic [63:0]      response_stage;
+    logic             response_fresh;
     logic             response_issue;
 
     assign response_here = response_push & (response_push_port == PORT);
@@ -254,12 +257,15 @@ module port_channel
         end
     end
 
-    // Stage the head response a cycle ahead of its issue
+    // Stage the head response a cycle ahead of its issue. The ports share one header lookup,
+    // so a head is staged when the ordering unit grants it, and it is ready only once staged.
     logic response_stage_clk;
+
+    assign response_stage_need = (response_count != 5'd0) & ~response_fresh;
 
     clock_gate u_response_gate (
         .clk_in      (clk),
-        .enable      (response_count != 5'd0),
+        .enable      (response_stage_grant),
         .test_enable (scan_en),
         .clk_out     (response_stage_clk)
     );
@@ -270,9 +276,12 @@ module port_channel
 
     always_ff @(posedge clk) begin
         if (rst) begin
+            response_fresh <= 1'b0;
             response_ready <= 1'b0;
         end else begin
-            response_ready <= ~response_issue & (response_count != 5'd0) & response_clear[response_head_entry];
+            response_fresh <= ~response_issue & (response_fresh | response_stage_grant);
+            response_ready <= ~response_issue & (response_count != 5'd0) & response_clear[response_head_entry]
+                            & (response_fresh | response_stage_grant);
         end
     end
 

@@ -333,7 +333,9 @@ module xdec #(
     logic [3:0]        slot_taken;
     logic [3:0][6:0]   free_slots_next;
     logic [3:0][3:0]   response_head_entry;
-    logic [3:0][63:0]  response_header;
+    logic [3:0]        response_stage_need;
+    logic [3:0]        response_stage_grant;
+    logic [63:0]       response_header;
     logic [3:0]        response_issued;
     logic [3:0][3:0]   response_issued_entry;
 
@@ -440,7 +442,9 @@ module xdec #(
         .response_push_port    (response_push_port),
         .response_push_entry   (response_push_entry),
         .response_head_entry   (response_head_entry[0]),
-        .response_header       (response_header[0]),
+        .response_stage_need   (response_stage_need[0]),
+        .response_stage_grant  (response_stage_grant[0]),
+        .response_header       (response_header),
         .response_clear        (response_clear),
         .response_issued       (response_issued[0]),
         .response_issued_entry (response_issued_entry[0]),
@@ -500,7 +504,9 @@ module xdec #(
         .response_push_port    (response_push_port),
         .response_push_entry   (response_push_entry),
         .response_head_entry   (response_head_entry[1]),
-        .response_header       (response_header[1]),
+        .response_stage_need   (response_stage_need[1]),
+        .response_stage_grant  (response_stage_grant[1]),
+        .response_header       (response_header),
         .response_clear        (response_clear),
         .response_issued       (response_issued[1]),
         .response_issued_entry (response_issued_entry[1]),
@@ -560,7 +566,9 @@ module xdec #(
         .response_push_port    (response_push_port),
         .response_push_entry   (response_push_entry),
         .response_head_entry   (response_head_entry[2]),
-        .response_header       (response_header[2]),
+        .response_stage_need   (response_stage_need[2]),
+        .response_stage_grant  (response_stage_grant[2]),
+        .response_header       (response_header),
         .response_clear        (response_clear),
         .response_issued       (response_issued[2]),
         .response_issued_entry (response_issued_entry[2]),
@@ -620,7 +628,9 @@ module xdec #(
         .response_push_port    (response_push_port),
         .response_push_entry   (response_push_entry),
         .response_head_entry   (response_head_entry[3]),
-        .response_header       (response_header[3]),
+        .response_stage_need   (response_stage_need[3]),
+        .response_stage_grant  (response_stage_grant[3]),
+        .response_header       (response_header),
         .response_clear        (response_clear),
         .response_issued       (response_issued[3]),
         .response_issued_entry (response_issued_entry[3]),
@@ -679,6 +689,8 @@ module xdec #(
         .response_push_port      (response_push_port),
         .response_push_entry     (response_push_entry),
         .response_head_entry     (response_head_entry),
+        .response_stage_need     (response_stage_need),
+        .response_stage_grant    (response_stage_grant),
         .response_header         (response_header),
         .response_clear          (response_clear),
         .response_issued         (response_issued),
