@@ -19,7 +19,7 @@ SIGNOFF_OUT ?= build/signoff-make
 SIGNOFF_JOBS ?= $(shell nproc)
 # A whole run at about 110,000 instances needs about 36 GB at full width, so it runs on 4 cores.
 SIGNOFF_FULL_JOBS ?= 4
-BENCH_CHECKS := lock,design,bench
+BENCH_CHECKS := lock,design,bench,coverage,mutants
 PLACED_DEF ?= build/pnr/3_place.def
 FINAL_TARGET ?= layout
 
