@@ -27,7 +27,7 @@ foreach port [get_ports {scan_mode scan_en scan_in*}] {
 # Buffer the scan enable and repair slew, load and fanout
 # The scan enable is held by case analysis in the functional constraints, so its net is named to the repair.
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design -case_ports -slew_margin $place_slew_margin
 join_fences
 
 # Legalize, then repair setup on the legal placement and refine

@@ -95,6 +95,7 @@ set capture_depth 8.0
 set capture_margin 4.0
 set transmit_vt SL
 set place_setup_margin 0.0
+set place_slew_margin 20
 
 # Transmit trial
 set transmit_budget 90.0
@@ -109,14 +110,15 @@ set clock_max_skew 40
 set capture_buffer BUFx12f_ASAP7_75t_SL
 set capture_group_size 28
 set hold_margin 10
-set shift_hold_margin 5
+set shift_hold_margin 25
 set scan_balance_buffer BUFx4_ASAP7_75t_R
 set scan_balance_step 25.0
 
 # Routing
 set routing_adjustment 0.25
 set route_setup_floor -60.0
-set route_slew_margin 10
+set route_slew_margin 20
+set route_setup_margin 5
 
 set filler_cells {}
 foreach vt {R L SL} {
