@@ -174,6 +174,7 @@ package xdec_ref_pkg;
 
     // Receive link reset and host state
     bit link_reset_active;
+    bit link_reset_seen;
     int link_reset_cycle;
     int core_reset_cycle;
     int resends_seen;
@@ -478,6 +479,7 @@ package xdec_ref_pkg;
     function void link_reset(int now);
       if (trace) $display("[%0d] trace: link reset", now);
       link_reset_active = 1;
+      link_reset_seen = 1;
       link_reset_cycle = now;
       for (int w = words.size() - 1; w >= 0; w--) begin
         if (!words[w].sent0 || !words[w].sent1) begin
@@ -530,6 +532,11 @@ package xdec_ref_pkg;
         s = words[w].response;
         if (snoops[s].response_word == w) snoops[s].response_word = -1;
       end
+    endfunction
+
+    // A frame in the first three cycles of a receive link reset was decided before it
+    function automatic bit framed_before_link_reset(int c);
+      return link_reset_seen && c >= link_reset_cycle && c < link_reset_cycle + 3;
     endfunction
 
     function void link_reset_end();
@@ -858,7 +865,7 @@ package xdec_ref_pkg;
       e = int'(frame[48:45]);
       if (trace) $display("[%0d] trace: frame entry %0d line %h opcode %0d owner %0d", c, e, frame[41:0], frame[44:42],
                           entry_owner[e]);
-      if (link_reset_active && c > link_reset_cycle + 3)
+      if (link_reset_active && !framed_before_link_reset(c))
         fail("snoop sent during a receive link reset");
 
       // A resend of an entry that is still outstanding
@@ -904,11 +911,14 @@ package xdec_ref_pkg;
       snoops_framed_total[p]++;
       if (s >= 0 && entry_owner[e] >= 0 && snoops[entry_owner[e]].issue_cycle >= c)
         fail($sformatf("entry %0d reused in the cycle its response issued", e));
-      foreach (entry_owner[x]) begin
-        int o;
-        o = entry_owner[x];
-        if (o >= 0 && snoops[o].issue_cycle < 0 && snoops[o].resend_required)
-          fail($sformatf("new snoop sent before entry %0d was sent again", x));
+      // Resends come before any new snoop sent after the reset, not before one already in flight
+      if (!framed_before_link_reset(c)) begin
+        foreach (entry_owner[x]) begin
+          int o;
+          o = entry_owner[x];
+          if (o >= 0 && snoops[o].issue_cycle < 0 && snoops[o].resend_required)
+            fail($sformatf("new snoop sent before entry %0d was sent again", x));
+        end
       end
       entry_owner[e] = s;
       snoops[s].frame_cycle = c;

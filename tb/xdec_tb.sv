@@ -44,6 +44,7 @@ module xdec_tb;
   int watchdog_cycles;
   xdec_ref model;
   prng rng;
+  prng read_fill;
 
   // Clocks and resets
   logic core_clk = 0;
@@ -632,7 +633,8 @@ module xdec_tb;
     cfg_busy = 1;
     cfg_write = write;
     cfg_addr = addr;
-    cfg_wdata = wdata;
+    // A read carries random write data, which must never be written
+    cfg_wdata = write ? wdata : read_fill.next();
     cfg_req = 1;
     if (write && addr == 12'h001) control_in_flight = 1;
     waited = 0;
@@ -688,7 +690,7 @@ module xdec_tb;
     if (cfg_monitor_armed && core_reset_active && cycle > core_reset_cycle + 40 && cfg_ack)
       fail("control port: acknowledge during a core reset");
     if (rst_cfg_n === 0) cfg_reset_cycles++; else cfg_reset_cycles = 0;
-    if (cfg_reset_cycles > 3 && cfg_ack !== 0) fail("control port: acknowledge during a control reset");
+    if (cfg_reset_cycles >= 2 && cfg_ack !== 0) fail("control port: acknowledge during a control reset");
     cfg_ack_before = cfg_ack;
     cfg_req_before = cfg_req;
     if (!cfg_reset_active && rst_cfg_n === 1 && !core_reset_active) cfg_monitor_armed = 1;
@@ -977,6 +979,23 @@ module xdec_tb;
     for (int p = 0; p < ROOT_PORTS; p++) snoop_percent[p] = pct;
   endfunction
 
+  // Stop a port's header credits and use up all but the reserved one, so that its queue holds
+  task automatic stall_port(int p);
+    header_percent[p] = 0;
+    header_pulses[p] = 0;
+    wait_cycles(4);
+    for (int round = 0; round < 4 && model.header_count[p] > 1; round++) begin
+      int n;
+      n = model.header_count[p] - 1;
+      for (int i = 0; i < n; i++) send_read(line_for_port(p));
+      while (host_todo.size() != 0 || host_high_due) @(cycle_done);
+      wait_cycles(16);
+    end
+    if (model.header_count[p] > 1) fail($sformatf("bench: port %0d still holds %0d header credits", p, model.header_count[p]));
+    if (model.header_count[p] == 0) header_pulses[p] = 1;
+    wait_cycles(3);
+  endtask
+
   function automatic void snoop_from(int p, logic [41:0] a);
     snoop_item_t it;
     it.addr = a;
@@ -1019,14 +1038,15 @@ module xdec_tb;
     write_region(window_addr(1), 28'h180, 28'h2FF, (42'(1) << 9) | (42'(1) << 35), (42'(1) << 10) | (42'(1) << 40),
                  4'b1001, 1);
     write_region(window_addr(2), 28'h800, 28'h80F, '0, '0, 4'b1111, 1);
-    write_region(window_addr(3), 28'h900, 28'h9FF, '0, '0, 4'b0000, 0);
+    write_region(window_addr(3), 28'h800_0000, 28'hEFF_FFFF, (42'(1) << 31) | (42'(1) << 20), (42'(1) << 27) | (42'(1) << 29),
+                 4'b0110, 1);
     if (model.windows > 4)
       write_region(window_addr(model.windows - 1), 28'hA00, 28'hA3F, 42'(1) << 3, 42'(1) << 4, 4'b0110, 1);
     write_region(range_addr(0, 0), 28'h000, 28'h1FF, 42'(1) << 7, '0, 4'b0010, 1);
-    write_region(range_addr(0, 1), 28'h000, 28'hFFF, (42'(1) << 6) | (42'(1) << 33), 42'(1) << 12, 4'b0110, 1);
+    write_region(range_addr(0, 1), 28'h000, 28'hFFF_FFFF, (42'(1) << 6) | (42'(1) << 33), 42'(1) << 12, 4'b0110, 1);
     write_region(range_addr(1, 0), 28'h100, 28'h2FF, (42'(1) << 5) | (42'(1) << 41), 42'(1) << 11, 4'b1100, 1);
     write_region(range_addr(1, 1), 28'h800, 28'h807, '0, '0, 4'b1111, 1);
-    write_region(range_addr(1, 3), 28'hA00, 28'hAFF, 42'(1) << 2, '0, 4'b0001, 1);
+    write_region(range_addr(1, 3), 28'hA00, 28'hFFF_FFFF, 42'(1) << 2, '0, 4'b0001, 1);
     cfg_write_reg(12'h001, 1);
   endtask
 
@@ -1084,6 +1104,7 @@ module xdec_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", period)) period = 1.0;
     rng = new(longint'(seed) * 7919 + 17);
+    read_fill = new(longint'(seed) * 104729 + 3);
     model = new(SPEC_WINDOWS, longint'(seed), period);
     model.trace = $test$plusargs("trace");
     watchdog_cycles = 200000;

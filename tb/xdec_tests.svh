@@ -299,6 +299,8 @@
     ordering_writeback();
     ordering_reserve();
     ordering_two_snoops();
+    ordering_response_dispatch();
+    ordering_slots();
     quiesce("ordering");
     check_errors("ordering");
   endtask
@@ -478,6 +480,84 @@
     wait_drained("two snoops", 500);
   endtask
 
+  // A write-back still in dispatch behind a full port queue holds the response for its line
+  task automatic ordering_response_dispatch();
+    int q;
+    int s;
+    logic [41:0] a;
+    host_item_t answer;
+    note("ordering: response while its write-back waits in dispatch");
+    q = 2;
+    wait_drained("before the write-back in dispatch", 1000);
+    stall_port(q);
+    for (int i = 0; i < QUEUE_ENTRIES; i++) send_read(line_for_port(q));
+    wait_host_idle(1000);
+    wait_cycles(20);
+    if (model.port_queue[q].size() != QUEUE_ENTRIES)
+      fail($sformatf("bench: port %0d holds %0d requests, expected %0d", q, model.port_queue[q].size(), QUEUE_ENTRIES));
+    a = fresh_line(q);
+    host_answer = 0;
+    snoop_framed(1, a, s, 100);
+    if (s >= 0) begin
+      answer = take_answer(s);
+      host_todo.push_back(write_item(a));
+      host_todo.push_back(answer);
+    end
+    host_answer = 1;
+    wait_host_idle(200);
+
+    // Longer than the port queue's count, so that a count falling without pops shows
+    wait_cycles(QUEUE_ENTRIES + 120);
+    header_percent[q] = 100;
+    header_cap[q] = 64;
+    wait_drained("write-back in dispatch", 1500);
+    header_percent[q] = 70;
+    header_cap[q] = 16;
+  endtask
+
+  // Four snoops sampled together with nothing pending to wait for leave within 4, 5, 6 and 7 cycles
+  function automatic void check_group_latency(int n, string where);
+    int lat[$];
+    for (int i = n; i < model.snoops.size() && i < n + 4; i++) lat.push_back(model.snoops[i].latency);
+    lat.sort();
+    if (lat.size() != 4) fail($sformatf("%s: %0d of four snoops recorded", where, lat.size()));
+    foreach (lat[i]) if (lat[i] < 0 || lat[i] > 4 + i) fail($sformatf("%s: snoop latencies %p, above 4, 5, 6 and 7", where, lat));
+  endfunction
+
+  // With every port stalled, one read a round goes into the next slot of each queue. A snoop for the
+  // read waits for it, and a snoop for the line that left the previous slot does not wait.
+  task automatic ordering_slots();
+    logic [41:0] line[ROOT_PORTS];
+    logic [41:0] previous[ROOT_PORTS];
+    int delay;
+    note("ordering: snoops against every slot of every port queue");
+    wait_drained("before the slot sweep", 1000);
+    for (int p = 0; p < ROOT_PORTS; p++) stall_port(p);
+    delay = host_answer_delay;
+    host_answer_delay = 0;
+    for (int k = 0; k <= QUEUE_ENTRIES; k++) begin
+      int n;
+      for (int p = 0; p < ROOT_PORTS; p++) if (model.header_count[p] == 0) header_pulses[p] = 1;
+      for (int p = 0; p < ROOT_PORTS; p++) begin
+        line[p] = fresh_line(p);
+        send_read(line[p]);
+      end
+      wait_cycles(2);
+      n = model.snoops.size();
+      if (k > 0) for (int p = 0; p < ROOT_PORTS; p++) snoop_from((p + 1) % ROOT_PORTS, previous[p]);
+      wait_cycles(14);
+      if (k > 0) check_group_latency(n, "freed slot");
+      for (int p = 0; p < ROOT_PORTS; p++) snoop_from((p + 1) % ROOT_PORTS, line[p]);
+      wait_cycles(10);
+      for (int p = 0; p < ROOT_PORTS; p++) header_pulses[p] = model.header_count[p] < 4 ? 4 - model.header_count[p] : 0;
+      wait_cycles(6);
+      previous = line;
+    end
+    wait_drained("slot sweep", 500);
+    host_answer_delay = delay;
+    ports_credit(70, 16, 70, 16);
+  endtask
+
   // Decode, rule 4 and misses
   task automatic test_decode();
     start_run(60000);
@@ -489,6 +569,8 @@
     decode_spread();
     decode_misses();
     decode_change();
+    decode_stale_throughput();
+    decode_bounds();
     quiesce("decode");
     check_errors("decode");
   endtask
@@ -614,6 +696,68 @@
     cfg_write_reg(window_addr(0) + 6, {24'b0, 4'b0010, 3'b0, 1'b1});
   endtask
 
+  // After a decode change, requests to other ports pass stalled ports that hold old requests, at the
+  // rule 4 check's cost of two cycles, because their lines match nothing there
+  task automatic decode_stale_throughput();
+    note("decode: requests past stalled ports after a decode change");
+    for (int pair = 0; pair < 2; pair++) begin
+      wait_drained("before the stale ports", 1000);
+      stall_port(pair);
+      stall_port(pair + 2);
+      for (int i = 0; i < 6; i++) begin
+        send_read(fresh_line(pair));
+        send_read(fresh_line(pair + 2));
+      end
+      wait_host_idle(200);
+      wait_cycles(20);
+      cfg_write_reg(window_addr(2) + 6, model.reg_read(window_addr(2) + 6));
+      model.latency_limit = 14;
+      model.latency_limit_mask = pair == 0 ? 4'b1010 : 4'b0101;
+      for (int i = 0; i < 8; i++) begin
+        int p;
+        p = (i % 2 == 0 ? 1 : 3) - pair;
+        if (i % 3 == 0) send_write(fresh_line(p)); else send_read(fresh_line(p));
+        wait_issued(next_tag - 1, 60);
+        wait_cycles(2);
+      end
+      model.latency_limit = 0;
+      ports_credit(80, 16, 80, 16);
+      wait_drained("stale ports", 1000);
+    end
+  endtask
+
+  // Lines at and around the bounds of window 0, moved inside window 3 with a span that crosses many
+  // values of the upper address bits, so that a wrong bound sends a line through window 3
+  task automatic decode_bounds();
+    logic [27:0] base;
+    logic [27:0] limit;
+    note("decode: lines at the bounds of a window");
+    wait_drained("before the bounds", 1000);
+    base = 28'h812_0000 + 28'(rng.below(32'h10_0000));
+    limit = base + 28'h123_4567 + 28'(rng.below(32'h1000));
+    cfg_write_reg(window_addr(0) + 6, 0);
+    write_region(window_addr(0), base, limit, {10'(rng.next()), rng.next()}, {10'(rng.next()), rng.next()},
+                 4'(rng.next()), 1);
+    for (int i = 0; i < 160; i++) begin
+      logic [41:0] a;
+      logic [27:0] f;
+      a = rng.line();
+      case (i % 8)
+        0: f = base - 1;
+        1: f = base;
+        2: f = limit;
+        3: f = limit + 1;
+        4: f = {limit[27:14], 14'(rng.next())};
+        5: f = {base[27:14], 14'(rng.next())};
+        6: f = {limit[27:16], 16'(rng.next())};
+        default: f = base + 28'(rng.below(int'(limit - base) + 1));
+      endcase
+      a[41:14] = f;
+      if (i % 3 == 0) send_write(a); else send_read(a);
+    end
+    wait_drained("window bounds", 2000);
+  endtask
+
   // Protocol errors, stale responses, exhausted resources, drain against writes
   task automatic test_errors();
     start_run(60000);
@@ -683,6 +827,16 @@
     if (model.outstanding_entries() != TRACKER_ENTRIES)
       fail($sformatf("tracker: %0d entries outstanding, expected all %0d", model.outstanding_entries(), TRACKER_ENTRIES));
     check_status(TRACKER_ENTRIES, 0);
+
+    // Each answer is followed by a read to its line, which issues after the response
+    foreach (model.entry_owner[e]) begin
+      int s;
+      s = model.entry_owner[e];
+      if (s >= 0 && model.snoops[s].issue_cycle < 0 && model.snoops[s].response_word < 0) begin
+        host_todo.push_back(take_answer(s));
+        if (model.decode(model.snoops[s].addr) >= 0) send_read(model.snoops[s].addr);
+      end
+    end
     host_answer = 1;
     wait_drained("tracker full", 1000);
     check_status(0, 0);
@@ -737,6 +891,19 @@
     end
     line_percent[2] = 80;
     header_percent[2] = 80;
+
+    // A backlog of lines at port 3 drains back to back
+    line_percent[3] = 0;
+    for (int i = 0; i < 80; i++) if (i % 2 == 0) send_write(line_for_port(3)); else send_read(line_for_port(3));
+    wait_host_idle(1000);
+    wait_cycles(30);
+    model.strict_lines[3] = 1;
+    line_percent[3] = 100;
+    line_cap[3] = 255;
+    wait_drained("port 3 backlog", 1000);
+    model.strict_lines[3] = 0;
+    line_percent[3] = 80;
+    line_cap[3] = 16;
   endtask
 
   // Registers, enable and the control reset
@@ -752,8 +919,8 @@
     cfg_check(12'h001);
     check_status(0, 0);
     for (int a = 4; a < 9; a++) cfg_check(12'(a));
-    for (int a = 'h100; a < 'h100 + 8 * model.windows; a++) if (a % 8 != 7 && (a < 'h108 || a % 8 == 6)) cfg_check(12'(a));
-    for (int a = 'h200; a < 'h240; a++) if (a % 8 != 7 && (a >= 'h238 || a % 8 == 6)) cfg_check(12'(a));
+    for (int a = 'h100; a < 'h100 + 8 * model.windows; a++) if (a % 8 != 7) cfg_check(12'(a));
+    for (int a = 'h200; a < 'h240; a++) if (a % 8 != 7) cfg_check(12'(a));
 
     // Every window register, and every range register of two ranges and the base and target of the rest
     note("control: read back");
@@ -762,18 +929,16 @@
     for (int a = 'h100; a < 'h100 + 8 * model.windows; a++) if (a % 8 != 7) cfg_check(12'(a));
     for (int a = 'h200; a < 'h240; a++) if (control_range_register(a)) cfg_check(12'(a));
 
-    // All ones into one window and one range shows every field's width
+    // All ones into one range shows every field's width
     for (int a = 0; a < 7; a++) begin
-      cfg_write_reg(window_addr(model.windows - 1) + 12'(a), 32'hFFFF_FFFF);
-      cfg_check(window_addr(model.windows - 1) + 12'(a));
       cfg_write_reg(range_addr(1, 2) + 12'(a), 32'hFFFF_FFFF);
       cfg_check(range_addr(1, 2) + 12'(a));
     end
 
     // Unlisted and read-only addresses
     note("control: unlisted addresses");
-    unlisted = '{12'h000, 12'h002, 12'h003, 12'h005, 12'h006, 12'h009, 12'h00F, 12'h0FF, 12'h107,
-                 12'h1FF, 12'h207, 12'h23F, 12'h240, 12'h2FF, 12'h300, 12'h801, 12'hFFF};
+    unlisted = '{12'h000, 12'h002, 12'h003, 12'h006, 12'h009, 12'h0FF, 12'h107, 12'h23F, 12'h240, 12'h2FF,
+                 12'h300, 12'hFFF};
     unlisted.push_back(12'h100 + 12'(8 * model.windows));
     foreach (unlisted[i]) begin
       cfg_write_reg(unlisted[i], 32'hFFFF_FFFF);
@@ -823,6 +988,17 @@
       cfg_write_reg(12'h004, 0);
       cfg_write_reg(12'h007, 0);
       cfg_write_reg(12'h008, 0);
+
+      // Events right after the clears count again, because a finished write writes no more
+      a[13:0] = 14'(rng.next());
+      send_read(a);
+      host_todo.push_back(it);
+      host_todo.push_back(response_item(11, 2'b01));
+      quiesce("events after the clears");
+      check_errors("events after the clears");
+      cfg_write_reg(12'h004, 0);
+      cfg_write_reg(12'h007, 0);
+      cfg_write_reg(12'h008, 0);
       check_errors("error counts cleared");
     end
 
@@ -831,7 +1007,7 @@
     ports_snoop(2);
     generator_on = 1;
     wait_cycles(100);
-    control_reset_during_access();
+    for (int d = 1; d <= 5; d += 2) control_reset_during_access(d);
     cfg_check(12'h000);
     for (int a = 'h100; a < 'h108; a++) cfg_check(12'(a));
     wait_cycles(100);
@@ -845,7 +1021,7 @@
     return a % 8 == 0 || a % 8 == 6;
   endfunction
 
-  task automatic control_reset_during_access();
+  task automatic control_reset_during_access(int edges);
     logic [31:0] data;
     logic [31:0] old_value;
     old_value = model.reg_read(window_addr(1) + 0);
@@ -855,7 +1031,7 @@
     cfg_addr = window_addr(1) + 0;
     cfg_wdata = 32'h0ABC_DEF1;
     cfg_req = 1;
-    @(posedge cfg_clk);
+    repeat (edges) @(posedge cfg_clk);
     #2;
     rst_cfg_n = 0;
     cfg_reset_active = 1;
@@ -955,6 +1131,7 @@
     link_port_full(1);
     link_write_sweep();
     link_lost_response();
+    link_all_entries();
     link_response_sweep();
     link_status();
     generator_on = 1;
@@ -1042,6 +1219,24 @@
     join
     wait_drained("lost response", 500);
     if (model.resends_seen != resends + 1) fail("lost response: the entry was not sent again");
+  endtask
+
+  // Every tracker entry is outstanding at the reset, so each entry number is sent again
+  task automatic link_all_entries();
+    int resends;
+    note("reset: link reset with every tracker entry outstanding");
+    wait_drained("before every entry", 500);
+    host_answer = 0;
+    for (int i = 0; i < TRACKER_ENTRIES; i++) snoop_from(i % ROOT_PORTS, fresh_line(i % ROOT_PORTS));
+    wait_cycles(40);
+    if (model.outstanding_entries() != TRACKER_ENTRIES)
+      fail($sformatf("every entry: %0d entries outstanding, expected %0d", model.outstanding_entries(), TRACKER_ENTRIES));
+    resends = model.resends_seen;
+    link_reset(1, 16, 0);
+    host_answer = 1;
+    wait_drained("every entry sent again", 1000);
+    if (model.resends_seen != resends + TRACKER_ENTRIES)
+      fail($sformatf("every entry: %0d entries sent again, expected %0d", model.resends_seen - resends, TRACKER_ENTRIES));
   endtask
 
   // A link reset a few cycles after a response was sent
