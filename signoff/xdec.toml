@@ -64,7 +64,7 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the 32 chains are stitched by placement, and scan_out is gated by scan_mode"
 
 [[timing.offset]]
-name = ["*.rise_valid", "*.rise_data", "*.fall_valid", "*.fall_data"]
+name = ["u_rx0.rise_*", "u_rx0.fall_*", "u_rx1.rise_*", "u_rx1.fall_*"]
 reason = "receive capture flops of each cluster, on their own short branch from the forwarded-clock pin ahead of the FIFO tree, for pin-to-flop skew"
 
 [power]
