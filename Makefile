@@ -9,6 +9,7 @@ all: synth
 # Tool recipes and layout stages
 include tools/tools.mk
 -include tools/pnr.mk
+-include tools/handoff.mk
 -include flow/flow.mk
 -include model/model.mk
 -include tools/checks.mk

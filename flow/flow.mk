@@ -123,3 +123,46 @@ eco: $(PNR_DIR)/7_eco.def
 # Refresh the routed picture for the README from the last layout
 layout-picture: $(PNR_DIR)/6_final.png
 	$(call layout_picture,$(PNR_DIR)/6_final.def,$(LAYOUT_PICTURE),600)
+
+# Hand-off views
+HANDOFF_DIR ?= build/handoff
+VIEWS_SDC ?= constraints/views.sdc
+HANDOFF_CORNERS := ss ff
+export HANDOFF_DIR VIEWS_SDC
+
+HANDOFF_LAYOUT_VIEWS := $(HANDOFF_DIR)/xdec.gds $(HANDOFF_DIR)/xdec.lef $(HANDOFF_DIR)/xdec.v \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/xdec_$(corner).lib $(HANDOFF_DIR)/xdec_$(corner).spef)
+HANDOFF_VIEWS := $(HANDOFF_LAYOUT_VIEWS) $(HANDOFF_DIR)/func.sdc $(HANDOFF_DIR)/shift.sdc
+
+$(HANDOFF_DIR)/xdec_%.lib $(HANDOFF_DIR)/xdec_%.spef: $(PNR_DIR)/6_final.def flow/handoff.tcl flow/settings.tcl $(VIEWS_SDC) $(SDC)
+	@mkdir -p $(HANDOFF_DIR)
+	@$(call handoff_session,handoff,$*)
+
+$(HANDOFF_DIR)/xdec.lef: $(PNR_DIR)/6_final.def flow/handoff_abstract.tcl flow/settings.tcl
+	@mkdir -p $(HANDOFF_DIR)
+	@$(call handoff_session,handoff_abstract,abstract)
+
+$(HANDOFF_DIR)/xdec.gds: $(PNR_DIR)/6_final.gds
+	@mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF_DIR)/xdec.v: $(PNR_DIR)/6_final.def
+	@mkdir -p $(HANDOFF_DIR)
+	cp $(PNR_DIR)/6_final.v $@
+
+$(HANDOFF_DIR)/func.sdc: $(SDC)
+	@mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF_DIR)/shift.sdc: $(SHIFT_SDC)
+	@mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+# Check that no view is older than the layout, then summarize every view
+.PHONY: handoff
+handoff: $(HANDOFF_VIEWS)
+	@for view in $(HANDOFF_LAYOUT_VIEWS); do \
+	    test $$view -nt $(PNR_DIR)/6_final.odb || \
+	    { echo "handoff: $$view is older than the final layout, which was rebuilt meanwhile, so run make handoff again"; exit 1; }; \
+	done
+	@tclsh flow/handoff_summary.tcl $(HANDOFF_VIEWS)
