@@ -299,7 +299,9 @@
     ordering_writeback();
     ordering_reserve();
     ordering_two_snoops();
-    ordering_response_dispatch();
+    ordering_response_dispatch(0, 0);
+    ordering_response_dispatch(1, 0);
+    ordering_response_dispatch(1, 1);
     ordering_slots();
     quiesce("ordering");
     check_errors("ordering");
@@ -480,8 +482,10 @@
     wait_drained("two snoops", 500);
   endtask
 
-  // A write-back still in dispatch behind a full port queue holds the response for its line
-  task automatic ordering_response_dispatch();
+  // A write-back still in dispatch behind a full port queue holds the response for its line. An extra
+  // request ahead of the write-back, to another line or to an alias, puts the write-back further into
+  // the dispatch queue.
+  task automatic ordering_response_dispatch(int extra, bit alias_extra);
     int q;
     int s;
     logic [41:0] a;
@@ -500,6 +504,7 @@
     snoop_framed(1, a, s, 100);
     if (s >= 0) begin
       answer = take_answer(s);
+      for (int i = 0; i < extra; i++) send_read(alias_extra ? alias_for_port(a, q) : fresh_line(q));
       host_todo.push_back(write_item(a));
       host_todo.push_back(answer);
     end
@@ -514,6 +519,14 @@
     header_percent[q] = 70;
     header_cap[q] = 16;
   endtask
+
+  function automatic int responses_owed(int p);
+    int n;
+    n = 0;
+    foreach (model.snoops[s])
+      if (model.snoops[s].port == p && model.snoops[s].frame_cycle >= 0 && model.snoops[s].issue_cycle < 0) n++;
+    return n;
+  endfunction
 
   // Four snoops sampled together with nothing pending to wait for leave within 4, 5, 6 and 7 cycles
   function automatic void check_group_latency(int n, string where);
@@ -537,6 +550,7 @@
     host_answer_delay = 0;
     for (int k = 0; k <= QUEUE_ENTRIES; k++) begin
       int n;
+      // Keep at most the reserved credit while the reads wait
       for (int p = 0; p < ROOT_PORTS; p++) if (model.header_count[p] == 0) header_pulses[p] = 1;
       for (int p = 0; p < ROOT_PORTS; p++) begin
         line[p] = fresh_line(p);
@@ -549,7 +563,12 @@
       if (k > 0) check_group_latency(n, "freed slot");
       for (int p = 0; p < ROOT_PORTS; p++) snoop_from((p + 1) % ROOT_PORTS, line[p]);
       wait_cycles(10);
-      for (int p = 0; p < ROOT_PORTS; p++) header_pulses[p] = model.header_count[p] < 4 ? 4 - model.header_count[p] : 0;
+      // Give each port exactly the credits for its read and the responses that it owes
+      for (int p = 0; p < ROOT_PORTS; p++) begin
+        int need;
+        need = 2 + responses_owed(p) + 1 - model.header_count[p];
+        header_pulses[p] = need > 0 ? need : 0;
+      end
       wait_cycles(6);
       previous = line;
     end
