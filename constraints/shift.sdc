@@ -49,3 +49,12 @@ set_output_delay {*}$scan_outside -min 0 [all_outputs]
 # outputs. Each is held to one core cycle, and hold is not checked.
 set_max_delay 1000 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
+
+# Bound the transmit lane selects
+# The lane muxes take their selects from the core_clk pin ahead of its clock mux, so in shift
+# mode core_clk reaches the transmit pins as data. The pins are not observed in shift mode and
+# core_clk only moves each lane between its two held halves, so the paths are held to one core
+# cycle and hold is not checked.
+set transmit_ports [get_ports {tx_fwd_clk tx_valid tx_data*}]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports core_clk] -to $transmit_ports
+set_false_path -hold -from [get_ports core_clk] -to $transmit_ports

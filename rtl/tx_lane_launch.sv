@@ -2,6 +2,7 @@
 
 module tx_lane_launch (
     input  logic        clk,
+    input  logic        select_clk,
     input  logic        rst,
     input  logic        frame_valid,
     input  logic [79:0] frame,
@@ -15,10 +16,19 @@ module tx_lane_launch (
     logic [LANES-1:0] rise_bit;
     logic [LANES-1:0] fall_bit;
     logic [LANES-1:0] lane_out;
+    logic             select_n;
 
     // Assign frame halves, valid and forwarded clock to lanes
     assign rise_bit = {~rst, frame_valid, frame[39:0]};
     assign fall_bit = {1'b0, frame_valid, frame[79:40]};
+
+    // Invert the select once for every lane
+    // The lanes switch on select_clk itself, the core clock ahead of its test clock mux, so both
+    // select phases come from one cell each at the root of a short branch.
+    INVx8_ASAP7_75t_R u_select_invert (
+        .A (select_clk),
+        .Y (select_n)
+    );
 
     // Each lane shows a falling-edge flop while the clock is high and a rising-edge flop while it
     // is low, so every mux input is stable for the whole phase that selects it. The rising half is
@@ -26,7 +36,6 @@ module tx_lane_launch (
     for (genvar i = 0; i < LANES; i++) begin : u_lane
         logic rise_hold;
         logic fall_hold;
-        logic select_n;
 
         // Hold each half for its phase
         always_ff @(negedge clk) begin
@@ -37,15 +46,9 @@ module tx_lane_launch (
             fall_hold <= fall_bit[i];
         end
 
-        // Select by the clock in one cell
-        INVx1_ASAP7_75t_R u_select_invert (
-            .A (clk),
-            .Y (select_n)
-        );
-
         // The third product term covers the select crossover, so equal halves never glitch
         AO222x2_ASAP7_75t_R u_mux (
-            .A1 (clk),
+            .A1 (select_clk),
             .A2 (rise_hold),
             .B1 (select_n),
             .B2 (fall_hold),
