@@ -13,36 +13,46 @@ set core_ury [expr {double([$core yMax]) / $dbu}]
 set centre_x [expr {($core_llx + $core_urx) / 2.0}]
 
 # Feed the transmit lane selects from a branch of their own, and keep the stage as built
-# The lane muxes switch the pins on the clock itself, so their selects (the clock pins of the
-# muxes and of the select inverters) leave the clock net on one buffer beside the core clock pin,
-# which the clock tree must leave alone.
+# The lane muxes switch the pins on the clock itself, so their selects leave the core_clk
+# pin ahead of the test clock mux, which would add its own delay to every lane. The true
+# select is one buffer and the complement one inverter, both under the pin, and the clock
+# tree must leave them alone.
 set lane_muxes [transmit_lane_muxes]
-set root_net [get_nets -of_objects [get_pins -of_objects [core_clock_root] -filter "direction==output"]]
-set select_pins [transmit_select_pins $root_net]
+set pin_net [get_nets -of_objects [get_ports core_clk]]
+set select_pins [transmit_select_pins $pin_net]
 set select_cells [lsort -unique [lmap pin $select_pins {get_cells -of_objects $pin}]]
-puts "place: [llength $lane_muxes] lane muxes, [llength $select_pins] select pins on [get_full_name $root_net]"
-if {[llength $select_pins] != 2 * [llength $lane_muxes]} {
-  error "place: expected two select pins for each lane mux"
+puts "place: [llength $lane_muxes] lane muxes, [llength $select_pins] select pins on [get_full_name $pin_net]"
+if {[llength $select_pins] != [llength $lane_muxes] + 1} {
+  error "place: expected one true select for each lane mux and one select inverter"
 }
-# The mux selects and the select inverters get one buffer each, so that each edge of the
-# clock drives half the load.
 set branch_x [expr {double([[[$block findBTerm core_clk] getBBox] xMin]) / $dbu}]
 set branch_y [expr {$core_ury - 2.0}]
 set mux_names [lmap mux $lane_muxes {get_full_name $mux}]
 set mux_selects {}
-set inverter_inputs {}
+set inverters {}
 foreach pin $select_pins {
   if {[get_full_name [get_cells -of_objects $pin]] in $mux_names} {
     lappend mux_selects $pin
   } else {
-    lappend inverter_inputs $pin
+    lappend inverters [get_cells -of_objects $pin]
   }
 }
-set branch {}
-foreach {name loads} [list transmit_select $mux_selects transmit_select_invert $inverter_inputs] {
-  lappend branch [insert_buffer -buffer_cell $transmit_select_buffer -load_pins $loads -location [list $branch_x $branch_y] \
-    -buffer_name $name -net_name $name]
-}
+set branch [list [insert_buffer -buffer_cell $transmit_select_buffer -load_pins $mux_selects \
+  -location [list $branch_x $branch_y] -buffer_name transmit_select -net_name transmit_select]]
+
+# Rename the select inverter into the branch, so that the clock tree holds it off with the buffer
+set db [ord::get_db]
+set old [$block findInst [get_full_name [lindex $inverters 0]]]
+set invert_in [[$old findITerm A] getNet]
+set invert_out [[$old findITerm Y] getNet]
+odb::dbInst_destroy $old
+set invert [odb::dbInst_create $block [$db findMaster $transmit_select_inverter] transmit_select_invert]
+[$invert findITerm A] connect $invert_in
+[$invert findITerm Y] connect $invert_out
+$invert setLocation [expr {int(round($branch_x * $dbu))}] [expr {int(round($branch_y * $dbu))}]
+$invert setPlacementStatus PLACED
+lappend branch [get_cells transmit_select_invert]
+set select_cells $lane_muxes
 
 # Take the fastest threshold for the stage and the clock root, alike in every lane
 # The pins switch on the select path itself, which the 90 ps budget from the core_clk pin bounds.

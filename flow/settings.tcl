@@ -87,6 +87,7 @@ set scan_stripe_height 10.0
 set place_density 0.60
 set place_seed 1
 set transmit_select_buffer BUFx12f_ASAP7_75t_R
+set transmit_select_inverter INVx8_ASAP7_75t_R
 set transmit_output_buffer BUFx6f_ASAP7_75t_SL
 set port_buffer BUFx12f_ASAP7_75t_R
 set transmit_reach 16.0

@@ -29,8 +29,18 @@ proc drives_only {cell targets} {
 }
 
 # Root cell of the core clock, the first cell behind the core_clk pin and its port buffer
+# The transmit lane selects leave the same pin, so the cells of their branch are passed over.
 proc core_clock_root {} {
-  set cell [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_ports core_clk]] -filter "direction==input"]]
+  set lanes [lmap mux [transmit_lane_muxes] {get_full_name $mux}]
+  set cell {}
+  foreach pin [get_pins -of_objects [get_nets -of_objects [get_ports core_clk]] -filter "direction==input"] {
+    set load [get_cells -of_objects $pin]
+    set name [get_full_name $load]
+    if {$name in $lanes || [string match transmit_select* $name] || [drives_only $load $lanes]} {
+      continue
+    }
+    lappend cell $load
+  }
   if {[llength $cell] == 1 && [regexp {^BUF} [get_property $cell ref_name]]} {
     set output [get_pins -of_objects $cell -filter "direction==output"]
     set cell [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $output] -filter "direction==input"]]
