@@ -63,6 +63,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the 32 chains are stitched by placement, and scan_out is gated by scan_mode"
 
+[[allow]]
+what = "unread_input"
+names = ["rp0_snp[57]", "rp0_snp[58]", "rp0_snp[59]", "rp0_snp[60]", "rp0_snp[61]", "rp0_snp[62]", "rp0_snp[63]",
+         "rp1_snp[57]", "rp1_snp[58]", "rp1_snp[59]", "rp1_snp[60]", "rp1_snp[61]", "rp1_snp[62]", "rp1_snp[63]",
+         "rp2_snp[57]", "rp2_snp[58]", "rp2_snp[59]", "rp2_snp[60]", "rp2_snp[61]", "rp2_snp[62]", "rp2_snp[63]",
+         "rp3_snp[57]", "rp3_snp[58]", "rp3_snp[59]", "rp3_snp[60]", "rp3_snp[61]", "rp3_snp[62]", "rp3_snp[63]"]
+reason = "bits 63 to 57 of each snoop bus are reserved by the interface and ignored"
+
 [[timing.offset]]
 name = ["u_rx0.rise_*", "u_rx0.fall_*", "u_rx1.rise_*", "u_rx1.fall_*"]
 reason = "receive capture flops of each cluster, on their own short branch from the forwarded-clock pin ahead of the FIFO tree, for pin-to-flop skew"
