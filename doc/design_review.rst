@@ -106,8 +106,9 @@ Plan review
        ``core_clk``, and a written exception for the flop-to-pin paths with the data checked against
        the select.
      - placed trial of the transmit stage before the full layout, lane report at SS and FF
-     - open, placed trial misses: 98 to 152 ps at SS, the chain's four cells alone about 144 ps
-       (placement estimate before the clock tree)
+     - open: selects moved to the ``core_clk`` pin with one shared complement (71 to 119 ps placed);
+       the routed layout still misses the window by 26 ps setup and 8 ps hold at SS, because the lane
+       ``AO222`` falls about 20 ps slower than it rises
    * - 10
      - The receive setup budget leaves data at most about 25 ps late, and capture flops on the shared
        cluster tree are clocked 100 to 130 ps after the pin, so the lanes sit at -65 to -95 ps.

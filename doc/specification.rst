@@ -436,7 +436,7 @@ the 30 ps of setup uncertainty. A clock used as data earns no credit for shared 
 on each side of a path of length D spreads the lanes by about 0.1 D. The path from the ``core_clk`` pin
 to every transmit pin is therefore held to about 90 ps at SS, which spreads 9 ps.
 
-Each lane is two flops, one ``AO222`` cell and one inverter, the same cells in all 42 lanes, and the
+Each lane is two flops and one ``AO222`` cell, the same cells in all 42 lanes, and the
 forwarded-clock lane is the same stage with constant data. The rising half of the frame (bits 39 to 0)
 is held in a falling-edge flop and shown while the clock is high, and the falling half (bits 79 to 40)
 in a rising-edge flop shown while it is low. The cell forms clock and rising half, inverted clock and
@@ -444,8 +444,10 @@ falling half, and the product of the two halves, and the third term keeps the pi
 the select crossover when both halves are 1. The falling-edge flop samples the frame half a cycle after
 it changes, so the frame comes straight from a register.
 
-The select is the clock itself, driven from a short dedicated branch off the ``core_clk`` input buffer,
-so the pin switches at the select edge. The stage and its 42 pins sit within about 20 um of
+The select is the clock itself, taken at the ``core_clk`` pin ahead of the scan clock mux. One buffer
+drives the 42 true selects and one inverter the 42 complement selects, so the pin switches at the
+select edge. In shift mode the launch flops move to ``scan_clk`` while the selects stay on ``core_clk``,
+and the transmit pins are then timed as data from ``core_clk``. The stage and its 42 pins sit within about 20 um of
 ``core_clk``. The launch flops stay on the main tree, and each flop changes while the cell shows the
 other one. This holds while the main tree's delay to the flops plus their clock-to-output delay lies
 between the select branch's delay and half a period more than it, and the data then settle well before
@@ -453,10 +455,13 @@ the select edge. The flop-to-pin paths through the cell's data inputs are except
 and the data inputs are checked against the select instead. The forwarded-clock lane shows 1 while the
 select is high and 0 while it is low, and 0 in both phases while the core is in reset.
 
-A placed trial of the stage, an estimate at the placement stage before the clock tree, gives 98 to 152
-ps at SS from the ``core_clk`` pin to the transmit pins against the 90 ps budget. The four cells of the
-chain (clock mux, select buffer, select inverter and lane ``AO222``) take about 144 ps alone, so the
-chain is over the budget before any wire. This is open in the design review, finding 9.
+The first placed trial, with the selects behind the clock mux and an inverter in every lane, gave 98
+to 152 ps at SS from the ``core_clk`` pin to the transmit pins against the 90 ps budget. With the
+selects at the pin and one shared complement it gives 71 to 119 ps, and on the routed layout the
+transmit pins miss their window by 26 ps (setup) and 8 ps (hold) at SS. The remaining cause is the
+``AO222`` cell, whose falling output is about 20 ps slower than its rising one, so a lane that falls
+at an edge lags the forwarded clock, which rises there. A lane cell with matched edges is needed. This is
+open in the design review, finding 9, and the transmit run record has the figures.
 
 Root ports and control port
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
