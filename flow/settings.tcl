@@ -111,7 +111,8 @@ set clock_max_skew 40
 set capture_buffer BUFx12f_ASAP7_75t_SL
 set capture_group_size 28
 set hold_margin 10
-set shift_hold_margin 25
+set shift_hold_margin 5
+set west_input_hold_allowance 100
 set scan_balance_buffer BUFx4_ASAP7_75t_R
 set scan_balance_step 25.0
 

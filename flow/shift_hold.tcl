@@ -15,7 +15,63 @@ source flow/stage_report.tcl
 # are repaired here alone.
 estimate_parasitics -placement
 report_worst_slack -min -digits 1
+
+# Lower the west inputs' hold bound for the repair alone
+# Placement estimates misjudge the long wires from the scan and control pins on the west edge
+# to their first flops, and the test clock's balancing chain into the control domain, by up
+# to 80 ps of hold against the extracted layout. These paths alone are repaired against a
+# bound lowered by more than that. Every other end keeps the small margin, since the hops
+# between neighbouring flops of a chain hardly change once routed.
+set scan_outside [at_mean_arrival scan_clk]
+set falling_ends [all_registers -fall_clock scan_clk -edge_triggered -data_pins]
+set west_inputs {}
+foreach port [get_ports {scan_in* cfg_req cfg_write cfg_addr* cfg_wdata*}] {
+  set edge {}
+  foreach pin [get_fanout -from $port -endpoints_only -flat] {
+    if {$pin in $falling_ends} {
+      set edge -clock_fall
+    }
+  }
+  lappend west_inputs [list $port $edge]
+}
+proc set_west_hold {bound} {
+  global west_inputs scan_outside
+  foreach item $west_inputs {
+    lassign $item port edge
+    set_input_delay {*}$scan_outside {*}$edge -min $bound $port
+  }
+}
+set_west_hold [expr {-$west_input_hold_allowance}]
 repair_timing -hold -hold_margin $shift_hold_margin
+
+# Repair the slew of the scan input paths, then their hold again
+# Functional mode holds the scan inputs, so only this stage sees the slew on their long
+# wires, where hold repair may have left a small driver.
+repair_design -slew_margin $place_slew_margin
+repair_timing -hold -hold_margin $shift_hold_margin
+set_west_hold 0
+
+# Keep the hold buffers of the scan inputs as built
+# Later stages time the functional mode, in which the scan inputs are held, and would see
+# nothing to keep on these paths.
+set kept {}
+foreach port [get_ports scan_in*] {
+  set net [get_nets -of_objects $port]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set loads [get_pins -of_objects $net -filter "direction==input"]
+    if {[llength $loads] != 1} {
+      break
+    }
+    set cell [get_cells -of_objects $loads]
+    if {![regexp {^(BUF|HB)} [get_property $cell ref_name]]} {
+      break
+    }
+    lappend kept $cell
+    set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==output"]]
+  }
+}
+set_dont_touch $kept
+puts "shift_hold: [llength $kept] buffers on the scan input paths kept as built"
 join_fences
 detailed_placement
 check_placement -verbose
