@@ -112,83 +112,6 @@ foreach cluster {0 1} {
   puts "cts: receive cluster $cluster capture branch of [llength $branch] buffers for [llength $items] flops"
 }
 
-# Hang each macro on the register tree, one level above the nearest leaf where it can
-# The macro clock pins then see the clock a buffer stage before the registers around them,
-# which spares hold buffers at their inputs and gives their read paths more time. A net
-# above a leaf serves only if its driver lies within reach, since a long wire to the macro
-# would delay every register below that net. Otherwise the macro takes the nearest leaf
-# net. Only nets that reach the clock root through buffers alone serve, so that no macro
-# lands behind a clock gate.
-proc ungated {net root_net} {
-  for {set depth 0} {$depth < 32} {incr depth} {
-    if {[get_full_name $net] eq [get_full_name $root_net]} {
-      return 1
-    }
-    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
-    if {[llength $driver] != 1 || ![regexp {^BUF} [get_property [get_cells -of_objects $driver] ref_name]]} {
-      return 0
-    }
-    set net [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction==input"]]
-  }
-  return 0
-}
-proc driver_place {net} {
-  set driver [get_pins -of_objects $net -filter "direction==output"]
-  return [[[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $driver]]] getLocation]
-}
-set root_net [get_nets -of_objects [get_pins -of_objects [core_clock_root] -filter "direction==output"]]
-set leaves [dict create]
-foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
-  if {[get_property [get_cells -of_objects $pin] is_macro]} {
-    continue
-  }
-  set leaf [get_nets -of_objects $pin]
-  dict set leaves [get_full_name $leaf] $leaf
-}
-set candidates [dict create leaf {} parent {}]
-set parents [dict create]
-dict for {name leaf} $leaves {
-  if {![ungated $leaf $root_net]} {
-    continue
-  }
-  dict lappend candidates leaf [list {*}[driver_place $leaf] [$block findNet $name]]
-  set driver [get_pins -of_objects $leaf -filter "direction==output"]
-  set parent [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction==input"]]
-  if {[get_full_name $parent] ne [get_full_name $root_net] && ![dict exists $parents [get_full_name $parent]]} {
-    dict set parents [get_full_name $parent] 1
-    dict lappend candidates parent [list {*}[driver_place $parent] [$block findNet [get_full_name $parent]]]
-  }
-}
-if {[dict get $candidates leaf] eq {}} {
-  error "cts: no ungated leaf net of the core clock tree"
-}
-proc nearest {places px py} {
-  set best {}
-  set best_distance 1e30
-  foreach place $places {
-    lassign $place x y net
-    set distance [expr {abs($x - $px) + abs($y - $py)}]
-    if {$distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  return [list $best $best_distance]
-}
-set reach [expr {$macro_clock_reach * $dbu}]
-foreach item [dict get $held macro] {
-  lassign $item pin iterm net
-  lassign [$iterm getAvgXY] - px py
-  lassign [nearest [dict get $candidates parent] $px $py] best distance
-  set level "above a leaf"
-  if {$distance > $reach} {
-    lassign [nearest [dict get $candidates leaf] $px $py] best distance
-    set level "on a leaf"
-  }
-  $iterm connect $best
-  puts [format "cts: macro pin %s %s, on %s, %.1f um from its driver" [get_full_name $pin] $level [$best getName] [expr {$distance / double($dbu)}]]
-}
-
 # Join the supply pins of the new cells
 global_connect
 
@@ -205,12 +128,13 @@ report_worst_slack -max
 report_tns -max
 report_worst_slack -min
 
-# Bring the test clock to every domain's registers at one time
-# In shift mode scan_clk reaches each domain through the test input of its clock mux, so the
-# paths between domains become paths of one clock, and a short tree would miss hold against a
-# long one. Each mux's test input gets buffers until the scan clock's arrival there, plus the
-# domain's own tree, matches the latest domain at the slow corner. A probe clock on scan_clk
-# gives the arrivals and is then deleted.
+# Give each macro an early tap of its own on the register tree
+# The macros are clocked a little ahead of the registers around them, which spares hold
+# buffers at their inputs and gives their read paths more time. Each macro gets one buffer
+# beside its clock pins, fed from the ungated tree net whose arrival, with the buffer and
+# the wire to it, comes closest to the mean arrival of the registers near the macro less the
+# lead. A net serves only if its driver lies within reach, because a long wire would delay
+# the registers on that net too, and the nearest net serves where none lies within reach.
 proc mid_arrival {pin clock scene} {
   with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
   set head "($clock ^) r "
@@ -220,6 +144,133 @@ proc mid_arrival {pin clock scene} {
   }
   return [expr {($early + $late) / 2.0}]
 }
+proc place_of {pin} {
+  set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [lmap value [$inst getLocation] {expr {double($value) / $dbu}}]
+}
+
+# Collect the ungated nets of the core clock tree, each with its driver's place and arrival
+set root_net [get_nets -of_objects [get_pins -of_objects [core_clock_root] -filter "direction==output"]]
+set taps {}
+set front [list $root_net]
+while {$front ne {}} {
+  set next {}
+  foreach net $front {
+    foreach load [get_pins -of_objects $net -filter "direction==input"] {
+      set cell [get_cells -of_objects $load]
+      if {![regexp {^BUF} [get_property $cell ref_name]] || [[$block findInst [get_full_name $cell]] isDoNotTouch]} {
+        continue
+      }
+      set output [get_pins -of_objects $cell -filter "direction==output"]
+      lassign [place_of $output] x y
+      lappend taps [list $x $y [mid_arrival $output core_clk slow] [get_full_name [get_nets -of_objects $output]]]
+      lappend next [get_nets -of_objects $output]
+    }
+  }
+  set front $next
+}
+if {$taps eq {}} {
+  error "cts: no ungated net in the core clock tree"
+}
+
+# Note where the registers are and when their clock arrives
+set registers {}
+dict for {pin time} [dict get [::clock_arrival::sinks core_clk] slow] {
+  lappend registers [list {*}[place_of $pin] $time]
+}
+set register_mean [expr {[tcl::mathop::+ {*}[lmap item $registers {lindex $item 2}]] / [llength $registers]}]
+
+# Pick the tap of one macro: the net whose estimated arrival comes closest to the aim
+# The estimate is the driver's arrival, the buffer and the wire, plus a correction that a
+# measured arrival gives on the next round.
+proc pick_tap {taps px py target correction} {
+  global macro_clock_reach macro_tap_delay macro_tap_wire_delay
+  set best {}
+  set best_error 1e30
+  set nearest {}
+  set nearest_distance 1e30
+  foreach tap $taps {
+    lassign $tap x y time net
+    set distance [expr {abs($x - $px) + abs($y - $py)}]
+    if {$distance < $nearest_distance} {
+      set nearest $tap
+      set nearest_distance $distance
+    }
+    if {$distance > $macro_clock_reach} {
+      continue
+    }
+    set estimate [expr {$time + $macro_tap_delay + $macro_tap_wire_delay * $distance + $correction}]
+    if {abs($estimate - $target) < $best_error} {
+      set best [list {*}$tap $estimate]
+      set best_error [expr {abs($estimate - $target)}]
+    }
+  }
+  if {$best eq {}} {
+    set best [list {*}$nearest [expr {[lindex $nearest 2] + $macro_tap_delay + $macro_tap_wire_delay * $nearest_distance + $correction}]]
+  }
+  return $best
+}
+
+# Tap each macro, then measure and move each tap once or twice towards its aim
+set macro_items [dict create]
+foreach item [dict get $held macro] {
+  dict lappend macro_items [[[lindex $item 1] getInst] getName] $item
+}
+set macro_buffers {}
+set macro_taps [dict create]
+dict for {name items} $macro_items {
+  lassign [[lindex [lindex $items 0] 1] getAvgXY] - px py
+  set px [expr {double($px) / $dbu}]
+  set py [expr {double($py) / $dbu}]
+  set near [lmap item $registers {
+    lassign $item x y time
+    if {abs($x - $px) + abs($y - $py) > $macro_register_reach} continue
+    set time
+  }]
+  set target [expr {($near eq {} ? $register_mean : [tcl::mathop::+ {*}$near] / [llength $near]) - $macro_clock_lead}]
+  set tap [pick_tap $taps $px $py $target 0.0]
+  set net [$block findNet [lindex $tap 3]]
+  foreach item $items {
+    [lindex $item 1] connect $net
+  }
+  set buffer [insert_buffer -buffer_cell $macro_tap_buffer -load_pins [lmap item $items {lindex $item 0}] \
+    -location [list $px $py] -buffer_name macro_clock_tap -net_name macro_clock_tap]
+  lappend macro_buffers $buffer
+  dict set macro_taps $name [list $buffer $px $py $target 0.0 $tap]
+}
+global_connect
+for {set round 0} {$round < $macro_tap_rounds} {incr round} {
+  estimate_parasitics -placement
+  dict for {name entry} $macro_taps {
+    lassign $entry buffer px py target correction tap
+    set arrival [mid_arrival [lindex [lindex [dict get $macro_items $name] 0] 0] core_clk slow]
+    set correction [expr {$correction + $arrival - [lindex $tap 4]}]
+    set tap [pick_tap $taps $px $py $target $correction]
+    set input [[$block findInst [get_full_name $buffer]] findITerm A]
+    $input disconnect
+    $input connect [$block findNet [lindex $tap 3]]
+    dict set macro_taps $name [list $buffer $px $py $target $correction $tap]
+    puts [format "cts: round %d, macro %s at %.1f ps, aim %.1f ps, now tapped from %s" $round $name $arrival $target [lindex $tap 3]]
+  }
+}
+set_dont_touch [concat $macro_buffers [get_nets -of_objects [get_pins -of_objects $macro_buffers -filter "direction==output"]]]
+
+# Report each macro's clock arrival against its aim
+estimate_parasitics -placement
+dict for {name items} $macro_items {
+  foreach item $items {
+    puts [format "cts: macro clock %s at %.1f ps, aim %.1f ps" [get_full_name [lindex $item 0]] \
+      [mid_arrival [lindex $item 0] core_clk slow] [lindex [dict get $macro_taps $name] 3]]
+  }
+}
+
+# Bring the test clock to every domain's registers at one time
+# In shift mode scan_clk reaches each domain through the test input of its clock mux, so the
+# paths between domains become paths of one clock, and a short tree would miss hold against a
+# long one. Each mux's test input gets buffers until the scan clock's arrival there, plus the
+# domain's own tree, matches the latest domain at the slow corner. A probe clock on scan_clk
+# gives the arrivals and is then deleted.
 create_clock -name scan_probe -period 10000 [get_ports scan_clk]
 set_propagated_clock [get_clocks scan_probe]
 set domain_muxes [dict create core_clk u_core_clock_mux.u_mux rx_fwd_clk0 u_rx0_clock_mux.u_mux \

@@ -106,7 +106,13 @@ set clock_trunk_buffer BUFx24_ASAP7_75t_R
 set clock_wire_layer M5
 set clock_buffers {BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer BUFx24_ASAP7_75t_SL
-set macro_clock_reach 25.0
+set macro_clock_reach 40.0
+set macro_register_reach 40.0
+set macro_clock_lead 30.0
+set macro_tap_buffer BUFx12f_ASAP7_75t_SL
+set macro_tap_rounds 2
+set macro_tap_delay 25.0
+set macro_tap_wire_delay 0.5
 set clock_max_skew 40
 set capture_buffer BUFx12f_ASAP7_75t_SL
 set capture_group_size 28
