@@ -25,9 +25,14 @@ foreach port [get_ports {scan_mode scan_en scan_in*}] {
 }
 
 # Buffer the scan enable and repair slew, load and fanout
-# The scan enable is held by case analysis in the functional constraints, so its net is named to the repair.
+# The scan enable is held by case analysis in the functional constraints, so its net is named
+# to the repair. A held net shows no transition to the timer, which then leaves weak inverters
+# on the scan enable and scan mode nets, so the hold on both is lifted while they are
+# buffered against real slews.
 estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -case_ports -slew_margin $place_slew_margin
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 join_fences
 
 # Legalize, then repair setup on the legal placement and refine
