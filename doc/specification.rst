@@ -793,49 +793,59 @@ Each counterexample is a directed test for the testbench.
      - message model without the reserve
      - Two reads that the root port holds behind its own snoops take both header credits, and neither
        response can issue.
-     - bench run to be named
+     - ``+test=models``, directed case listed in the testbench guide
    * - 2
      - message model with rule 3 of the plan
      - The write-back that the host sends before its response waits behind the response, which
        reaches the root port first.
-     - bench run to be named
+     - ``+test=models``, directed case listed in the testbench guide
    * - 3
      - message model, rule 1 counting every entry, root port holding a read
      - A snoop waits for an unrelated read behind the held read, and that read needs 2 header credits
        with 1 left.
-     - bench run to be named
+     - ``+test=models``, directed case listed in the testbench guide
    * - 4
      - message model, in-order response queue, root port holding a read
      - A response that waits for a read to its line blocks a ready response behind it while the held
        read keeps one credit.
-     - bench run to be named
+     - ``+test=models``, directed case listed in the testbench guide
    * - 5
      - message model, host answering in order
      - The host waits to send a write-back for its first snoop, which needs a header credit while rule
        3 holds every queued request on its second snoop, so neither snoop is answered.
-     - bench run to be named
+     - ``+test=models``, directed case listed in the testbench guide
    * - 6
      - pipeline model without the recheck
      - A snoop checked while a read to its line moves from dispatch to the transport register is
        released while the read is still in its port queue.
-     - bench run to be named
+     - ``+test=models``, directed case listed in the testbench guide
    * - 7
      - pipeline model with rule 3 of the plan
      - A write and the response in one word leave the write held, and the response issues ahead of it.
-     - bench run to be named
+     - ``+test=models``, directed case listed in the testbench guide
    * - 8
      - pipeline model, rule 3a not counting the arrival cycle
      - The response issues ahead of a write that enters dispatch in the cycle of its arrival.
-     - bench run to be named
+     - ``+test=models``, directed case listed in the testbench guide
    * - 9
      - pipeline model without rule 4
      - Two reads to one line, decoded to two ports on either side of a decode change, issue in the same
        cycle with nothing ordering the second after the first.
-     - bench run to be named
+     - ``+test=models``, directed case listed in the testbench guide
    * - 10
      - pipeline model, root port holding a read
      - The held first read keeps one header credit, the response waits under rule 3a for a second read
        to the line, and that read needs 2 credits, so nothing drains.
-     - bench run to be named
+     - ``+test=models``, directed case listed in the testbench guide
 
 The models do not cover the hash alias deadlock of section Ordering, which was found by reasoning.
+
+RTL freeze
+----------
+
+The RTL is frozen from the commit that moved the transmit selects to the ``core_clk`` pin. From then
+on an RTL change needs a reason from a sign-off report, a review finding or a failing test, and its
+commit message states it. The frozen outline is a die of 336.42 x 170.37 um (57,316 um2) with a core of
+332.10 x 166.05 um, sized from the scan netlist at 52% utilization. At the first whole sign-off the
+placed design held 116,100 cells at 57.0% utilization.
+

@@ -1,0 +1,88 @@
+# TAMARIND-XDEC
+
+TAMARIND-XDEC is the CXL fixed-window interleave decoder slice of a server I/O die. It takes one
+request header and half a write line each core cycle from one compute-die link, decodes the line
+address through four memory windows and the two host bridges' address ranges to one of four root
+ports, queues the request at that port and drains it under the port's credits. Back-invalidate snoops
+from the root ports are ordered against the queued requests and leave on the transmit lanes with the
+upstream credits. The block is one flat level, `xdec`, in ASAP7 at a 1.0 GHz core clock, with twelve
+SRAM macros (per root port one 128x64 request queue and two 64x256 write-data macros).
+
+![Routed layout](doc/images/layout.png)
+
+The documents are in `doc/`: the specification (`doc/specification.rst`), the ports and registers
+(`doc/interface.rst`), the design review table (`doc/design_review.rst`) and the integration notes
+(`doc/integration.rst`). Run records are in `runs/`.
+
+## Targets and results
+
+Figures from the first whole sign-off run, on the layout built from commit `de0b058`, unless
+marked. Figures that include the SRAM macros rest on their typical-only views and are estimates.
+
+| target | limit | measured | status |
+|---|---|---|---|
+| clock, mode `func` | 1.0 GHz | setup -42 ps and hold -13 ps at SS on the 41 transmit pins; every other path met at SS, TT and FF | open |
+| scan shift | 100 MHz | setup -433 ps, hold -146 ps at SS (falling-edge port budgets, transmit pins); repaired since, see runs/ | open |
+| requests | 1,000 per 1,000 cycles | 1,000 (testbench workload) | met |
+| write lines | 500 per 1,000 cycles | 500 | met |
+| request latency | 12 cycles | 11 at most | met |
+| snoop latency | 7 cycles | 7 at most (four together), 4 alone | met |
+| receive lane skew, pin to capture flop | +-50 ps | -60 to +76 ps at SS with derates, -34 to +27 at FF | open |
+| transmit lane skew at the pins | +-40 ps | -43 to +45 ps at SS, -24 to +25 at FF | open |
+| core_clk skew | 80 ps | 71 ps at SS on `de0b058`, 35 ps at SS on `a476ea3` (flow report) | met on the last layout |
+| core_clk insertion | 350 ps | 346 ps at SS on `de0b058`, 327 ps on `a476ea3` | met |
+| SLVT share | 32% of cells | 6.9% | met |
+| starting utilization | 52% | 52.0% (57.0% placed, with taps, trees and repair) | met |
+| signal layers | M1 to M7 | M2 to M7 used | met |
+| static drop | 3% a rail | 1.71% (estimate) | met |
+| cells | 100,000 planned, 150,000 synthesized at most | 85,194 synthesized, 116,100 placed | met |
+| DRC, LVS, router | no violation | 0, 0, 0 | met |
+| equivalence, RTL against layout | proved | proved (2 of 76,509 points on random cycles) | met |
+| testbench, coverage, mutants | 12 runs, 90%, 26 of 30 and 14 of 20 | pass, 100% lines and branches, 26 of 30 and 17 of 20 | met |
+
+## Status
+
+The design is **not signed off**. The last whole sign-off gave SIGNOFF FAIL on the layout of
+`de0b058`, and every remaining miss is listed in `signoff/pending`:
+
+- The transmit window. Each lane's `AO222` cell falls about 20 ps slower than it rises, so a lane
+  that falls at an edge lags the forwarded clock. Moving the selects to the `core_clk` pin halved the
+  miss (setup -26 ps, hold -8 ps at SS). A lane cell with matched edges is the next step.
+- Scan shift timing, the clock-pin slew at typical (60 ps on ASAP7), the port skew of one
+  header-credit register (54 ps against 50), and the slew on the scan enable and scan mode nets.
+  The shift budgets, scan hold and scan-net slew have been repaired in the flow since that run.
+- The receive lane skew with derates, which needs the planned delay padding of each lane.
+- The sign-off record (`runs/signoff.csv`), which a whole run with `--record` writes.
+
+The RTL is frozen from commit `a50f015` on: a change needs a reason from a report, a review or a
+failing test. The frozen outline is a die of 336.42 x 170.37 um (57,316 um2) with a core of
+332.10 x 166.05 um (55,145 um2), sized from the scan netlist at 52% utilization.
+
+The specification's open design questions (the hash-alias deadlock of rule 3, the replay of requests
+near a receive link reset) are in `doc/design_review.rst`.
+
+## Building
+
+You need the machine's `signoff` command (the project's sign-off) and the team's synthesis, layout,
+simulation and equivalence tools, which `tools/README.rst` lists with their versions and the step each
+one runs. The test command, which CI runs, is:
+
+    make ci
+
+It synthesizes the RTL, runs the testbench, coverage and mutants through `signoff run --only
+lock,design,bench,coverage,mutants`, places the design, holds the placement to the floorplan and scan
+targets, runs `signoff run --early` on the placed design and proves the placed netlist equal to the RTL.
+
+| target | what it does |
+|---|---|
+| `make synth` | synthesis to `build/syn/xdec.v` |
+| `make place` | floorplan, power grid, scan swap, placement, scan stitching, placement report |
+| `make layout` | clock trees, routing, fill, GDS and the routed picture |
+| `make eqcheck` | equivalence of the placed netlist with the RTL, in two steps |
+| `make bench` | the testbench, coverage and mutants through the sign-off command |
+| `make own-checks` | the project's own checks (scan shift, four-state reset, lane report, clock, SLVT, supply layers) |
+| `make signoff` | everything to GDS, the whole sign-off and the project's own checks |
+| `make model` | the two protocol models (needs the `rumur` package; not run in CI) |
+
+Every stage runs again when the content of its inputs changes. Results go to `build/`, which is not
+part of the repository.
