@@ -112,11 +112,8 @@ set_false_path -fall_from [get_clocks scan_clk] -through $both_inputs -rise_to [
 set_max_delay 1000 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
-# Bound the transmit lane selects
-# The lane muxes take their selects from the core_clk pin ahead of its clock mux, so in shift
-# mode core_clk reaches the transmit pins as data. The pins are not observed in shift mode and
-# core_clk only moves each lane between its two held halves, so the paths are held to one core
-# cycle and hold is not checked.
-set transmit_ports [get_ports {tx_fwd_clk tx_valid tx_data*}]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports core_clk] -to $transmit_ports
-set_false_path -hold -from [get_ports core_clk] -to $transmit_ports
+# Hold core_clk in shift
+# The tester stops core_clk while scan_clk shifts every domain. The transmit lane selects come
+# from the core_clk pin ahead of its clock mux, so with core_clk held each lane shows its
+# rising-edge flop and the transmit pins are timed from scan_clk like every other output.
+set_case_analysis 0 [get_ports core_clk]
