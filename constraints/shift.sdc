@@ -35,8 +35,7 @@ foreach macro {fakeram7_64x256 fakeregfile_128x64} {
 # Every port against the mean scan_clk arrival, on the edge of its registers
 # A budget from the rising edge leaves a falling-edge register behind the port half a cycle,
 # so each port is timed from the edge of the registers that it feeds or that drive it, found
-# by a walk from the data and output pins of each edge's registers. The transmit pins keep
-# the rising edge here.
+# by a walk from the data and output pins of each edge's registers.
 set reset_ports [get_ports {rst_core_n rst_rx0_n rst_rx1_n rst_cfg_n}]
 set scan_outside [at_mean_arrival scan_clk]
 proc ports_among {pins} {
@@ -69,9 +68,12 @@ foreach port [all_inputs] {
 }
 set rise_outputs {}
 set fall_outputs {}
+set both_outputs {}
 foreach port [all_outputs] {
     set name [get_full_name $port]
-    if {$name in $falling_outputs && ![string match tx_* $name]} {
+    if {[string match tx_* $name]} {
+        lappend both_outputs $port
+    } elseif {$name in $falling_outputs} {
         lappend fall_outputs $port
     } else {
         lappend rise_outputs $port
@@ -85,6 +87,10 @@ set_output_delay {*}$scan_outside -max 5000 $rise_outputs
 set_output_delay {*}$scan_outside -min 0 $rise_outputs
 set_output_delay {*}$scan_outside -clock_fall -max 5000 $fall_outputs
 set_output_delay {*}$scan_outside -clock_fall -min 0 $fall_outputs
+set_output_delay {*}$scan_outside -max 5000 $both_outputs
+set_output_delay {*}$scan_outside -min 0 $both_outputs
+set_output_delay {*}$scan_outside -clock_fall -max 5000 -add_delay $both_outputs
+set_output_delay {*}$scan_outside -clock_fall -min 0 -add_delay $both_outputs
 
 # Pair each receive lane's budgets with the capture flops of the same edge
 # A lane feeds a rising and a falling capture flop, so it is timed from both edges, and a
@@ -114,6 +120,13 @@ set_false_path -hold -from $reset_ports
 
 # Hold core_clk in shift
 # The tester stops core_clk while scan_clk shifts every domain. The transmit lane selects come
-# from the core_clk pin ahead of its clock mux, so with core_clk held each lane shows its
-# rising-edge flop and the transmit pins are timed from scan_clk like every other output.
+# from the core_clk pin ahead of its clock mux, so with core_clk held each lane shows one of its
+# two flops and the transmit pins are timed from scan_clk on that flop's edge.
 set_case_analysis 0 [get_ports core_clk]
+
+# Pair each transmit pin's budgets with the lane flop of the same edge
+# Each lane's rising-edge and falling-edge flops both reach its pin through the lane cell, so the
+# pin carries a budget from each edge. A flop measured against the other edge's budget would be
+# left half a cycle, and with core_clk held the lane passes one flop on its own edge only.
+set_false_path -rise_from [get_clocks scan_clk] -through $both_outputs -fall_to [get_clocks scan_clk]
+set_false_path -fall_from [get_clocks scan_clk] -through $both_outputs -rise_to [get_clocks scan_clk]

@@ -447,7 +447,7 @@ it changes, so the frame comes straight from a register.
 The select is the clock itself, taken at the ``core_clk`` pin ahead of the scan clock mux. One buffer
 drives the 42 true selects and one inverter the 42 complement selects, so the pin switches at the
 select edge. In shift mode ``core_clk`` is held low while ``scan_clk`` shifts every domain, so each lane shows
-its rising-edge flop and the transmit pins are timed from ``scan_clk`` like every other output. The stage and its 42 pins sit within about 20 um of
+one of its two flops and the transmit pins are timed from ``scan_clk`` on that flop's edge. The stage and its 42 pins sit within about 20 um of
 ``core_clk``. The launch flops stay on the main tree, and each flop changes while the cell shows the
 other one. This holds while the main tree's delay to the flops plus their clock-to-output delay lies
 between the select branch's delay and half a period more than it, and the data then settle well before
