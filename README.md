@@ -16,43 +16,52 @@ The documents are in `doc/`: the specification (`doc/specification.rst`), the po
 
 ## Targets and results
 
-Figures from the first whole sign-off run, on the layout built from commit `de0b058`, unless
-marked. Figures that include the SRAM macros rest on their typical-only views and are estimates.
+Figures from the sign-off command and the project's own checks on the layout built from commit
+`a476ea3` (the second whole sign-off run), unless marked. Figures that include the SRAM macros rest on
+their typical-only views and are estimates.
 
 | target | limit | measured | status |
 |---|---|---|---|
-| clock, mode `func` | 1.0 GHz | setup -42 ps and hold -13 ps at SS on the 41 transmit pins; every other path met at SS, TT and FF | open |
-| scan shift | 100 MHz | setup -433 ps, hold -146 ps at SS (falling-edge port budgets, transmit pins); repaired since, see runs/ | open |
+| clock, mode `func` | 1.0 GHz | every path met at SS, TT and FF but the 41 transmit pins: setup -27 ps and hold -7 ps at SS, setup -10 ps at FF | open |
+| scan shift | 100 MHz | every path met but the 42 transmit pins, retimed from the falling edge since (see runs/) | open |
 | requests | 1,000 per 1,000 cycles | 1,000 (testbench workload) | met |
 | write lines | 500 per 1,000 cycles | 500 | met |
 | request latency | 12 cycles | 11 at most | met |
 | snoop latency | 7 cycles | 7 at most (four together), 4 alone | met |
-| receive lane skew, pin to capture flop | +-50 ps | -60 to +76 ps at SS with derates, -34 to +27 at FF | open |
-| transmit lane skew at the pins | +-40 ps | -43 to +45 ps at SS, -24 to +25 at FF | open |
-| core_clk skew | 80 ps | 71 ps at SS on `de0b058`, 35 ps at SS on `a476ea3` (flow report) | met on the last layout |
-| core_clk insertion | 350 ps | 346 ps at SS on `de0b058`, 327 ps on `a476ea3` | met |
-| SLVT share | 32% of cells | 6.9% | met |
-| starting utilization | 52% | 52.0% (57.0% placed, with taps, trees and repair) | met |
+| receive lane skew, pin to capture flop | +-50 ps | -55 to +72 ps at SS with derates (centres -28 to +40), -31 to +21 at FF | open |
+| transmit lane skew at the pins | +-40 ps | -45 to +38 ps at SS with derates (centres -6 to 0), -25 to +21 at FF | open |
+| core_clk skew | 80 ps | 48 ps at SS, 29 ps at FF | met |
+| core_clk insertion | 350 ps | 255 ps at SS, 156 ps at FF | met |
+| SLVT share | 32% of cells | 5.4% | met |
+| starting utilization | 52% | 52.0% from the scan netlist (57.0% placed, with taps, trees and repair, on `de0b058`) | met |
 | signal layers | M1 to M7 | M2 to M7 used | met |
-| static drop | 3% a rail | 1.71% (estimate) | met |
-| cells | 100,000 planned, 150,000 synthesized at most | 85,194 synthesized, 116,100 placed | met |
-| DRC, LVS, router | no violation | 0, 0, 0 | met |
+| static drop | 3% a rail | 1.71% on `de0b058` (estimate) | met |
+| cells | 100,000 planned, 150,000 synthesized at most | 85,194 synthesized, 116,100 placed on `de0b058` | met |
+| DRC, LVS, router | no violation | 0, 0, 0 on `de0b058` | met |
 | equivalence, RTL against layout | proved | proved (2 of 76,509 points on random cycles) | met |
+| scan chains | 32, each one domain and edge | 32, every chain shifts its pattern in simulation | met |
+| reset, four-state | no control output unknown | none, after each of 6 reset sequences, RTL and layout netlist | met |
 | testbench, coverage, mutants | 12 runs, 90%, 26 of 30 and 14 of 20 | pass, 100% lines and branches, 26 of 30 and 17 of 20 | met |
 
 ## Status
 
-The design is **not signed off**. The last whole sign-off gave SIGNOFF FAIL on the layout of
-`de0b058`, and every remaining miss is listed in `signoff/pending`:
+The design is **not signed off**. Two whole sign-off runs were made (commits `de0b058` and
+`a476ea3`, records in `runs/`), both SIGNOFF FAIL, and every remaining miss is listed in
+`signoff/pending`:
 
-- The transmit window. Each lane's `AO222` cell falls about 20 ps slower than it rises, so a lane
-  that falls at an edge lags the forwarded clock. Moving the selects to the `core_clk` pin halved the
-  miss (setup -26 ps, hold -8 ps at SS). A lane cell with matched edges is the next step.
-- Scan shift timing, the clock-pin slew at typical (60 ps on ASAP7), the port skew of one
-  header-credit register (54 ps against 50), and the slew on the scan enable and scan mode nets.
-  The shift budgets, scan hold and scan-net slew have been repaired in the flow since that run.
-- The receive lane skew with derates, which needs the planned delay padding of each lane.
-- The sign-off record (`runs/signoff.csv`), which a whole run with `--record` writes.
+- The transmit window in mode `func`. Each lane's `AO222` cell falls about 20 ps slower than it
+  rises, so a lane that falls at an edge lags the forwarded clock, which rises there. Moving the
+  selects to the `core_clk` pin halved the miss, to setup -27 ps and hold -7 ps at SS. A lane cell
+  with matched edges is the next step.
+- The receive lane skew under derates (-55 to +72 ps at SS against +-50), which needs the planned
+  per-lane delay padding.
+- The clock checks of the first run (port skew 54 ps on one header-credit register against 50, and
+  clock-pin slew at typical over 60 ps on 57 pins). The clock taps and scan-net repair of the second
+  layout were built to cure them.
+- The sign-off record (`runs/signoff.csv`).
+
+Shift mode meets setup and hold on the second layout with the shift constraints of the current
+commit, judged by the slack group alone (the whole run read the earlier shift constraints).
 
 The RTL is frozen from commit `a50f015` on: a change needs a reason from a report, a review or a
 failing test. The frozen outline is a die of 336.42 x 170.37 um (57,316 um2) with a core of
