@@ -81,11 +81,11 @@ give causes, fixes and report lines.
      - transmit window
    * - shift budgets, macro clock taps, scan nets
      - ``a476ea3``
-     - GDS
-     - see record
-     - see record
-     - see record
+     - GDS, whole sign-off
+     - +40.7 (transmit -27.3)
+     - 0 (transmit -908.3)
+     - +9.3 (transmit -6.7)
      - 0
      - 0 router
      - n/a
-     - shift budgets, scan hold and clock arrivals
+     - shift budgets, scan hold and clock arrivals; second whole sign-off
