@@ -7,7 +7,10 @@ edge of each port's registers, the shift hold repair at a 5 ps margin, the scan 
 nets built against real slews and a clock tap for each macro. The project's own checks ran on the same
 layout.
 
-Every check that failed in the first run's open groups now passes but the transmit window in mode
+Every check now passes but the slack group: clocks (clock-pin slew 28 ps at typical, port skew
+29 ps), electrical, mutants (26 of 30, 17 of 20 in control logic), gatesim, equiv, rtl, structure,
+crossings, drc, lvs, power (112 mW, an estimate) and ir (1.71%). The run took 60 minutes. What failed
+was the transmit window in mode
 ``func`` and, in shift mode, the 42 transmit pins, whose one-cycle bound from ``core_clk`` could not
 be met with 5 ns port budgets::
 

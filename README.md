@@ -33,15 +33,17 @@ their typical-only views and are estimates.
 | core_clk skew | 80 ps | 48 ps at SS, 29 ps at FF | met |
 | core_clk insertion | 350 ps | 255 ps at SS, 156 ps at FF | met |
 | SLVT share | 32% of cells | 5.4% | met |
-| starting utilization | 52% | 52.0% from the scan netlist (57.0% placed, with taps, trees and repair, on `de0b058`) | met |
+| starting utilization | 52% | 52.0% from the scan netlist (55.2% placed, with taps, trees and repair) | met |
 | signal layers | M1 to M7 | M2 to M7 used | met |
-| static drop | 3% a rail | 1.71% on `de0b058` (estimate) | met |
-| cells | 100,000 planned, 150,000 synthesized at most | 85,194 synthesized, 116,100 placed on `de0b058` | met |
-| DRC, LVS, router | no violation | 0, 0, 0 on `de0b058` | met |
+| static drop | 3% a rail | 1.71% at 112 mW, of it 77 mW in the macros (estimate) | met |
+| cells | 100,000 planned, 150,000 synthesized at most | 85,027 synthesized, 103,764 placed | met |
+| DRC, LVS, router | no violation | 0, 0, 0 | met |
+| clock-pin slew, port skew (sign-off clocks check) | 60 ps at TT, 50 ps | 28 ps, 29 ps | met |
 | equivalence, RTL against layout | proved | proved (2 of 76,509 points on random cycles) | met |
 | scan chains | 32, each one domain and edge | 32, every chain shifts its pattern in simulation | met |
 | reset, four-state | no control output unknown | none, after each of 6 reset sequences, RTL and layout netlist | met |
 | testbench, coverage, mutants | 12 runs, 90%, 26 of 30 and 14 of 20 | pass, 100% lines and branches, 26 of 30 and 17 of 20 | met |
+| gate-level bench, equivalence, crossings, grid, power | pass | pass | met |
 
 ## Status
 
@@ -55,10 +57,9 @@ The design is **not signed off**. Two whole sign-off runs were made (commits `de
   with matched edges is the next step.
 - The receive lane skew under derates (-55 to +72 ps at SS against +-50), which needs the planned
   per-lane delay padding.
-- The clock checks of the first run (port skew 54 ps on one header-credit register against 50, and
-  clock-pin slew at typical over 60 ps on 57 pins). The clock taps and scan-net repair of the second
-  layout were built to cure them.
-- The sign-off record (`runs/signoff.csv`).
+- The sign-off record. `runs/signoff.csv` holds the second run's figures (written by
+  `signoff run --record`), and the later shift constraints moved its setup figure, so the next whole
+  run must record again.
 
 Shift mode meets setup and hold on the second layout with the shift constraints of the current
 commit, judged by the slack group alone (the whole run read the earlier shift constraints).
