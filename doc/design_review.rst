@@ -51,14 +51,14 @@ Plan review
        high-half read.
      - testbench assertion that a credit releases an issue at the next edge, with credits every cycle,
        for headers and lines
-     - open
+     - closed: the credits run passes with the next-edge assertion for headers and lines
    * - 4
      - Four unconflicted snoops arrive in one cycle. One snoop a cycle leaves in the frame, so with a
        5-cycle snoop path they leave at 5, 6, 7 and 8, over the limit of 7.
      - high
      - A 4-cycle snoop path (release, allocation and framing in one stage) with round-robin transmit.
      - testbench run with four simultaneous snoops, ``bench_max_snoop_latency_cycles``
-     - open
+     - closed: four snoops together leave within 7 cycles (``bench_max_snoop_latency_cycles`` = 7)
    * - 5
      - Responses shared the header slot with requests, so one response every 20 cycles held requests
        to 950 a thousand cycles against 1,000.
@@ -66,7 +66,7 @@ Plan review
      - The header slot carries a request and a 7-bit response field side by side (42-bit line address,
        12-bit tag).
      - workload run with snoop traffic, ``bench_req_per_kcycle``
-     - open
+     - closed: 1,001 requests per 1,000 cycles with snoop traffic
    * - 6
      - A core reset alone in mid-traffic left the receive write pointers, the host's credits, the root
        ports' credit counts and three outstanding snoops, so entries were read twice, credits granted
@@ -77,7 +77,7 @@ Plan review
        free tracker entry is dropped and counted.
      - testbench core reset with credits held and snoops outstanding, then a request, a credit and a
        snoop in the first cycle after
-     - open
+     - closed: the core reset run passes
    * - 7
      - A receive reset alone with port 0 full granted the initial credits again, so headers found no
        dispatch entry and writes overwrote queued data. A reset between a write's two words shifted
@@ -87,7 +87,7 @@ Plan review
        header enters dispatch only with its high half, and a write cut by the reset is dropped with its
        slot returned.
      - testbench runs with each cluster reset alone while port 0 is full, and in each cycle of a write
-     - open
+     - closed: the receive reset run passes
    * - 8
      - With no bound on the maximum delay, the receive FIFO's Gray pointers could be constrained to 10 ns
        and skew by more than a core cycle.
@@ -95,7 +95,7 @@ Plan review
      - The specification's limits bound the crossings to 1.0 ns. The cell ceiling stays at twice the
        estimate, because synthesis settings alone move the count by half.
      - sign-off constraint check
-     - open
+     - closed: the sign-off constraint check passes
    * - 9
      - The transmit window leaves 10 ps after uncertainty. A clock used as data earns no credit for
        shared buffers, so 5% derate over a 300 ps tree path alone spreads 35 ps, and the flop-to-mux
@@ -116,7 +116,7 @@ Plan review
      - Capture flops on their own short branch, listed as registers clocked apart for pin timing, and
        lanes padded to centre near -10 ps within -50 to +20 ps.
      - lane report at SS and FF, sign-off setup and hold on the receive ports
-     - open
+     - open: capture flops on their own branch; the lane report gives -55 to +72 ps at SS under derates, and the per-lane padding is not built
    * - 11
      - A register inventory gives about 19,000 flops and 11,500 um2 of cells, so a 300 x 150 um core
        starts at 54 to 56%. Hold buffers at 2,700 macro inputs may bring the placed count near 70,000.
@@ -175,7 +175,7 @@ A second reading of the ordering, credit and reset rules found these cases.
      - The drain's read has priority, and a 256-bit hold register per port delays the incoming high
        half by one cycle.
      - testbench sustained write workload, ``bench_wline_per_kcycle``
-     - open
+     - closed: 501 write lines per 1,000 cycles
    * - 16
      - Hash aliases in the cross-queue check let one slow port stop the other three.
      - medium
@@ -188,7 +188,7 @@ A second reading of the ordering, credit and reset rules found these cases.
      - The miss rule: the request is discarded with both beats, its credits are returned, and it is
        counted in ``ERR_MISS`` with its address in ``MISS_ADDR_LO`` and ``MISS_ADDR_HI``.
      - testbench miss run for reads and writes
-     - open
+     - closed: the decode run passes
 
 Found while writing the specification
 -------------------------------------
@@ -211,7 +211,7 @@ Found while writing the specification
      - The high phase shows a falling-edge flop and the low phase a rising-edge flop, each changing
        while the other is shown (specification, section Pin timing).
      - sign-off check of the mux data inputs against the select, lane report at SS and FF
-     - open
+     - open: the data checks pass at sign-off, and the window itself misses (finding 9)
    * - 19
      - The host sends a snoop response in the word of a write-back's header. The write enters dispatch
        only with its high half, after the response's rule 3a counts are taken, so the response
@@ -229,7 +229,7 @@ Found while writing the specification
      - A drain takes the low half straight from the macro output in the cycle right after the read
        (specification, section Dispatch and write data).
      - testbench sustained write workload, ``bench_wline_per_kcycle``
-     - open
+     - closed: 501 write lines per 1,000 cycles
    * - 21
      - A reset of one receive cluster also resets the other cluster's domain, which cannot clear while
        that cluster's forwarded clock is stopped.
@@ -237,7 +237,7 @@ Found while writing the specification
      - The minimum length counts cycles of both forwarded clocks, and both must run (specification,
        section Resets).
      - testbench receive resets at the minimum length
-     - open
+     - closed: the reset runs at the minimum lengths pass
 
 Found by the protocol models and by reasoning
 ---------------------------------------------
