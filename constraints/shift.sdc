@@ -123,10 +123,3 @@ set_false_path -hold -from $reset_ports
 # from the core_clk pin ahead of its clock mux, so with core_clk held each lane shows one of its
 # two flops and the transmit pins are timed from scan_clk on that flop's edge.
 set_case_analysis 0 [get_ports core_clk]
-
-# Pair each transmit pin's budgets with the lane flop of the same edge
-# Each lane's rising-edge and falling-edge flops both reach its pin through the lane cell, so the
-# pin carries a budget from each edge. A flop measured against the other edge's budget would be
-# left half a cycle, and with core_clk held the lane passes one flop on its own edge only.
-set_false_path -rise_from [get_clocks scan_clk] -through $both_outputs -fall_to [get_clocks scan_clk]
-set_false_path -fall_from [get_clocks scan_clk] -through $both_outputs -rise_to [get_clocks scan_clk]

@@ -21,7 +21,9 @@ be met with 5 ns port budgets::
 The shift constraints were then changed twice and judged with the slack group alone on the same
 layout. Holding ``core_clk`` low in shift mode removed the bound but left each lane flop against the
 rising-edge budget (-209 ps, then -167 ps on the other edge's flops). Giving each transmit pin a
-budget from both edges, each paired with the lane flop of the same edge, closed shift mode::
+budget from both edges closed shift mode. Two false paths that paired each budget with the lane flop
+of its own edge were tried with it, and CI's early check then showed that they match no path, so
+they were removed::
 
     OPEN  slack        38 of 42 items passed, 601 s
 
