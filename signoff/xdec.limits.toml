@@ -86,3 +86,7 @@ max = 12
 [[goal]]
 figure = "bench_max_snoop_latency_cycles"
 max = 7
+
+[[goal]]
+figure = "die_area_um2"
+max = 57316
