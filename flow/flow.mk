@@ -138,17 +138,13 @@ $(HANDOFF_DIR)/xdec_%.lib $(HANDOFF_DIR)/xdec_%.spef: $(PNR_DIR)/6_final.def flo
 	@mkdir -p $(HANDOFF_DIR)
 	@$(call handoff_session,handoff,$*)
 
-$(HANDOFF_DIR)/xdec.lef: $(PNR_DIR)/6_final.def flow/handoff_abstract.tcl flow/settings.tcl
+$(HANDOFF_DIR)/xdec.lef $(HANDOFF_DIR)/xdec.v &: $(PNR_DIR)/6_final.def flow/handoff_abstract.tcl flow/settings.tcl
 	@mkdir -p $(HANDOFF_DIR)
 	@$(call handoff_session,handoff_abstract,abstract)
 
 $(HANDOFF_DIR)/xdec.gds: $(PNR_DIR)/6_final.gds
 	@mkdir -p $(HANDOFF_DIR)
 	cp $< $@
-
-$(HANDOFF_DIR)/xdec.v: $(PNR_DIR)/6_final.def
-	@mkdir -p $(HANDOFF_DIR)
-	cp $(PNR_DIR)/6_final.v $@
 
 $(HANDOFF_DIR)/func.sdc: $(SDC)
 	@mkdir -p $(HANDOFF_DIR)

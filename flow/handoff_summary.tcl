@@ -44,7 +44,7 @@ foreach path $argv {
       set text [read_text $path]
       set macro [field {MACRO (\S+)} $text]
       set size [field {SIZE ([\d.]+ BY [\d.]+)} $text]
-      set signals [count {^\s+USE SIGNAL} $text]
+      set signals [count {^\s+USE (SIGNAL|CLOCK)} $text]
       set supplies [count {^\s+USE (POWER|GROUND)} $text]
       set problem [expr {$size eq "none" || $signals == 0 || $supplies == 0 ? "no size, signal pins or supply pins" : ""}]
       set line "[megabytes $path], macro $macro [string map {BY x} $size] um, $signals signal pins, $supplies supply pins"
