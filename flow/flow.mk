@@ -127,14 +127,14 @@ layout-picture: $(PNR_DIR)/6_final.png
 # Hand-off views
 HANDOFF_DIR ?= build/handoff
 VIEWS_SDC ?= constraints/views.sdc
-HANDOFF_CORNERS := ss ff
+HANDOFF_CORNERS := ss tt ff
 export HANDOFF_DIR VIEWS_SDC
 
 HANDOFF_LAYOUT_VIEWS := $(HANDOFF_DIR)/xdec.gds $(HANDOFF_DIR)/xdec.lef $(HANDOFF_DIR)/xdec.v \
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/xdec_$(corner).lib $(HANDOFF_DIR)/xdec_$(corner).spef)
 HANDOFF_VIEWS := $(HANDOFF_LAYOUT_VIEWS) $(HANDOFF_DIR)/func.sdc $(HANDOFF_DIR)/shift.sdc
 
-$(HANDOFF_DIR)/xdec_%.lib $(HANDOFF_DIR)/xdec_%.spef: $(PNR_DIR)/6_final.def flow/handoff.tcl flow/settings.tcl $(VIEWS_SDC) $(SDC)
+$(HANDOFF_DIR)/xdec_%.lib $(HANDOFF_DIR)/xdec_%.spef: $(PNR_DIR)/6_final.def flow/handoff.tcl flow/handoff_corners.tcl flow/settings.tcl $(VIEWS_SDC) $(SDC)
 	@mkdir -p $(HANDOFF_DIR)
 	@$(call handoff_session,handoff,$*)
 

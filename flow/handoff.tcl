@@ -6,7 +6,7 @@ set corner $::env(HANDOFF_VIEW)
 
 # Read this corner's libraries alone
 # With both corners in one session every view would take the slow corner's clock-to-output.
-set corner_libs [dict create ss $slow_libs ff $fast_libs]
+source flow/handoff_corners.tcl
 foreach lib [dict get $corner_libs $corner] {
   read_liberty $lib
 }
