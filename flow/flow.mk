@@ -155,10 +155,38 @@ $(HANDOFF_DIR)/shift.sdc: $(SHIFT_SDC)
 	cp $< $@
 
 # Check that no view is older than the layout, then summarize every view
-.PHONY: handoff
+.PHONY: handoff handoff-compare handoff-compare-fail
 handoff: $(HANDOFF_VIEWS)
 	@for view in $(HANDOFF_LAYOUT_VIEWS); do \
 	    test $$view -nt $(PNR_DIR)/6_final.odb || \
 	    { echo "handoff: $$view is older than the final layout, which was rebuilt meanwhile, so run make handoff again"; exit 1; }; \
 	done
 	@tclsh flow/handoff_summary.tcl $(HANDOFF_VIEWS)
+
+# Compare each timing model with the block's own timing at the ports
+# The block is timed on the routed database with the view's parasitics and the sign-off
+# constraints, the model as one instance under the same drive, load and derates. The table
+# goes into the integration notes, and a difference over the tolerance fails. The sessions
+# of the corners can run side by side (make -j).
+HANDOFF_TOLERANCE ?= 3
+HANDOFF_COMPARE_DOC ?= doc/integration.rst
+HANDOFF_COMPARE_FILES := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/compare_block_$(corner).tsv $(HANDOFF_DIR)/compare_model_$(corner).tsv)
+
+$(HANDOFF_DIR)/compare_block_%.tsv: $(HANDOFF_DIR)/xdec_%.spef $(HANDOFF_DIR)/xdec.v flow/handoff_compare.tcl flow/handoff_corners.tcl $(SDC)
+	@$(call handoff_compare_session,block,$*)
+
+$(HANDOFF_DIR)/compare_model_%.tsv: $(HANDOFF_DIR)/xdec_%.lib $(HANDOFF_DIR)/xdec.v flow/handoff_compare.tcl flow/handoff_corners.tcl
+	@$(call handoff_compare_session,model,$*)
+
+handoff-compare: $(HANDOFF_COMPARE_FILES)
+	@tclsh flow/handoff_compare_table.tcl $(HANDOFF_TOLERANCE) $(HANDOFF_DIR)/compare.tsv $(HANDOFF_COMPARE_DOC) $(HANDOFF_COMPARE_FILES)
+
+# Show that the comparison fails on a model of the wrong corner
+# The slow block's figures are paired with the fast model's, and only a FAIL passes here.
+handoff-compare-fail: $(HANDOFF_DIR)/compare_block_ss.tsv $(HANDOFF_DIR)/compare_model_ff.tsv
+	@echo "handoff-compare-fail: the SS block against the FF model, FAIL expected"
+	@if tclsh flow/handoff_compare_table.tcl $(HANDOFF_TOLERANCE) $(HANDOFF_DIR)/compare_bad.tsv - $^ > $(HANDOFF_DIR)/compare_bad.log; then \
+	    cat $(HANDOFF_DIR)/compare_bad.log; echo "MISSED handoff-compare-fail: the comparison passed"; exit 1; fi
+	@grep -E '^(compare: largest|FAIL )' $(HANDOFF_DIR)/compare_bad.log
+	@grep -q '^FAIL handoff compare' $(HANDOFF_DIR)/compare_bad.log || { echo "MISSED handoff-compare-fail: no FAIL line of its own"; exit 1; }
+	@echo "detected: a model of the wrong corner"
