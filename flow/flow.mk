@@ -155,7 +155,7 @@ $(HANDOFF_DIR)/shift.sdc: $(SHIFT_SDC)
 	cp $< $@
 
 # Check that no view is older than the layout, then summarize every view
-.PHONY: handoff handoff-compare handoff-compare-fail
+.PHONY: handoff handoff-compare handoff-compare-fail handoff-check handoff-check-fail
 handoff: $(HANDOFF_VIEWS)
 	@for view in $(HANDOFF_LAYOUT_VIEWS); do \
 	    test $$view -nt $(PNR_DIR)/6_final.odb || \
@@ -190,3 +190,41 @@ handoff-compare-fail: $(HANDOFF_DIR)/compare_block_ss.tsv $(HANDOFF_DIR)/compare
 	@grep -E '^(compare: largest|FAIL )' $(HANDOFF_DIR)/compare_bad.log
 	@grep -q '^FAIL handoff compare' $(HANDOFF_DIR)/compare_bad.log || { echo "MISSED handoff-compare-fail: no FAIL line of its own"; exit 1; }
 	@echo "detected: a model of the wrong corner"
+
+# Read every view back in fresh sessions
+# The abstract and the three timing models are placed as eight copies on a top-level
+# floorplan, and the netlist is timed with each corner's parasitics, func at SS and TT and
+# shift at FF, so that each view is read. Each session stops on an error, an unmatched object or a
+# guess, and the check reads the views as they are, without building them.
+HANDOFF_CHECK_FILES = $(HANDOFF_DIR)/xdec.gds $(HANDOFF_DIR)/xdec.lef $(HANDOFF_DIR)/xdec.v $(HANDOFF_DIR)/func.sdc $(HANDOFF_DIR)/shift.sdc \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/xdec_$(corner).lib $(HANDOFF_DIR)/xdec_$(corner).spef)
+handoff_check_step = echo "handoff-check: $(1)"; \
+	if $(2); then passed=$$((passed + 1)); grep -h '^readback:' $(3) | sed 's/^/    /'; \
+	else failed=$$((failed + 1)); grep -h -E '^readback:|ERROR|Error' $(3) | tail -4 | sed 's/^/    /'; echo "FAIL handoff check: $(1), see $(3)"; fi
+handoff-check:
+	@for file in $(HANDOFF_CHECK_FILES); do \
+	    if [ ! -s $$file ]; then echo "FAIL handoff check: missing view $$file"; exit 1; fi; \
+	done
+	@passed=0; failed=0; \
+	$(call handoff_check_step,abstract and timing models as eight copies,$(call handoff_readback,handoff_place_check,place,HANDOFF_PLACE_ALLOW),$(HANDOFF_DIR)/readback_place.log); \
+	$(call handoff_check_step,netlist with SS parasitics and func constraints,$(call handoff_readback,handoff_timing_check,func_ss,HANDOFF_FUNC_ALLOW,HANDOFF_CORNER=ss HANDOFF_MODE=func),$(HANDOFF_DIR)/readback_func_ss.log); \
+	$(call handoff_check_step,netlist with TT parasitics and func constraints,$(call handoff_readback,handoff_timing_check,func_tt,HANDOFF_FUNC_ALLOW,HANDOFF_CORNER=tt HANDOFF_MODE=func),$(HANDOFF_DIR)/readback_func_tt.log); \
+	$(call handoff_check_step,netlist with FF parasitics and shift constraints,$(call handoff_readback,handoff_timing_check,shift_ff,HANDOFF_SHIFT_ALLOW,HANDOFF_CORNER=ff HANDOFF_MODE=shift),$(HANDOFF_DIR)/readback_shift_ff.log); \
+	$(call handoff_check_step,layout against the abstract,$(PYTHON_EXE) flow/handoff_gds_check.py $(HANDOFF_DIR)/xdec.gds $(HANDOFF_DIR)/xdec.lef > $(HANDOFF_DIR)/readback_gds.log 2>&1,$(HANDOFF_DIR)/readback_gds.log); \
+	echo "handoff-check: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Show that the read-back fails on a truncated abstract
+# The bad folder holds links to every view but the abstract, which is cut after half its
+# lines, and only a failing check with a FAIL line of its own passes here.
+HANDOFF_BAD_DIR ?= build/handoff-bad
+handoff-check-fail:
+	@rm -rf $(HANDOFF_BAD_DIR) && mkdir -p $(HANDOFF_BAD_DIR)
+	@for file in $(filter-out %.lef,$(HANDOFF_CHECK_FILES)); do ln -s $$(readlink -f $$file) $(HANDOFF_BAD_DIR)/; done
+	@lines=$$(wc -l < $(HANDOFF_DIR)/xdec.lef); head -n $$((lines / 2)) $(HANDOFF_DIR)/xdec.lef > $(HANDOFF_BAD_DIR)/xdec.lef; \
+	echo "handoff-check-fail: $(HANDOFF_DIR)/xdec.lef cut to $$((lines / 2)) of its $$lines lines, FAIL expected"
+	@if $(MAKE) --no-print-directory handoff-check HANDOFF_DIR=$(HANDOFF_BAD_DIR) > $(HANDOFF_BAD_DIR)/check.log 2>&1; then \
+	    cat $(HANDOFF_BAD_DIR)/check.log; echo "MISSED handoff-check-fail: the read-back passed"; exit 1; fi
+	@sed 's/^/    /' $(HANDOFF_BAD_DIR)/check.log
+	@grep -q '^FAIL handoff check: abstract' $(HANDOFF_BAD_DIR)/check.log || { echo "MISSED handoff-check-fail: no FAIL line for the abstract"; exit 1; }
+	@echo "detected: a truncated abstract"
