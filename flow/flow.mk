@@ -155,7 +155,7 @@ $(HANDOFF_DIR)/shift.sdc: $(SHIFT_SDC)
 	cp $< $@
 
 # Check that no view is older than the layout, then summarize every view
-.PHONY: handoff handoff-compare handoff-compare-fail handoff-check handoff-check-fail
+.PHONY: handoff handoff-compare handoff-compare-fail handoff-check handoff-check-fail lane-report-doc
 handoff: $(HANDOFF_VIEWS)
 	@for view in $(HANDOFF_LAYOUT_VIEWS); do \
 	    test $$view -nt $(PNR_DIR)/6_final.odb || \
@@ -228,3 +228,8 @@ handoff-check-fail:
 	@sed 's/^/    /' $(HANDOFF_BAD_DIR)/check.log
 	@grep -q '^FAIL handoff check: abstract' $(HANDOFF_BAD_DIR)/check.log || { echo "MISSED handoff-check-fail: no FAIL line for the abstract"; exit 1; }
 	@echo "detected: a truncated abstract"
+
+# Lane report as a document, from the last lane report
+LANE_DOC ?= doc/lane_report.rst
+lane-report-doc:
+	@tclsh scripts/lane_table.tcl $(LANE_REPORT) $(LANE_DOC)
