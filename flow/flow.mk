@@ -155,7 +155,7 @@ $(HANDOFF_DIR)/shift.sdc: $(SHIFT_SDC)
 	cp $< $@
 
 # Check that no view is older than the layout, then summarize every view
-.PHONY: handoff handoff-compare handoff-compare-fail handoff-check handoff-check-fail lane-report-doc
+.PHONY: handoff handoff-compare handoff-compare-fail handoff-check handoff-check-fail lane-report-doc handoff-doc
 handoff: $(HANDOFF_VIEWS)
 	@for view in $(HANDOFF_LAYOUT_VIEWS); do \
 	    test $$view -nt $(PNR_DIR)/6_final.odb || \
@@ -233,3 +233,7 @@ handoff-check-fail:
 LANE_DOC ?= doc/lane_report.rst
 lane-report-doc:
 	@tclsh scripts/lane_table.tcl $(LANE_REPORT) $(LANE_DOC)
+
+# Outline, pin map, supply straps and clock insertion in the integration notes, from the views
+handoff-doc:
+	@tclsh flow/handoff_pin_table.tcl $(HANDOFF_DIR)/xdec.lef doc/integration.rst $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/xdec_$(corner).lib)
