@@ -21,7 +21,7 @@ if {$side eq "block"} {
   read_sdc $sdc_file
   set_propagated_clock [all_clocks]
   read_spef $spef
-  set state "[file tail $results_dir]/6_final.odb with [file tail $spef] and [file tail $sdc_file]"
+  set state "$results_dir/6_final.odb with $spef and $sdc_file"
 }
 
 # Load the timing model as one instance with the constraints a top level gives it
@@ -97,7 +97,7 @@ if {$side eq "model"} {
   set_output_delay -clock core_clk 0 [get_ports {rp*_hdr_valid rp*_hdr[*] rp*_data_valid rp*_data[*] rp*_snp_credit}]
   set_input_delay -clock cfg_clk 0 [get_ports {cfg_req cfg_write cfg_addr* cfg_wdata*}]
   set_output_delay -clock cfg_clk 0 [get_ports {cfg_ack cfg_rdata*}]
-  set state "[file tail $model_lib] as one instance"
+  set state "$model_lib as one instance"
 }
 puts "compare: $side at $corner, $state"
 

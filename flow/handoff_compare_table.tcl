@@ -60,7 +60,9 @@ foreach {block_file model_file} $pairs {
   lappend corners $corner
   lassign [read_figures $block_file] block_state block
   lassign [read_figures $model_file] model_state model
-  lappend states "$corner: $block_state against $model_state"
+  regsub {^\w+ at \w+: } $block_state {} block_state
+  regsub {^\w+ at \w+: } $model_state {} model_state
+  lappend states "[string toupper $corner]: the block from $block_state, against $model_state"
   foreach key [lsort -unique [concat [dict keys $block] [dict keys $model]]] {
     if {![dict exists $block $key] || ![dict exists $model $key]} {
       error "compare: [join $key { }] at $corner is in [expr {[dict exists $block $key] ? "the block" : "the model"}] alone"
@@ -144,7 +146,7 @@ if {$document ne "-"} {
     error "compare: $document lacks the markers of the generated table"
   }
   set commit [string trim [exec git rev-parse --short HEAD]]
-  set lines [list $begin "" "Run of [clock format [clock seconds] -format {%Y-%m-%d %H:%M} -gmt 1] UTC on commit ``$commit``:" ""]
+  set lines [list $begin "" "Run of [clock format [clock seconds] -format {%Y-%m-%d %H:%M} -gmt 1] UTC on commit ``$commit``, at each corner:" ""]
   foreach state $states {
     lappend lines "* $state"
   }
@@ -156,7 +158,7 @@ if {$document ne "-"} {
       set prefix "     - "
     }
   }
-  lappend lines "" "The largest difference is [format %+.2f [lindex $worst 0]] ps ([lindex $worst 1])." ""
+  lappend lines "" "The largest difference is [format %+.2f [lindex $worst 0]] ps ([lindex $worst 1])." "" ""
   set text "[string range $text 0 [expr {$first - 1}]][join $lines "\n"]$end[string range $text [expr {$last + [string length $end]}] end]"
   set handle [open $document w]
   puts -nonewline $handle $text
