@@ -111,7 +111,9 @@ puts $out ""
 # The state line names the layout, corner, parasitics and constraints of each corner's run.
 set runs $state
 regexp {^Lane report: (.*?)\. Skew in ps} $state -> runs
-puts $out "The figures come from the lane report of these runs: $runs."
+set commit [string trim [exec git rev-parse --short HEAD]]
+set made [clock format [file mtime $report] -format {%Y-%m-%d %H:%M} -gmt 1]
+puts $out "This table was written on commit ``$commit`` from the lane report of $made UTC (make lane-report), whose runs were: $runs."
 puts $out ""
 puts $out ".. list-table::"
 puts $out "   :header-rows: 1"
