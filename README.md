@@ -12,7 +12,8 @@ SRAM macros (per root port one 128x64 request queue and two 64x256 write-data ma
 
 The documents are in `doc/`: the specification (`doc/specification.rst`), the ports and registers
 (`doc/interface.rst`), the design review table (`doc/design_review.rst`) and the integration notes
-(`doc/integration.rst`). Run records are in `runs/`.
+(`doc/integration.rst`), with the lane report (`doc/lane_report.rst`) and the draft release notes
+(`doc/release.rst`). Run records are in `runs/`.
 
 ## Targets and results
 
@@ -93,6 +94,10 @@ targets, runs `signoff run --early` on the placed design and proves the placed n
 | `make own-checks` | the project's own checks (scan shift, four-state reset, lane report, clock, SLVT, supply layers) |
 | `make signoff` | everything to GDS, the whole sign-off and the project's own checks |
 | `make model` | the two protocol models (needs the `rumur` package; not run in CI) |
+| `make handoff` | the hand-off views from the final layout: GDS, abstract, SS, TT and FF timing models and parasitics, netlist, constraints |
+| `make handoff-compare` | each timing model against the block's own timing at every port, into the integration notes |
+| `make handoff-check` | every hand-off view read back: eight copies on a top-level floorplan, the netlist in the timer |
+| `make handoff-doc`, `make lane-report-doc` | the generated parts of the integration notes and the lane report document |
 
 Every stage runs again when the content of its inputs changes. Results go to `build/`, which is not
 part of the repository.
