@@ -35,5 +35,5 @@ HANDOFF_SHIFT_ALLOW ?= STA-9760:4 input port(s) missing set_input_delay,STA-9764
 # One read-back session in a fresh layout tool: $(1) the script in flow/, $(2) its log name,
 # $(3) the name of the variable that lists the messages allowed, $(4) extra environment
 # The run stops on any other error or guess, and ends by the script's own verdict.
-handoff_readback = cd $(CURDIR) && $(4) nice $(LAYPNR) -threads $(HANDOFF_THREADS) --no-guess --allow '$($(3))' -exit \
+handoff_readback = cd $(CURDIR) && HANDOFF_READBACK_HOOK=tools/hooks/readback.tcl $(4) nice $(LAYPNR) -threads $(HANDOFF_THREADS) --no-guess --allow '$($(3))' -exit \
 	-log $(HANDOFF_DIR)/readback_$(2).log flow/$(1).tcl > /dev/null
