@@ -185,5 +185,8 @@ if {$unreachable > 0} {
 }
 puts "readback: every one of the $nets signal pins of the $copies copies has an access point"
 
-# End the run on the read-back alone
-check_run -note [list readback pass "xdec.lef and the timing models placed as $copies copies"]
+# Leave the read-back's verdict to the tool hook
+set readback_summary "xdec.lef and the timing models placed as $copies copies"
+if {[info exists ::env(HANDOFF_READBACK_HOOK)]} {
+  source $::env(HANDOFF_READBACK_HOOK)
+}

@@ -61,7 +61,8 @@ with_output_to_variable setup_text {report_worst_slack -max}
 with_output_to_variable hold_text {report_worst_slack -min}
 puts "readback: $mode at $corner timed, [string trim $setup_text], [string trim $hold_text] (the layout's own figures, which sign-off judges)"
 
-# End the run on the read-back alone
-# The slacks above belong to the layout and are judged by the sign-off; this session judges
-# only that every view loaded and matched.
-check_run clocked -note [list readback pass "xdec.v, [file tail $spef] and $mode.sdc loaded at $corner"]
+# Leave the read-back's verdict to the tool hook
+set readback_summary "xdec.v, [file tail $spef] and $mode.sdc loaded at $corner"
+if {[info exists ::env(HANDOFF_READBACK_HOOK)]} {
+  source $::env(HANDOFF_READBACK_HOOK)
+}
