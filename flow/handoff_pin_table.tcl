@@ -132,6 +132,48 @@ if {$loose ne {}} {
   exit 1
 }
 
+# Describe the order of the north lanes
+# A bus is in order when its pins' positions rise or fall along a list of its names, taken
+# by bit number and then as text, the order of a pin placer that sorts names.
+proc direction_of {names} {
+  global pins
+  set positions [lmap name $names {
+    lassign [lindex [dict get $pins $name] 0] - x0 - x1 -
+    expr {($x0 + $x1) / 2.0}
+  }]
+  if {[lsort -real $positions] eq $positions} {
+    return "from west to east"
+  }
+  if {[lsort -real -decreasing $positions] eq $positions} {
+    return "from east to west"
+  }
+  return ""
+}
+set orders {}
+foreach bus {rx0_data rx1_data tx_data} {
+  set names {}
+  for {set bit 0} {[dict exists $pins "$bus\[$bit\]"]} {incr bit} {
+    lappend names "$bus\[$bit\]"
+  }
+  if {[llength $names] < 2} {
+    puts "FAIL pin table: no bits of $bus in $lef_file"
+    exit 1
+  }
+  set direction [direction_of $names]
+  if {$direction ne ""} {
+    lappend orders "The bits of ``$bus`` run in bit order $direction."
+    continue
+  }
+  set text_order [lsort $names]
+  set direction [direction_of $text_order]
+  if {$direction ne ""} {
+    set shown [lmap name [lrange $text_order 0 3] {regsub {.*\[(\d+)\]} $name {\1}}]
+    lappend orders "The bits of ``$bus`` run in the text order of their names $direction ([join $shown {, }] and so on), not in bit order."
+  } else {
+    lappend orders "The bits of ``$bus`` follow neither their bit order nor the text order of their names, so take each position from the abstract."
+  }
+}
+
 # Describe the supply straps
 set straps {}
 foreach net {VDD VSS} {
@@ -212,6 +254,7 @@ foreach row $rows {
 set east [expr {[dict exists $totals east] ? "[dict get $totals east] pins" : "none"}]
 lappend lines "" [format "The north edge carries %d signal pins, the south edge %d and the west edge %d, %d in all, and the east edge %s." \
   [dict get $totals north] [dict get $totals south] [dict get $totals west] [llength $placed] $east]
+lappend lines "" [join $orders " "]
 foreach strap $straps {
   lappend lines "" $strap
 }
