@@ -129,7 +129,7 @@ foreach corner $corners {
   lappend header "model less block, [string toupper $corner] (ps)"
 }
 foreach row $rows {
-  puts [format "compare: %-44s %5s  %-66s %s" {*}[lrange $row 0 2] [join [lrange $row 3 end] "  "]]
+  puts [format "compare: %-40s %5s  %-66s %s" [string map {`` {}} [lindex $row 0]] {*}[lrange $row 1 2] [join [lrange $row 3 end] "  "]]
 }
 puts "compare: largest difference [format %+.2f [lindex $worst 0]] ps, [lindex $worst 1]"
 
@@ -167,7 +167,7 @@ if {$document ne "-"} {
 }
 
 if {$failed ne {}} {
-  puts "FAIL handoff compare: the model differs from the block by more than $tolerance ps at [join $failed {, }]"
+  puts "FAIL handoff compare: the model differs from the block by more than $tolerance ps at [string map {`` {}} [join $failed {, }]]"
   exit 1
 }
 puts "PASS handoff compare: the model is within $tolerance ps of the block at every port group"
