@@ -3,8 +3,10 @@ Hand-off views on the current layout
 
 The hand-off views were built with ``make handoff`` from the routed layout of commit ``a476ea3`` (the
 layout of the second whole sign-off), then compared with the block's own timing
-(``make handoff-compare``) and read back (``make handoff-check``). The layout is not signed off, so the
-views carry its open misses. The final views come from the release layout, with the same targets.
+(``make handoff-compare``) and read back (``make handoff-check``). The figures below are those of the last run of the targets, from an
+empty ``build/handoff`` on commit ``ab3ca88``, which gave the same figures as the runs before it. The
+layout is not signed off, so the views carry its open misses. The final views come from the release
+layout, with the same targets.
 
 Views
 -----
