@@ -115,8 +115,8 @@ set groups [list \
 # An input's setup figure is its data delay to the flop plus the setup time less the clock's
 # delay to the flop, and its hold figure the other way round. An output's figure is its arrival
 # from the launching clock edge, and a transmit lane's also the forwarded clock's arrival at
-# its own pin, early in the setup check and late in the hold check. Each counts from the port, so the input and output delays and
-# the clock arrival they are referred to drop out.
+# its own pin, early in the setup check and late in the hold check. Each counts from the port,
+# so the input and output delays and the clock arrival they are referred to drop out.
 proc ps {seconds} {
   return [expr {$seconds * 1e12}]
 }
