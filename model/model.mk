@@ -2,6 +2,9 @@
 
 MODEL_CHECK := sh model/check_model.sh
 
+# Write-back host, line 1 aliasing line 0, no decode change
+MODEL_WRITEBACK := HOST_WRITES_BACK=1 HASH_ALIAS=1 REQUEST_BUDGET=5 CHANGE_BUDGET=0
+
 .PHONY: model model-messages model-pipeline
 
 model: model-messages model-pipeline
@@ -25,3 +28,5 @@ model-pipeline:
 	$(MODEL_CHECK) pipeline pipeline-same-word "before an older write" SAME_CYCLE_COUNT=0
 	$(MODEL_CHECK) pipeline pipeline-no-cross-check "out of order" CROSS_QUEUE_CHECK=0
 	$(MODEL_CHECK) pipeline pipeline-root-holds "traffic drains" ROOT_HOLDS_READ=1
+	$(MODEL_CHECK) pipeline pipeline-writeback pass $(MODEL_WRITEBACK)
+	$(MODEL_CHECK) pipeline pipeline-hashed-rule3 "traffic drains" $(MODEL_WRITEBACK) RULE3_HASH=1

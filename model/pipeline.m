@@ -21,8 +21,11 @@ const
   CROSS_QUEUE_CHECK: 1;
   RESPONSE_ANY_ORDER: 0;
   ROOT_HOLDS_READ: 0;
+  RULE3_HASH: 0;
+  HOST_WRITES_BACK: 0;
 
   SNOOP_PORT: 0;
+  CACHED_LINE: 0;
 
 type
   LineId: 0..LINE_COUNT - 1;
@@ -95,6 +98,7 @@ var
   snoops_sent: 0..SNOOP_BUDGET;
   changes_made: 0..CHANGE_BUDGET;
   port_map: array [LineId] of PortId;
+  host_dirty: boolean;
 
   -- root ports
   issued: array [RequestId] of boolean;
@@ -155,12 +159,20 @@ begin
       endexists;
 end;
 
+function rule3_match(tracked: LineId; line: LineId): boolean;
+begin
+  if RULE3_HASH = 1 then
+    return hash(tracked) = hash(line);
+  end;
+  return tracked = line;
+end;
+
 -- Rule 3 hold on a port queue head
 function head_blocked(p: PortId): boolean;
 begin
   return exists e: EntryId do
     tracker[e].state != FREE
-    & hash(tracker[e].line) = hash(queue[p][0].line)
+    & rule3_match(tracker[e].line, queue[p][0].line)
     & !(RESPONSE_COUNTS = 1 & tracker[e].state = ANSWERED & queue[p][0].before_response[e])
   endexists;
 end;
@@ -312,6 +324,34 @@ begin
   return 1;
 end;
 
+function is_writeback(kind: RequestInput; line: LineId): boolean;
+begin
+  return HOST_WRITES_BACK = 1 & kind = WRITE & line = CACHED_LINE;
+end;
+
+-- Requests the host may send to the cached line: the write-back while dirty, reads otherwise
+function host_may_send(kind: RequestInput; line: LineId): boolean;
+begin
+  return HOST_WRITES_BACK = 0 | kind = NO_REQUEST | line != CACHED_LINE
+    | (kind = WRITE) = host_dirty;
+end;
+
+-- Keep one request for the write-back while the line is dirty, so the budget never blocks it
+function budget_reserve(kind: RequestInput; line: LineId): 0..1;
+begin
+  if HOST_WRITES_BACK = 1 & host_dirty & !is_writeback(kind, line) then
+    return 1;
+  end;
+  return 0;
+end;
+
+-- A dirty line is answered only after its write-back, which may share the response's word
+function host_may_answer(e: EntryId; kind: RequestInput; line: LineId): boolean;
+begin
+  return HOST_WRITES_BACK = 0 | tracker[e].line != CACHED_LINE | !host_dirty
+    | is_writeback(kind, line);
+end;
+
 startstate
 begin
   undefine dispatch;
@@ -347,6 +387,7 @@ begin
   requests_sent := 0;
   snoops_sent := 0;
   changes_made := 0;
+  host_dirty := HOST_WRITES_BACK = 1;
   for l: LineId do
     port_map[l] := l;
     root_snoop_outstanding[l] := false;
@@ -369,8 +410,12 @@ do
   rule "clock"
     (request_input != NO_REQUEST | request_line = 0)
     & (request_input = NO_REQUEST
-       | (requests_sent < REQUEST_BUDGET & dispatch_count < DISPATCH_SIZE))
-    & (response_input = 0 | tracker[response_input - 1].state = OUTSTANDING)
+       | (requests_sent + budget_reserve(request_input, request_line) < REQUEST_BUDGET
+          & dispatch_count < DISPATCH_SIZE))
+    & host_may_send(request_input, request_line)
+    & (response_input = 0
+       | (tracker[response_input - 1].state = OUTSTANDING
+          & host_may_answer(response_input - 1, request_input, request_line)))
     & (snoop_input = 0
        | (snoops_sent < SNOOP_BUDGET & !snoop_valid
           & !root_snoop_outstanding[snoop_input - 1]))
@@ -576,6 +621,9 @@ do
       dispatch[dispatch_count] := incoming;
       dispatch_count := dispatch_count + 1;
       requests_sent := requests_sent + 1;
+      if is_writeback(request_input, request_line) then
+        host_dirty := false;
+      end;
     end;
 
     -- Receive a snoop response; a request in the same word is older
