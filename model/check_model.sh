@@ -79,8 +79,9 @@ case "$message" in
         ;;
 esac
 
-# Keep the trace without the start state and the cleared fields
-awk -v title="$name: $message" '
+# Keep the trace without the start state, the cleared fields and the source position
+title=$(echo "$name: $message" | sed 's/[^ ]*\.m:[0-9.-]*: //')
+awk -v title="$title" '
     BEGIN { print title; print "" }
     /^Rule .* fired\.$/ { steps++; printf "step %d: %s\n", steps, $0; keep = 1; next }
     /^End of the error trace/ { keep = 0 }

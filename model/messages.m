@@ -10,6 +10,7 @@ const
   REQUEST_BUDGET: 3;
   SNOOP_BUDGET: 2;
   VALUE_COUNT: 3;
+  RESET_BUDGET: 0;
 
   -- Rule variants
   CREDIT_RESERVE: 1;
@@ -18,9 +19,16 @@ const
   ROOT_HOLDS_READ: 1;
   SNOOP_COUNT_EXACT: 1;
   HOST_ANY_ORDER: 1;
+  SNOOP_RESEND: 1;
+  HOST_DROPS_OLD_SNOOPS: 1;
+  HOST_REPLAYS: 1;
+  REPLAY_FIRST: 1;
+  DROP_STALE_RESPONSES: 0;
 
   SEQUENCE_LIMIT: REQUEST_BUDGET + SNOOP_BUDGET;
-  UPSTREAM_SIZE: QUEUE_SIZE + TRACKER_SIZE;
+  -- A resent snoop can meet its old copy when the host keeps old snoops
+  SNOOP_CHANNEL: 2 * TRACKER_SIZE;
+  UPSTREAM_SIZE: QUEUE_SIZE + SNOOP_CHANNEL;
 
 type
   LineId: 0..LINE_COUNT - 1;
@@ -33,6 +41,8 @@ type
   UpstreamIndex: 0..UPSTREAM_SIZE - 1;
   SnoopCount: 0..TRACKER_SIZE;
   SnoopIndex: 0..TRACKER_SIZE - 1;
+  ChannelCount: 0..SNOOP_CHANNEL;
+  ChannelIndex: 0..SNOOP_CHANNEL - 1;
   HeaderCount: 0..ROOT_HEADERS;
   HeaderIndex: 0..ROOT_HEADERS - 1;
   LineCount: 0..ROOT_LINES;
@@ -82,6 +92,8 @@ var
   request_budget: array [LineId] of 0..REQUEST_BUDGET;
   host_header_credits: QueueCount;
   host_line_credits: SlotCount;
+  replay: array [QueueIndex] of Message;
+  replay_count: QueueCount;
 
   -- host to slice
   upstream: array [UpstreamIndex] of Message;
@@ -98,10 +110,15 @@ var
   response_count: SnoopCount;
   header_credits: HeaderCount;
   line_credits: LineCount;
+  resend: array [EntryId] of boolean;
+
+  -- receive link reset
+  link_reset: boolean;
+  resets_left: 0..RESET_BUDGET;
 
   -- slice to host
-  snoops: array [SnoopIndex] of Snoop;
-  snoop_count: SnoopCount;
+  snoops: array [ChannelIndex] of Snoop;
+  snoop_count: ChannelCount;
 
   -- slice to root port
   downstream: array [HeaderIndex] of Message;
@@ -182,7 +199,7 @@ begin
   send_upstream(message);
 end;
 
-procedure send_response(position: SnoopIndex; conflict: boolean);
+procedure send_response(position: ChannelIndex; conflict: boolean);
 var message: Message;
 begin
   undefine message;
@@ -192,7 +209,7 @@ begin
   message.data := last_written[message.line];
   message.conflict := conflict;
   send_upstream(message);
-  for i: SnoopIndex do
+  for i: ChannelIndex do
     if i >= position & i + 1 < snoop_count then
       snoops[i] := snoops[i + 1];
     end;
@@ -258,6 +275,22 @@ begin
   return 1;
 end;
 
+-- New requests wait for the reset and the replay
+function host_may_request(): boolean;
+begin
+  return !link_reset & replay_count = 0;
+end;
+
+function host_may_answer(): boolean;
+begin
+  return !link_reset & (replay_count = 0 | REPLAY_FIRST = 0);
+end;
+
+function resend_pending(): boolean;
+begin
+  return exists e: EntryId do resend[e] endexists;
+end;
+
 startstate
 begin
   for l: LineId do
@@ -275,6 +308,13 @@ begin
   end;
   host_header_credits := 0;
   host_line_credits := 0;
+  undefine replay;
+  replay_count := 0;
+  link_reset := false;
+  resets_left := RESET_BUDGET;
+  for e: EntryId do
+    resend[e] := false;
+  end;
   undefine upstream;
   upstream_count := 0;
   undefine queue;
@@ -303,7 +343,7 @@ end;
 -- Host requests
 ruleset l: LineId do
   rule "host reads"
-    cache[l] = INVALID & request_budget[l] > 0 & host_header_credits > 0
+    cache[l] = INVALID & request_budget[l] > 0 & host_header_credits > 0 & host_may_request()
   ==>
   begin
     send_request(READ, l);
@@ -329,7 +369,7 @@ ruleset l: LineId do
 
   rule "host writes back"
     cache[l] = DIRTY & request_budget[l] > 0
-    & host_header_credits > 0 & host_line_credits > 0
+    & host_header_credits > 0 & host_line_credits > 0 & host_may_request()
   ==>
   begin
     send_request(WRITE, l);
@@ -340,11 +380,11 @@ ruleset l: LineId do
 end;
 
 -- Host snoop handling
-ruleset position: SnoopIndex do
+ruleset position: ChannelIndex do
   rule "host writes back for a snoop"
     position < snoop_count & (position = 0 | HOST_ANY_ORDER = 1)
     & cache[snoops[position].line] = DIRTY
-    & host_header_credits > 0 & host_line_credits > 0
+    & host_header_credits > 0 & host_line_credits > 0 & host_may_request()
   ==>
   var line: LineId;
   begin
@@ -355,7 +395,7 @@ ruleset position: SnoopIndex do
   end;
 
   rule "host answers a snoop"
-    position < snoop_count & (position = 0 | HOST_ANY_ORDER = 1)
+    position < snoop_count & (position = 0 | HOST_ANY_ORDER = 1) & host_may_answer()
     & (cache[snoops[position].line] = INVALID | cache[snoops[position].line] = CLEAN)
   ==>
   var line: LineId;
@@ -368,7 +408,7 @@ ruleset position: SnoopIndex do
 
   -- A host with its own read in flight answers with a conflict, so the root port keeps the line held
   rule "host answers a snoop during its read"
-    position < snoop_count & (position = 0 | HOST_ANY_ORDER = 1)
+    position < snoop_count & (position = 0 | HOST_ANY_ORDER = 1) & host_may_answer()
     & cache[snoops[position].line] = READ_PENDING
   ==>
   begin
@@ -376,16 +416,95 @@ ruleset position: SnoopIndex do
   end;
 end;
 
+-- Host link layer replay, in the order first sent
+rule "host replays a lost request"
+  !link_reset & replay_count > 0 & host_header_credits > 0
+  & (replay[0].kind != WRITE | host_line_credits > 0)
+==>
+begin
+  host_header_credits := host_header_credits - 1;
+  if replay[0].kind = WRITE then
+    host_line_credits := host_line_credits - 1;
+  end;
+  send_upstream(replay[0]);
+  for i: QueueIndex do
+    if i + 1 < replay_count then
+      replay[i] := replay[i + 1];
+    end;
+  end;
+  replay_count := replay_count - 1;
+  undefine replay[replay_count];
+end;
+
+-- Receive link reset, keeping the words already out of the FIFOs
+ruleset kept: 0..UPSTREAM_SIZE do
+  rule "receive link reset starts"
+    resets_left > 0 & !link_reset & kept <= upstream_count
+  ==>
+  var lost: array [QueueIndex] of Message;
+  var lost_count: QueueCount;
+  begin
+    undefine lost;
+    lost_count := 0;
+    for i: UpstreamIndex do
+      if i >= kept & i < upstream_count & upstream[i].kind != RESPONSE then
+        lost[lost_count] := upstream[i];
+        lost_count := lost_count + 1;
+      end;
+    end;
+    for i: UpstreamIndex do
+      if i >= kept & i < upstream_count then
+        undefine upstream[i];
+      end;
+    end;
+    upstream_count := kept;
+
+    -- Replay the lost requests ahead of those still waiting
+    if HOST_REPLAYS = 1 then
+      assert lost_count + replay_count <= QUEUE_SIZE "replay overflow";
+      for i: QueueIndex do
+        if i >= lost_count & i < lost_count + replay_count then
+          lost[i] := replay[i - lost_count];
+        end;
+      end;
+      replay := lost;
+      replay_count := lost_count + replay_count;
+    end;
+
+    host_header_credits := 0;
+    host_line_credits := 0;
+    if HOST_DROPS_OLD_SNOOPS = 1 then
+      undefine snoops;
+      snoop_count := 0;
+    end;
+    link_reset := true;
+    resets_left := resets_left - 1;
+  end;
+end;
+
+-- The reset lasts until the words out of the FIFOs are taken
+rule "receive link reset ends"
+  link_reset & upstream_count = 0
+==>
+begin
+  link_reset := false;
+  if SNOOP_RESEND = 1 then
+    for e: EntryId do
+      resend[e] := tracker[e].state = SENT;
+    end;
+  end;
+end;
+
 -- Upstream credits
 rule "slice grants a header credit"
-  queue_count + headers_in_flight() + host_header_credits < QUEUE_SIZE
+  !link_reset & queue_count + headers_in_flight() + host_header_credits < QUEUE_SIZE
 ==>
 begin
   host_header_credits := host_header_credits + 1;
 end;
 
 rule "slice grants a line credit"
-  slots_in_use() + host_line_credits < DATA_SLOTS
+  !link_reset & slots_in_use() + host_line_credits < DATA_SLOTS
 ==>
 begin
   host_line_credits := host_line_credits + 1;
@@ -414,10 +533,16 @@ begin
   pop_upstream();
 end;
 
+-- The slice takes a response by its entry alone. The line compare is a check of the model, left out
+-- where stale responses are dropped.
+function response_expected(): boolean;
+begin
+  return tracker[upstream[0].entry].state = SENT & !resend[upstream[0].entry]
+    & (DROP_STALE_RESPONSES = 1 | tracker[upstream[0].entry].line = upstream[0].line);
+end;
+
 rule "slice receives a response"
-  upstream_count > 0 & upstream[0].kind = RESPONSE
-  & tracker[upstream[0].entry].state = SENT
-  & tracker[upstream[0].entry].line = upstream[0].line
+  upstream_count > 0 & upstream[0].kind = RESPONSE & response_expected()
 ==>
 var e: EntryId;
 begin
@@ -436,17 +561,25 @@ begin
 end;
 
 rule "slice receives a response it does not expect"
-  upstream_count > 0 & upstream[0].kind = RESPONSE
-  & !(tracker[upstream[0].entry].state = SENT
-      & tracker[upstream[0].entry].line = upstream[0].line)
+  upstream_count > 0 & upstream[0].kind = RESPONSE & !response_expected()
+  & DROP_STALE_RESPONSES = 0
 ==>
 begin
   error "response for an entry that is not outstanding";
 end;
 
--- Snoop release and tracker
+rule "slice drops a stale response"
+  upstream_count > 0 & upstream[0].kind = RESPONSE & !response_expected()
+  & DROP_STALE_RESPONSES = 1
+==>
+begin
+  pop_upstream();
+end;
+
+-- Snoop release and tracker, after every resend
 rule "slice releases a snoop"
   snoop_valid & snoop_wait = 0 & exists e: EntryId do tracker[e].state = FREE endexists
+  & !link_reset & !resend_pending()
 ==>
 var chosen: EntryId;
 begin
@@ -457,12 +590,25 @@ begin
   end;
   tracker[chosen].state := SENT;
   tracker[chosen].line := snoop_line;
-  assert snoop_count < TRACKER_SIZE "snoop channel overflow";
+  assert snoop_count < SNOOP_CHANNEL "snoop channel overflow";
   snoops[snoop_count].line := snoop_line;
   snoops[snoop_count].entry := chosen;
   snoop_count := snoop_count + 1;
   snoop_valid := false;
   undefine snoop_line;
+end;
+
+ruleset e: EntryId do
+  rule "slice sends a snoop again"
+    !link_reset & resend[e]
+  ==>
+  begin
+    assert snoop_count < SNOOP_CHANNEL "snoop channel overflow";
+    snoops[snoop_count].line := tracker[e].line;
+    snoops[snoop_count].entry := e;
+    snoop_count := snoop_count + 1;
+    resend[e] := false;
+  end;
 end;
 
 -- Request issue
@@ -644,6 +790,7 @@ end;
 rule "all traffic drained"
   upstream_count = 0 & queue_count = 0 & !snoop_valid & snoop_count = 0
   & response_count = 0 & downstream_count = 0
+  & !link_reset & replay_count = 0 & !resend_pending()
   & forall e: EntryId do tracker[e].state = FREE endforall
   & forall l: LineId do held_reads[l] = 0 & cache[l] != READ_PENDING endforall
 ==>

@@ -2,6 +2,9 @@
 
 MODEL_CHECK := sh model/check_model.sh
 
+# One receive link reset, one snoop a line, the rules as settled
+MODEL_RESET := RESET_BUDGET=1 SNOOP_BUDGET=1 ROOT_HOLDS_READ=0 SNOOP_COUNT_EXACT=0 RESPONSE_ANY_ORDER=0
+
 # Write-back host, line 1 aliasing line 0, no decode change
 MODEL_WRITEBACK := HOST_WRITES_BACK=1 HASH_ALIAS=1 REQUEST_BUDGET=5 CHANGE_BUDGET=0
 
@@ -18,6 +21,11 @@ model-messages:
 	$(MODEL_CHECK) messages messages-response-fifo deadlock RESPONSE_ANY_ORDER=0
 	$(MODEL_CHECK) messages messages-host-in-order deadlock HOST_ANY_ORDER=0
 	$(MODEL_CHECK) messages messages-root-returns pass ROOT_HOLDS_READ=0 SNOOP_COUNT_EXACT=0 RESPONSE_ANY_ORDER=0
+	$(MODEL_CHECK) messages messages-reset pass $(MODEL_RESET)
+	$(MODEL_CHECK) messages messages-reset-no-resend deadlock $(MODEL_RESET) SNOOP_RESEND=0 HOST_DROPS_OLD_SNOOPS=0
+	$(MODEL_CHECK) messages messages-reset-old-snoops "root port sees held" $(MODEL_RESET) HOST_DROPS_OLD_SNOOPS=0 DROP_STALE_RESPONSES=1
+	$(MODEL_CHECK) messages messages-reset-no-replay deadlock $(MODEL_RESET) HOST_REPLAYS=0
+	$(MODEL_CHECK) messages messages-reset-answer-first "before a write-back" $(MODEL_RESET) REPLAY_FIRST=0
 
 # Run the pipeline model and its rule variants
 model-pipeline:
