@@ -168,7 +168,7 @@ A second reading of the ordering, credit and reset rules found these cases.
      - Every tracker entry whose response has not been received is sent again after the receive link
        reset, and the host answers only the snoops sent again.
      - testbench receive reset with responses in the FIFOs
-     - open, not in the models
+     - message model passes with the resend and deadlocks without it (counterexample 11)
    * - 15
      - A drain and an incoming write need the single-port high-half macro in the same cycle.
      - high
@@ -272,7 +272,9 @@ Found by the protocol models and by reasoning
        answer to the resent snoop.
      - testbench receive reset with a snoop on the transmit lanes and a write-back in the FIFOs, bench
        run to be named
-     - open, not in the models
+     - message model passes with the host rules, fails when the host answers its old snoops
+       (counterexample 12), without the replay (13) and with an answer ahead of the replay (14),
+       bench open
    * - 24
      - Rule 3 compares 12-bit hashes. With a snoop outstanding for line L, sustained host traffic to a
        line that aliases L fills the port queue and the dispatch queue with held requests. The
@@ -281,4 +283,5 @@ Found by the protocol models and by reasoning
      - None yet. An exact compare of the 42-bit line address against the tracker entry in rule 3 would
        remove it. Listed in the specification, section Ordering, as a known limitation.
      - bench run to be named
-     - open, not fixed
+     - pipeline model with a host that writes back passes with the exact compare and deadlocks with
+       rule 3 on hashes (counterexample 15), bench open

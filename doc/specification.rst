@@ -514,8 +514,8 @@ from the FIFOs. Without it the entry would stay outstanding and rule 3 would blo
 The host never answers a snoop that it received before the end of the reset, and answers the resent
 ones, so every entry is answered once. Requests on the receive lanes at the reset are lost, and the
 host's link layer replays them, including a write-back owed for an outstanding snoop, ahead of its
-answer to the resent snoop. The response therefore still follows its write-back. The reset and the
-resend are not in the protocol models.
+answer to the resent snoop. The response therefore still follows its write-back. The message model
+checks the reset, the resend and the replay (section Decisions from the protocol models).
 
 Scan
 ----
@@ -718,8 +718,9 @@ Decisions from the protocol models
 
 Two Murphi models check the ordering and credit rules at the smallest sizes at which requests collide,
 and ``make model`` runs them with Rumur outside CI. The whole target, with the configurations that must
-fail, takes 6 minutes 22 seconds, and no configuration runs for more than 77 seconds, so neither model
-was cut down.
+fail, took 17 minutes on a shared machine, and no configuration ran for more than 200 seconds. Two sets
+of runs were cut down to stay within five minutes. The reset runs of the message model take one snoop
+for each line, and the write-back runs of the pipeline model make no decode change.
 
 .. list-table::
    :header-rows: 1
@@ -733,22 +734,29 @@ was cut down.
      - The host, the slice and one root port with two lines, with every message on an ordered channel
        and a message that a state does not expect as an error. The slice is one request queue, the
        snoop queue, 2 tracker entries and the response queue. It checks ownership, data, order of
-       requests to one line, and deadlock.
+       requests to one line, and deadlock. The reset runs add one receive link reset in any state,
+       with the resend of unanswered entries and the host's replay of lost requests.
      - The receive and decode pipeline and its timing, the split into dispatch and port queues (so
-       rule 4 does not apply), the two data beats, the limit of 7 credits a frame, both resets and the
-       resend, decode misses and protocol errors, read data back to the host, and hash aliases.
-     - 8,140,925 states in 51 s, and 12,177,333 in 77 s with the rules as written and a root
-       port that holds no credit
+       rule 4 does not apply), the two data beats, the limit of 7 credits a frame, core reset, decode
+       misses and protocol errors, read data back to the host, and hash aliases. The reset runs leave
+       out a second reset, a second snoop for a line and a host that cannot tell which requests a
+       reset lost.
+     - 8,140,925 states in 71 s, 12,177,333 in 111 s with the rules as written and a root port that
+       holds no credit, and 11,647,830 in 108 s with a receive link reset
    * - pipeline model
      - The slice cycle by cycle: 2 dispatch entries, the transport register, two port queues of 2, the
        snoop queue of root port 0 with the rule 1 counts and recheck, 2 tracker entries with the rule 3a
        counts, the response queue and the root-port credits, with 3 requests, 2 snoops and a decode
        change a run. It checks order, data, that no request is lost or issued twice, the snoop release
-       and response conditions, and that the empty state stays reachable.
-     - A host that is a cache (it writes nothing back and sends any request while dispatch has room),
-       so ownership is not checked. Snoops from the other root ports, the receive and decode latency,
-       the two data beats, the transmit frame and the resets.
-     - 220,099 states in 44 s, and 273,298 in 59 s with one hash for both lines
+       and response conditions, and that the empty state stays reachable. The write-back runs add a
+       host that holds line 0 dirty and writes it back before it answers, with line 1 aliasing it and
+       5 requests.
+     - Outside the write-back runs, a host that is not a cache (it writes nothing back and sends any
+       request while dispatch has room), so ownership is not checked. Decode changes in the
+       write-back runs. Snoops from the other root ports, the receive and decode latency, the two data
+       beats, the transmit frame and the resets.
+     - 220,099 states in 63 s, 264,279 in 72 s with one hash for both lines, and 451,806 in 148 s
+       with the write-back host
 
 The models had to decide these points, and the rules above follow them:
 
@@ -764,6 +772,11 @@ The models had to decide these points, and the rules above follow them:
 * In the base message model the root port holds a read to a line with its own snoop outstanding,
   keeping that read's header credit, which is the only way a root port can keep a credit from a
   response.
+* A receive link reset keeps the words already out of the FIFOs and lasts until the slice has taken
+  them. Unanswered entries are marked for the resend when it ends, and a response for a marked entry
+  is stale.
+* A host that holds a line dirty writes it back before it answers a snoop for it, and it keeps no
+  upstream credit back for that write-back.
 
 They settled three rules for the host and the root ports, which the interface document states in
 section Rules for the link partner and the root ports:
@@ -774,12 +787,20 @@ section Rules for the link partner and the root ports:
   reserve stays, because it lets responses through when requests have used every other credit.
 * The host answers snoops in any order and never holds an answer behind a write-back that waits for an
   upstream credit (counterexample 5).
-* The host never answers a snoop that it received before the end of a receive link reset, and its link
-  layer replays the requests lost at the reset, a write-back owed for an outstanding snoop included,
-  ahead of its answer to the resent snoop (section Resets). The models do not contain the reset and
-  the resend.
+* The host never answers a snoop that it received before the end of a receive link reset
+  (counterexample 12). Its link layer replays the requests lost at the reset (counterexample 13), in
+  their first order, before any new request and any snoop answer. The interface document names only
+  the answer to the snoop sent again, but in counterexample 14 the answer that overtakes a lost
+  write-back is for a new snoop, so the rule must cover every answer. The model's host knows exactly
+  which requests were lost, while the slice guarantees only those whose halves were at the pins 8
+  cycles before the reset (interface document, section Resets), so the host needs its own way to
+  tell which later requests arrived. A request replayed after it was delivered is not in the models.
 
-Each counterexample is a directed test for the testbench.
+The slice's rules hold in both models with these host and root-port rules. Rule 3 must compare the
+exact line address with the tracker entries (section Ordering), because rule 3 on hashes deadlocks
+with a host that writes back (counterexample 15).
+
+Each counterexample becomes a directed test for the testbench.
 
 .. list-table::
    :header-rows: 1
@@ -837,8 +858,32 @@ Each counterexample is a directed test for the testbench.
      - The held first read keeps one header credit, the response waits under rule 3a for a second read
        to the line, and that read needs 2 credits, so nothing drains.
      - ``+test=models``, directed case listed in the testbench guide
-
-The models do not cover the hash alias deadlock of section Ordering, which was found by reasoning.
+   * - 11
+     - message model with a receive link reset and no resend
+     - The reset loses a response from the FIFOs. The entry stays outstanding, and rule 3 holds the
+       host's next read of the line at the queue head for ever.
+     - not yet in the testbench
+   * - 12
+     - message model with a receive link reset, host answering the snoops it held
+     - The host answers a snoop that was on its way at the reset, and the resend, so one entry gets
+       two responses. The second is taken for a later snoop of the other line that reuses the entry,
+       and the root port sees that line given up while the host holds it.
+     - not yet in the testbench
+   * - 13
+     - message model with a receive link reset and no replay
+     - The reset loses two reads, and the host waits for their data for ever.
+     - not yet in the testbench
+   * - 14
+     - message model with a receive link reset, host answering before its replay
+     - The reset loses a write-back. The host answers a new snoop for the line before it replays the
+       write-back, and the response reaches the root port with stale memory.
+     - not yet in the testbench
+   * - 15
+     - pipeline model with a write-back host and rule 3 on hashes
+     - With a snoop outstanding for line 0, which the host holds dirty, two reads and two writes to
+       line 1, which aliases it, fill port queue 1, whose head rule 3 holds, and then the dispatch
+       queue. The write-back that the host owes before its answer never gets a dispatch entry.
+     - not yet in the testbench
 
 RTL freeze
 ----------
