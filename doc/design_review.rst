@@ -160,7 +160,9 @@ A second reading of the ordering, credit and reset rules found these cases.
        wait for a response.
      - testbench run with a root port that returns one credit at a time
      - both models pass with the root-port rule. Without it counterexamples 3, 4 and 10 deadlock even
-       with the reserve. Bench open
+       with the reserve. Closed in the credits run: with one header credit every 30 cycles and three
+       snoops outstanding for its lines, port 1 drains on 10 credits, no request takes the last credit
+       and no ready response waits while a credit is held
    * - 14
      - A reset of one receive cluster flushes a snoop response from the FIFOs. The entry stays
        outstanding and rule 3 blocks its port for ever.
@@ -168,7 +170,8 @@ A second reading of the ordering, credit and reset rules found these cases.
      - Every tracker entry whose response has not been received is sent again after the receive link
        reset, and the host answers only the snoops sent again.
      - testbench receive reset with responses in the FIFOs
-     - open, not in the models
+     - closed in the receive reset run, not in the models: three responses flushed from the FIFOs are
+       sent again once each, a received one is not, and the held reads issue
    * - 15
      - A drain and an incoming write need the single-port high-half macro in the same cycle.
      - high
@@ -259,8 +262,10 @@ Found by the protocol models and by reasoning
      - high
      - The host answers snoops in any order and never holds an answer behind a write-back that waits
        for an upstream credit.
-     - message model, bench run to be named
-     - message model passes with the rule, bench open
+     - message model, testbench models run (``+test=models``)
+     - message model passes with the rule. Closed in the models run: with 160 reads held on the second
+       snoop and no host credit left, the host answers the second snoop first and everything drains,
+       the write-back ahead of the first response
    * - 23
      - At a receive link reset the host answers a snoop that was on the transmit lanes, and the slice
        sends it again, so one entry gets two responses and the second may meet the entry after its
@@ -270,9 +275,11 @@ Found by the protocol models and by reasoning
      - The host never answers a snoop that it received before the end of the reset, and its link layer
        replays the lost requests, a write-back owed for an outstanding snoop included, ahead of its
        answer to the resent snoop.
-     - testbench receive reset with a snoop on the transmit lanes and a write-back in the FIFOs, bench
-       run to be named
-     - open, not in the models
+     - testbench receive reset run (``+test=reset_link``) with a snoop on the transmit lanes and a
+       write-back in the FIFOs
+     - closed in the receive reset run, not in the models: with the snoop framed 1 cycle before to 1
+       cycle after the reset starts, both entries are sent again once, each gets one response, and the
+       replayed write-back reaches its root port first
    * - 24
      - Rule 3 compares 12-bit hashes. With a snoop outstanding for line L, sustained host traffic to a
        line that aliases L fills the port queue and the dispatch queue with held requests. The

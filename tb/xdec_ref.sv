@@ -123,6 +123,7 @@ package xdec_ref_pkg;
     bit           resend_allowed;
     bit           resend_required;
     bit           ignored;          // framed while the host was in reset
+    int           resends;
     int           latency;
   } snoop_t;
 
@@ -586,6 +587,7 @@ package xdec_ref_pkg;
       s.resend_allowed = 0;
       s.resend_required = 0;
       s.ignored = 0;
+      s.resends = 0;
       s.latency = -1;
       snoops.push_back(s);
       snoop_queue[port].push_back(snoops.size() - 1);
@@ -885,6 +887,7 @@ package xdec_ref_pkg;
           snoops[s].resend_required = 1;
           snoops[s].resend_allowed = 1;
         end
+        snoops[s].resends++;
         resends_seen++;
         return;
       end

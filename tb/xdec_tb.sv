@@ -156,6 +156,7 @@ module xdec_tb;
   bit host_answer = 1;
   int host_answer_delay = 2;
   int glitch_percent = 0;
+  bit cluster_hold[2] = '{0, 0};
   logic [11:0] next_tag = '0;
 
   // Background traffic
@@ -301,7 +302,7 @@ module xdec_tb;
       word = -1;
       if (garbage) begin
         drive_lanes(n, rng.chance(50), half[79:0]);
-      end else if (host_listening && (n == 0 ? half_queue0.size() : half_queue1.size()) > 0) begin
+      end else if (host_listening && !cluster_hold[n] && (n == 0 ? half_queue0.size() : half_queue1.size()) > 0) begin
         if (glitch_percent > 0 && rng.chance(glitch_percent)) begin
           glitch = 1 + rng.below(2);
         end else begin

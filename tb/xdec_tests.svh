@@ -282,6 +282,7 @@
     wait_drained("credits with writes", 3000);
     model.strict_headers[port] = 0;
     model.strict_lines[port] = 0;
+    credits_one_at_a_time();
     quiesce("credits");
   endtask
 
@@ -1153,6 +1154,8 @@
     link_all_entries();
     link_response_sweep();
     link_status();
+    link_flushed_responses();
+    link_snoop_on_lanes();
     generator_on = 1;
     ports_snoop(2);
     wait_cycles(100);
@@ -1344,6 +1347,7 @@
     models_same_word();
     models_cross_check();
     models_root_holds();
+    models_answer_order();
     quiesce("models");
     check_errors("models");
   endtask
@@ -1645,3 +1649,5 @@
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
+
+  `include "tests_link_cases.svh"
