@@ -4,9 +4,11 @@ set load_from 3_place
 set load_corners {slow fast}
 source flow/load.tcl
 source flow/units.tcl
+source flow/receive.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set core_ury [expr {double([[$block getCoreArea] yMax]) / $dbu}]
 
 # Estimate clock wires on the layer that carries the trunks
 set_wire_rc -clock -layer $clock_wire_layer
@@ -42,8 +44,11 @@ foreach cell $transmit_branch {
   set iterm [$inst findITerm A]
   dict lappend held transmit [list [get_pins -of_objects $cell -filter "direction==input"] $iterm [$iterm getNet]]
 }
+# The capture flops are kept as built from placement on, so they are released while their
+# clock pins move and kept again once their branch stands.
 foreach cluster {0 1} {
   foreach cell [receive_capture_flops $cluster] {
+    [$block findInst [get_full_name $cell]] setDoNotTouch 0
     foreach item [clock_pins $cell] {
       dict lappend held capture$cluster $item
     }
@@ -76,40 +81,57 @@ foreach item [dict get $held transmit] {
 }
 set_dont_touch $transmit_branch
 
-# Give each cluster's capture flops their own branch from the clock root
-# A root buffer over the flops drives one leaf buffer for each group of flops along the
-# edge, so that the capture clock stays well ahead of the FIFO tree.
+# Give each cluster's capture flops a fishbone of their own from the clock mux
+# A root buffer beside the mux, in the gap at the forwarded-clock pin, drives a spine along
+# the row under the flops, and each leaf on the spine drives the flops of the lanes above
+# it. The lanes are grouped in pin order on each side of the clock, so that every leaf net
+# spans the same few lanes and the clock reaches each flop straight down from the edge, as
+# its data does.
+set leaf_row [receive_row leaf]
 foreach cluster {0 1} {
-  set items [dict get $held capture$cluster]
-  set keyed {}
-  set xs {}
-  set ys {}
-  foreach item $items {
+  set clock_pins [dict create]
+  foreach item [dict get $held capture$cluster] {
     lassign $item pin iterm net
     $iterm connect $net
-    lassign [[$iterm getInst] getLocation] x y
-    lappend keyed [list $x $y $pin]
-    lappend xs $x
-    lappend ys $y
+    dict set clock_pins [[$iterm getInst] getName] $pin
   }
-  set centre [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0 / $dbu}] \
-    [expr {[tcl::mathfunc::max {*}$ys] / double($dbu)}]]
-  set root [insert_buffer -buffer_cell $capture_buffer -load_pins [lmap item $items {lindex $item 0}] \
-    -location $centre -buffer_name rx${cluster}_capture_root -net_name rx${cluster}_capture_root]
+  set clock_x [receive_pin_x rx_fwd_clk$cluster]
+  set root [insert_buffer -buffer_cell $capture_buffer -load_pins [dict values $clock_pins] \
+    -location [list $clock_x $core_ury] -buffer_name rx${cluster}_capture_root -net_name rx${cluster}_capture_root]
+  place_in_row 2 [list [list [$block findInst [get_full_name $root]] $clock_x 0]]
   set branch [list $root]
-  set ordered [lsort -integer -index 0 $keyed]
-  set groups [expr {int(ceil(double([llength $ordered]) / $capture_group_size))}]
-  set size [expr {int(ceil(double([llength $ordered]) / $groups))}]
-  for {set g 0} {$g < $groups} {incr g} {
-    set group [lrange $ordered [expr {$g * $size}] [expr {($g + 1) * $size - 1}]]
-    set gx [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 0}]] / double([llength $group]) / $dbu}]
-    set gy [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / double([llength $group]) / $dbu}]
-    lappend branch [insert_buffer -buffer_cell $capture_buffer -load_pins [lmap item $group {lindex $item 2}] \
-      -location [list $gx $gy] -buffer_name rx${cluster}_capture_leaf -net_name rx${cluster}_capture_leaf]
+
+  set lanes [receive_lane_ports $cluster]
+  set west_count [expr {[llength $lanes] / 2}]
+  set leaf_items {}
+  foreach side [list [lrange $lanes 0 [expr {$west_count - 1}]] [lrange $lanes $west_count end]] {
+    set groups [expr {int(ceil(2.0 * [llength $side] / $capture_group_size))}]
+    for {set g 0} {$g < $groups} {incr g} {
+      set first [expr {$g * [llength $side] / $groups}]
+      set last [expr {($g + 1) * [llength $side] / $groups - 1}]
+      set loads {}
+      set xs {}
+      foreach port_name [lrange $side $first $last] {
+        set cells [receive_lane_cells $port_name]
+        foreach edge {rise fall} {
+          lappend loads [dict get $clock_pins [[dict get $cells $edge] getName]]
+        }
+        lappend xs [receive_pin_x $port_name]
+      }
+      set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+      set leaf [insert_buffer -buffer_cell $capture_buffer -load_pins $loads -location [list $x $core_ury] \
+        -buffer_name rx${cluster}_capture_leaf -net_name rx${cluster}_capture_leaf]
+      lappend branch $leaf
+      lappend leaf_items [list [$block findInst [get_full_name $leaf]] $x 0]
+    }
   }
+  place_in_row $leaf_row $leaf_items
   set branch_nets [get_nets -of_objects [get_pins -of_objects $branch -filter "direction==output"]]
   set_dont_touch [concat $branch $branch_nets]
-  puts "cts: receive cluster $cluster capture branch of [llength $branch] buffers for [llength $items] flops"
+  foreach item [dict get $held capture$cluster] {
+    [[lindex $item 1] getInst] setDoNotTouch 1
+  }
+  puts "cts: receive cluster $cluster capture fishbone of one root and [llength $leaf_items] leaves for [dict size $clock_pins] flops"
 }
 
 # Join the supply pins of the new cells

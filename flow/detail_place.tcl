@@ -3,6 +3,7 @@ source flow/settings.tcl
 set load_from 3_2_stitch
 source flow/load.tcl
 source flow/units.tcl
+source flow/receive.tcl
 
 # Put a buffer on every port and keep it through the repairs
 # Sign-off asks for a buffer at each port that switches. The clock ports get theirs from
@@ -22,6 +23,58 @@ foreach port [get_ports {scan_mode scan_en scan_in*}] {
   set dbu [$block getDbUnitsPerMicron]
   set location [list [expr {double([[$block getCoreArea] xMin]) / $dbu + 1.0}] [expr {double([$pin_box yMin] + [$pin_box yMax]) / 2 / $dbu}]]
   insert_buffer -buffer_cell $port_buffer -net $net -location $location -buffer_name scan_port -net_name scan_port
+}
+
+# Fix each receive lane's port buffer and delay cells under its pin, and keep the lanes as built
+# Every lane gets the same port buffer, the same fixed delay cells and at first the same last
+# delay cell, which the padding stage after the clock tree exchanges lane by lane. That cell
+# keeps a slot as wide as the widest cell of its set, so that the exchange needs no
+# legalization. Repairs would put hold buffers into these paths at random, so the lanes,
+# their flops and their nets are left out of every repair.
+set db [ord::get_db]
+set pad_slot 0.0
+foreach master $receive_pad_cells {
+  set pad_slot [expr {max($pad_slot, double([[$db findMaster $master] getWidth]) / $dbu)}]
+}
+set core_ury [expr {double([[$block getCoreArea] yMax]) / $dbu}]
+foreach cluster {0 1} {
+  set group [$block findGroup receive$cluster]
+  set rows [dict create]
+  foreach port_name [receive_lane_ports $cluster] {
+    set cells [receive_lane_cells $port_name]
+    if {[llength [dict get $cells chain]] != 1} {
+      error "detail_place: $port_name has [llength [dict get $cells chain]] buffers, not one port buffer"
+    }
+    set buffer [lindex [dict get $cells chain] 0]
+    $buffer swapMaster [$db findMaster $receive_port_buffer]
+    set x [receive_pin_x $port_name]
+    dict lappend rows [receive_row buffer] [list $buffer $x 0]
+    set kept [list $buffer]
+    set driver $buffer
+    set row [receive_row buffer]
+    foreach master [concat $receive_lane_base [list $receive_default_pad]] {
+      incr row
+      set cell [insert_buffer -buffer_cell $master -net [get_nets [[[$driver findITerm Y] getNet] getName]] \
+        -location [list $x [expr {$core_ury - $row * $row_height}]] -buffer_name rx${cluster}_lane_delay -net_name rx${cluster}_lane_delay]
+      set driver [$block findInst [get_full_name $cell]]
+      dict lappend rows $row [list $driver $x [expr {$row == [receive_row pad] ? $pad_slot : 0}]]
+      lappend kept $driver
+    }
+    set cells [receive_lane_cells $port_name]
+    lappend kept [dict get $cells rise] [dict get $cells fall]
+    foreach inst $kept {
+      $inst setDoNotTouch 1
+      $group addInst $inst
+    }
+    [[$block findBTerm $port_name] getNet] setDoNotTouch 1
+    foreach inst [dict get $cells chain] {
+      [[$inst findITerm Y] getNet] setDoNotTouch 1
+    }
+  }
+  dict for {row items} $rows {
+    place_in_row $row $items
+  }
+  puts "detail_place: receive cluster $cluster, [llength [receive_lane_ports $cluster]] lanes with a $receive_port_buffer, then $receive_lane_base and $receive_default_pad"
 }
 
 # Buffer the scan enable and repair slew, load and fanout
@@ -45,6 +98,12 @@ repair_design
 # repair can mend; the transmit trial times them with a stand-in trunk instead. The exception
 # lives in this session only and is not written to the constraints.
 set_false_path -to [get_ports {tx_fwd_clk tx_valid tx_data*}]
+
+# Leave the receive pins out of setup repair too
+# The lanes are padded to meet the clock that the capture branch will give, which the ideal
+# clocks of this stage lack, and their cells are kept as built, so no repair can touch them.
+# The exception also lives in this session only.
+set_false_path -from [get_ports {rx0_valid rx0_data* rx1_valid rx1_data*}]
 repair_timing -setup -setup_margin $place_setup_margin
 join_fences
 detailed_placement

@@ -8,7 +8,7 @@ PLACEMENT_PICTURE ?= doc/images/placement.png
 LAYOUT_PICTURE ?= doc/images/layout.png
 export PNR_DIR NETLIST SDC SHIFT_SDC
 
-FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/units.tcl flow/stage_report.tcl
+FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/units.tcl flow/receive.tcl flow/stage_report.tcl
 
 # Each stage runs again when the content of its inputs changes. A stage's sum file is
 # rewritten only when the sums differ, so its date moves only then.

@@ -53,3 +53,48 @@ if {$loose ne {}} {
 }
 
 place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer
+
+# Move each receive cluster's lanes into bit order on an even pitch, its forwarded clock amid them
+# Each lane's capture flops sit under its own pin, so the lanes keep clear of the transmit
+# fence, and the gap at the clock leaves room for the clock mux and the capture root. The
+# pins are moved after the pin placer, onto tracks of their own layer, so that no other pin
+# moves with them.
+source flow/receive.tcl
+set pin_grid [$block findTrackGrid [[ord::get_db_tech] findLayer $pin_ver_layer]]
+set pin_tracks [$pin_grid getGridX]
+proc move_pin {name x} {
+  global block dbu pin_tracks
+  set bterm [$block findBTerm $name]
+  set bpin [lindex [$bterm getBPins] 0]
+  set box [lindex [$bpin getBoxes] 0]
+  set layer [$box getTechLayer]
+  set half [expr {([$box xMax] - [$box xMin]) / 2}]
+  set y_low [$box yMin]
+  set y_high [$box yMax]
+  set aim [expr {int(round($x * $dbu))}]
+  set track [lindex $pin_tracks 0]
+  foreach candidate $pin_tracks {
+    if {abs($candidate - $aim) < abs($track - $aim)} {
+      set track $candidate
+    }
+  }
+  odb::dbBPin_destroy $bpin
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin $layer [expr {$track - $half}] $y_low [expr {$track + $half}] $y_high
+  $bpin setPlacementStatus FIRM
+}
+foreach cluster {0 1} {
+  if {$cluster == 0} {
+    set middle [expr {($receive_west + $centre_x - $transmit_reach) / 2.0}]
+  } else {
+    set middle [expr {($centre_x + $transmit_reach + $receive_east) / 2.0}]
+  }
+  set lanes [receive_lane_ports $cluster]
+  set west_count [expr {[llength $lanes] / 2}]
+  move_pin rx_fwd_clk$cluster $middle
+  for {set lane 0} {$lane < [llength $lanes]} {incr lane} {
+    set side [expr {$lane < $west_count ? -1 : 1}]
+    move_pin [lindex $lanes $lane] [expr {$middle + ($lane - $west_count + 0.5) * $receive_lane_pitch + $side * $receive_clock_gap / 2.0}]
+  }
+  puts [format "pins: %d lanes of receive cluster %d at a pitch of %.3f um, clock at %.1f" [llength $lanes] $cluster $receive_lane_pitch $middle]
+}

@@ -3,6 +3,7 @@ source flow/settings.tcl
 set load_from 2_scan_swap
 source flow/load.tcl
 source flow/units.tcl
+source flow/receive.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -153,18 +154,44 @@ foreach cluster {0 1} {
 fence transmit [concat $select_cells $branch $output_buffers [transmit_flops]] \
   [list [expr {$centre_x - $transmit_reach}] [expr {$core_ury - $transmit_depth}] [expr {$centre_x + $transmit_reach}] $core_ury]
 
-# Hold the receive capture flops under their cluster's pins
-# The box spans the cluster's placed pins, so that no lane runs far along the edge, and ends
-# at the transmit fence, since the clusters' pins lie beside the transmit pins and fences
-# must not overlap.
+# Fix each lane's capture flops under its pin and fence the cluster's rows
+# The lanes take turns over tiers of two rows, the rising flop above the falling one, so that
+# every pair stands under its own pin at about the same distance from it. The rows above are
+# kept for each lane's port buffer and delay cells, and the row below for the clock leaves. The box ends at the transmit fence, since fences must not overlap.
 set transmit_west [expr {$centre_x - $transmit_reach}]
 set transmit_east [expr {$centre_x + $transmit_reach}]
 foreach cluster {0 1} {
+  set lanes [receive_lane_ports $cluster]
+  set rows [dict create]
+  set flops {}
   set pin_xs {}
-  foreach port [get_ports [list rx${cluster}_valid rx${cluster}_data* rx_fwd_clk$cluster]] {
-    set box [[$block findBTerm [get_full_name $port]] getBBox]
-    lappend pin_xs [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+  for {set lane 0} {$lane < [llength $lanes]} {incr lane} {
+    set port_name [lindex $lanes $lane]
+    set cells [receive_lane_cells $port_name]
+    set x [receive_pin_x $port_name]
+    set row [expr {[receive_row flop] + 2 * ($lane % $capture_tiers)}]
+    dict lappend rows $row [list [dict get $cells rise] $x 0]
+    dict lappend rows [expr {$row + 1}] [list [dict get $cells fall] $x 0]
+    lappend flops [dict get $cells rise] [dict get $cells fall]
+    lappend pin_xs $x
   }
+  dict for {row items} $rows {
+    place_in_row $row $items
+  }
+
+  set distances {}
+  foreach lane $lanes {
+    set cells [receive_lane_cells $lane]
+    foreach edge {rise fall} {
+      set box [[dict get $cells $edge] getBBox]
+      set dx [expr {abs(double([$box xMin] + [$box xMax]) / 2 / $dbu - [receive_pin_x $lane])}]
+      set dy [expr {$core_ury - double([$box yMin] + [$box yMax]) / 2 / $dbu}]
+      lappend distances [expr {$dx + $dy}]
+    }
+  }
+  puts [format "place: receive cluster %d, %d capture flops fixed %.2f to %.2f um from their pins" $cluster [llength $flops] \
+    [tcl::mathfunc::min {*}$distances] [tcl::mathfunc::max {*}$distances]]
+
   set west [expr {max($core_llx, [tcl::mathfunc::min {*}$pin_xs] - $capture_margin)}]
   set east [expr {min($core_urx, [tcl::mathfunc::max {*}$pin_xs] + $capture_margin)}]
   if {$cluster == 0} {

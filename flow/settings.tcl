@@ -65,6 +65,8 @@ set pin_hor_layer M4
 set pin_ver_layer M5
 set transmit_pin_span 24.0
 set receive_pin_span 40.0
+set receive_lane_pitch 0.384
+set receive_clock_gap 2.0
 set signal_layers M2-M7
 set clock_layers M4-M7
 
@@ -92,8 +94,13 @@ set transmit_output_buffer BUFx6f_ASAP7_75t_SL
 set port_buffer BUFx12f_ASAP7_75t_R
 set transmit_reach 16.0
 set transmit_depth 10.0
-set capture_depth 8.0
-set capture_margin 4.0
+set capture_depth 3.78
+set capture_margin 1.0
+set capture_tiers 4
+set receive_port_buffer BUFx2_ASAP7_75t_R
+set receive_lane_base {HB1xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R}
+set receive_default_pad HB1xp67_ASAP7_75t_R
+set receive_pad_cells {HB1xp67_ASAP7_75t_SL HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_R}
 set transmit_vt SL
 set place_setup_margin 0.0
 set place_slew_margin 20

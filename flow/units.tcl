@@ -101,12 +101,13 @@ proc transmit_flops {} {
   return [lsort -unique $flops]
 }
 
-# Capture flops of a receive cluster, the registers that its lane pins feed, through a port buffer
+# Capture flops of a receive cluster, the registers that its lane pins feed, through the port
+# buffer and delay cells of each lane
 proc receive_capture_flops {cluster} {
   set flops {}
   foreach port [get_ports [list rx${cluster}_valid rx${cluster}_data*]] {
     set loads [get_pins -of_objects [get_nets -of_objects $port] -filter "direction==input"]
-    if {[llength $loads] == 1 && [regexp {^BUF} [get_property [get_cells -of_objects $loads] ref_name]]} {
+    while {[llength $loads] == 1 && [regexp {^(BUF|HB)} [get_property [get_cells -of_objects $loads] ref_name]]} {
       set output [get_pins -of_objects [get_cells -of_objects $loads] -filter "direction==output"]
       set loads [get_pins -of_objects [get_nets -of_objects $output] -filter "direction==input"]
     }
