@@ -31,7 +31,8 @@ $(eval $(call stage_sum,3_check,flow/settings.tcl scripts/check_floorplan.tcl $(
 $(eval $(call stage_sum,3_picture,flow/settings.tcl flow/picture.tcl,$(PNR_DIR)/3_place.def))
 $(eval $(call stage_sum,4_cts,$(FLOW_COMMON) flow/cts.tcl $(SDC),$(PNR_DIR)/3_place.def))
 $(eval $(call stage_sum,4_shift,$(FLOW_COMMON) flow/shift_hold.tcl $(SHIFT_SDC),$(PNR_DIR)/4_cts.def))
-$(eval $(call stage_sum,5_1_grt,$(FLOW_COMMON) flow/global_route.tcl $(SDC),$(PNR_DIR)/4_shift.def))
+$(eval $(call stage_sum,4_receive_pad,$(FLOW_COMMON) flow/receive_pad.tcl $(SDC),$(PNR_DIR)/4_shift.def))
+$(eval $(call stage_sum,5_1_grt,$(FLOW_COMMON) flow/global_route.tcl $(SDC),$(PNR_DIR)/4_receive_pad.def))
 $(eval $(call stage_sum,5_2_route,$(FLOW_COMMON) flow/route.tcl $(SDC),$(PNR_DIR)/5_1_grt.def))
 $(eval $(call stage_sum,6_final,$(FLOW_COMMON) flow/finish.tcl $(SDC),$(PNR_DIR)/5_2_route.def))
 $(eval $(call stage_sum,6_gds,flow/gds.py,$(PNR_DIR)/6_final.def))
@@ -59,6 +60,9 @@ $(PNR_DIR)/4_cts.def: $(PNR_DIR)/4_cts.sum
 
 $(PNR_DIR)/4_shift.def: $(PNR_DIR)/4_shift.sum
 	$(call layout_stage,shift_hold,4_shift)
+
+$(PNR_DIR)/4_receive_pad.def: $(PNR_DIR)/4_receive_pad.sum
+	$(call layout_stage,receive_pad,4_receive_pad)
 
 $(PNR_DIR)/5_1_grt.def: $(PNR_DIR)/5_1_grt.sum
 	$(call layout_stage,global_route,5_1_grt)

@@ -1,6 +1,6 @@
 # Global routing and repair
 source flow/settings.tcl
-set load_from 4_shift
+set load_from 4_receive_pad
 set load_corners {slow fast}
 set ::clock_tree_built 1
 source flow/load.tcl
