@@ -44,7 +44,8 @@ foreach file $corner_files {
 }
 
 # Judge every lane and write one row for it
-# A lane passes when its derated bounds at every corner and edge lie within its limit.
+# A lane passes when its derated bounds at every corner and edge lie within its limit. The
+# margin is the distance from the worst bound to the nearer limit, negative when outside it.
 set handle [open $report w]
 puts $handle "# Lane report: [join $states {; }]. Skew in ps: receive data at the capture flop's D less the forwarded clock at its CK, each from its own pin; transmit pin less the tx_fwd_clk pin. min and max bound the skew under the constraints' derates, centre is the mean without derates."
 set columns {lane direction limit_ps}
@@ -55,7 +56,7 @@ foreach corner $corners {
     }
   }
 }
-lappend columns worst_ps verdict rise_flop fall_flop
+lappend columns worst_ps margin_ps verdict rise_flop fall_flop
 puts $handle [join $columns "\t"]
 set failures 0
 set summary [dict create]
@@ -83,7 +84,8 @@ dict for {lane entry} $table {
       dict lappend summary [list $direction $corner] [list $low $high $centre]
     }
   }
-  lappend row $worst [expr {$ok ? "pass" : "FAIL"}] [dict get $entry flop rise] [dict get $entry flop fall]
+  set margin [expr {$worst < 0 ? $worst - $floor : $ceiling - $worst}]
+  lappend row $worst [format %.1f $margin] [expr {$ok ? "pass" : "FAIL"}] [dict get $entry flop rise] [dict get $entry flop fall]
   puts $handle [join $row "\t"]
   if {!$ok} {
     incr failures
@@ -103,8 +105,10 @@ foreach direction {receive transmit} {
     set lows [lmap item $figures {lindex $item 0}]
     set highs [lmap item $figures {lindex $item 1}]
     set centres [lmap item $figures {lindex $item 2}]
-    set line [format "lanes: %-8s %s skew %.1f to %.1f ps under derates, centres %.1f to %.1f ps" $direction $corner \
-      [tcl::mathfunc::min {*}$lows] [tcl::mathfunc::max {*}$highs] [tcl::mathfunc::min {*}$centres] [tcl::mathfunc::max {*}$centres]]
+    lassign [dict get $limits $direction] floor ceiling
+    set least [expr {min([tcl::mathfunc::min {*}$lows] - $floor, $ceiling - [tcl::mathfunc::max {*}$highs])}]
+    set line [format "lanes: %-8s %s skew %.1f to %.1f ps under derates, least margin %.1f ps, centres %.1f to %.1f ps" $direction $corner \
+      [tcl::mathfunc::min {*}$lows] [tcl::mathfunc::max {*}$highs] $least [tcl::mathfunc::min {*}$centres] [tcl::mathfunc::max {*}$centres]]
     if {$direction eq "receive"} {
       set inside 0
       foreach centre $centres {
