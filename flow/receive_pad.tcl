@@ -78,7 +78,7 @@ foreach cluster {0 1} {
     [lindex $chain end] setDoNotTouch 0
   }
 }
-puts "receive_pad: [dict size $pads] lanes, last delay cell from $receive_pad_cells"
+puts "receive_pad: [dict size $pads] lanes, last delay cell from $receive_pad_cells, $receive_route_shift ps added for routing"
 
 # Time every lane with each cell of the set in turn
 # Each lane's delay cell is the only cell that changes between the rounds, and the cells of
@@ -97,12 +97,14 @@ foreach master $receive_pad_cells {
 
 # Give each lane the cell that keeps its derated skew furthest inside the limit at SS
 # The worst bound of a lane is the larger of its earliest and latest skew over both edges,
-# so the choice centres the lane's whole spread, edges and derates together, on zero.
+# so the choice centres the lane's whole spread, edges and derates together, on zero once
+# the lane is routed.
 proc lane_reach {skew} {
+  global receive_route_shift
   set reach 0.0
   foreach edge {rise fall} {
     lassign [dict get $skew $edge] low high
-    set reach [expr {max($reach, -$low, $high)}]
+    set reach [expr {max($reach, -($low + $receive_route_shift), $high + $receive_route_shift)}]
   }
   return $reach
 }

@@ -101,6 +101,10 @@ set receive_port_buffer BUFx2_ASAP7_75t_R
 set receive_lane_base {HB1xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R}
 set receive_default_pad HB1xp67_ASAP7_75t_R
 set receive_pad_cells {HB1xp67_ASAP7_75t_SL HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_R}
+# The routed receive lanes read 5 to 14 ps later than their placement estimates, because the
+# estimates price the capture clock nets about 40% heavier than they route, so the padding
+# stage adds this much to every estimated skew.
+set receive_route_shift 10.0
 set transmit_vt SL
 set place_setup_margin 0.0
 set place_slew_margin 20
