@@ -32,7 +32,7 @@ wiring use M1 to M7, and M8 carries the supply straps only.
      - north
      - M5
      - 82
-     - clock at x = 136.8, lanes from x = 149.0 to 156.7
+     - lanes from x = 118.0 to 150.8 in bit order with ``rx0_valid`` last, 0.384 apart, and the clock at 134.2 between bits 39 and 40
    * - ``tx_fwd_clk``, ``tx_valid``, ``tx_data[39:0]``
      - north
      - M5
@@ -47,7 +47,7 @@ wiring use M1 to M7, and M8 carries the supply straps only.
      - north
      - M5
      - 82
-     - x = 180.8 to 210.4, clock at 200.8
+     - lanes from x = 186.1 to 218.7 in bit order with ``rx1_valid`` last, 0.384 apart, and the clock at 202.2 between bits 39 and 40
    * - root port 0 (``rp0_*``)
      - south
      - M5

@@ -425,7 +425,22 @@ most about 25 ps later than the clock. Capture flops on the shared cluster tree 
 130 ps after the pin, which puts the lanes at -65 to -95 ps. Each cluster's 162 capture flops therefore
 get their own short branch from the ``rx_fwd_clk`` pin, ahead of the FIFO tree, and are listed as
 registers clocked apart for pin timing. Each data lane is padded with delay cells so that its skew
-centres near -10 ps, built to a window of -50 to +20 ps at SS, inside the report limit of ±50 ps.
+centres within a window of -50 to +20 ps at SS, inside the report limit of ±50 ps.
+
+Every lane is built alike. The pins of a cluster lie in bit order 0.384 um apart with the forwarded clock
+between bits 39 and 40, and under each pin stand its port buffer (``BUFx2``), two fixed delay cells
+(``HB1xp67``), one delay cell chosen for the lane, and its rising and falling capture flops, 0.7 to 3 um
+from the pin. The flops of successive lanes take turns over four tiers of two rows. The capture branch is
+a fishbone: a ``BUFx12f`` root beside the clock mux drives six ``BUFx12f`` leaves in the row under the
+flops, and each leaf clocks the 26 to 28 flops of the lanes above it, so the clock reaches every flop
+straight down from the edge as its data does. About 100 ps of insertion at SS remains on the routed
+layout, and the delay cells match it. After the clock tree a padding stage times every lane with each
+cell of a small set (``HB1xp67`` in three thresholds and ``HB2xp67`` in two) on placement parasitics
+at SS and gives each lane the one that keeps its derated skew furthest inside the limit. Extraction
+reads the routed lanes 5 to 14 ps later than that estimate, so the stage adds 10 ps before it
+chooses. The falling-edge flops lie about 8 ps behind the rising-edge ones, because the clock's
+falling edge is slower, and the choice centres both edges together. On the routed layout the lane
+centres therefore lie between -9 and +8 ps at SS rather than near -10 (run record Receive lane skew).
 
 Transmit
 ~~~~~~~~
