@@ -166,3 +166,22 @@ handoff: $(HANDOFF_VIEWS)
 	    { echo "handoff: $$view is older than the final layout, which was rebuilt meanwhile, so run make handoff again"; exit 1; }; \
 	done
 	@tclsh flow/handoff_summary.tcl $(HANDOFF_VIEWS)
+
+# Transmit trials, run on demand
+# The options rebuild the lane stage on the tree database and time its pins at SS and FF, and
+# the data check trial shows the lane data checks against a delayed input and a wrong-edge flop.
+TRANSMIT_OPTIONS := as_built aoi_inv nand_inv nand_inv_trim
+.PHONY: transmit-options transmit-data-check
+transmit-options: $(PNR_DIR)/4_cts.def
+	@mkdir -p $(PNR_DIR)/reports
+	@for option in $(TRANSMIT_OPTIONS); do for corner in SS FF; do \
+	    export TRANSMIT_OPTION=$$option CORNER=$$corner; $(call layout_stage,transmit_options,reports/transmit_options_$${option}_$$corner) && \
+	    grep '^transmit options:' $(PNR_DIR)/reports/transmit_options_$${option}_$$corner.log || exit 1; \
+	done; done
+
+transmit-data-check: $(PNR_DIR)/6_final.def
+	@mkdir -p $(PNR_DIR)/reports
+	@for corner in SS FF; do \
+	    export CORNER=$$corner; $(call layout_stage,transmit_data_check,reports/transmit_data_check_$$corner) && \
+	    grep '^data check:' $(PNR_DIR)/reports/transmit_data_check_$$corner.log || exit 1; \
+	done

@@ -83,3 +83,105 @@ unchecked. The testbench ran its workload, latency and mix runs in Verilator and
 other nine runs, the four-state simulation, equivalence and the shift-mode slack at the transmit
 pins were not looked at. The layout was built while other clock tree and shift hold changes were
 in progress in the same checkout, so core and receive figures from it are not comparable.
+
+Matched lane stages
+-------------------
+
+Two more launch stages were tried on the tree database of the same layout with
+``make transmit-options`` (``flow/transmit_options.tcl``). The script rebuilds every lane beside
+its pin and times the pins as the sign-off timer does, with propagated clocks, 5% OCV and the
+placement parasitics. The as-built stage reads about 10 ps worse there than in sign-off's routed
+run, so only the differences between rows count.
+
+* ``aoi_inv`` is the two inverting stages of the plan, an ``AOI222xp33`` with the consensus term
+  and an ``INVx3`` at the pin, so that each output edge passes one rising and one falling arc.
+* ``nand_inv`` is three ``NAND2xp5`` (the two phase terms and the consensus term), a ``NAND3x1`` and an
+  ``INVx3``, so that every arc from a select to the pin has a single sensitizing condition.
+* ``nand_inv_trim`` is the same with an ``INVx2`` at the forwarded-clock pin, to let the lanes lead.
+
+.. list-table:: Worst transmit pin, ps, placed estimate
+   :header-rows: 1
+
+   * - stage
+     - setup SS
+     - hold SS
+     - setup FF
+     - hold FF
+   * - as built (``AO222x2`` and ``BUFx6f``)
+     - -36.9
+     - -15.6
+     - -15.8
+     - 2.9
+   * - ``aoi_inv``
+     - -46.5
+     - -28.7
+     - -24.8
+     - -8.4
+   * - ``nand_inv``
+     - -30.0
+     - -4.7
+     - -16.8
+     - 8.1
+   * - ``nand_inv_trim``
+     - -26.3
+     - -8.8
+     - -15.4
+     - 6.5
+
+The ``AOI222xp33`` is too weak for the pin stage. Its arcs from a select change by up to 30 ps with
+the state of its four data inputs, which the timer takes at their worst for the data and at their
+best for the forwarded clock. The NAND stage matches the edges: one lane's four arrivals from the
+``core_clk`` edges lie within 4 ps of each other at SS, against 9 ps as built, and the sum of setup
+and hold slack improves by 12 ps.
+
+None of the three fits, for one cause. The timer gives each path from the ``core_clk`` pin an early
+and a late arrival about 30 ps apart at SS (``tx_data[20]``, rising from the rising edge: 90.5 to
+121.2 ps, and the forwarded clock 91.5 to 123.2 ps). Of that, 10% is the derate, and the rest is the
+range of the input pin capacitances in the libraries (the low end is about 20% under the nominal),
+which moves every slew and delay of the select nets and of the small lane gates. Data and forwarded
+clock share the pin and the select drivers, but a clock used as data gets no common-path credit (the
+reconvergence line reads 0.0 even when both paths pass the same buffer), so both spreads count. With
+a window of 42 ps after uncertainty, setup plus hold slack cannot be positive while each path runs
+about 100 ps from the pin. A stage must either be launched from flops whose clock path the forwarded
+clock shares, so that the timer credits the common part, or reach the pins in well under 70 ps.
+Neither was built. The as-built stage stays, and the transmit window stays open in the pending list
+with the routed figures of the second whole sign-off.
+
+Data checks
+-----------
+
+``make transmit-data-check`` (``flow/transmit_data_check.tcl``) times the data check of lane 5's
+rising half on the routed layout, then with 40 ps assigned to the wire into the mux data input, then
+with the rising-half flop swapped to a rising-edge flop.
+
+.. list-table:: Data check at ``u_tx.u_lane[5].u_mux/A2``, ps
+   :header-rows: 1
+
+   * - case
+     - setup SS
+     - hold SS
+     - setup FF
+     - hold FF
+   * - as built
+     - 63.5
+     - 270.4
+     - 209.8
+     - 160.5
+   * - 40 ps on the data wire
+     - 21.6
+     - 308.4
+     - 167.8
+     - 198.5
+   * - flop on the rising edge
+     - 581.6
+     - 763.3
+     - 721.6
+     - 655.3
+
+The check follows a delay on the data input exactly (41.9 ps of setup slack lost at SS for 40 ps, the
+rest being the derate), but it does not see a launch flop on the wrong edge. The margins of -980 and
++1020 ps shift the check by one core period, and a flop on the other edge is then paired with the
+other select edge, where it passes by more than half a cycle. The data checks therefore bound how
+late the data of a correctly clocked lane may settle, and say nothing about the edge of its flop.
+This is listed as a weakness. A data check without the period in its margins, paired by a
+multicycle setting on the related pin, is the fix that would follow. It was not written.
