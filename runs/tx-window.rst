@@ -136,9 +136,10 @@ and hold slack improves by 12 ps.
 
 None of the three fits, for one cause. The timer gives each path from the ``core_clk`` pin an early
 and a late arrival about 30 ps apart at SS (``tx_data[20]``, rising from the rising edge: 90.5 to
-121.2 ps, and the forwarded clock 91.5 to 123.2 ps). Of that, 10% is the derate, and the rest is the
-range of the input pin capacitances in the libraries (the low end is about 20% under the nominal),
-which moves every slew and delay of the select nets and of the small lane gates. Data and forwarded
+121.2 ps, and the forwarded clock 91.5 to 123.2 ps). Of that, 10% is the derate. The reports show the
+rest to follow the load: the select nets carry 26.5 fF early and 32.2 fF late, since the libraries
+give each input pin a capacitance range whose low end is about 20% under the nominal, and that moves
+every slew and delay of the select nets and of the small lane gates. Data and forwarded
 clock share the pin and the select drivers, but a clock used as data gets no common-path credit (the
 reconvergence line reads 0.0 even when both paths pass the same buffer), so both spreads count. With
 a window of 42 ps after uncertainty, setup plus hold slack cannot be positive while each path runs
