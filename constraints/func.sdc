@@ -10,10 +10,9 @@ create_clock -name rx_fwd_clk0 -period 1000 [get_ports rx_fwd_clk0]
 create_clock -name rx_fwd_clk1 -period 1000 [get_ports rx_fwd_clk1]
 
 # Transmit forwarded clock
-# The clock is followed through gates only, so that its latency is the select path through
-# its own lane mux. Traced through registers, the timer takes the path through the clock tree
-# and the lane's launch flop, about 300 ps late once the tree is built.
-create_generated_clock -name tx_fwd_clk -source [get_ports core_clk] -divide_by 1 -combinational [get_ports tx_fwd_clk]
+# The forwarded clock is a transmit lane whose state flops turn at every edge, so its latency
+# runs through the clock tree, the lane's state flop and its lane driver, like a data lane's.
+create_generated_clock -name tx_fwd_clk -source [get_ports core_clk] -edges {1 2 3} [get_ports tx_fwd_clk]
 
 # Control clock
 create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
@@ -72,43 +71,19 @@ set_output_delay -clock tx_fwd_clk -clock_fall -max -40 -add_delay $transmit_por
 set_output_delay -clock tx_fwd_clk -clock_fall -min 40 -add_delay $transmit_ports
 
 # Compare each transmit lane with the forwarded clock on the same edge
-# Data and forwarded clock leave the same launch stage together, so the lane is checked
-# against the edge that launches it (setup) and that edge alone (hold), which gives the
-# window of 40 ps on either side. The testbench asserts in every cycle that each frame half is on
+# Data and forwarded clock leave their state flops on the same core_clk edge, so the lane is
+# checked against the edge that launches it (setup) and that edge alone (hold), which gives
+# the window of 40 ps on either side. The testbench asserts in every cycle that each frame half is on
 # the pins in the phase of tx_fwd_clk that the same edge opens, which is the pairing assumed here.
 set_multicycle_path 0 -setup -to $transmit_ports
 set_multicycle_path -1 -hold -to $transmit_ports
 
 # Pair each transmit edge with the forwarded-clock edge that leaves beside it
-# A lane switches on both core_clk edges, each through the select that also switches the
-# forwarded clock. The output delay of the other edge would pair a rising launch with a
+# A lane switches on both core_clk edges, each from the state flop of that edge, which also
+# switches the forwarded clock. The output delay of the other edge would pair a rising launch with a
 # falling forwarded-clock edge half a cycle away, which no lane ever sees.
 set_false_path -rise_from [get_clocks core_clk] -fall_to [get_clocks tx_fwd_clk]
 set_false_path -fall_from [get_clocks core_clk] -rise_to [get_clocks tx_fwd_clk]
-
-# Time the transmit lanes through the mux selects alone
-# Each lane mux passes its rising-half flop while core_clk is high and its falling-half
-# flop while it is low. Both flops settle half a cycle before the select edge that passes
-# them, so the pin switches with the select and the flop-to-pin paths through the data
-# inputs are not the ones that time the lane. The data checks below hold that margin.
-set transmit_muxes [get_cells *u_lane*.u_mux]
-set_false_path -through [get_pins -of_objects $transmit_muxes -filter "name == A2 || name == B2 || name == C1 || name == C2"] -to [get_ports {tx_fwd_clk tx_valid tx_data*}]
-
-# Check the mux data inputs against their selects
-# A data input must settle 20 ps before the select edge that opens it and hold 20 ps past
-# the select edge that closes it. A data check measures from the related edge of its
-# launch cycle, half a cycle before the opening edge and one cycle before the closing
-# edge, so both margins carry one core period.
-set core_period 1000
-set open_margin [expr {20 - $core_period}]
-set close_margin [expr {20 + $core_period}]
-foreach mux $transmit_muxes {
-    set name [get_full_name $mux]
-    set_data_check -rise_from [get_pins $name/A1] -to [get_pins $name/A2] -setup $open_margin
-    set_data_check -fall_from [get_pins $name/A1] -to [get_pins $name/A2] -hold $close_margin
-    set_data_check -rise_from [get_pins $name/B1] -to [get_pins $name/B2] -setup $open_margin
-    set_data_check -fall_from [get_pins $name/B1] -to [get_pins $name/B2] -hold $close_margin
-}
 
 # Root-port channels against the mean core_clk arrival
 set core_outside [at_mean_arrival core_clk]

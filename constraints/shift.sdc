@@ -72,6 +72,7 @@ set both_outputs {}
 foreach port [all_outputs] {
     set name [get_full_name $port]
     if {[string match tx_* $name]} {
+        # Each transmit pin is the XNOR of a rising-edge and a falling-edge state flop
         lappend both_outputs $port
     } elseif {$name in $falling_outputs} {
         lappend fall_outputs $port
@@ -119,7 +120,6 @@ set_max_delay 1000 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
 # Hold core_clk in shift
-# The tester stops core_clk while scan_clk shifts every domain. The transmit lane selects come
-# from the core_clk pin ahead of its clock mux, so with core_clk held each lane shows one of its
-# two flops and the transmit pins are timed from scan_clk on that flop's edge.
+# The tester stops core_clk while scan_clk shifts every domain, so core_clk reaches nothing
+# but its clock mux.
 set_case_analysis 0 [get_ports core_clk]

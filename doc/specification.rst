@@ -85,8 +85,9 @@ Units and pipeline
      - credit counts
    * - ``tx_lane_launch``
      - core
-     - DDR launch of 40 lanes, valid and the forwarded clock
-     - next to the pins
+     - DDR launch of 40 lanes, valid and the forwarded clock, each lane the XNOR of a rising-edge
+       and a falling-edge state flop
+     - 3 flops a lane, next to the pins
    * - ``cfg_port``
      - ``cfg_clk`` and core
      - four-phase handshake, register file in the core domain
@@ -431,37 +432,35 @@ Transmit
 ~~~~~~~~
 
 Transmit outputs are timed against ``tx_fwd_clk`` at its pin on the same edge (multicycle 0 for setup,
--1 for hold) with output delays of 0.040 and -0.040 ns. The window of ±40 ps leaves about 10 ps after
-the 30 ps of setup uncertainty. A clock used as data earns no credit for shared buffers, so 5% derate
-on each side of a path of length D spreads the lanes by about 0.1 D. The path from the ``core_clk`` pin
-to every transmit pin is therefore held to about 90 ps at SS, which spreads 9 ps.
+-1 for hold) with output delays of 0.040 and -0.040 ns. The window of ±40 ps leaves 42 ps once the
+30 ps of setup and 8 ps of hold uncertainty are taken off, and the 5% derates, early on one side and
+late on the other, spread each check by about 0.1 of the delay that the lane and the forwarded clock
+do not share.
 
-Each lane is two flops and one ``AO222`` cell, the same cells in all 42 lanes, and the
-forwarded-clock lane is the same stage with constant data. The rising half of the frame (bits 39 to 0)
-is held in a falling-edge flop and shown while the clock is high, and the falling half (bits 79 to 40)
-in a rising-edge flop shown while it is low. The cell forms clock and rising half, inverted clock and
-falling half, and the product of the two halves, and the third term keeps the pin from glitching at
-the select crossover when both halves are 1. The falling-edge flop samples the frame half a cycle after
-it changes, so the frame comes straight from a register.
+Each lane is the XNOR of two state flops, one on each core_clk edge, behind a port buffer, and the
+forwarded clock is one more such lane. At the rising edge the rising-edge flop takes the value that
+makes the XNOR show the rising half of the frame (bits 39 to 0), and at the falling edge the
+falling-edge flop takes the value that makes it show the falling half (bits 79 to 40), which a
+rising-edge flop holds for the low phase. Only one input of the XNOR moves at a time, so a half that
+equals the one before it never glitches the pin. The forwarded-clock lane shows 1 in the high phase
+and 0 in the low phase, and both state flops of every lane are reset so that the pins are 0 while the
+core is in reset.
 
-The select is the clock itself, taken at the ``core_clk`` pin ahead of the scan clock mux. One buffer
-drives the 42 true selects and one inverter the 42 complement selects, so the pin switches at the
-select edge. In shift mode ``core_clk`` is held low while ``scan_clk`` shifts every domain, so each lane shows
-one of its two flops and the transmit pins are timed from ``scan_clk`` on that flop's edge. The stage and its 42 pins sit within about 20 um of
-``core_clk``. The launch flops stay on the main tree, and each flop changes while the cell shows the
-other one. This holds while the main tree's delay to the flops plus their clock-to-output delay lies
-between the select branch's delay and half a period more than it, and the data then settle well before
-the select edge. The flop-to-pin paths through the cell's data inputs are excepted with that reason,
-and the data inputs are checked against the select instead. The forwarded-clock lane shows 1 while the
-select is high and 0 while it is low, and 0 in both phases while the core is in reset.
+The 84 state flops hang on one leaf of their own, placed among them, and the tree reaches that leaf
+through the same cells for every lane. The timer credits the forwarded clock and the data lanes with
+that whole common path, so only the leaf wire, the flop, the XNOR and the port buffer differ between
+them. The port buffers sit under their pins and the stage within about 13 um of ``core_clk``. The
+forwarded clock's port buffer is one size smaller than the lanes' (``BUFx2`` against ``BUFx3``), so
+that its edges come a few picoseconds after the lanes' at the slow corner.
 
-The first placed trial, with the selects behind the clock mux and an inverter in every lane, gave 98
-to 152 ps at SS from the ``core_clk`` pin to the transmit pins against the 90 ps budget. With the
-selects at the pin and one shared complement it gives 71 to 119 ps, and on the routed layout the
-transmit pins miss their window by 26 ps (setup) and 8 ps (hold) at SS. The remaining cause is the
-``AO222`` cell, whose falling output is about 20 ps slower than its rising one, so a lane that falls
-at an edge lags the forwarded clock, which rises there. A lane cell with matched edges is needed. This is
-open in the design review, finding 9, and the transmit run record has the figures.
+Each check still carries the state flop's rising and falling outputs and the XNOR's two input states,
+since a flop that turns at every edge alternates its direction. At SS these arcs differ by about 20 ps,
+which with the derates exceeds the 42 ps window. The transmit run record has the figures, and the
+transmit window stays open in the design review (finding 9).
+
+In shift mode every state flop shifts on ``scan_clk`` like the other registers. The leaf hangs on the
+tree at the point where its lanes switch the pins just after the registers' mean clock arrival, since
+the shift constraints time every output against that arrival.
 
 Root ports and control port
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

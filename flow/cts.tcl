@@ -25,8 +25,8 @@ proc clock_pins {cell} {
 }
 
 # Take the pins that the tree builder must not see off their clock nets
-# The macros hang on the register tree after it is built, the transmit selects stay on the
-# clock root, and each receive cluster's capture flops get a short branch of their own.
+# The macros hang on the register tree after it is built, and the transmit state flops and
+# each receive cluster's capture flops get a short branch of their own.
 set held [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -35,12 +35,12 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set transmit_branch [get_cells {transmit_select*}]
-unset_dont_touch $transmit_branch
-foreach cell $transmit_branch {
-  set inst [$block findInst [get_full_name $cell]]
-  set iterm [$inst findITerm A]
-  dict lappend held transmit [list [get_pins -of_objects $cell -filter "direction==input"] $iterm [$iterm getNet]]
+set state_flops [transmit_state_flops]
+unset_dont_touch $state_flops
+foreach cell $state_flops {
+  foreach item [clock_pins $cell] {
+    dict lappend held transmit $item
+  }
 }
 foreach cluster {0 1} {
   foreach cell [receive_capture_flops $cluster] {
@@ -55,8 +55,8 @@ dict for {group items} $held {
     [lindex $item 1] disconnect
   }
 }
-if {[llength [dict get $held macro]] != 16 || [llength [dict get $held transmit]] != 2} {
-  error "cts: expected 16 macro clock pins and 2 transmit selects"
+if {[llength [dict get $held macro]] != 16 || [llength [dict get $held transmit]] != 2 * [llength [get_ports {tx_fwd_clk tx_valid tx_data*}]]} {
+  error "cts: expected 16 macro clock pins and two transmit state flops for each transmit pin"
 }
 foreach cluster {0 1} {
   set lanes [expr {[llength [get_ports rx${cluster}_data*]] + 1}]
@@ -69,12 +69,24 @@ foreach cluster {0 1} {
 # The clock muxes are not copied, so that each domain keeps one mux for the test clock to enter.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew -no_gate_clones
 
-# Put the transmit selects back on the clock root
+# Give the transmit state flops one leaf of their own on the clock root
+# The forwarded clock and every lane then share the whole clock path up to that leaf, which
+# the timer credits to both, and only the leaf wire, the flop and the lane driver differ.
+set xs {}
+set ys {}
 foreach item [dict get $held transmit] {
   lassign $item pin iterm net
   $iterm connect $net
+  lassign [[$iterm getInst] getLocation] x y
+  lappend xs $x
+  lappend ys $y
 }
-set_dont_touch $transmit_branch
+set centre [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0 / $dbu}] \
+  [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0 / $dbu}]]
+set transmit_leaf [insert_buffer -buffer_cell $transmit_leaf_buffer -load_pins [lmap item [dict get $held transmit] {lindex $item 0}] \
+  -location $centre -buffer_name transmit_leaf -net_name transmit_leaf]
+set_dont_touch [concat $state_flops $transmit_leaf [get_nets -of_objects [get_pins -of_objects $transmit_leaf -filter "direction==output"]]]
+puts "cts: transmit leaf for [llength [dict get $held transmit]] state flops"
 
 # Give each cluster's capture flops their own branch from the clock root
 # A root buffer over the flops drives one leaf buffer for each group of flops along the
@@ -255,6 +267,23 @@ for {set round 0} {$round < $macro_tap_rounds} {incr round} {
   }
 }
 set_dont_touch [concat $macro_buffers [get_nets -of_objects [get_pins -of_objects $macro_buffers -filter "direction==output"]]]
+
+# Hang the transmit leaf on the tree so that its lanes switch just after the registers' clock
+# In shift mode the transmit pins are timed against the mean scan_clk arrival at the
+# registers, and a leaf on the clock root would switch them about 100 ps before it. The
+# leaf takes the ungated net whose arrival, with the leaf, the flop, the lane driver and the
+# port buffer, lands nearest the mean arrival plus a margin. The lanes and the forwarded
+# clock share the whole path up to the leaf, so functional timing does not move with it.
+set leaf_inst [$block findInst [get_full_name $transmit_leaf]]
+lassign [lmap value [$leaf_inst getLocation] {expr {double($value) / $dbu}}] leaf_x leaf_y
+set leaf_target [expr {$register_mean + $transmit_shift_margin - $transmit_lane_delay}]
+set tap [pick_tap $taps $leaf_x $leaf_y $leaf_target 0.0]
+$leaf_inst setDoNotTouch 0
+set leaf_input [$leaf_inst findITerm A]
+$leaf_input disconnect
+$leaf_input connect [$block findNet [lindex $tap 3]]
+$leaf_inst setDoNotTouch 1
+puts [format "cts: transmit leaf tapped from %s at about %.1f ps, aim %.1f ps" [lindex $tap 3] [lindex $tap 4] $leaf_target]
 
 # Report each macro's clock arrival against its aim
 estimate_parasitics -placement

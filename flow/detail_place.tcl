@@ -4,6 +4,44 @@ set load_from 3_2_stitch
 source flow/load.tcl
 source flow/units.tcl
 
+# Size the transmit state flops alike and keep them and their outputs as built
+# Every load of a state flop but its lane driver (the next state and the scan chain) hangs
+# on one buffer beside the flop, so that each lane's flop drives the same small load. The
+# flops are held only from here on, since scan stitching connects them first.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set state_flops [transmit_state_flops]
+set driver_names [lmap driver [transmit_lane_drivers] {get_full_name $driver}]
+foreach flop $state_flops {
+  set inst [$block findInst [get_full_name $flop]]
+  regsub {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] _ASAP7_75t_$transmit_vt twin
+  regsub {x[0-9]+_} $twin ${transmit_flop_size}_ twin
+  $inst swapMaster [$db findMaster $twin]
+  set output [get_pins -of_objects $flop -filter "direction==output"]
+  set side_loads {}
+  foreach load [get_pins -of_objects [get_nets -of_objects $output] -filter "direction==input"] {
+    if {[get_full_name [get_cells -of_objects $load]] ni $driver_names} {
+      lappend side_loads $load
+    }
+  }
+  if {[llength $side_loads] > 0} {
+    set held_loads [lsearch -all -inline -not -exact [lmap load $side_loads {
+      expr {[[$block findInst [get_full_name [get_cells -of_objects $load]]] isDoNotTouch] ? [get_cells -of_objects $load] : ""}
+    }] ""]
+    if {[llength $held_loads] > 0} {
+      unset_dont_touch $held_loads
+    }
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell $transmit_side_buffer -load_pins $side_loads -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name transmit_side -net_name transmit_side
+    if {[llength $held_loads] > 0} {
+      set_dont_touch $held_loads
+    }
+  }
+}
+set_dont_touch [concat $state_flops [get_nets -of_objects [get_pins -of_objects $state_flops -filter "direction==output"]]]
+
 # Put a buffer on every port and keep it through the repairs
 # Sign-off asks for a buffer at each port that switches. The clock ports get theirs from
 # the clock tree, as the root buffer ahead of each clock mux.
@@ -41,8 +79,8 @@ estimate_parasitics -placement
 repair_design
 
 # Leave the transmit pins out of setup repair
-# Until the clock tree is built the lane selects see the whole clock net as data, which no
-# repair can mend; the transmit trial times them with a stand-in trunk instead. The exception
+# Until the clock tree is built the state flops see the whole clock net ahead of their leaf,
+# which no repair can mend; the transmit trial times them with a stand-in leaf instead. The exception
 # lives in this session only and is not written to the constraints.
 set_false_path -to [get_ports {tx_fwd_clk tx_valid tx_data*}]
 repair_timing -setup -setup_margin $place_setup_margin

@@ -167,21 +167,13 @@ handoff: $(HANDOFF_VIEWS)
 	done
 	@tclsh flow/handoff_summary.tcl $(HANDOFF_VIEWS)
 
-# Transmit trials, run on demand
-# The options rebuild the lane stage on the tree database and time its pins at SS and FF, and
-# the data check trial shows the lane data checks against a delayed input and a wrong-edge flop.
-TRANSMIT_OPTIONS := as_built aoi_inv nand_inv nand_inv_trim
-.PHONY: transmit-options transmit-data-check
-transmit-options: $(PNR_DIR)/4_cts.def
-	@mkdir -p $(PNR_DIR)/reports
-	@for option in $(TRANSMIT_OPTIONS); do for corner in SS FF; do \
-	    export TRANSMIT_OPTION=$$option CORNER=$$corner; $(call layout_stage,transmit_options,reports/transmit_options_$${option}_$$corner) && \
-	    grep '^transmit options:' $(PNR_DIR)/reports/transmit_options_$${option}_$$corner.log || exit 1; \
-	done; done
-
+# Transmit check trial, run on demand
+# It times one lane's pins as built, with 40 ps more before its port buffer, and with its
+# falling-edge state flop on the rising edge.
+.PHONY: transmit-data-check
 transmit-data-check: $(PNR_DIR)/6_final.def
 	@mkdir -p $(PNR_DIR)/reports
 	@for corner in SS FF; do \
 	    export CORNER=$$corner; $(call layout_stage,transmit_data_check,reports/transmit_data_check_$$corner) && \
-	    grep '^data check:' $(PNR_DIR)/reports/transmit_data_check_$$corner.log || exit 1; \
+	    grep '^transmit check:' $(PNR_DIR)/reports/transmit_data_check_$$corner.log || exit 1; \
 	done

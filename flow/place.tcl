@@ -12,71 +12,38 @@ set core_urx [expr {double([$core xMax]) / $dbu}]
 set core_ury [expr {double([$core yMax]) / $dbu}]
 set centre_x [expr {($core_llx + $core_urx) / 2.0}]
 
-# Feed the transmit lane selects from a branch of their own, and keep the stage as built
-# The lane muxes switch the pins on the clock itself, so their selects leave the core_clk
-# pin ahead of the test clock mux, which would add its own delay to every lane. The true
-# select is one buffer and the complement one inverter, both under the pin, and the clock
-# tree must leave them alone.
-set lane_muxes [transmit_lane_muxes]
-set pin_net [get_nets -of_objects [get_ports core_clk]]
-set select_pins [transmit_select_pins $pin_net]
-set select_cells [lsort -unique [lmap pin $select_pins {get_cells -of_objects $pin}]]
-puts "place: [llength $lane_muxes] lane muxes, [llength $select_pins] select pins on [get_full_name $pin_net]"
-if {[llength $select_pins] != [llength $lane_muxes] + 1} {
-  error "place: expected one true select for each lane mux and one select inverter"
-}
-set branch_x [expr {double([[[$block findBTerm core_clk] getBBox] xMin]) / $dbu}]
-set branch_y [expr {$core_ury - 2.0}]
-set mux_names [lmap mux $lane_muxes {get_full_name $mux}]
-set mux_selects {}
-set inverters {}
-foreach pin $select_pins {
-  if {[get_full_name [get_cells -of_objects $pin]] in $mux_names} {
-    lappend mux_selects $pin
-  } else {
-    lappend inverters [get_cells -of_objects $pin]
-  }
-}
-set branch [list [insert_buffer -buffer_cell $transmit_select_buffer -load_pins $mux_selects \
-  -location [list $branch_x $branch_y] -buffer_name transmit_select -net_name transmit_select]]
-
-# Rename the select inverter into the branch, so that the clock tree holds it off with the buffer
+# Build every transmit lane from the same cells, and keep the stage as built
+# Each pin switches from one of its lane's two state flops through its lane driver, and the
+# forwarded clock is one more such lane, so all lanes take the fastest threshold and one size.
+# The state flops are sized once the scan chains are stitched.
 set db [ord::get_db]
-set old [$block findInst [get_full_name [lindex $inverters 0]]]
-set invert_in [[$old findITerm A] getNet]
-set invert_out [[$old findITerm Y] getNet]
-odb::dbInst_destroy $old
-set invert [odb::dbInst_create $block [$db findMaster $transmit_select_inverter] transmit_select_invert]
-[$invert findITerm A] connect $invert_in
-[$invert findITerm Y] connect $invert_out
-$invert setLocation [expr {int(round($branch_x * $dbu))}] [expr {int(round($branch_y * $dbu))}]
-$invert setPlacementStatus PLACED
-lappend branch [get_cells transmit_select_invert]
-set select_cells $lane_muxes
-
-# Take the fastest threshold for the stage and the clock root, alike in every lane
-# The pins switch on the select path itself, which the 90 ps budget from the core_clk pin bounds.
-set db [ord::get_db]
-foreach cell [concat $select_cells $branch [core_clock_root]] {
+set lane_drivers [transmit_lane_drivers]
+set state_flops [transmit_state_flops]
+puts "place: [llength $lane_drivers] lane drivers, [llength $state_flops] state flops"
+if {[llength $state_flops] != 2 * [llength $lane_drivers]} {
+  error "place: expected two state flops for each lane driver"
+}
+foreach cell [concat $lane_drivers [core_clock_root]] {
   set inst [$block findInst [get_full_name $cell]]
   regsub {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] _ASAP7_75t_$transmit_vt twin
   $inst swapMaster [$db findMaster $twin]
 }
 
-# Give every transmit pin the same output buffer behind its lane mux
-# Each port needs a buffer, and one cell of one size at every pin also takes the pin load off
-# the muxes, whose rising and falling edges differ most under it.
+# Give every transmit pin a port buffer behind its lane driver
+# The forwarded clock's buffer is one size smaller, which puts its edges a few picoseconds
+# after the lanes' and centres the lanes in their window at the slow corner.
 set output_buffers {}
-foreach mux $lane_muxes {
-  set net [get_nets -of_objects [get_pins -of_objects $mux -filter "direction==output"]]
+foreach driver $lane_drivers {
+  set net [get_nets -of_objects [get_pins -of_objects $driver -filter "direction==output"]]
   set port [get_ports -of_objects $net]
   set pin_box [[$block findBTerm [get_full_name $port]] getBBox]
   set location [list [expr {double([$pin_box xMin] + [$pin_box xMax]) / 2 / $dbu}] [expr {$core_ury - 1.0}]]
-  lappend output_buffers [insert_buffer -buffer_cell $transmit_output_buffer -net $net -location $location \
+  set cell [expr {[get_full_name $port] eq "tx_fwd_clk" ? $transmit_clock_buffer : $transmit_output_buffer}]
+  lappend output_buffers [insert_buffer -buffer_cell $cell -net $net -location $location \
     -buffer_name transmit_output -net_name transmit_output]
 }
-set lane_nets [get_nets -of_objects [get_pins -of_objects [concat $lane_muxes $select_cells $branch $output_buffers] -filter "direction==output"]]
-set_dont_touch [concat $select_cells $branch $output_buffers $lane_nets]
+set lane_nets [get_nets -of_objects [get_pins -of_objects [concat $lane_drivers $output_buffers] -filter "direction==output"]]
+set_dont_touch [concat $lane_drivers $output_buffers $lane_nets]
 
 # Fence a unit into a box of the core
 proc fence {name cells box} {
@@ -149,8 +116,15 @@ foreach cluster {0 1} {
   fix_under_pin [$block findInst [get_full_name $mux]] [expr {double([$pin_box xMin] + [$pin_box xMax]) / 2 / $dbu}]
 }
 
+# Fix each port buffer under its pin, so that every pin wire is short and alike
+foreach buffer $output_buffers {
+  set port [get_ports -of_objects [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction==output"]]]
+  set pin_box [[$block findBTerm [get_full_name $port]] getBBox]
+  fix_under_pin [$block findInst [get_full_name $buffer]] [expr {double([$pin_box xMin] + [$pin_box xMax]) / 2 / $dbu}]
+}
+
 # Hold the transmit stage beside the core clock pin
-fence transmit [concat $select_cells $branch $output_buffers [transmit_flops]] \
+fence transmit [concat $lane_drivers $state_flops [transmit_flops]] \
   [list [expr {$centre_x - $transmit_reach}] [expr {$core_ury - $transmit_depth}] [expr {$centre_x + $transmit_reach}] $core_ury]
 
 # Hold the receive capture flops under their cluster's pins

@@ -86,20 +86,20 @@ set scan_stripe_height 10.0
 # Placement
 set place_density 0.60
 set place_seed 1
-set transmit_select_buffer BUFx12f_ASAP7_75t_R
-set transmit_select_inverter INVx8_ASAP7_75t_R
-set transmit_output_buffer BUFx6f_ASAP7_75t_SL
 set port_buffer BUFx12f_ASAP7_75t_R
-set transmit_reach 16.0
-set transmit_depth 10.0
+set transmit_reach 13.0
+set transmit_depth 4.0
 set capture_depth 8.0
 set capture_margin 4.0
 set transmit_vt SL
+set transmit_flop_size x4
+set transmit_output_buffer BUFx3_ASAP7_75t_SL
+set transmit_clock_buffer BUFx2_ASAP7_75t_SL
+set transmit_side_buffer BUFx2_ASAP7_75t_SL
 set place_setup_margin 0.0
 set place_slew_margin 20
 
 # Transmit trial
-set transmit_budget 90.0
 set clock_trunk_buffer BUFx24_ASAP7_75t_R
 
 # Clock tree
@@ -115,6 +115,9 @@ set macro_tap_delay 25.0
 set macro_tap_wire_delay 0.5
 set clock_max_skew 40
 set capture_buffer BUFx12f_ASAP7_75t_SL
+set transmit_leaf_buffer BUFx16f_ASAP7_75t_SL
+set transmit_lane_delay 100.0
+set transmit_shift_margin 30.0
 set capture_group_size 28
 set hold_margin 10
 set shift_hold_margin 5

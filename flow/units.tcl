@@ -1,8 +1,8 @@
 # Unit queries
 
-# Lane muxes of the transmit stage, the cells that drive the transmit pins, or their output buffers
-proc transmit_lane_muxes {} {
-  set muxes {}
+# Lane drivers of the transmit stage, the gates that drive the transmit pins or their port buffers
+proc transmit_lane_drivers {} {
+  set drivers {}
   foreach port [get_ports {tx_fwd_clk tx_valid tx_data*}] {
     set driver [get_pins -of_objects [get_nets -of_objects $port] -filter "direction==output"]
     if {[llength $driver] == 1 && [regexp {^BUF} [get_property [get_cells -of_objects $driver] ref_name]]} {
@@ -12,53 +12,38 @@ proc transmit_lane_muxes {} {
     if {[llength $driver] != 1} {
       error "units: transmit pin [get_full_name $port] has [llength $driver] drivers"
     }
-    lappend muxes [get_cells -of_objects $driver]
+    lappend drivers [get_cells -of_objects $driver]
   }
-  return $muxes
+  return $drivers
 }
 
-# Cells whose every load is one of the given cells
-proc drives_only {cell targets} {
-  set loads [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction==output"]] -filter "direction==input"]
-  foreach load $loads {
-    if {[get_full_name [get_cells -of_objects $load]] ni $targets} {
-      return 0
+# State flops of the transmit lanes, the two registers that drive each lane driver directly
+proc transmit_state_flops {} {
+  set flops {}
+  foreach driver [transmit_lane_drivers] {
+    foreach input [get_pins -of_objects $driver -filter "direction==input"] {
+      set source [get_pins -of_objects [get_nets -of_objects $input] -filter "direction==output"]
+      set cell [get_cells -of_objects $source]
+      if {[llength $source] != 1 || ![regexp {^(SDF|DFF)} [get_property $cell ref_name]]} {
+        error "units: [get_full_name $input] is not driven by a flop"
+      }
+      lappend flops $cell
     }
   }
-  return [expr {[llength $loads] > 0}]
+  return $flops
 }
 
 # Root cell of the core clock, the first cell behind the core_clk pin and its port buffer
-# The transmit lane selects leave the same pin, so the cells of their branch are passed over.
 proc core_clock_root {} {
-  set lanes [lmap mux [transmit_lane_muxes] {get_full_name $mux}]
-  set cell {}
-  foreach pin [get_pins -of_objects [get_nets -of_objects [get_ports core_clk]] -filter "direction==input"] {
-    set load [get_cells -of_objects $pin]
-    set name [get_full_name $load]
-    if {$name in $lanes || [string match transmit_select* $name] || [drives_only $load $lanes]} {
-      continue
-    }
-    lappend cell $load
-  }
+  set cell [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_ports core_clk]] -filter "direction==input"]]
   if {[llength $cell] == 1 && [regexp {^BUF} [get_property $cell ref_name]]} {
     set output [get_pins -of_objects $cell -filter "direction==output"]
     set cell [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $output] -filter "direction==input"]]
   }
-  return $cell
-}
-
-# Select pins of the lane muxes on the core clock net: the muxes' own and those of the select inverters
-proc transmit_select_pins {clock_net} {
-  set mux_names [lmap mux [transmit_lane_muxes] {get_full_name $mux}]
-  set pins {}
-  foreach pin [get_pins -of_objects $clock_net -filter "direction==input"] {
-    set cell [get_cells -of_objects $pin]
-    if {[get_full_name $cell] in $mux_names || [drives_only $cell $mux_names]} {
-      lappend pins $pin
-    }
+  if {[llength $cell] != 1} {
+    error "units: the core_clk pin reaches [llength $cell] cells"
   }
-  return $pins
+  return $cell
 }
 
 # Register behind a pin, through buffers and inverters, or nothing
@@ -81,10 +66,10 @@ proc register_behind {pin} {
   return {}
 }
 
-# Launch flops of the transmit stage: the registers that feed the lane muxes and those before them
+# Launch flops of the transmit stage: the registers that feed the lane drivers and those before them
 proc transmit_flops {} {
   set flops {}
-  set front [transmit_lane_muxes]
+  set front [transmit_lane_drivers]
   for {set level 0} {$level < 2} {incr level} {
     set next {}
     foreach cell $front {
@@ -118,8 +103,8 @@ proc receive_capture_flops {cluster} {
 }
 
 # Stand in for the core clock tree with one buffer before every load but the transmit branch
-# Until the tree is built, the clock root drives every register pin, which the transmit pins
-# would see through the select branch.
+# Until the tree is built, the clock root drives every register pin, and the transmit state
+# flops, which keep a branch of their own, would see that whole net.
 proc stand_in_clock_trunk {buffer_cell} {
   set root_net [get_nets -of_objects [get_pins -of_objects [core_clock_root] -filter "direction==output"]]
   set loads {}

@@ -2,7 +2,6 @@
 
 module tx_lane_launch (
     input  logic        clk,
-    input  logic        select_clk,
     input  logic        rst,
     input  logic        frame_valid,
     input  logic [79:0] frame,
@@ -16,45 +15,48 @@ module tx_lane_launch (
     logic [LANES-1:0] rise_bit;
     logic [LANES-1:0] fall_bit;
     logic [LANES-1:0] lane_out;
-    logic             select_n;
 
     // Assign frame halves, valid and forwarded clock to lanes
     assign rise_bit = {~rst, frame_valid, frame[39:0]};
     assign fall_bit = {1'b0, frame_valid, frame[79:40]};
 
-    // Invert the select once for every lane
-    // The lanes switch on select_clk itself, the core clock ahead of its test clock mux, so both
-    // select phases come from one cell each at the root of a short branch.
-    INVx8_ASAP7_75t_R u_select_invert (
-        .A (select_clk),
-        .Y (select_n)
-    );
-
-    // Each lane shows a falling-edge flop while the clock is high and a rising-edge flop while it
-    // is low, so every mux input is stable for the whole phase that selects it. The rising half is
-    // sampled half a cycle after the frame changes, so the frame must come straight from a register.
+    // Each lane is the XNOR of a rising-edge and a falling-edge state flop, and each edge turns
+    // its own flop so that the XNOR shows the half due in the coming phase. The pin therefore
+    // switches from a flop on one short clock branch through one gate, like the forwarded clock,
+    // and only one input of the gate moves at a time, so an unchanged half never glitches.
     for (genvar i = 0; i < LANES; i++) begin : u_lane
-        logic rise_hold;
         logic fall_hold;
+        logic rise_state;
+        logic fall_state;
 
-        // Hold each half for its phase
-        always_ff @(negedge clk) begin
-            rise_hold <= rise_bit[i];
-        end
-
+        // Hold the falling half for the low phase
         always_ff @(posedge clk) begin
             fall_hold <= fall_bit[i];
         end
 
-        // The third product term covers the select crossover, so equal halves never glitch
-        AO222x2_ASAP7_75t_R u_mux (
-            .A1 (select_clk),
-            .A2 (rise_hold),
-            .B1 (select_n),
-            .B2 (fall_hold),
-            .C1 (rise_hold),
-            .C2 (fall_hold),
-            .Y  (lane_out[i])
+        // Turn the rising-edge flop for the high phase
+        always_ff @(posedge clk) begin
+            if (rst) begin
+                rise_state <= 1'b0;
+            end else begin
+                rise_state <= ~rise_bit[i] ^ fall_state;
+            end
+        end
+
+        // Turn the falling-edge flop for the low phase
+        always_ff @(negedge clk) begin
+            if (rst) begin
+                fall_state <= 1'b1;
+            end else begin
+                fall_state <= ~fall_hold ^ rise_state;
+            end
+        end
+
+        // Drive the lane from the flops' inverted outputs, which the XNOR takes unchanged
+        XNOR2x2_ASAP7_75t_R u_drive (
+            .A (~rise_state),
+            .B (~fall_state),
+            .Y (lane_out[i])
         );
     end
 

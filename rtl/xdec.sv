@@ -728,7 +728,6 @@ module xdec #(
     // Transmit lanes
     tx_lane_launch u_tx (
         .clk         (clk),
-        .select_clk  (core_clk),
         .rst         (rst),
         .frame_valid (frame_valid),
         .frame       (frame),
