@@ -17,9 +17,7 @@ PYTHON_EXE ?= python3
 # clock in functional mode.
 # STA-9761 and STA-9764 (1 output, 1 end), tx_fwd_clk is the forwarded clock's own port,
 # which carries its generated clock and so takes no output delay.
-# STA-9767 (2 pins), the forwarded-clock lane's mux meets the clock at its constant data
-# pins, which the lane's data checks cover.
-PNR_ALLOW ?= STA-9737,STA-9740,STA-3438,STA-9760:5 input port(s) missing set_input_delay,STA-9760:1 input(s) have no delay,STA-9761:1 output port(s) missing set_output_delay,STA-9764:1 unconstrained endpoint(s),STA-9767:2 data pin(s) beside a clock with no clock gating check
+PNR_ALLOW ?= STA-9737,STA-9740,STA-3438,STA-9760:5 input port(s) missing set_input_delay,STA-9760:1 input(s) have no delay,STA-9761:1 output port(s) missing set_output_delay,STA-9764:1 unconstrained endpoint(s)
 
 # One stage: $(1) is the script in flow/, $(2) the name of its log
 # The wall time and peak memory of each stage go to its .time file.
