@@ -241,3 +241,14 @@ lane-report-doc:
 # Outline, pin map, supply straps and clock insertion in the integration notes, from the views
 handoff-doc:
 	@tclsh flow/handoff_pin_table.tcl $(HANDOFF_DIR)/xdec.lef doc/integration.rst $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/xdec_$(corner).lib)
+
+# Transmit check trial, run on demand
+# It times one lane's pins as built, with 40 ps more before its port buffer, and with its
+# falling-edge state flop on the rising edge.
+.PHONY: transmit-data-check
+transmit-data-check: $(PNR_DIR)/6_final.def
+	@mkdir -p $(PNR_DIR)/reports
+	@for corner in SS FF; do \
+	    export CORNER=$$corner; $(call layout_stage,transmit_data_check,reports/transmit_data_check_$$corner) && \
+	    grep '^transmit check:' $(PNR_DIR)/reports/transmit_data_check_$$corner.log || exit 1; \
+	done
