@@ -59,6 +59,8 @@ proc receive_lane {port_name pass} {
 # Both pins are timed from the same core_clk edge at its source, so the skew is the data
 # pin's arrival less tx_fwd_clk's arrival at its own pin. The launching edge pairs with the
 # forwarded clock's edge of the same kind, which the constraints' multicycle paths compare.
+# The lane and the forwarded clock share the clock path up to their leaf, whose early and
+# late difference the timer credits back (the reconvergence credit), so the skew takes it too.
 proc transmit_lane {port_name pass} {
   global results
   set port [get_ports $port_name]
@@ -74,7 +76,8 @@ proc transmit_lane {port_name pass} {
         if {$target_edge ne $edge} {
           error "lanes: $port_name on the $edge of core_clk is compared with a $target_edge of the forwarded clock"
         }
-        set skew [expr {[[lindex [$path points] end] arrival] - [$path target_clk_time] - [$path target_clk_delay]}]
+        set credit [expr {$analysis eq "max" ? [$path check_crpr] : -[$path check_crpr]}]
+        set skew [expr {[[lindex [$path points] end] arrival] - [$path target_clk_time] - [$path target_clk_delay] - $credit}]
         dict set bounds sum [expr {[dict get $bounds sum] + $skew / 4}]
         if {$analysis eq "max"} {
           dict set bounds max [expr {max([dict get $bounds max], $skew)}]
