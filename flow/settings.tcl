@@ -92,7 +92,7 @@ set port_buffer BUFx12f_ASAP7_75t_R
 set transmit_reach 13.0
 set transmit_depth 4.0
 set capture_depth 3.78
-set capture_margin 1.0
+set capture_margin 2.0
 set capture_tiers 4
 set receive_port_buffer BUFx2_ASAP7_75t_R
 set receive_lane_base {HB1xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R}
