@@ -93,6 +93,16 @@ set_output_delay {*}$scan_outside -min 0 $both_outputs
 set_output_delay {*}$scan_outside -clock_fall -max 5000 -add_delay $both_outputs
 set_output_delay {*}$scan_outside -clock_fall -min 0 -add_delay $both_outputs
 
+# Pair each transmit pin's setup with the state flop of the same edge
+# Each transmit pin is the XNOR of a rising-edge and a falling-edge state flop, so it changes
+# after both scan_clk edges, each time from the flop of that edge, and a strobe against one
+# edge's budget reads the value that edge launched. The setup of a change against the other
+# edge's strobe therefore checks nothing that is read. Its hold against that strobe, which
+# says that the change comes only after the other edge's value has been read, stays checked.
+set transmit_nets [get_nets -of_objects [get_ports {tx_fwd_clk tx_valid tx_data*}]]
+set_false_path -setup -rise_from [get_clocks scan_clk] -through $transmit_nets -fall_to [get_clocks scan_clk]
+set_false_path -setup -fall_from [get_clocks scan_clk] -through $transmit_nets -rise_to [get_clocks scan_clk]
+
 # Pair each receive lane's budgets with the capture flops of the same edge
 # A lane feeds a rising and a falling capture flop, so it is timed from both edges, and a
 # budget into the flop of the other edge would leave half a cycle. Neither pair is a real
