@@ -603,7 +603,8 @@ Ordering and conflicts
 
 A request is pending from the cycle it enters the dispatch queue until it issues to its root port.
 Requests that are still in the receive and decode pipeline are not pending. The hash of a line address
-is hash(a) = a[11:0] ^ a[23:12] ^ a[35:24] ^ {6'b0, a[41:36]}, and every comparison below is on this
+is hash(a) = a[11:0] ^ a[23:12] ^ a[35:24] ^ {6'b0, a[41:36]}. The hold of a request behind an
+outstanding tracker entry compares the whole line address, and every other comparison below is on this
 hash. Two different lines with the same hash are aliases. An alias can only delay a request, snoop or
 response as though it were the same line, and it never changes an order that the table states.
 
@@ -659,8 +660,11 @@ until its response has issued to the root port that sent the snoop.
      - A response for a free entry, or a second response for an entry already answered, is dropped and
        counted in ``ERR_STALE_RSP``. It changes nothing else.
    * - hash aliases
-     - Any of the waits above may also be caused by an alias. Throughput and latency figures assume no
-       aliases. With no decode change since reset, the cross-port check of the first row never stalls.
+     - Any of the waits above may also be caused by an alias. A request whose line only shares the hash
+       of an outstanding entry is not held behind that entry. It can wait one cycle at the head of its
+       port queue when it reaches the head, and one more each time such an entry becomes outstanding
+       while it is there. Throughput and latency figures assume no aliases. With no decode change since
+       reset, the cross-port check of the first row never stalls.
    * - all tracker entries in use
      - A released snoop waits for a free entry. Which free entry a snoop takes is free, and you take it
        from the frame.

@@ -125,11 +125,11 @@ tracker.
 Decode
 ------
 
-The line hash used by every compare in the block is
+The line hash used by the compares of rules 1, 3a and 4 (section Ordering) is
 
    hash(a) = a[11:0] ^ a[23:12] ^ a[35:24] ^ {6'b0, a[41:36]}
 
-for the 42-bit line address a.
+for the 42-bit line address a. Rule 3 compares the whole line address.
 
 A window hits when it is enabled and a[41:14] lies between its ``BASE`` and ``LIMIT`` (both inclusive,
 1 MiB granularity), and the lowest-numbered hit wins. The window's index is the parity of a under
@@ -256,11 +256,21 @@ Rule 2 (tracker)
    port p.
 
 Rule 3 (host requests to a tracked line)
-   The request at the head of a port queue does not issue while an outstanding tracker entry's hash
-   matches its own, except when that entry's response has been received and the request was received
-   before the response. Requests that the host sent after the snoop left thus wait until the response
-   arrives. Those received before the response then issue ahead of it, and those received after it
-   issue after it.
+   The request at the head of a port queue does not issue while an outstanding tracker entry is for its
+   line, except when that entry's response has been received and the request was received before the
+   response. Requests that the host sent after the snoop left thus wait until the response arrives.
+   Those received before the response then issue ahead of it, and those received after it issue after
+   it.
+
+   The compare is exact on the 42-bit line address. The tracker keeps each entry's line address and
+   presents it to the ports as bits 41:12 with the hash in place of bits 11:0. This is the form in
+   which the request queue holds a request, and it fixes the address, so nothing is rebuilt ahead of the
+   compare. The hash part decides the hold in the cycle in which the head comes off the queue's read
+   port. The compare of bits 41:12 runs beside it and is registered for each entry, because the issue
+   path after the queue read has little slack. An entry whose upper bits differ therefore stops holding
+   the head from the next cycle. A request whose line only shares the hash of an outstanding entry can
+   wait one cycle at the head when it reaches the head, and one more each time such an entry becomes
+   outstanding while it is there. After an issue the new head is compared afresh.
 
 Rule 3a (response order)
    A response for entry e is routed by entry to the response queue of e's port. At its arrival, for
@@ -296,19 +306,13 @@ A snoop waits under rule 1 for requests that were already pending at its check a
 tracker entries, which free when responses issue, and nothing waits for a snoop's release. Credit waits
 end because the root ports return header credits independently of their own snoops, and the reserve
 keeps the last header credit for responses when requests have used every other one. The oldest blocked
-request or response can therefore always move, and the receive path never stalls. The one exception
-is the hash alias case below.
+request or response can therefore always move, and the receive path never stalls.
 
-Known limitation
-~~~~~~~~~~~~~~~~
-
-Rule 3 compares 12-bit hashes. With a snoop outstanding for line L, sustained host traffic to a line
-that aliases L can fill the port queue and then the dispatch queue with requests that rule 3 holds. If
-the host then needs a header credit for the write-back that answers the snoop, no dispatch entry frees,
-no credit comes, and the slice deadlocks. An exact compare of the 42-bit line address against the
-tracker entry in rule 3 would remove the case. It was found by reasoning, it is not fixed, and the
-design review lists it as open. The pipeline model passes with aliased lines only because its host
-writes nothing back.
+Hashes are used only where a match can only delay. An alias under rule 1, 3a or 4 adds a wait for a
+request that is older or was already pending, which ends as above. Rule 3 waits for the host, so it
+compares exact lines. With a hash there, sustained host traffic to a line that aliases a snooped line
+L could fill the port queue and then the dispatch queue with held requests, and the write-back that
+answers the snoop for L would find no header credit, so the slice would deadlock.
 
 Latency
 -------
@@ -630,9 +634,9 @@ each quarter of about 84 um, about one every 0.2 um, so they are spread over mor
 west edge has 151 pins on the 116 um above column 0's queue macro, and the north edge 207 pins, the 42
 transmit pins among them within about 20 um of ``core_clk``.
 
-Write data cross from the north band into each channel. Snoops, tracker hashes and check results cross
-east and west over the macros on M6. Macro pins need room for hold buffers, and the macros are clocked a
-little ahead of their channel's registers to keep those buffers few.
+Write data cross from the north band into each channel. Snoops, the tracker's lines (16 x 42 bits) and
+check results cross east and west over the macros on M6. Macro pins need room for hold buffers, and the
+macros are clocked a little ahead of their channel's registers to keep those buffers few.
 
 Power grid
 ----------
@@ -838,7 +842,9 @@ Each counterexample is a directed test for the testbench.
        to the line, and that read needs 2 credits, so nothing drains.
      - ``+test=models``, directed case listed in the testbench guide
 
-The models do not cover the hash alias deadlock of section Ordering, which was found by reasoning.
+In the pipeline model's run with one hash for both lines, rule 3 compares that hash too, and its host
+writes nothing back, so that run does not contain the alias deadlock described in section Ordering,
+which was found by reasoning.
 
 RTL freeze
 ----------

@@ -52,7 +52,7 @@ module ordering
 
     // Tracker view for the issue holds
     output logic [15:0]       tracker_valid,
-    output logic [15:0][11:0] tracker_hash,
+    output logic [15:0][41:0] tracker_line,
     output logic [3:0][15:0]  tracker_older1,
     output logic [3:0][15:0]  tracker_older2,
 
@@ -350,7 +350,11 @@ module ordering
 
         // Present the entry to the ports
         assign tracker_valid[e] = entry_valid[e];
-        assign tracker_hash[e] = entry_hash[e];
+
+        // The line goes out in the request queue's form, address bits 41:12 with the hash in place
+        // of bits 11:0. The pair fixes the address exactly, and the ports compare it as read.
+        assign tracker_line[e] = {entry_addr[e][41:12], entry_hash[e]};
+
         assign response_clear[e] = entry_valid[e] & entry_answered[e] & (entry_count[e] == '0);
 
         for (genvar q = 0; q < 4; q++) begin : u_older

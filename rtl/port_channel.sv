@@ -53,7 +53,7 @@ module port_channel
 
     // Tracker view
     input  logic [15:0]       tracker_valid,
-    input  logic [15:0][11:0] tracker_hash,
+    input  logic [15:0][41:0] tracker_line,
     input  logic [15:0]       tracker_older1,
     input  logic [15:0]       tracker_older2,
 
@@ -67,7 +67,8 @@ module port_channel
 );
 
     // A queued request holds its line hash in place of address bits 11:0, which are rebuilt
-    // from it at the output, so that the rule 3 compare takes the hash straight from the queue
+    // from it at the output. With bits 41:12 the hash fixes the line, so the rule 3 compare
+    // takes both straight from the queue.
     typedef struct packed {
         logic [11:0] tag;
         logic [2:0]  opcode;
@@ -166,7 +167,6 @@ module port_channel
     logic        next_one;
     logic        next_two;
     request_t    candidate;
-    logic [11:0] candidate_hash;
     logic [11:0] candidate_low;
     logic        candidate_write;
 
@@ -187,7 +187,6 @@ module port_channel
     end
 
     assign candidate = from_transport ? transport_entry : (from_landing ? landing_entry : request_t'(read_data[56:0]));
-    assign candidate_hash = candidate.hash;
     assign candidate_low = candidate.hash ^ candidate.upper[11:0] ^ candidate.upper[23:12] ^ {6'b0, candidate.upper[29:24]};
     assign candidate_write = candidate.opcode == OPCODE_WRITE;
 
@@ -210,13 +209,31 @@ module port_channel
     // Rule 3 hold of the head, from the current tracker state. The ordering unit's counts take
     // a pop off one cycle late, so the port's own issue at the last edge is taken off here.
     logic [15:0] exempt;
+    logic [15:0] hash_match;
+    logic [15:0] upper_match;
+    logic [15:0] aliased;
     logic [15:0] tracked;
     logic        hold_now;
 
     assign exempt = request_issued ? tracker_older2 : tracker_older1;
 
     for (genvar e = 0; e < 16; e++) begin : u_hold
-        assign tracked[e] = tracker_valid[e] & ~exempt[e] & (tracker_hash[e] == candidate_hash);
+        assign hash_match[e] = tracker_line[e][11:0] == candidate.hash;
+        assign upper_match[e] = tracker_line[e][41:12] == candidate.upper;
+        assign tracked[e] = tracker_valid[e] & ~exempt[e] & hash_match[e] & ~(aliased[e] & ~request_issued);
+    end
+
+    // Release aliases a cycle late
+    // Only the hash compare is on the issue path, which has little slack after the queue read.
+    // The upper bits are compared beside it and registered, so an entry that shares only the
+    // hash holds the head for one cycle. After an issue at the last edge the flags belong to
+    // the old head, so the new head is held on the hash alone for one cycle.
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            aliased <= '0;
+        end else begin
+            aliased <= {16{present}} & tracker_valid & hash_match & ~upper_match;
+        end
     end
 
     assign hold_now = |tracked;

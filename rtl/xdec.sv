@@ -368,7 +368,7 @@ module xdec #(
     logic [3:0]        response_push_entry;
     logic [15:0]       response_clear;
     logic [15:0]       tracker_valid;
-    logic [15:0][11:0] tracker_hash;
+    logic [15:0][41:0] tracker_line;
     logic [3:0][15:0]  tracker_older1;
     logic [3:0][15:0]  tracker_older2;
     logic              frame_valid;
@@ -449,7 +449,7 @@ module xdec #(
         .response_issued       (response_issued[0]),
         .response_issued_entry (response_issued_entry[0]),
         .tracker_valid         (tracker_valid),
-        .tracker_hash          (tracker_hash),
+        .tracker_line          (tracker_line),
         .tracker_older1        (tracker_older1[0]),
         .tracker_older2        (tracker_older2[0]),
         .rp_hdr_valid          (rp0_hdr_valid),
@@ -511,7 +511,7 @@ module xdec #(
         .response_issued       (response_issued[1]),
         .response_issued_entry (response_issued_entry[1]),
         .tracker_valid         (tracker_valid),
-        .tracker_hash          (tracker_hash),
+        .tracker_line          (tracker_line),
         .tracker_older1        (tracker_older1[1]),
         .tracker_older2        (tracker_older2[1]),
         .rp_hdr_valid          (rp1_hdr_valid),
@@ -573,7 +573,7 @@ module xdec #(
         .response_issued       (response_issued[2]),
         .response_issued_entry (response_issued_entry[2]),
         .tracker_valid         (tracker_valid),
-        .tracker_hash          (tracker_hash),
+        .tracker_line          (tracker_line),
         .tracker_older1        (tracker_older1[2]),
         .tracker_older2        (tracker_older2[2]),
         .rp_hdr_valid          (rp2_hdr_valid),
@@ -635,7 +635,7 @@ module xdec #(
         .response_issued       (response_issued[3]),
         .response_issued_entry (response_issued_entry[3]),
         .tracker_valid         (tracker_valid),
-        .tracker_hash          (tracker_hash),
+        .tracker_line          (tracker_line),
         .tracker_older1        (tracker_older1[3]),
         .tracker_older2        (tracker_older2[3]),
         .rp_hdr_valid          (rp3_hdr_valid),
@@ -696,7 +696,7 @@ module xdec #(
         .response_issued         (response_issued),
         .response_issued_entry   (response_issued_entry),
         .tracker_valid           (tracker_valid),
-        .tracker_hash            (tracker_hash),
+        .tracker_line            (tracker_line),
         .tracker_older1          (tracker_older1),
         .tracker_older2          (tracker_older2),
         .header_credits          (header_credits),

@@ -68,8 +68,8 @@ The RTL is frozen from commit `a50f015` on: a change needs a reason from a repor
 failing test. The frozen outline is a die of 336.42 x 170.37 um (57,316 um2) with a core of
 332.10 x 166.05 um (55,145 um2), sized from the scan netlist at 52% utilization.
 
-The specification's open design questions (the hash-alias deadlock of rule 3, the replay of requests
-near a receive link reset) are in `doc/design_review.rst`.
+The specification's open design question (the replay of requests near a receive link reset) is in
+`doc/design_review.rst`.
 
 ## Building
 
