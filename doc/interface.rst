@@ -661,10 +661,9 @@ until its response has issued to the root port that sent the snoop.
        counted in ``ERR_STALE_RSP``. It changes nothing else.
    * - hash aliases
      - Any of the waits above may also be caused by an alias. A request whose line only shares the hash
-       of an outstanding entry is not held behind that entry. It can wait one cycle at the head of its
-       port queue when it reaches the head, and one more each time such an entry becomes outstanding
-       while it is there. Throughput and latency figures assume no aliases. With no decode change since
-       reset, the cross-port check of the first row never stalls.
+       of an outstanding entry is not held behind that entry. It can wait one cycle when it reaches the
+       head of its port queue, and no more. Throughput and latency figures assume no aliases. With no
+       decode change since reset, the cross-port check of the first row never stalls.
    * - all tracker entries in use
      - A released snoop waits for a free entry. Which free entry a snoop takes is free, and you take it
        from the frame.

@@ -265,12 +265,24 @@ Rule 3 (host requests to a tracked line)
    The compare is exact on the 42-bit line address. The tracker keeps each entry's line address and
    presents it to the ports as bits 41:12 with the hash in place of bits 11:0. This is the form in
    which the request queue holds a request, and it fixes the address, so nothing is rebuilt ahead of the
-   compare. The hash part decides the hold in the cycle in which the head comes off the queue's read
-   port. The compare of bits 41:12 runs beside it and is registered for each entry, because the issue
-   path after the queue read has little slack. An entry whose upper bits differ therefore stops holding
-   the head from the next cycle. A request whose line only shares the hash of an outstanding entry can
-   wait one cycle at the head when it reaches the head, and one more each time such an entry becomes
-   outstanding while it is there. After an issue the new head is compared afresh.
+   compare. Only the hash part is compared in the cycle of the decision, because the issue path after
+   the queue read has little slack. Bits 41:12 are compared a cycle ahead into one registered flag per
+   entry and port. In every cycle each port compares its head with every tracker entry and with the
+   heads of the four snoop queues, so an entry taken at an edge gets its flag from the snoop that was
+   released into it.
+
+   The flags are used only when the head is the same request as in the previous cycle. When the head
+   is new, the hash alone decides. A head is new in these cycles:
+
+   * after an issue, when the next request comes from the queue's read port, from the register that
+     holds the entry written at the last edge, or from the transport register;
+   * when a request reaches the head of an empty queue from the transport register, which is both the
+     bypass and the first write into the empty queue;
+   * in the first cycle after a core reset, which empties the queue.
+
+   A request whose line only shares the hash of an outstanding entry therefore waits at most one cycle,
+   in the cycle in which it becomes the head. An entry that becomes outstanding while the request waits
+   at the head costs it no cycle.
 
 Rule 3a (response order)
    A response for entry e is routed by entry to the response queue of e's port. At its arrival, for
@@ -309,17 +321,19 @@ keeps the last header credit for responses when requests have used every other o
 request or response can therefore always move, and the receive path never stalls.
 
 Hashes are used only where a match can only delay. An alias under rule 1, 3a or 4 adds a wait for a
-request that is older or was already pending, which ends as above. Rule 3 waits for the host, so it
-compares exact lines. With a hash there, sustained host traffic to a line that aliases a snooped line
-L could fill the port queue and then the dispatch queue with held requests, and the write-back that
-answers the snoop for L would find no header credit, so the slice would deadlock.
+request that is older or was already pending, which ends as above. Under rule 3 an alias costs one
+cycle at most, which ends by itself. Rule 3 waits for the host, so it compares exact lines. With a
+hash there, sustained host traffic to a line that aliases a snooped line L could fill the port queue
+and then the dispatch queue with held requests, and the write-back that answers the snoop for L would
+find no header credit, so the slice would deadlock.
 
 Latency
 -------
 
 Request latency runs from the rising edge of ``rx_fwd_clk0`` that samples the header at the pins to
 the edge after which ``rp<n>_hdr_valid`` shows it, with credits available, no conflict and empty
-queues.
+queues. Cycles in which rule 3 holds a request at the head of its port queue, the one cycle of an
+alias included, are outside this latency and outside the credit-to-issue target (section Credits).
 
 .. list-table::
    :header-rows: 1

@@ -53,6 +53,8 @@ module ordering
     // Tracker view for the issue holds
     output logic [15:0]       tracker_valid,
     output logic [15:0][41:0] tracker_line,
+    output logic [15:0]       tracker_new,
+    output logic [1:0]        tracker_new_port,
     output logic [3:0][15:0]  tracker_older1,
     output logic [3:0][15:0]  tracker_older2,
 
@@ -250,6 +252,8 @@ module ordering
     assign response_push_entry = response_entry;
 
     // Tracker entries
+    logic [15:0] entry_allocate;
+
     for (genvar e = 0; e < 16; e++) begin : u_entry
         logic allocate;
         logic entry_clk;
@@ -350,6 +354,7 @@ module ordering
 
         // Present the entry to the ports
         assign tracker_valid[e] = entry_valid[e];
+        assign entry_allocate[e] = allocate;
 
         // The line goes out in the request queue's form, address bits 41:12 with the hash in place
         // of bits 11:0. The pair fixes the address exactly, and the ports compare it as read.
@@ -360,6 +365,17 @@ module ordering
         for (genvar q = 0; q < 4; q++) begin : u_older
             assign tracker_older1[q][e] = entry_answered[e] & (entry_count[e][q] >= 8'd1);
             assign tracker_older2[q][e] = entry_answered[e] & (entry_count[e][q] >= 8'd2);
+        end
+    end
+
+    // Mark the entries taken at the last edge, with the snoop queue that each came from
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            tracker_new <= '0;
+            tracker_new_port <= 2'd0;
+        end else begin
+            tracker_new <= entry_allocate;
+            tracker_new_port <= release_port;
         end
     end
 

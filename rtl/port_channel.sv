@@ -54,6 +54,9 @@ module port_channel
     // Tracker view
     input  logic [15:0]       tracker_valid,
     input  logic [15:0][41:0] tracker_line,
+    input  logic [15:0]       tracker_new,
+    input  logic [1:0]        tracker_new_port,
+    input  logic [3:0][41:0]  snoop_heads,
     input  logic [15:0]       tracker_older1,
     input  logic [15:0]       tracker_older2,
 
@@ -210,8 +213,11 @@ module port_channel
     // a pop off one cycle late, so the port's own issue at the last edge is taken off here.
     logic [15:0] exempt;
     logic [15:0] hash_match;
-    logic [15:0] upper_match;
+    logic [15:0] upper_differ;
     logic [15:0] aliased;
+    logic [3:0]  snoop_differ;
+    logic [15:0] aliased_now;
+    logic        head_kept;
     logic [15:0] tracked;
     logic        hold_now;
 
@@ -219,20 +225,27 @@ module port_channel
 
     for (genvar e = 0; e < 16; e++) begin : u_hold
         assign hash_match[e] = tracker_line[e][11:0] == candidate.hash;
-        assign upper_match[e] = tracker_line[e][41:12] == candidate.upper;
-        assign tracked[e] = tracker_valid[e] & ~exempt[e] & hash_match[e] & ~(aliased[e] & ~request_issued);
+        assign upper_differ[e] = tracker_line[e][41:12] != candidate.upper;
+        assign aliased_now[e] = tracker_new[e] ? snoop_differ[tracker_new_port] : aliased[e];
+        assign tracked[e] = tracker_valid[e] & ~exempt[e] & hash_match[e] & ~(head_kept & aliased_now[e]);
     end
 
-    // Release aliases a cycle late
-    // Only the hash compare is on the issue path, which has little slack after the queue read.
-    // The upper bits are compared beside it and registered, so an entry that shares only the
-    // hash holds the head for one cycle. After an issue at the last edge the flags belong to
-    // the old head, so the new head is held on the hash alone for one cycle.
+    // Register the upper-bit compares
+    // Only the hash compare is on the issue path, which has little slack after the queue read, so
+    // the upper bits are compared a cycle ahead. Each entry is compared with the head, and each
+    // snoop-queue head too, so that an entry taken at the last edge has its flag from the snoop
+    // that it came from. A new head has no flags yet and waits one cycle on the hash.
     always_ff @(posedge clk) begin
         if (rst) begin
+            head_kept <= 1'b0;
             aliased <= '0;
+            snoop_differ <= '0;
         end else begin
-            aliased <= {16{present}} & tracker_valid & hash_match & ~upper_match;
+            head_kept <= present & ~request_issue;
+            aliased <= upper_differ;
+            for (int p = 0; p < 4; p++) begin
+                snoop_differ[p] <= snoop_heads[p][41:12] != candidate.upper;
+            end
         end
     end
 

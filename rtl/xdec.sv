@@ -369,6 +369,8 @@ module xdec #(
     logic [15:0]       response_clear;
     logic [15:0]       tracker_valid;
     logic [15:0][41:0] tracker_line;
+    logic [15:0]       tracker_new;
+    logic [1:0]        tracker_new_port;
     logic [3:0][15:0]  tracker_older1;
     logic [3:0][15:0]  tracker_older2;
     logic              frame_valid;
@@ -450,6 +452,9 @@ module xdec #(
         .response_issued_entry (response_issued_entry[0]),
         .tracker_valid         (tracker_valid),
         .tracker_line          (tracker_line),
+        .tracker_new           (tracker_new),
+        .tracker_new_port      (tracker_new_port),
+        .snoop_heads           (snoop_addr),
         .tracker_older1        (tracker_older1[0]),
         .tracker_older2        (tracker_older2[0]),
         .rp_hdr_valid          (rp0_hdr_valid),
@@ -512,6 +517,9 @@ module xdec #(
         .response_issued_entry (response_issued_entry[1]),
         .tracker_valid         (tracker_valid),
         .tracker_line          (tracker_line),
+        .tracker_new           (tracker_new),
+        .tracker_new_port      (tracker_new_port),
+        .snoop_heads           (snoop_addr),
         .tracker_older1        (tracker_older1[1]),
         .tracker_older2        (tracker_older2[1]),
         .rp_hdr_valid          (rp1_hdr_valid),
@@ -574,6 +582,9 @@ module xdec #(
         .response_issued_entry (response_issued_entry[2]),
         .tracker_valid         (tracker_valid),
         .tracker_line          (tracker_line),
+        .tracker_new           (tracker_new),
+        .tracker_new_port      (tracker_new_port),
+        .snoop_heads           (snoop_addr),
         .tracker_older1        (tracker_older1[2]),
         .tracker_older2        (tracker_older2[2]),
         .rp_hdr_valid          (rp2_hdr_valid),
@@ -636,6 +647,9 @@ module xdec #(
         .response_issued_entry (response_issued_entry[3]),
         .tracker_valid         (tracker_valid),
         .tracker_line          (tracker_line),
+        .tracker_new           (tracker_new),
+        .tracker_new_port      (tracker_new_port),
+        .snoop_heads           (snoop_addr),
         .tracker_older1        (tracker_older1[3]),
         .tracker_older2        (tracker_older2[3]),
         .rp_hdr_valid          (rp3_hdr_valid),
@@ -697,6 +711,8 @@ module xdec #(
         .response_issued_entry   (response_issued_entry),
         .tracker_valid           (tracker_valid),
         .tracker_line            (tracker_line),
+        .tracker_new             (tracker_new),
+        .tracker_new_port        (tracker_new_port),
         .tracker_older1          (tracker_older1),
         .tracker_older2          (tracker_older2),
         .header_credits          (header_credits),
