@@ -53,7 +53,10 @@ module port_channel
 
     // Tracker view
     input  logic [15:0]       tracker_valid,
-    input  logic [15:0][11:0] tracker_hash,
+    input  logic [15:0][41:0] tracker_line,
+    input  logic [15:0]       tracker_new,
+    input  logic [1:0]        tracker_new_port,
+    input  logic [3:0][41:0]  snoop_heads,
     input  logic [15:0]       tracker_older1,
     input  logic [15:0]       tracker_older2,
 
@@ -67,7 +70,8 @@ module port_channel
 );
 
     // A queued request holds its line hash in place of address bits 11:0, which are rebuilt
-    // from it at the output, so that the rule 3 compare takes the hash straight from the queue
+    // from it at the output. With bits 41:12 the hash fixes the line, so the rule 3 compare
+    // takes both straight from the queue.
     typedef struct packed {
         logic [11:0] tag;
         logic [2:0]  opcode;
@@ -166,7 +170,6 @@ module port_channel
     logic        next_one;
     logic        next_two;
     request_t    candidate;
-    logic [11:0] candidate_hash;
     logic [11:0] candidate_low;
     logic        candidate_write;
 
@@ -187,7 +190,6 @@ module port_channel
     end
 
     assign candidate = from_transport ? transport_entry : (from_landing ? landing_entry : request_t'(read_data[56:0]));
-    assign candidate_hash = candidate.hash;
     assign candidate_low = candidate.hash ^ candidate.upper[11:0] ^ candidate.upper[23:12] ^ {6'b0, candidate.upper[29:24]};
     assign candidate_write = candidate.opcode == OPCODE_WRITE;
 
@@ -210,13 +212,41 @@ module port_channel
     // Rule 3 hold of the head, from the current tracker state. The ordering unit's counts take
     // a pop off one cycle late, so the port's own issue at the last edge is taken off here.
     logic [15:0] exempt;
+    logic [15:0] hash_match;
+    logic [15:0] upper_differ;
+    logic [15:0] aliased;
+    logic [3:0]  snoop_differ;
+    logic [15:0] aliased_now;
+    logic        head_kept;
     logic [15:0] tracked;
     logic        hold_now;
 
     assign exempt = request_issued ? tracker_older2 : tracker_older1;
 
     for (genvar e = 0; e < 16; e++) begin : u_hold
-        assign tracked[e] = tracker_valid[e] & ~exempt[e] & (tracker_hash[e] == candidate_hash);
+        assign hash_match[e] = tracker_line[e][11:0] == candidate.hash;
+        assign upper_differ[e] = tracker_line[e][41:12] != candidate.upper;
+        assign aliased_now[e] = tracker_new[e] ? snoop_differ[tracker_new_port] : aliased[e];
+        assign tracked[e] = tracker_valid[e] & ~exempt[e] & hash_match[e] & ~(head_kept & aliased_now[e]);
+    end
+
+    // Register the upper-bit compares
+    // Only the hash compare is on the issue path, which has little slack after the queue read, so
+    // the upper bits are compared a cycle ahead. Each entry is compared with the head, and each
+    // snoop-queue head too, so that an entry taken at the last edge has its flag from the snoop
+    // that it came from. A new head has no flags yet and waits one cycle on the hash.
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            head_kept <= 1'b0;
+            aliased <= '0;
+            snoop_differ <= '0;
+        end else begin
+            head_kept <= present & ~request_issue;
+            aliased <= upper_differ;
+            for (int p = 0; p < 4; p++) begin
+                snoop_differ[p] <= snoop_heads[p][41:12] != candidate.upper;
+            end
+        end
     end
 
     assign hold_now = |tracked;
