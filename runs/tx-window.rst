@@ -182,7 +182,124 @@ with the rising-half flop swapped to a rising-edge flop.
 The check follows a delay on the data input exactly (41.9 ps of setup slack lost at SS for 40 ps, the
 rest being the derate), but it does not see a launch flop on the wrong edge. The margins of -980 and
 +1020 ps shift the check by one core period, and a flop on the other edge is then paired with the
-other select edge, where it passes by more than half a cycle. The data checks therefore bound how
-late the data of a correctly clocked lane may settle, and say nothing about the edge of its flop.
-This is listed as a weakness. A data check without the period in its margins, paired by a
-multicycle setting on the related pin, is the fix that would follow. It was not written.
+other select edge, where it passes by more than half a cycle. The data checks therefore bounded how
+late the data of a correctly clocked lane might settle, and said nothing about the edge of its flop.
+The stage below replaces them, so they were not mended. The two trials of this section and the last
+ran on the layout of commit ``a476ea3`` with the scripts of commit ``da45d7e``.
+
+Flop-launched stage
+-------------------
+
+Both trials point at the missing common-path credit. A small netlist with two flops on one leaf and
+a generated clock traced through one of them showed that the timer does credit a flop-launched lane
+against a forwarded clock that leaves through a flop of the same leaf. The stage was rebuilt that
+way (commit ``040ffd1``). Each lane is the XNOR of a rising-edge and a falling-edge state flop, each
+edge turning its own flop, behind a port buffer fixed under the pin. The forwarded clock is one more
+such lane, with ``tx_fwd_clk`` traced through its flops. The 84 state flops hang on one leaf, and
+each flop's other loads (next state and scan) hang on one buffer beside it. The mux exceptions and
+data checks are gone, since every pin path now starts at a flop.
+
+The sign-off slack group ran on the routed layout of this stage in a separate build, first with
+``XOR2x2``, ``x1`` flops and ``BUFx4`` port buffers, then with the cells chosen from a sweep of cell
+swaps timed on that routed database with its extracted parasitics: ``XNOR2x2``, ``x4`` flops,
+``BUFx3`` port buffers and a ``BUFx2`` for the forwarded clock, which puts its edges a few picoseconds
+after the lanes'. The second run also hangs the leaf on the tree at about the registers' mean
+arrival less the lane delay, because with the leaf on the clock root the transmit pins switched
+76 ps before the mean scan_clk arrival that the shift budgets count from.
+
+.. list-table:: Worst transmit pin, ps, sign-off slack group on the routed layout
+   :header-rows: 1
+
+   * - stage
+     - setup SS
+     - hold SS
+     - setup TT
+     - setup FF
+     - hold FF
+     - shift hold SS
+   * - lane mux, selects at the pin (second whole run)
+     - -25.8
+     - -8.0
+     - -16.0
+     - -9.0
+     - 8.4
+     - met
+   * - state flops and XOR, leaf on the clock root
+     - -21.7
+     - 1.7
+     - -13.3
+     - -9.3
+     - 17.4
+     - -75.9
+   * - state flops and XNOR, chosen cells, leaf tapped from the tree
+     - -12.0
+     - -6.7
+     - -7.7
+     - -5.9
+     - 8.2
+     - 51.5
+
+The worst setup path of the first flop-launched run shows what is left. After the leaf, which both
+paths share and the timer credits (21.9 ps), the lane runs 144.5 ps late and the forwarded clock
+112.9 ps early::
+
+    84   49.5303    0.0381    0.0360    0.6046 v transmit_leaf15610/Y (BUFx16f_ASAP7_75t_SL)
+     2    1.9521    0.0312    0.0648    0.6753 v u_tx.u_lane[27].fall_state$_SDFF_NP0_/QN (SDFLx1_ASAP7_75t_SL)
+     1    1.1599    0.0139    0.0376    0.7129 ^ u_tx.u_lane[27].u_drive/Y (XOR2x2_ASAP7_75t_SL)
+     1   10.2267    0.0343    0.0347    0.7477 ^ transmit_output29/Y (BUFx4_ASAP7_75t_SL)
+                                        -0.0217   slack (VIOLATED)
+
+Of the 31.6 ps between them, 12.9 ps is the derate and the rest comes from the state flop and the
+XOR. A flop that turns at every edge alternates the direction of its output from cycle to cycle, and
+the gate's other input alternates with it, so every lane, the forwarded clock included, passes
+either a rising or a falling flop output and either state of the gate. At SS those arcs differ by
+about 13 ps in the flop and 13 ps in the gate. The chosen cells halve that, and the window still
+misses by 12 ps of setup and 7 ps of hold at SS. Its cause is the alternation itself, which no
+choice of cells removed, and a stage without it would need a DDR cell that the kit does not have.
+
+In shift mode both state flops of a lane now shift, so each transmit pin changes after both
+scan_clk edges. The shift constraints hold each pin's setup to the budget of the edge whose flop
+changes it and keep the hold of every change against the other edge's strobe (commit
+``c1284ad``). Timed with those constraints on the second layout and its SS parasitics (a session of the
+layout tool, not the sign-off command), the transmit pins meet shift setup by more than 4.8 ns and
+hold by 51.5 ps at SS. The shift hold column of the table comes from that session.
+
+``make transmit-data-check`` (``flow/transmit_data_check.tcl``) now times one lane's pins on the routed layout as built, with 40 ps assigned before its port
+buffer, and with its falling-edge state flop swapped to a rising-edge flop.
+
+.. list-table:: Lane 5, worst of both edges, ps, placement parasitics on the routed layout
+   :header-rows: 1
+
+   * - case
+     - setup SS
+     - hold SS
+     - setup FF
+     - hold FF
+   * - as built
+     - -9.7
+     - -0.4
+     - -4.7
+     - 15.3
+   * - 40 ps before the port buffer
+     - -51.6
+     - 37.6
+     - -46.6
+     - 53.2
+   * - falling-edge flop on the rising edge
+     - -9.6
+     - 5.8
+     - -4.6
+     - 21.5
+
+The pin checks follow the delay (41.9 ps of setup lost at SS). A wrong-edge flop is not a timing
+fault, since the pin then has no path from the falling edge at all, so timing cannot show it. The
+testbench does: with every lane's falling-edge flop on the rising edge, the workload run fails in
+its first cycle (``tx_fwd_clk shows 1 in the high phase and 1 in the low phase``).
+
+Not checked
+-----------
+
+The cell sweep timed swapped cells on the wires of the first routed layout, so its figures were
+estimates until the second layout was routed. The FF figures of the as-built check row come from
+placement parasitics on a routed layout. The electrical group did not run on these layouts, so the
+port buffer rule was seen only in the whole sign-off (runs/ record of that run).
