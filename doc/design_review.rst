@@ -101,14 +101,15 @@ Plan review
        shared buffers, so 5% derate over a 300 ps tree path alone spreads 35 ps, and the flop-to-mux
        data paths arrive about 80 ps late on 82 endpoints.
      - high
-     - At most about 90 ps from the ``core_clk`` pin to every transmit pin at SS, selects from a short
-       branch off the clock input buffer, the same cells in every lane, the stage within 20 um of
-       ``core_clk``, and a written exception for the flop-to-pin paths with the data checked against
-       the select.
-     - placed trial of the transmit stage before the full layout, lane report at SS and FF
-     - open: selects moved to the ``core_clk`` pin with one shared complement (71 to 119 ps placed);
-       the routed layout still misses the window by 26 ps setup and 8 ps hold at SS, because the lane
-       ``AO222`` falls about 20 ps slower than it rises
+     - The lane mux was replaced by a flop-launched stage (specification, section Pin timing): each
+       lane is the XNOR of a rising-edge and a falling-edge state flop on one shared clock leaf, the
+       forwarded clock one more such lane, so the timer credits the common clock path. No exception
+       or data check remains.
+     - transmit trials and sign-off slack group on the routed layout, lane report at SS and FF
+     - open: setup -12.0 ps and hold -6.7 ps at SS, -5.9 ps setup at FF (sign-off slack group on the
+       routed stage, transmit run record). The state flops alternate their output direction and the
+       XNOR's input state from cycle to cycle, which costs about 20 ps at SS. Three launch stages were
+       tried, all in the transmit run record
    * - 10
      - The receive setup budget leaves data at most about 25 ps late, and capture flops on the shared
        cluster tree are clocked 100 to 130 ps after the pin, so the lanes sit at -65 to -95 ps.
@@ -116,7 +117,8 @@ Plan review
      - Capture flops on their own short branch, listed as registers clocked apart for pin timing, and
        lanes padded to centre near -10 ps within -50 to +20 ps.
      - lane report at SS and FF, sign-off setup and hold on the receive ports
-     - open: capture flops on their own branch; the lane report gives -55 to +72 ps at SS under derates, and the per-lane padding is not built
+     - closed: each lane's flops fixed under its pin, a fishbone capture branch and per-lane padding
+       give -36.1 to +33.8 ps at SS and -24.9 to +4.5 ps at FF under derates (receive run record)
    * - 11
      - A register inventory gives about 19,000 flops and 11,500 um2 of cells, so a 300 x 150 um core
        starts at 54 to 56%. Hold buffers at 2,700 macro inputs may bring the placed count near 70,000.
@@ -215,7 +217,9 @@ Found while writing the specification
      - The high phase shows a falling-edge flop and the low phase a rising-edge flop, each changing
        while the other is shown (specification, section Pin timing).
      - sign-off check of the mux data inputs against the select, lane report at SS and FF
-     - open: the data checks pass at sign-off, and the window itself misses (finding 9)
+     - closed by construction: the flop-launched stage changes one XNOR input at a time, so an
+       unchanged half never moves the pin, and the testbench checks both phases of every pin in every
+       cycle; with the falling-edge flops on the wrong edge the workload run fails in its first cycle
    * - 19
      - The host sends a snoop response in the word of a write-back's header. The write enters dispatch
        only with its high half, after the response's rule 3a counts are taken, so the response
