@@ -690,7 +690,8 @@ The host (link partner) must:
 * never answer a snoop that it received before the end of a receive link reset, because the slice
   sends every unanswered entry again afterwards, and answer the snoops sent again
 * replay the requests on the receive lanes that a receive link reset lost (see Resets), including a
-  write-back owed for an outstanding snoop, ahead of its answer to that snoop sent again
+  write-back owed for an outstanding snoop, in their first order and ahead of every new request and
+  every snoop answer
 
 Each root port must:
 

@@ -545,8 +545,9 @@ Resending every unanswered entry settles the case in which a receive reset flush
 from the FIFOs. Without it the entry would stay outstanding and rule 3 would block the port for ever.
 The host never answers a snoop that it received before the end of the reset, and answers the resent
 ones, so every entry is answered once. Requests on the receive lanes at the reset are lost, and the
-host's link layer replays them, including a write-back owed for an outstanding snoop, ahead of its
-answer to the resent snoop. The response therefore still follows its write-back. The message model
+host's link layer replays them, including a write-back owed for an outstanding snoop, in their
+first order and ahead of every new request and every snoop answer. A response therefore still follows
+its write-back. The message model
 checks the reset, the resend and the replay (section Decisions from the protocol models).
 
 Scan
@@ -821,9 +822,8 @@ section Rules for the link partner and the root ports:
   upstream credit (counterexample 5).
 * The host never answers a snoop that it received before the end of a receive link reset
   (counterexample 12). Its link layer replays the requests lost at the reset (counterexample 13), in
-  their first order, before any new request and any snoop answer. The interface document names only
-  the answer to the snoop sent again, but in counterexample 14 the answer that overtakes a lost
-  write-back is for a new snoop, so the rule must cover every answer. The model's host knows exactly
+  their first order, before any new request and any snoop answer. In counterexample 14 the answer that overtakes a lost
+  write-back is for a new snoop, so the rule covers every answer. The model's host knows exactly
   which requests were lost, while the slice guarantees only those whose halves were at the pins 8
   cycles before the reset (interface document, section Resets), so the host needs its own way to
   tell which later requests arrived. A request replayed after it was delivered is not in the models.
