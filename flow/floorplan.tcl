@@ -30,14 +30,13 @@ foreach inst [$block getInsts] {
 }
 puts [format "floorplan: scan netlist %.0f um2 of cells, %.0f um2 of %d macros" $cell_area $macro_area [llength $macros]]
 
-# Size the core at the target utilization, twice as wide as tall
-set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
-set core_height [expr {sqrt($core_area / $core_aspect)}]
-set rows [expr {int(ceil($core_height / $row_height))}]
-set sites [expr {int(round($core_aspect * $rows * $row_height / $site_width))}]
+# Take the frozen core, sized at RTL freeze at the target utilization and twice as wide as tall
+set rows $frozen_core_rows
+set sites $frozen_core_sites
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
-puts [format "floorplan: core %.2f x %.2f um, %d rows of %d sites" $core_width $core_height $rows $sites]
+puts [format "floorplan: core %.2f x %.2f um, %d rows of %d sites, %.1f%% from the scan netlist" $core_width $core_height $rows $sites \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 initialize_floorplan -site asap7sc7p5t \

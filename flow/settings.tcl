@@ -46,6 +46,10 @@ set tap_master TAPCELL_ASAP7_75t_R
 
 # Floorplan
 set target_utilization 0.52
+# The outline frozen at RTL freeze, 332.10 x 166.05 um of core, sized from that scan netlist at the
+# target utilization. Later RTL changes keep it, and the floorplan check holds them to the target.
+set frozen_core_rows 615
+set frozen_core_sites 6150
 set core_aspect 2.0
 set core_margin 2.16
 set row_height 0.27
