@@ -44,9 +44,11 @@ module tx_lane_launch (
         end
 
         // Turn the falling-edge flop for the low phase
+        // In reset the flop takes the inverse of the rising-edge flop rather than a constant, so
+        // that the pin is 0 from the first falling edge whatever the lane showed before.
         always_ff @(negedge clk) begin
             if (rst) begin
-                fall_state <= 1'b1;
+                fall_state <= ~rise_state;
             end else begin
                 fall_state <= ~fall_hold ^ rise_state;
             end
