@@ -365,8 +365,11 @@ ignore ``tx_data`` while ``tx_valid`` is low.
      - 0
 
 ``tx_fwd_clk`` is driven by the same output stage as the data lanes, with 1 in the high phase and 0 in
-the low phase, so it follows ``core_clk`` with the lanes' delay. It is held low while the core is in
-reset.
+the low phase, so it follows ``core_clk`` with the lanes' delay. It is held low from the first falling
+edge of a core reset, so it stops for the whole reset, and it rises first at the first rising edge
+after the reset ends. A link partner that needs a running clock to reset its receiver must take it
+from elsewhere. Because each lane's state flops alternate their direction from cycle to cycle, the
+forwarded clock's periods and high phases alternate by up to about 20 ps at SS.
 
 The host answers a snoop with the response field of a receive header, giving the frame's tracker entry
 and its result.

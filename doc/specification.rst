@@ -465,7 +465,9 @@ Transmit
 ~~~~~~~~
 
 Transmit outputs are timed against ``tx_fwd_clk`` at its pin on the same edge (multicycle 0 for setup,
--1 for hold) with output delays of 0.040 and -0.040 ns. The window of ±40 ps leaves 42 ps once the
+-1 for hold) with output delays of -0.040 ns (maximum) and 0.040 ns (minimum), so a lane may switch
+from 40 ps before to 40 ps after its edge. The window leaves 42 ps, from 32 ps before to 10 ps after
+the edge, once the
 30 ps of setup and 8 ps of hold uncertainty are taken off, and the 5% derates, early on one side and
 late on the other, spread each check by about 0.1 of the delay that the lane and the forwarded clock
 do not share.
@@ -476,19 +478,25 @@ makes the XNOR show the rising half of the frame (bits 39 to 0), and at the fall
 falling-edge flop takes the value that makes it show the falling half (bits 79 to 40), which a
 rising-edge flop holds for the low phase. Only one input of the XNOR moves at a time, so a half that
 equals the one before it never glitches the pin. The forwarded-clock lane shows 1 in the high phase
-and 0 in the low phase, and both state flops of every lane are reset so that the pins are 0 while the
-core is in reset.
+and 0 in the low phase. In reset the rising-edge state flop is 0, the hold flop takes the frame's 0,
+and the falling-edge state flop takes the inverse of the rising-edge one, so every pin is 0 from the
+first falling edge of the reset whatever it showed before, and ``tx_fwd_clk`` stays low until the
+first rising edge after the reset ends.
 
 The 84 state flops hang on one leaf of their own, placed among them, and the tree reaches that leaf
 through the same cells for every lane. The timer credits the forwarded clock and the data lanes with
 that whole common path, so only the leaf wire, the flop, the XNOR and the port buffer differ between
 them. The port buffers sit under their pins and the stage within about 13 um of ``core_clk``. The
 forwarded clock's port buffer is one size smaller than the lanes' (``BUFx2`` against ``BUFx3``), so
-that its edges come a few picoseconds after the lanes' at the slow corner.
+that its edges come a few picoseconds after the lanes' at the slow corner. That offset holds for the
+10 fF load of the specification's limits on every pin, and all 42 pins must see the same load. The
+layout keeps the stage's flops, XNORs, port buffers and their nets out of every repair, so the lanes
+keep one cell, one size and one input order.
 
 Each check still carries the state flop's rising and falling outputs and the XNOR's two input states,
 since a flop that turns at every edge alternates its direction. At SS these arcs differ by about 20 ps,
-which with the derates exceeds the 42 ps window. The transmit run record has the figures, and the
+which with the derates exceeds the 42 ps window. The forwarded clock alternates in the same way, so
+its periods and high phases alternate by up to about that much from cycle to cycle. The transmit run record has the figures, and the
 transmit window stays open in the design review (finding 9).
 
 In shift mode every state flop shifts on ``scan_clk`` like the other registers. The leaf hangs on the
