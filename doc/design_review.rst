@@ -278,8 +278,8 @@ Found by the protocol models and by reasoning
        the root port ahead of the data.
      - high
      - The host never answers a snoop that it received before the end of the reset, and its link layer
-       replays the lost requests, a write-back owed for an outstanding snoop included, ahead of its
-       answer to the resent snoop.
+       replays the lost requests, a write-back owed for an outstanding snoop included, ahead of every
+       new request and every snoop answer.
      - testbench receive reset run (``+test=reset_link``) with a snoop on the transmit lanes and a
        write-back in the FIFOs, message model
      - closed in the receive reset run: with the snoop framed 1 cycle before to 1 cycle after the reset
@@ -292,8 +292,129 @@ Found by the protocol models and by reasoning
        line that aliases L fills the port queue and the dispatch queue with held requests. The
        write-back that answers the snoop then finds no header credit, and the slice deadlocks.
      - high
-     - None yet. An exact compare of the 42-bit line address against the tracker entry in rule 3 would
-       remove it. Listed in the specification, section Ordering, as a known limitation.
+     - Rule 3 compares the exact 42-bit line against the 16 tracker entries (specification, section
+       Ordering). Hashes remain only in rules 1, 3a and 4, where a match can only delay.
      - bench run to be named
      - pipeline model with a host that writes back passes with the exact compare and deadlocks with
        rule 3 on hashes (counterexample 15), bench open
+
+Independent review of the exact rule 3 compare
+----------------------------------------------
+
+The changed rule was given, with the requirements, to a reviewer who had no part in it and read only
+the requirements and the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 26 18 14
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - outcome
+   * - 25
+     - As worded, a head that arrives by the bypass into an empty queue, or the first head after a core
+       reset, could be decided by a stale registered compare of the upper line bits, so a request to
+       a snooped line could issue ahead of the response.
+     - medium
+     - The stored compare counts only while the head is the same request as in the cycle before, and
+       every new head is decided by the hash alone. The specification lists the new-head events.
+     - directed case on the RTL (exact read of a snooped line by the bypass, write, first head after a
+       core reset)
+     - the RTL already behaved so and passed the case, and a copy that kept the compare across a
+       bypass failed it, so only the wording changed. The case ran in a scratch copy of the testbench
+       and is not one of the twelve runs
+   * - 26
+     - Neither protocol model held the changed rule.
+     - medium
+     - The pipeline model gets a host that writes back and the exact rule, with the hashed rule as a
+       switch (counterexample 15).
+     - ``make model``
+     - closed for the deadlock. The registered upper-bit compare and its clearing are not in the model
+   * - 27
+     - An alias could hold a head once when it became the head and again each time an aliasing entry
+       became outstanding, so a write could take 13 cycles and a credit could miss the next issue.
+     - low
+     - Each port compares its head with the four snoop-queue heads every cycle, so a new entry has a
+       valid compare in its first cycle and an alias costs a head at most one cycle. Cycles held by
+       rule 3 are outside the latency and credit-to-issue targets (specification, section Ordering).
+     - port-level directed case, latency run
+     - closed: an alias head loses no cycle to a newly released entry in the directed case, and the
+       latency run gives 11 cycles at most
+
+Independent review of the flop-launched transmit stage
+------------------------------------------------------
+
+The new stage was given to a reviewer in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 26 18 14
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - outcome
+   * - 28
+     - Each state flop alternates its output direction and the XNOR's other input alternates with it,
+       so setup takes a lane's slowest arc against the clock's fastest and hold the reverse. With the
+       derates on the unshared delay this exceeds the 42 ps window, and no offset of the forwarded
+       clock narrows it.
+     - high
+     - None in this stage. A stage without the flop in the pin path needs the clock as data again,
+       which loses the common-path credit (finding 9).
+     - sign-off slack group
+     - open, with finding 9 and the pending list
+   * - 29
+     - ``tx_fwd_clk`` stops for the whole core reset, so a link partner whose receiver runs on it sees no
+       edge while it resets.
+     - medium
+     - The partner resets with ``rst_core_n`` (interface document, section Resets). The interface
+       document states that the clock stops and when it starts again.
+     - documents
+     - closed by the interface rule
+   * - 30
+     - The forwarded clock's smaller port buffer makes its offset from the lanes depend on the pin load.
+     - medium
+     - The offset is set for the 10 fF of the specification's limits, and the specification and the
+       integration notes require the same load on all 42 pins.
+     - documents, lane report at 10 fF
+     - closed by the load rule; not changed in the design
+   * - 31
+     - The reset values of the stage were not given, and equal values would put every pin at 1.
+     - low
+     - The specification gives them (rising-edge flop 0, falling-edge flop the inverse of it).
+     - testbench core reset run
+     - closed
+   * - 32
+     - A core reset asserted between the edges of a valid frame could leave valid high in both phases
+       with a wrong falling half.
+     - low
+     - In reset the falling-edge flop takes the inverse of the rising-edge flop, so every pin is 0 from
+       the first falling edge.
+     - testbench core reset and reset runs
+     - RTL changed; see the testbench runs of the release
+   * - 33
+     - The output delays' signs were not stated, and read in the usual order no lane could pass both
+       checks.
+     - low
+     - The specification names the maximum (-0.040 ns) and the minimum (0.040 ns).
+     - sign-off constraint check
+     - closed
+   * - 34
+     - Nothing kept the 42 lanes' cells alike through timing repair.
+     - low
+     - The layout keeps the stage's flops, XNORs, port buffers and their nets out of every repair, and
+       the specification says so.
+     - layout stages
+     - closed
+   * - 35
+     - The forwarded clock's periods and high phases alternate from cycle to cycle.
+     - low
+     - The interface document states it, up to about 20 ps at SS.
+     - documents
+     - closed
