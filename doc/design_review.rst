@@ -30,7 +30,9 @@ Plan review
        the edge on which it leaves dispatch. A snoop whose dispatch count is passed is compared again
        with the port queues (rule 1).
      - testbench ordering runs with both sequences, pipeline model with the transport stage
-     - pipeline model passes, fails without the recheck (counterexample 6), bench open
+     - closed: pipeline model passes, fails without the recheck (counterexample 6). The ordering run's
+       recheck case passes with snoops sent from 3 cycles before to 9 after the credit that moves their
+       read out of dispatch, on every port
    * - 2
      - A snoop response meets a full port queue (root port 0 withholding credits, dispatch full), or a
        dispatched request at the queue's single write port. Queued behind a held request to its line,
@@ -40,7 +42,9 @@ Plan review
        of the request head, and the tracker entry and the rule 3 hold last until the response has
        issued.
      - testbench run with a response while port 0 is full and dispatch writes port 0, message model
-     - message model passes, bench open
+     - closed: message model passes. In the ordering run a response with port 0 and dispatch full waits
+       on the reserved credit for an older read of its line, and four responses that arrive while
+       dispatch writes port 0 issue ahead of the queued requests
    * - 3
      - Header credits every cycle to one port give one issue every two cycles, because the queue read
        lands after the output register needs it. A line credit waits for the low macro's read and
@@ -150,7 +154,9 @@ A second reading of the ordering, credit and reset rules found these cases.
      - Rules 3 and 3a. A request received before the response issues ahead of it, and the response
        waits for every older request to its line.
      - testbench write-back run, message model
-     - both models pass, both fail with rule 3 of the plan (counterexamples 2 and 7), bench open
+     - closed: both models pass, both fail with rule 3 of the plan (counterexamples 2 and 7). The
+       ordering run's write-back rounds pass, with the write-back held by rule 3 in every tracker entry
+       and in dispatch behind a full port
    * - 13
      - Snoop responses share header credits with requests, so a root port at zero credits deadlocks
        while its requests wait for a response that waits for a credit.
@@ -181,7 +187,9 @@ A second reading of the ordering, credit and reset rules found these cases.
      - medium
      - Rule 4 compares only with queues whose stale count after a decode change is not zero.
      - testbench run with aliased lines and one port without credits, with and without a decode change
-     - pipeline model passes with aliases, fails without rule 4 (counterexample 9), bench open
+     - closed: pipeline model passes with aliases, fails without rule 4 (counterexample 9). In the
+       decode run the other ports take 300 reads, half to aliases, in 300 and 301 cycles, without and
+       after a decode change
    * - 17
      - A request that hits no window or bridge range has no defined outcome.
      - medium
@@ -220,7 +228,9 @@ Found while writing the specification
      - A write counts as received with its second word, and rule 3a counts a request that enters
        dispatch in the response's arrival cycle (specification, section Ordering).
      - testbench write-back runs with the response in each word of the write
-     - pipeline model passes, fails without the arrival cycle (counterexample 8), bench open
+     - closed: pipeline model passes, fails without the arrival cycle (counterexample 8). The ordering
+       run passes with the answer in the header word (the write-back waits for the response) and in
+       the high-half word (the response waits for the write-back)
    * - 20
      - With low-half writes and drains both every two cycles and in phase, the low-half read ahead can
        only use the cycle just before a drain, and the register loads at the drain's own edge, so lines
@@ -278,7 +288,8 @@ Found by the protocol models and by reasoning
        line that aliases L fills the port queue and the dispatch queue with held requests. The
        write-back that answers the snoop then finds no header credit, and the slice deadlocks.
      - high
-     - None yet. An exact compare of the 42-bit line address against the tracker entry in rule 3 would
-       remove it. Listed in the specification, section Ordering, as a known limitation.
-     - bench run to be named
-     - open, not fixed
+     - Rule 3 compares the full 42-bit line address with each tracker entry. Hashes remain only where a
+       match can only delay (rule 1, the rule 3a counts, rule 4).
+     - testbench ordering run, alias write-back case
+     - closed with the exact compare: the ordering run passes. The frozen RTL, which compares hashes,
+       deadlocks in the case and fails it

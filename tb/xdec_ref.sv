@@ -703,15 +703,13 @@ package xdec_ref_pkg;
       return id;
     endfunction
 
-    // Rule 3: no issue while a matching entry is outstanding without a later response
+    // Rule 3: no issue while an entry for the same line is outstanding without a later response
     function void check_rule3(int id, int p, int c);
-      logic [11:0] h;
-      h = line_hash(requests[id].addr);
       for (int e = 0; e < TRACKER_ENTRIES; e++) begin
         int s;
         s = entry_owner[e];
         if (s >= 0 && snoops[s].frame_cycle >= 0 && c >= snoops[s].frame_cycle + 1 &&
-            (snoops[s].issue_cycle < 0 || snoops[s].issue_cycle >= c) && line_hash(snoops[s].addr) == h) begin
+            (snoops[s].issue_cycle < 0 || snoops[s].issue_cycle >= c) && snoops[s].addr == requests[id].addr) begin
           int rw;
           rw = snoops[s].response_word;
           if (rw < 0)
@@ -843,13 +841,11 @@ package xdec_ref_pkg;
     endfunction
 
     function automatic bit held_by_tracker(int id, int c);
-      logic [11:0] h;
-      h = line_hash(requests[id].addr);
       foreach (entry_owner[e]) begin
         int s;
         s = entry_owner[e];
         if (s >= 0 && (snoops[s].issue_cycle < 0 || snoops[s].issue_cycle >= c - 1) &&
-            line_hash(snoops[s].addr) == h)
+            snoops[s].addr == requests[id].addr)
           return 1;
       end
       return 0;

@@ -302,7 +302,7 @@
     ordering_response_dispatch(0, 0);
     ordering_response_dispatch(1, 0);
     ordering_response_dispatch(1, 1);
-    ordering_slots();
+    ordering_review_cases();
     quiesce("ordering");
     check_errors("ordering");
   endtask
@@ -520,14 +520,6 @@
     header_cap[q] = 16;
   endtask
 
-  function automatic int responses_owed(int p);
-    int n;
-    n = 0;
-    foreach (model.snoops[s])
-      if (model.snoops[s].port == p && model.snoops[s].frame_cycle >= 0 && model.snoops[s].issue_cycle < 0) n++;
-    return n;
-  endfunction
-
   // Four snoops sampled together with nothing pending to wait for leave within 4, 5, 6 and 7 cycles
   function automatic void check_group_latency(int n, string where);
     int lat[$];
@@ -536,46 +528,6 @@
     if (lat.size() != 4) fail($sformatf("%s: %0d of four snoops recorded", where, lat.size()));
     foreach (lat[i]) if (lat[i] < 0 || lat[i] > 4 + i) fail($sformatf("%s: snoop latencies %p, above 4, 5, 6 and 7", where, lat));
   endfunction
-
-  // With every port stalled, one read a round goes into the next slot of each queue. A snoop for the
-  // read waits for it, and a snoop for the line that left the previous slot does not wait.
-  task automatic ordering_slots();
-    logic [41:0] line[ROOT_PORTS];
-    logic [41:0] previous[ROOT_PORTS];
-    int delay;
-    note("ordering: snoops against every slot of every port queue");
-    wait_drained("before the slot sweep", 1000);
-    for (int p = 0; p < ROOT_PORTS; p++) stall_port(p);
-    delay = host_answer_delay;
-    host_answer_delay = 0;
-    for (int k = 0; k <= QUEUE_ENTRIES; k++) begin
-      int n;
-      // Keep at most the reserved credit while the reads wait
-      for (int p = 0; p < ROOT_PORTS; p++) if (model.header_count[p] == 0) header_pulses[p] = 1;
-      for (int p = 0; p < ROOT_PORTS; p++) begin
-        line[p] = fresh_line(p);
-        send_read(line[p]);
-      end
-      wait_cycles(2);
-      n = model.snoops.size();
-      if (k > 0) for (int p = 0; p < ROOT_PORTS; p++) snoop_from((p + 1) % ROOT_PORTS, previous[p]);
-      wait_cycles(14);
-      if (k > 0) check_group_latency(n, "freed slot");
-      for (int p = 0; p < ROOT_PORTS; p++) snoop_from((p + 1) % ROOT_PORTS, line[p]);
-      wait_cycles(10);
-      // Give each port exactly the credits for its read and the responses that it owes
-      for (int p = 0; p < ROOT_PORTS; p++) begin
-        int need;
-        need = 2 + responses_owed(p) + 1 - model.header_count[p];
-        header_pulses[p] = need > 0 ? need : 0;
-      end
-      wait_cycles(6);
-      previous = line;
-    end
-    wait_drained("slot sweep", 500);
-    host_answer_delay = delay;
-    ports_credit(70, 16, 70, 16);
-  endtask
 
   // Decode, rule 4 and misses
   task automatic test_decode();
@@ -589,6 +541,7 @@
     decode_misses();
     decode_change();
     decode_stale_throughput();
+    decode_alias_throughput();
     decode_bounds();
     quiesce("decode");
     check_errors("decode");
@@ -788,6 +741,7 @@
     errors_tracker();
     errors_lines();
     errors_headers();
+    errors_drain_with_stream();
     errors_drain_collision();
     quiesce("errors");
     check_errors("errors");
@@ -1627,6 +1581,8 @@
     check_errors("mix");
     check_status(0, 0);
   endtask
+
+  `include "tests_ordering_cases.svh"
 
   task automatic run_test();
     case (test_name)
