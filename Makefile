@@ -20,6 +20,8 @@ SIGNOFF_OUT ?= build/signoff-make
 SIGNOFF_JOBS ?= $(shell nproc)
 # A whole run at about 110,000 instances needs about 36 GB at full width, so it runs on 4 cores.
 SIGNOFF_FULL_JOBS ?= 4
+# Extra flags of the whole run, for example --record to write runs/signoff.csv from it
+SIGNOFF_FLAGS ?=
 BENCH_CHECKS := lock,design,bench,coverage,mutants
 PLACED_DEF ?= build/pnr/3_place.def
 FINAL_TARGET ?= layout
@@ -43,7 +45,7 @@ early: $(PLACED_DEF)
 signoff: synth
 	$(MAKE) $(FINAL_TARGET)
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_FULL_JOBS) --out $(SIGNOFF_OUT)/full || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_FULL_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
