@@ -99,9 +99,9 @@ set_output_delay {*}$scan_outside -clock_fall -min 0 -add_delay $both_outputs
 # edge's budget reads the value that edge launched. The setup of a change against the other
 # edge's strobe therefore checks nothing that is read. Its hold against that strobe, which
 # says that the change comes only after the other edge's value has been read, stays checked.
-set transmit_nets [get_nets -of_objects [get_ports {tx_fwd_clk tx_valid tx_data*}]]
-set_false_path -setup -rise_from [get_clocks scan_clk] -through $transmit_nets -fall_to [get_clocks scan_clk]
-set_false_path -setup -fall_from [get_clocks scan_clk] -through $transmit_nets -rise_to [get_clocks scan_clk]
+set transmit_drivers [get_pins *u_lane*.u_drive/Y]
+set_false_path -setup -rise_from [get_clocks scan_clk] -through $transmit_drivers -fall_to [get_clocks scan_clk]
+set_false_path -setup -fall_from [get_clocks scan_clk] -through $transmit_drivers -rise_to [get_clocks scan_clk]
 
 # Pair each receive lane's budgets with the capture flops of the same edge
 # A lane feeds a rising and a falling capture flop, so it is timed from both edges, and a
