@@ -902,28 +902,28 @@ Each counterexample becomes a directed test for the testbench.
      - message model with a receive link reset and no resend
      - The reset loses a response from the FIFOs. The entry stays outstanding, and rule 3 holds the
        host's next read of the line at the queue head for ever.
-     - not yet in the testbench
+     - ``+test=reset_link``, responses flushed from the FIFOs (design review finding 14)
    * - 12
      - message model with a receive link reset, host answering the snoops it held
      - The host answers a snoop that was on its way at the reset, and the resend, so one entry gets
        two responses. The second is taken for a later snoop of the other line that reuses the entry,
        and the root port sees that line given up while the host holds it.
-     - not yet in the testbench
+     - ``+test=reset_link``, snoop framed around the reset (design review finding 23)
    * - 13
      - message model with a receive link reset and no replay
      - The reset loses two reads, and the host waits for their data for ever.
-     - not yet in the testbench
+     - ``+test=reset_link``, snoop framed around the reset (design review finding 23)
    * - 14
      - message model with a receive link reset, host answering before its replay
      - The reset loses a write-back. The host answers a new snoop for the line before it replays the
        write-back, and the response reaches the root port with stale memory.
-     - not yet in the testbench
+     - ``+test=reset_link``, write-back replayed ahead of the response (design review finding 23)
    * - 15
      - pipeline model with a write-back host and rule 3 on hashes
      - With a snoop outstanding for line 0, which the host holds dirty, two reads and two writes to
        line 1, which aliases it, fill port queue 1, whose head rule 3 holds, and then the dispatch
        queue. The write-back that the host owes before its answer never gets a dispatch entry.
-     - not yet in the testbench
+     - ``+test=ordering``, alias write-back case (design review finding 24)
 
 RTL freeze
 ----------
