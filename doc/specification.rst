@@ -932,5 +932,25 @@ The RTL is frozen from the commit that moved the transmit selects to the ``core_
 on an RTL change needs a reason from a sign-off report, a review finding or a failing test, and its
 commit message states it. The frozen outline is a die of 336.42 x 170.37 um (57,316 um2) with a core of
 332.10 x 166.05 um, sized from the scan netlist at 52% utilization. At the first whole sign-off the
-placed design held 116,100 cells at 57.0% utilization.
+placed design held 116,100 cells at 57.0% utilization. The floorplan keeps that outline for every
+later netlist.
+
+The RTL changed three times after the freeze, each for a reason in the design review table:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - change
+     - reason
+   * - rule 3 compares the exact line, with the alias cycle bounded to one
+     - finding 24 (a hash alias could deadlock the slice) and findings 25 and 27 of its independent
+       review
+   * - the transmit lanes are launched from two state flops each through an XNOR
+     - finding 9 (the transmit window), after the two earlier stages in the transmit run record
+   * - in reset each transmit lane's falling-edge flop takes the inverse of its rising-edge flop
+     - finding 32 of the independent review of the transmit stage
+
+With them the scan netlist fills 52.9% of the frozen core, inside the floorplan check's band of one
+point around the 52% target.
 
