@@ -53,6 +53,7 @@
 
   task automatic ordering_review_cases();
     ordering_tag_slots();
+    ordering_snoop_counts();
     ordering_transport_recheck();
     ordering_response_full_port();
     ordering_writeback_entries();
@@ -117,6 +118,59 @@
     host_answer_delay = delay;
     ports_credit(70, 16, 70, 16);
     wait_drained("slot sweep", 500);
+  endtask
+
+  // Each port queue holds n reads at a snoop's check, the last of them to the snooped line, and one
+  // credit at a time lets them issue. The snoop must wait for all n, for n from 1 to 8 and for a
+  // snoop from each port against each queue.
+  task automatic ordering_snoop_counts();
+    note("ordering: snoops against queues of 1 to 8 reads");
+    wait_drained("before the snoop counts", 1000);
+    for (int p = 0; p < ROOT_PORTS; p++) hold_reserve(p);
+    for (int r = 0; r < 32; r++) begin
+      logic [41:0] line[ROOT_PORTS];
+      logic [11:0] tag[ROOT_PORTS];
+      int snoop[ROOT_PORTS];
+      int n;
+      int turn;
+      int first;
+      n = 1 + r % 8;
+      turn = r / 8;
+      for (int q = 0; q < ROOT_PORTS; q++) begin
+        for (int i = 0; i < n - 1; i++) send_read(fresh_line(q));
+        line[q] = fresh_line(q);
+        tag[q] = next_tag;
+        send_read(line[q]);
+      end
+      wait_host_idle(200);
+      wait_cycles(10);
+      first = model.snoops.size();
+      for (int q = 0; q < ROOT_PORTS; q++) snoop_from((q + turn) % ROOT_PORTS, line[q]);
+      wait_cycles(8);
+      for (int i = 0; i < n; i++) begin
+        for (int q = 0; q < ROOT_PORTS; q++) header_pulses[q] = 1;
+        wait_cycles(3);
+      end
+
+      // Check each snoop against its read, then give back the credit of its response
+      for (int q = 0; q < ROOT_PORTS; q++) begin
+        int id;
+        id = find_request(tag[q]);
+        snoop[q] = snoop_at(first, (q + turn) % ROOT_PORTS, line[q]);
+        if (id < 0 || snoop[q] < 0) begin
+          fail($sformatf("bench: snoop count round %0d lost the read or the snoop of port %0d", r, q));
+        end else begin
+          wait_response_issued(snoop[q], 100, $sformatf("snoop count round %0d", r));
+          if (model.requests[id].issue_cycle < 0 || model.snoops[snoop[q]].frame_cycle <= model.requests[id].issue_cycle)
+            fail($sformatf("snoop count round %0d: snoop from port %0d left at %0d, before the last of %0d reads at port %0d issued",
+                           r, (q + turn) % ROOT_PORTS, model.snoops[snoop[q]].frame_cycle, n, q));
+        end
+      end
+      for (int q = 0; q < ROOT_PORTS; q++) header_pulses[q] = 1;
+      wait_cycles(4);
+    end
+    ports_credit(70, 16, 70, 16);
+    wait_drained("snoop counts", 500);
   endtask
 
   // Reads wait in dispatch behind a full port queue, and each credit moves one of them through the
@@ -234,10 +288,12 @@
         host_todo.push_back(answer);
         wait_response_issued(s, 100, "port 0 draining");
         left = model.port_queue[0].size();
-        note($sformatf("ordering: response issued %0d cycles after its answer reached the pins, %0d requests queued",
-                       model.snoops[s].issue_cycle - model.word_pin_cycle(model.snoops[s].response_word), left));
-        if (left < QUEUE_ENTRIES / 2)
-          fail($sformatf("port 0 draining: the response issued with only %0d requests left ahead of it", left));
+        if (model.snoops[s].issue_cycle >= 0) begin
+          note($sformatf("ordering: response issued %0d cycles after its answer reached the pins, %0d requests queued",
+                         model.snoops[s].issue_cycle - model.word_pin_cycle(model.snoops[s].response_word), left));
+          if (left < QUEUE_ENTRIES / 2)
+            fail($sformatf("port 0 draining: the response issued with only %0d requests left ahead of it", left));
+        end
       end
       wait_drained("full port 0", 1500);
       model.strict_headers[0] = 0;
@@ -507,6 +563,7 @@
       int tags[$];
       int first;
       int last;
+      int waiting;
       if (phase == 0) note("decode: aliases of a stalled port's lines at the others, no decode change");
       else note("decode: aliases of a stalled port's lines at the others, after a decode change");
       wait_drained("before the alias throughput", 1000);
@@ -546,19 +603,25 @@
       glitch_percent = glitches;
       first = 32'h7FFF_FFFF;
       last = 0;
+      waiting = 0;
       foreach (tags[i]) begin
         int id;
         id = find_request(12'(tags[i]));
-        if (id < 0 || model.requests[id].issue_cycle < 0) fail("bench: alias throughput lost a request");
-        else begin
+        if (id < 0 || model.requests[id].issue_cycle < 0) begin
+          waiting++;
+        end else begin
           if (model.requests[id].issue_cycle < first) first = model.requests[id].issue_cycle;
           if (model.requests[id].issue_cycle > last) last = model.requests[id].issue_cycle;
         end
       end
-      note($sformatf("decode: %0d requests at ports 1 to 3 in %0d cycles", tags.size(), last - first + 1));
-      if ((last - first + 1) * 95 > tags.size() * 100)
-        fail($sformatf("alias throughput: %0d requests took %0d cycles at the other ports, below 0.95 a cycle",
-                       tags.size(), last - first + 1));
+      if (waiting != 0) begin
+        fail($sformatf("alias throughput: %0d of %0d requests at ports 1 to 3 still wait", waiting, tags.size()));
+      end else begin
+        note($sformatf("decode: %0d requests at ports 1 to 3 in %0d cycles", tags.size(), last - first + 1));
+        if ((last - first + 1) * 95 > tags.size() * 100)
+          fail($sformatf("alias throughput: %0d requests took %0d cycles at the other ports, below 0.95 a cycle",
+                         tags.size(), last - first + 1));
+      end
       header_percent[0] = 100;
       wait_drained("alias throughput", 2000);
     end
