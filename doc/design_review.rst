@@ -408,7 +408,9 @@ The new stage was given to a reviewer in the same way.
      - In reset the falling-edge flop takes the inverse of the rising-edge flop, so every pin is 0 from
        the first falling edge.
      - testbench core reset and reset runs
-     - RTL changed; see the testbench runs of the release
+     - closed: the testbench's core reset and reset runs pass on the changed RTL (sign-off bench group
+       on commit ``8eb9bec``). Its monitor holds ``tx_valid`` at 0 in both phases from the third
+       cycle of each core reset on, not from the first falling edge
    * - 33
      - The output delays' signs were not stated, and read in the usual order no lane could pass both
        checks.
