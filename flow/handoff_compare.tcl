@@ -67,7 +67,9 @@ if {$side eq "model"} {
   create_clock -name core_clk -period 1000 [get_ports core_clk]
   create_clock -name rx_fwd_clk0 -period 1000 [get_ports rx_fwd_clk0]
   create_clock -name rx_fwd_clk1 -period 1000 [get_ports rx_fwd_clk1]
-  create_generated_clock -name tx_fwd_clk -source [get_ports core_clk] -divide_by 1 -combinational [get_ports tx_fwd_clk]
+  # As in the functional constraints, the forwarded clock is traced through the model's
+  # clock-to-output arcs from both core_clk edges, as it is through the block's state flops.
+  create_generated_clock -name tx_fwd_clk -source [get_ports core_clk] -edges {1 2 3} [get_ports tx_fwd_clk]
   create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
   set_clock_uncertainty -setup 30 [all_clocks]
   set_clock_uncertainty -hold 8 [all_clocks]
