@@ -16,32 +16,53 @@ source flow/stage_report.tcl
 estimate_parasitics -placement
 report_worst_slack -min -digits 1
 
-# Lower the west inputs' hold bound for the repair alone
+# Lower the west and south inputs' hold bounds for the repair alone
 # Placement estimates misjudge the long wires from the scan and control pins on the west edge
 # to their first flops, and the test clock's balancing chain into the control domain, by up
 # to 80 ps of hold against the extracted layout. These paths alone are repaired against a
-# bound lowered by more than that. Every other end keeps the small margin, since the hops
-# between neighbouring flops of a chain hardly change once routed.
+# bound lowered by more than that. The root-port inputs on the south edge came out of the
+# routed layout of commit 5d0c664 up to 5 ps below this stage's estimate at FF (shift hold
+# -0.05 ps at rp0_data_credit), because their flops are clocked up to about 43 ps after the mean
+# arrival that their budget counts from; they are repaired against a bound lowered by 10 ps.
+# Every other end keeps the small margin, since the hops between neighbouring flops of a
+# chain hardly change once routed.
+set south_input_hold_allowance 10
 set scan_outside [at_mean_arrival scan_clk]
 set falling_ends [all_registers -fall_clock scan_clk -edge_triggered -data_pins]
-set west_inputs {}
-foreach port [get_ports {scan_in* cfg_req cfg_write cfg_addr* cfg_wdata*}] {
-  set edge {}
-  foreach pin [get_fanout -from $port -endpoints_only -flat] {
-    if {$pin in $falling_ends} {
-      set edge -clock_fall
+proc edge_inputs {ports} {
+  global falling_ends
+  set items {}
+  foreach port $ports {
+    set edge {}
+    foreach pin [get_fanout -from $port -endpoints_only -flat] {
+      if {$pin in $falling_ends} {
+        set edge -clock_fall
+      }
     }
+    lappend items [list $port $edge]
   }
-  lappend west_inputs [list $port $edge]
+  return $items
 }
-proc set_west_hold {bound} {
-  global west_inputs scan_outside
-  foreach item $west_inputs {
+set west_inputs [edge_inputs [get_ports {scan_in* cfg_req cfg_write cfg_addr* cfg_wdata*}]]
+set south_inputs [edge_inputs [get_ports {rp*_hdr_credit rp*_data_credit rp*_snp_valid rp*_snp[*]}]]
+proc set_input_hold {items bound} {
+  global scan_outside
+  foreach item $items {
     lassign $item port edge
     set_input_delay {*}$scan_outside {*}$edge -min $bound $port
   }
 }
-set_west_hold [expr {-$west_input_hold_allowance}]
+proc set_repair_bounds {} {
+  global west_inputs south_inputs west_input_hold_allowance south_input_hold_allowance
+  set_input_hold $west_inputs [expr {-$west_input_hold_allowance}]
+  set_input_hold $south_inputs [expr {-$south_input_hold_allowance}]
+}
+proc set_constraint_bounds {} {
+  global west_inputs south_inputs
+  set_input_hold $west_inputs 0
+  set_input_hold $south_inputs 0
+}
+set_repair_bounds
 repair_timing -hold -hold_margin $shift_hold_margin
 
 # Repair the slew of the scan input paths, then their hold again
@@ -49,7 +70,7 @@ repair_timing -hold -hold_margin $shift_hold_margin
 # wires, where hold repair may have left a small driver.
 repair_design -slew_margin $place_slew_margin
 repair_timing -hold -hold_margin $shift_hold_margin
-set_west_hold 0
+set_constraint_bounds
 
 # Keep the hold buffers of the scan inputs as built
 # Later stages time the functional mode, in which the scan inputs are held, and would see
