@@ -1,5 +1,9 @@
 include = "signoff/xdec.limits.toml"
 design = "design.json"
+# The timing audit of mode func at SS (clocks, sdc, constrained, exceptions) had passed 96% of
+# its port census when the 60-minute time-out of patience 3 stopped it in the whole run on the
+# layout of commit 5d0c664, so every time-out is doubled.
+patience = 6
 
 [vars]
 layout = "build/pnr/6_final"
