@@ -76,7 +76,9 @@ proc transmit_lane {port_name pass} {
         if {$target_edge ne $edge} {
           error "lanes: $port_name on the $edge of core_clk is compared with a $target_edge of the forwarded clock"
         }
-        set credit [expr {$analysis eq "max" ? [$path check_crpr] : -[$path check_crpr]}]
+        # The timer signs the credit by its effect on the required time, positive in the max
+        # analysis and negative in the min one, so it moves the forwarded clock's edge as it is.
+        set credit [$path check_crpr]
         set skew [expr {[[lindex [$path points] end] arrival] - [$path target_clk_time] - [$path target_clk_delay] - $credit}]
         dict set bounds sum [expr {[dict get $bounds sum] + $skew / 4}]
         if {$analysis eq "max"} {
