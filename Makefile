@@ -42,11 +42,14 @@ early: $(PLACED_DEF)
 
 # Layout to GDS and the whole sign-off
 # Both the sign-off command and the project's own checks always run, and either failure fails the target.
+# The own timing checks read the parasitics that the sign-off command extracted at each corner, so
+# that the lane report and the clock check time the layout as sign-off does.
+SIGNOFF_SPEF = $(SIGNOFF_OUT)/full/parasitics/CORNER.spef
 signoff: synth
 	$(MAKE) $(FINAL_TARGET)
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_FULL_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory own-checks CHECK_SPEF=$(SIGNOFF_SPEF) || status=1; \
 	exit $$status
 
 # Continuous integration

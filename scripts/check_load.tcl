@@ -46,7 +46,12 @@ set_propagated_clock [all_clocks]
 # Read the extracted parasitics, extract them from the routing, or estimate them
 # A routed layout without a parasitics file is extracted in this session with the kit's
 # rules, as the final stage does.
-set check_spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
+# A parasitics path may hold the word CORNER, which names the session's corner, so that
+# one setting serves the sign-off command's file of each corner.
+set check_spef [string map [list CORNER $check_corner] [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]]
+if {$check_spef ne "" && ![file exists $check_spef]} {
+  error "check: missing parasitics $check_spef"
+}
 set routed 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
