@@ -110,10 +110,12 @@ Plan review
        forwarded clock one more such lane, so the timer credits the common clock path. No exception
        or data check remains.
      - transmit trials and sign-off slack group on the routed layout, lane report at SS and FF
-     - open: setup -12.0 ps and hold -6.7 ps at SS, -5.9 ps setup at FF (sign-off slack group on the
-       routed stage, transmit run record). The state flops alternate their output direction and the
-       XNOR's input state from cycle to cycle, which costs about 20 ps at SS. Three launch stages were
-       tried, all in the transmit run record
+     - open: setup -15.1 ps and hold -1.0 ps at SS, -8.2 ps setup at TT and -5.2 ps at FF in the
+       release run (release run record); the best earlier layout gave setup -8.8 ps and hold -6.0 ps
+       at SS. The lane report, which has no uncertainty, puts every lane within its limit (-32.7 to
+       +25.4 ps at SS). The state flops alternate their output direction and the XNOR's input state
+       from cycle to cycle, which costs about 20 ps at SS. Three launch stages were tried, all in the
+       transmit run record
    * - 10
      - The receive setup budget leaves data at most about 25 ps late, and capture flops on the shared
        cluster tree are clocked 100 to 130 ps after the pin, so the lanes sit at -65 to -95 ps.

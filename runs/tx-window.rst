@@ -74,6 +74,18 @@ three loads, adds about 6 ps between its late and early delays::
 A lane cell whose rising and falling outputs match, or a launch stage in which data and forwarded
 clock leave through the same arcs from flops on one clock branch, is the next step.
 
+Release layout
+--------------
+
+The whole sign-off of the release (release run record) read the same stage on the layout rebuilt
+with the exact rule 3 compare and the reset change of the transmit lanes: setup -15.1 ps and hold
+-1.0 ps at SS, setup -8.2 ps at TT and -5.2 ps at FF. The spread is about what it was (16.1 ps of
+misses at SS against 14.8 ps on the layout of ``50f681b``), but its centre moved 7 ps towards setup:
+the forwarded clock's offset comes from its smaller port buffer alone, and the routed lanes of the new
+placement arrive later against it. Moving the offset would share the miss between setup and hold and
+close neither. The lane report, now on the sign-off command's parasitics, puts every transmit lane
+within +-40 ps (-32.7 to +25.4 ps at SS), because its limit carries no clock uncertainty.
+
 Not checked
 -----------
 
