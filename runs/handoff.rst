@@ -172,3 +172,28 @@ What failed or was not checked
   nor the reset pins' arcs, which the block bounds by a maximum delay to its synchronizers.
 * The GDS was checked for its top cell and outline only. DRC and LVS are the sign-off command's.
 * No top-level routing was made.
+
+Release views
+-------------
+
+The views of release 1.0 were built with ``make handoff`` in the checkout of the release run (commit
+``3226036``, the layout that the whole sign-off judged), then ``make handoff-compare``,
+``make handoff-check``, ``make handoff-check-fail`` and ``make handoff-compare-fail``, each once, on 2
+threads. The comparison's model session first defined ``tx_fwd_clk`` as a combinational clock of
+``core_clk``, as for the earlier mux stage, and on the layout of ``5d0c664`` it failed at the
+forwarded clock by -449.1 ps at SS: the flop-launched stage gives the model clock-to-output arcs, not a
+combinational one, so the clock found no arc and its arrival stayed at zero. Commit ``010701c`` defines
+it as the functional constraints do. The release views then gave::
+
+    PASS handoff compare: the model is within 3 ps of the block at every port group
+    The largest difference is +0.74 ps (rp0_hdr_valid, late output at SS).
+    readback: every one of the 15344 signal pins of the 8 copies has an access point
+    readback: func at ss timed, worst slack max -15.75, worst slack min -0.14 (the layout's own figures, which sign-off judges)
+    readback: shift at ff timed, worst slack max 850.14, worst slack min 5.64 (the layout's own figures, which sign-off judges)
+    handoff-check: 5 passed, 0 failed
+
+and both failure targets failed as they must (a truncated abstract; the SS block against the FF
+model, which differs by up to 216.2 ps). On the transmit pins the read-back timer, with its own
+extraction, gives -15.75 ps of setup and -0.14 ps of hold at SS, against -15.1 and -1.0 ps from the
+sign-off command. The shift-mode miss of the read-back noted above is gone, since the shift
+constraints pair each transmit pin's setup with the state flop of its own edge (commit ``c1284ad``).
