@@ -45,7 +45,10 @@ set_propagated_clock [all_clocks]
 
 # Read the extracted parasitics, extract them from the routing, or estimate them
 # A routed layout without a parasitics file is extracted in this session with the kit's
-# rules, as the final stage does.
+# rules, as the final stage does. Without -for_timing the extraction is not handed to the
+# timer, which then times the layout without the extracted wires: core_clk insertion read
+# 232.5 ps at SS on the release layout, against 328.9 ps with the extraction annotated and
+# 332.0 ps on the sign-off command's parasitics.
 # A parasitics path may hold the word CORNER, which names the session's corner, so that
 # one setting serves the sign-off command's file of each corner.
 set check_spef [string map [list CORNER $check_corner] [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]]
@@ -63,7 +66,7 @@ if {$check_spef ne ""} {
   read_spef $check_spef
   set check_parasitics "routed, extracted parasitics from $check_spef"
 } elseif {$routed} {
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
   set check_parasitics "routed, parasitics extracted in this session"
 } else {
   estimate_parasitics -placement
