@@ -123,8 +123,9 @@ Plan review
      - Capture flops on their own short branch, listed as registers clocked apart for pin timing, and
        lanes padded to centre near -10 ps within -50 to +20 ps.
      - lane report at SS and FF, sign-off setup and hold on the receive ports
-     - closed: each lane's flops fixed under its pin, a fishbone capture branch and per-lane padding
-       give -36.1 to +33.8 ps at SS and -24.9 to +4.5 ps at FF under derates (receive run record)
+     - closed: each lane's flops fixed under its pin, a fishbone capture branch and per-lane padding;
+       on the release layout with the sign-off parasitics -44.8 to +19.9 ps at SS and -33.0 to -5.1 ps
+       at FF under derates, least margin 5.2 ps (release run record, lane report)
    * - 11
      - A register inventory gives about 19,000 flops and 11,500 um2 of cells, so a 300 x 150 um core
        starts at 54 to 56%. Hold buffers at 2,700 macro inputs may bring the placed count near 70,000.

@@ -70,3 +70,78 @@ falls in 37.0 ps where the clock's rises in 18.8 ps, and the derates add the res
 
 The project's own checks on this layout: scan shift simulation, four-state reset, clock check, SLVT
 share and supply layers passed; the lane report failed as above.
+
+Release run: commit ``3226036``
+-------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record PNR_THREADS=8 SIGNOFF_FULL_JOBS=6`` in a fresh checkout with an
+empty build folder took 2 h 26 min, synthesis and layout included; the sign-off command's constraint
+audits took 2 h 13 min of it. The layout is the same as that of ``cba6b70`` (the DEF has the same
+SHA-256, ``e3a728ac868ff444``), since the later commits changed the sign-off configuration and the
+checks only. Verdict::
+
+    SIGNOFF OPEN xdec (not signed off): 27 passed; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every check but slack passed, the clocks, sdc, constrained and exceptions audits now within their
+time-outs. The slack group is open on the transmit window alone (pending row ``xdec:slack``)::
+
+    fail output_setup/func/SS: -0.015112 ns (at least 0), u_tx.u_lane[23].rise_state$_SDFF_PP0_/QN to tx_data[23]; 41 of 1366 endpoints miss
+    fail output_hold/func/SS: -0.001038 ns (at least 0), u_tx.u_lane[29].fall_state$_DFF_N_/QN to tx_data[29]; 3 of 1366 endpoints miss
+    fail output_setup/func/TT: -0.008242 ns (at least 0), u_tx.u_lane[23].rise_state$_SDFF_PP0_/QN to tx_data[23]; 39 of 1366 endpoints miss
+    fail output_setup/func/FF: -0.005223 ns (at least 0), u_tx.u_lane[23].fall_state$_DFF_N_/QN to tx_data[23]; 36 of 1366 endpoints miss
+    pass setup/func/SS: 0.038531 ns (at least 0), rp0_snp[32] to u_snoop0.in_snoop[32]$_DFF_P_/D
+    pass hold/func/FF: 0.008485 ns (at least 0), u_dispatch.u_ring[4].stored[22]$_DFF_P_/QN to u_ordering.frame_valid$_SDFF_PP0_/SI
+    pass hold/shift/FF: 0.004826 ns (at least 0), rp2_hdr_credit to u_port2.header_credit$_SDFF_PP0_/D
+
+Other figures of the run: drc 0 judged markers (258 rules on 123 of 612 windows), lvs 0 opens and
+0 shorts, routing 0 violations, static drop VDD 1.71% (10.8 mV) and VSS 1.42% (9.0 mV), power
+112.7 mW at SS on the workload with 77.0 mW in the SRAMs (an estimate), clock-pin slew 46.6 ps at TT,
+``core_clk`` port skew 35.6 ps at SS, 89,154 synthesized and 108,261 placed cells, 56.3% utilization,
+mutants 28 of 30 (survivors 8 and 17) and 20 of 20 in control logic, 100% lines and branches,
+equivalence with the RTL on every output and register (2 of 76,941 points by 20,000 random cycles),
+gate-level bench 24 of 24. ``runs/signoff.csv`` holds the run's recorded figures.
+
+The project's own checks passed in the same run, 6 of 6. The lane report and the clock check there
+still extracted the parasitics in their own sessions, because commit ``8da695d`` came after
+``3226036``. They ran again at commit ``b27e549`` on that layout with the sign-off command's
+parasitics of each corner, and passed 6 of 6:
+
+.. list-table:: Own timing checks on the release layout, sign-off parasitics, ps
+   :header-rows: 1
+
+   * - check
+     - SS
+     - FF
+     - limit
+   * - receive lane skew under derates
+     - -44.8 to +19.9 (margin 5.2)
+     - -33.0 to -5.1 (margin 17.0)
+     - +-50
+   * - transmit lane skew under derates, no uncertainty
+     - -33.0 to +25.1 (margin 7.0)
+     - -21.1 to +15.2 (margin 18.9)
+     - +-40
+   * - ``core_clk`` skew, late
+     - 56.1
+     - 41.9
+     - 80
+   * - ``core_clk`` insertion
+     - 332.0
+     - 222.8
+     - 350
+
+The same checks with their own extraction had read the clock insertion as 232.5 ps at SS and
+140.5 ps at FF. The cause was in the checks' loading script, not in the extraction: it extracted the
+routed layout without ``-for_timing``, so the timer never received the extracted wires and timed the
+layout without them. The 8 ps between the lane report and the sign-off timer found in the first run
+came from the same fault. Commit ``dc0b3d3`` adds ``-for_timing``. ``make own-checks`` with the
+checks' own extraction then passed 6 of 6 on the release layout: insertion 328.9 ps at SS and
+219.7 ps at FF, skew 55.3 and 40.4 ps, receive lanes -44.7 to +20.3 ps at SS and -32.9 to -5.0 ps at
+FF, transmit lanes -32.1 to +25.7 ps at SS and -20.4 to +15.2 ps at FF: the lane skews within 1 ps of
+the table above, the clock skew within 1.5 ps and the insertion within 3.1 ps. ``make check-scripts-fail`` at that commit still detected all 10 bad inputs. The clock
+insertion at SS lies 18 ps inside its limit.
+
+The hand-off views were built from the same layout in the same checkout (``runs/handoff.rst``,
+section Release views): the model comparison passed, the largest difference being +0.74 ps
+(``rp0_hdr_valid``, late output at SS), and the read-back passed 5 of 5. The hand-off sessions write
+their parasitics and read them back, so the fault above did not touch them.

@@ -5,20 +5,20 @@ xdec,bench_max_snoop_latency_cycles,7
 xdec,bench_power_from_ns,3989
 xdec,bench_power_to_ns,7989
 xdec,bench_req_latency_cycles,11
-xdec,bench_req_per_kcycle,1001
+xdec,bench_req_per_kcycle,1000
 xdec,bench_snoop_latency_cycles,7
-xdec,bench_wline_per_kcycle,501
-xdec,cell_area_um2,16721.5
+xdec,bench_wline_per_kcycle,500
+xdec,cell_area_um2,17289.1
 xdec,core_area_um2,55145.2
 xdec,die_area_um2,57315.9
-xdec,excepted_endpoints,1483
+xdec,excepted_endpoints,1442
 xdec,exceptions,26
-xdec,hold_slack_ns,-0.006668
+xdec,hold_slack_ns,-0.001038
 xdec,max_delays_ns,1
 xdec,multicycles,-1
 xdec,period_ns,1
-xdec,power_mw,112.019
-xdec,setup_slack_ns,-9.61487
-xdec,synth_cells,85027
-xdec,timed_endpoints,105416
-xdec,wire_length_um,983934
+xdec,power_mw,112.716
+xdec,setup_slack_ns,-0.015112
+xdec,synth_cells,89154
+xdec,timed_endpoints,105909
+xdec,wire_length_um,1.00806e+06
