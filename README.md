@@ -19,40 +19,40 @@ The documents are in `doc/`: the specification (`doc/specification.rst`), the po
 
 Figures from the release run: `make signoff` from a clean checkout of commit `3226036` (the sign-off
 command and the project's own checks on the layout built there), with the own timing checks run again
-on that layout at commit `8da695d` on the sign-off command's parasitics (record in
-`runs/005-release-signoff.rst`). Later commits change documents and records only, and the layout
-that the flow builds from them is the same. Figures that include the SRAM macros rest on their
+on that layout at commit `b27e549` on the sign-off command's parasitics (record in
+`runs/005-release-signoff.rst`). Later commits change documents and records, and the own timing
+checks' extraction (commit `dc0b3d3`, below); the layout that the flow builds from them is the same. Figures that include the SRAM macros rest on their
 typical-only views and are estimates.
 
 | target | limit | measured | status |
 |---|---|---|---|
 | clock, mode `func` | 1.0 GHz | every path met at SS, TT and FF but the transmit window: setup -15.1 ps at SS (41 pins), -8.2 ps at TT, -5.2 ps at FF, hold -1.0 ps at SS (3 pins); worst other setup +38.5 ps at SS | open |
-| scan shift | 100 MHz | met: setup +0.69 ns and hold +4.8 ps at worst (@@) | met |
+| scan shift | 100 MHz | met: recovery +0.71 ns (`rst_core_n`), setup +4.39 ns, hold +4.8 ps at FF (`rp2_hdr_credit`) | met |
 | requests | 1,000 per 1,000 cycles | 1,000 (testbench workload) | met |
 | write lines | 500 per 1,000 cycles | 500 | met |
 | request latency | 12 cycles | 11 at most | met |
 | snoop latency | 7 cycles | 7 at most (four together), 4 alone | met |
-| receive lane skew, pin to capture flop | +-50 ps | @@RX | met |
-| transmit lane skew at the pins, no uncertainty | +-40 ps | @@TX | met |
-| core_clk skew | 80 ps | @@SKEW | met |
-| core_clk insertion | 350 ps | @@INS | met |
-| SLVT share | 32% of cells | @@SLVT | met |
-| starting utilization | 52% | 52.9% of the frozen core from the scan netlist (56.2% placed, with taps, trees and repair) | met |
+| receive lane skew, pin to capture flop | +-50 ps | -44.8 to +19.9 ps at SS, -33.0 to -5.1 ps at FF, under derates; least margin 5.2 ps | met |
+| transmit lane skew at the pins, no uncertainty | +-40 ps | -33.0 to +25.1 ps at SS, -21.1 to +15.2 ps at FF, under derates; least margin 7.0 ps | met |
+| core_clk skew | 80 ps | 56.1 ps at SS, 41.9 ps at FF (own clock check, sign-off parasitics) | met |
+| core_clk insertion | 350 ps | 332.0 ps at SS, 222.8 ps at FF (own clock check, sign-off parasitics) | met |
+| SLVT share | 32% of cells | 6.4% (6,900 of 108,261 cells) | met |
+| starting utilization | 52% | 52.9% of the frozen core from the scan netlist (56.3% placed, with taps, trees and repair) | met |
 | signal layers | M1 to M7 | M2 to M7 used | met |
-| static drop | 3% a rail | @@IR | met |
-| cells | 100,000 planned, 150,000 synthesized at most | 89,154 synthesized, 107,715 placed | met |
-| DRC, LVS, router | no violation | @@DRC | met |
-| clock-pin slew, port skew (sign-off clocks check) | 60 ps at TT, 50 ps | @@CLK | met |
+| static drop | 3% a rail | VDD 1.71% (10.8 mV), VSS 1.42% (9.0 mV), at 112.7 mW (77.0 mW in the SRAMs; estimate) | met |
+| cells | 100,000 planned, 150,000 synthesized at most | 89,154 synthesized, 108,261 placed | met |
+| DRC, LVS, router | no violation | 0 DRC markers judged (258 rules on 123 of 612 windows), 0 opens and 0 shorts, 0 router violations | met |
+| clock-pin slew, port skew (sign-off clocks check) | 60 ps at TT, 50 ps | 46.6 ps at TT; core_clk port skew 35.6 ps at SS | met |
 | equivalence, RTL against layout | proved | proved (2 of 76,941 points on 20,000 random cycles) | met |
 | scan chains | 32, each one domain and edge | 32, every chain shifts its pattern in simulation | met |
 | reset, four-state | no control output unknown | none, after each of 6 reset sequences, RTL and layout netlist | met |
-| testbench, coverage, mutants | 12 runs, 90%, 85% and 70% | 19 of 19 bench items, 100% lines and branches, 28 of 30 (93%) and 20 of 20 in control logic | met |
+| testbench, coverage, mutants | 12 runs, 90%, 85% and 70% | 12 of 12 runs pass (19 of 19 bench items), 100% lines and branches, 28 of 30 (93%) and 20 of 20 in control logic | met |
 | gate-level bench, equivalence, crossings, grid, power | pass | pass | met |
 
 ## Status
 
-The design is **not signed off**. The release run ends @@VERDICT, and its one open item is in
-`signoff/pending`:
+The design is **not signed off**. The release run ends `SIGNOFF OPEN xdec (not signed off): 27
+passed; open: slack`, and its one open item is in `signoff/pending`:
 
 - The transmit window in mode `func`: setup -15.1 ps at SS on 41 pins, -8.2 ps at TT and -5.2 ps
   at FF, and hold -1.0 ps at SS on 3 pins. Each lane is the XNOR of a rising-edge and a falling-edge
@@ -65,10 +65,14 @@ The design is **not signed off**. The release run ends @@VERDICT, and its one op
   -6.0 ps at SS. A DDR output cell, which the kit does not have, is the remaining way.
 
 Every other check of the sign-off command and every project check passes, the lane report included
-(every lane within its limit, which carries no clock uncertainty). The hand-off views were built from
-the release layout, and the model comparison and the read-back checks pass (`runs/handoff.rst`,
-`doc/integration.rst`). Release 1.0 is described in `doc/release.rst`; the release bars of the
-sign-off command (`signoff run --release`) were not run, since the design is not signed off.
+(every lane within its limit, which carries no clock uncertainty). The own timing checks had
+extracted the layout in their own sessions without handing the wires to the timer, which read the
+`core_clk` insertion 100 ps short; since commit `dc0b3d3` they agree with the sign-off parasitics
+within a few picoseconds, and the insertion at SS, 332.0 ps, lies 18 ps inside its limit. The
+hand-off views were built from the release layout, and the model comparison and the read-back checks
+pass (`runs/handoff.rst`, `doc/integration.rst`). Release 1.0 is described in `doc/release.rst`; the
+release bars of the sign-off command (`signoff run --release`) were not run, since the design is not
+signed off.
 
 The RTL is frozen from commit `a50f015` on: a change needs a reason from a report, a review or a
 failing test, and the specification lists the three made since. The frozen outline is a die of
@@ -76,8 +80,9 @@ failing test, and the specification lists the three made since. The frozen outli
 
 Open items that are not sign-off checks are listed in `doc/release.rst` (known limitations) and in
 the testbench guide's limits: two surviving mutants (8, a round-robin choice that only delays a
-response, and 17, a clock gate's clock inverted, argued unobservable but not proved), and the
-specification's open design question on the replay of requests near a receive link reset.
+response, and 17, a clock gate's clock inverted, argued unobservable but not proved), and the host's
+replay near a receive link reset, for which the slice guarantees only the requests at its pins 8
+cycles before the reset (specification, section Decisions from the protocol models).
 
 ## Building
 
