@@ -84,6 +84,26 @@ response, and 17, a clock gate's clock inverted, argued unobservable but not pro
 replay near a receive link reset, for which the slice guarantees only the requests at its pins 8
 cycles before the reset (specification, section Decisions from the protocol models).
 
+## Hand-off
+
+`make handoff` wrote the views from the release layout in the release run's checkout (commit
+`3226036`); `doc/release.rst` lists each with its size and checksum, and the integration notes
+(`doc/integration.rst`) say how to place, connect and time the eight copies.
+
+| view | content |
+|---|---|
+| `xdec.gds` | routed layout, SRAM macros as empty cells |
+| `xdec.lef` | outline 336.42 x 170.37 um, 1,918 signal pins, `VDD` and `VSS` straps on M8 as supply pins, obstructions on M1 to M7, M9 free |
+| `xdec_ss.lib`, `xdec_tt.lib`, `xdec_ff.lib` | timing models of mode `func`, each written in a session of its own corner |
+| `xdec_ss.spef`, `xdec_tt.spef`, `xdec_ff.spef` | parasitics of the routed layout |
+| `xdec.v`, `func.sdc`, `shift.sdc` | routed netlist and the constraints of both modes |
+| `doc/lane_report.rst` | every receive and transmit lane's skew, limit and margin at SS and FF (all within their limits) |
+
+Each model differs from the block's own timing at its ports by at most +0.74 ps
+(`make handoff-compare`), and every view loads in a fresh session, the abstract and models as eight
+copies on a top-level outline (`make handoff-check`, 5 of 5). The views carry the open transmit
+window of the layout.
+
 ## Building
 
 You need the machine's `signoff` command (the project's sign-off) and the team's synthesis, layout,
