@@ -82,7 +82,7 @@ What was run
    * - ``make ci`` (``.ci/run`` on a fresh clone, empty home)
      - synthesis, testbench, coverage and mutants, placement, floorplan check, early sign-off and
        equivalence
-     - 6 passed, 0 failed at ``a5e4d7b``, whose build inputs are those of the release
+     - 6 passed, 0 failed at ``7c16894`` in 23 min, whose build inputs are those of the release
    * - ``signoff run --release``
      - the release bars
      - not run, because the design is not signed off
