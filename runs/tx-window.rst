@@ -315,3 +315,25 @@ The cell sweep timed swapped cells on the wires of the first routed layout, so i
 estimates until the second layout was routed. The FF figures of the as-built check row come from
 placement parasitics on a routed layout. The electrical group did not run on these layouts, so the
 port buffer rule was seen only in the whole sign-off (runs/ record of that run).
+
+Budget of the window
+--------------------
+
+After the release run the window was budgeted once more from the release run's worst paths and the
+SS Liberty tables of the cells in the stage, to judge a fourth stage before building it. No layout
+was built for it, so the figures below are estimates.
+
+For a lane of late delay L and early delay L' from the shared leaf, and a forwarded clock of C and C',
+setup needs 1.05 L - 0.95 C' <= 10 ps and hold 0.95 L' - 1.05 C >= -32 ps, so the window of 42 ps
+must hold (L - L') + (C - C') + 0.05 (L + L' + C + C'). With each path about 110 ps from the leaf,
+the derates alone take about 22 ps of the 42. The four arcs of ``XNOR2x2`` from one input read 23.0
+to 34.6 ps at a 20 ps input slew and 1.8 fF, a range of 11.6 ps; the other ``XOR2`` and ``XNOR2``
+sizes of the kit range from 9.4 to 13.8 ps. The forwarded clock adds its own two rising arcs (6.3 ps
+apart in ``XNOR2x2``), and the state flops' rising and falling outputs differ by about 1.6 ps. The rest
+of the 58 ps that the release run needs comes from the early and late pin capacitances and slews.
+
+A stage whose forwarded clock leaves the shared leaf through buffers alone, so that the clock
+passes the same arc at every edge and keeps the common-path credit, would drop the clock's arc
+spread, about 8 ps, and need about 50 ps: still over the window. No stage that launches from the
+kit's flops through an ``XOR2`` or ``XNOR2`` and a port buffer fits with these derates, which is why
+the pending row names a DDR output cell.
