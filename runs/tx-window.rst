@@ -333,7 +333,7 @@ apart in ``XNOR2x2``), and the state flops' rising and falling outputs differ by
 of the 58 ps that the release run needs comes from the early and late pin capacitances and slews.
 
 A stage whose forwarded clock leaves the shared leaf through buffers alone, so that the clock passes
-the same arc at every edge and keeps the common-path credit, would drop the clock's arc spread,
-about 8 ps, and need about 50 ps: still over the window. By this estimate no stage that launches
-from the kit's flops through an ``XOR2`` or ``XNOR2`` and a port buffer fits with these derates,
-which is why the pending row names a DDR output cell.
+the same arc at every edge, would drop (if the timer credits its common path, which was not tried)
+the clock's arc spread, about 8 ps, and need about 50 ps: still over the window. By this estimate no
+stage that launches from the kit's flops through an ``XOR2`` or ``XNOR2`` and a port buffer fits
+with these derates, which is why the pending row names a DDR output cell.
