@@ -12,6 +12,7 @@ include tools/tools.mk
 -include tools/handoff.mk
 -include flow/flow.mk
 -include model/model.mk
+-include formal/formal.mk
 -include tools/checks.mk
 -include scripts/checks.mk
 
@@ -54,7 +55,7 @@ signoff: synth
 
 # Continuous integration
 # Steps run in order and the first failure ends the run.
-CI_STEPS := synth bench place check-floorplan early eqcheck
+CI_STEPS := formal synth bench place check-floorplan early eqcheck
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
