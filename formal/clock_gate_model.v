@@ -1,6 +1,6 @@
 // Formal models that the property proofs read with the Verilog front end
 //
-// The kit's clock gate as its Liberty function gives it: the enable passes a latch that is open
+// The kit's clock gate as the kit's cell model gives it: the enable passes a latch that is open
 // while the clock is low, and the gated clock is the clock and the latched enable.
 module ICGx1_ASAP7_75t_R (
     input  CLK,
