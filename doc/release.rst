@@ -22,8 +22,9 @@ Commit and layout
      - ``make signoff`` and ``make handoff`` ran from a clean checkout of ``3226036``. The project's own
        timing checks ran again on that layout at ``b27e549``, on the sign-off command's
        parasitics of each corner. Later commits change documents, records and the own checks'
-       extraction (``dc0b3d3``); the release is the head of the repository that holds this
-       document, and its layout is the one the run built.
+       extraction (``dc0b3d3``), and add the property proofs (``formal/``, ``c6bd205``); the
+       release is the head of the repository that holds this document, and its layout is the one
+       the run built.
    * - RTL
      - frozen from commit ``a50f015``. Every later RTL change names its report, review finding or
        failing test in its commit message, and the specification lists them.
@@ -61,6 +62,10 @@ What was run
      - the same checks, after their extraction was handed to the timer, and each check on a bad input
      - 6 passed, 0 failed; lane skews within 1 ps of the row above, clock skew within 1.5 ps,
        insertion 328.9 ps at SS; 10 of 10 bad inputs detected
+   * - ``make formal`` and ``make formal-fail`` (``c6bd205``)
+     - the three proofs that mutant 17 cannot be observed in functional mode and the input cone
+       check of their premise, then each on a bad input
+     - 3 proofs and the cone check pass in about 2.5 min; 4 of 4 bad inputs detected
    * - ``make handoff``
      - every hand-off view from the final layout
      - every view written, sizes and pin and arc counts as below
@@ -198,8 +203,10 @@ Testbench limits
 
 The testbench guide lists them. Two mutants of the sign-off mutant run survive: mutant 8 holds one
 bit of the round-robin choice of the next response to stage, which only delays a response by a cycle
-or more and which no port shows, and mutant 17 inverts the clock of one pending-tag gate, which the
-guide argues no port can observe; the argument is not a proof. The bench does not shift the scan
+or more and which no port shows (argued in the guide, not proved), and mutant 17 inverts the clock of
+one pending-tag gate, which ``make formal`` proves that no port can observe in functional mode
+(commit ``c6bd205``, after the release run; the premise that the pending unit's inputs come from
+rising-edge flops is checked on the RTL). The bench does not shift the scan
 chains (the scan shift simulation does) and does not reach the saturation of the error counts. Where
 the exact cycle is free, its checks use bounds.
 

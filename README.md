@@ -20,8 +20,9 @@ The documents are in `doc/`: the specification (`doc/specification.rst`), the po
 Figures from the release run: `make signoff` from a clean checkout of commit `3226036` (the sign-off
 command and the project's own checks on the layout built there), with the own timing checks run again
 on that layout at commit `b27e549` on the sign-off command's parasitics (record in
-`runs/005-release-signoff.rst`). Later commits change documents and records, and the own timing
-checks' extraction (commit `dc0b3d3`, below); the layout that the flow builds from them is the same. Figures that include the SRAM macros rest on their
+`runs/005-release-signoff.rst`). Later commits change documents and records and the own timing
+checks' extraction (commit `dc0b3d3`, below), and add the property proofs (`formal/`, commit
+`c6bd205`); the layout that the flow builds from them is the same. Figures that include the SRAM macros rest on their
 typical-only views and are estimates.
 
 | target | limit | measured | status |
@@ -80,7 +81,8 @@ failing test, and the specification lists the three made since. The frozen outli
 
 Open items that are not sign-off checks are listed in `doc/release.rst` (known limitations) and in
 the testbench guide's limits: two surviving mutants (8, a round-robin choice that only delays a
-response, and 17, a clock gate's clock inverted, argued unobservable but not proved), and the host's
+response, and 17, a clock gate's clock inverted, which `make formal` proves unobservable in
+functional mode), and the host's
 replay near a receive link reset, for which the slice guarantees only the requests at its pins 8
 cycles before the reset (specification, section Decisions from the protocol models).
 
@@ -112,9 +114,10 @@ one runs. The test command, which CI runs, is:
 
     make ci
 
-It synthesizes the RTL, runs the testbench, coverage and mutants through `signoff run --only
-lock,design,bench,coverage,mutants`, places the design, holds the placement to the floorplan and scan
-targets, runs `signoff run --early` on the placed design and proves the placed netlist equal to the RTL.
+It runs the property proofs, synthesizes the RTL, runs the testbench, coverage and mutants through
+`signoff run --only lock,design,bench,coverage,mutants`, places the design, holds the placement to the
+floorplan and scan targets, runs `signoff run --early` on the placed design and proves the placed
+netlist equal to the RTL.
 
 | target | what it does |
 |---|---|
@@ -126,6 +129,7 @@ targets, runs `signoff run --early` on the placed design and proves the placed n
 | `make own-checks` | the project's own checks (scan shift, four-state reset, lane report, clock, SLVT, supply layers) |
 | `make signoff` | everything to GDS, the whole sign-off and the project's own checks |
 | `make model` | the two protocol models (needs the `rumur` package; not run in CI) |
+| `make formal`, `make formal-fail` | the property proofs that mutant 17 cannot be observed, and each proof on a bad input, where it must fail |
 | `make handoff` | the hand-off views from the final layout: GDS, abstract, SS, TT and FF timing models and parasitics, netlist, constraints |
 | `make handoff-compare` | each timing model against the block's own timing at every port, into the integration notes |
 | `make handoff-check` | every hand-off view read back: eight copies on a top-level floorplan, the netlist in the timer |
