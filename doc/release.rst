@@ -85,9 +85,10 @@ What was run
      - pass: receive -44.8 to +19.9 ps at SS and -33.0 to -5.1 ps at FF (least margin 5.2 ps),
        transmit -33.0 to +25.1 ps at SS and -21.1 to +15.2 ps at FF (least margin 7.0 ps)
    * - ``make ci`` (``.ci/run`` on a fresh clone, empty home)
-     - synthesis, testbench, coverage and mutants, placement, floorplan check, early sign-off and
-       equivalence
-     - 6 passed, 0 failed at ``7c16894`` in 23 min, whose build inputs are those of the release
+     - property proofs, synthesis, testbench, coverage and mutants, placement, floorplan check,
+       early sign-off and equivalence
+     - 7 passed, 0 failed at ``c6bd205`` in 26 min; its synthesis and layout inputs are those of the
+       release
    * - ``signoff run --release``
      - the release bars
      - not run, because the design is not signed off
