@@ -18,12 +18,12 @@ The documents are in `doc/`: the specification (`doc/specification.rst`), the po
 ## Targets and results
 
 Figures from the release run: `make signoff` from a clean checkout of commit `3226036` (the sign-off
-command and the project's own checks on the layout built there), with the own timing checks run again
-on that layout at commit `b27e549` on the sign-off command's parasitics (record in
+command and the project's own checks on the layout built there), with the own timing checks run
+again on that layout at commit `b27e549` on the sign-off command's parasitics (record in
 `runs/005-release-signoff.rst`). Later commits change documents and records and the own timing
 checks' extraction (commit `dc0b3d3`, below), and add the property proofs (`formal/`, commit
-`c6bd205`); the layout that the flow builds from them is the same. Figures that include the SRAM macros rest on their
-typical-only views and are estimates.
+`c6bd205`); the layout that the flow builds from them is the same. Figures that include the SRAM
+macros rest on their typical-only views and are estimates.
 
 | target | limit | measured | status |
 |---|---|---|---|
@@ -82,9 +82,9 @@ failing test, and the specification lists the three made since. The frozen outli
 Open items that are not sign-off checks are listed in `doc/release.rst` (known limitations) and in
 the testbench guide's limits: two surviving mutants (8, a round-robin choice that only delays a
 response, and 17, a clock gate's clock inverted, which `make formal` proves unobservable in
-functional mode), and the host's
-replay near a receive link reset, for which the slice guarantees only the requests at its pins 8
-cycles before the reset (specification, section Decisions from the protocol models).
+functional mode), and the host's replay near a receive link reset, for which the slice guarantees
+only the requests at its pins 8 cycles before the reset (specification, section Decisions from the
+protocol models).
 
 ## Hand-off
 
@@ -110,7 +110,7 @@ window of the layout.
 
 You need the machine's `signoff` command (the project's sign-off) and the team's synthesis, layout,
 simulation and equivalence tools, which `tools/README.rst` lists with their versions and the step each
-one runs. The test command, which CI runs, is:
+one runs, and the open tools of the property proofs. The test command, which CI runs, is:
 
     make ci
 
