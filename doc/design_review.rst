@@ -434,3 +434,113 @@ The new stage was given to a reviewer in the same way.
      - The interface document states it, up to about 20 ps at SS.
      - documents
      - closed
+
+ECO 1 review
+------------
+
+The change for release 1.1 was reviewed from its request, the specification's sections Ordering and
+ECO 1, the interface document's control port, register, credit and ordering sections, and the RTL
+patch read against the frozen RTL around it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 26 18 14
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - outcome
+   * - 36
+     - The testbench reads ``ID`` at the start of every run and expects 0x01 in the low byte there, in
+       the control run and in its reference model, and the control run treats 0x009 as an unlisted
+       address. With the patch applied every run fails at its first register read (``ID reads
+       58440402``), so the patched RTL cannot pass the bench as it stands. The ECO's make recipe already
+       names a testbench patch that does not exist yet.
+     - high
+     - The testbench patch expects 0x02 in all three places (the window count taken from bits 15:8 stays
+       4 to 12), drops 0x009 from the unlisted addresses and gives the model's register file
+       ``STALL_SNOOP``.
+     - every bench run on the patched RTL, ``+test=stall_snoop``
+     - open. The control, ordering, models, reset_link, workload and credits runs failed on the ID read
+       in the scratch copy
+   * - 37
+     - The count cannot be predicted from the ports. A request received after a response is still held,
+       and counted, in the cycle after the response issues, because its tracker entry is freed one edge
+       after the issue (21 such cycles in the workload run of the patched RTL, taken with a probe in a
+       scratch copy). A request received before the response stays held, and counted, until the response
+       has passed decode and the tracker check, some cycles after it is received. The alias cycle and a
+       "ready" response depend on new-head and staging cycles that the interface document does not
+       define.
+     - medium
+     - The interface document states what you can check at the ports, for example that the count stays 0
+       while no outstanding entry shares the hash of a queued request, and that with one held request,
+       at least 2 header credits throughout and no response queued at its port, the count rises by that
+       request's latency less its unconflicted latency, to within one cycle. It names the cycle after
+       the response's issue as counted.
+     - ``+test=stall_snoop``
+     - open
+   * - 38
+     - The clear is described by "the write's core cycle", which is not visible at the ports, and "up to
+       two cycles before" also reads as "within two cycles before". The RTL clears the stall cycles that
+       end two or more cycles before the write strobe's cycle and counts the two after them, which fits
+       the stated freedom. A read has the same uncertainty and is not described. The sentence that
+       ``rst_cfg_n`` leaves the count as it is overlooks a clearing write cut by that reset, which the
+       Resets section allows to take effect.
+     - medium
+     - State both at the ports. Stall cycles before ``cfg_req`` rises for a clearing write are cleared,
+       those after ``cfg_ack`` rises are counted, and those in between may be either. A read includes
+       every stall cycle before ``cfg_req`` rises and none after ``cfg_ack`` rises. A clearing write cut
+       by ``rst_cfg_n`` may have cleared the count.
+     - ``+test=stall_snoop`` with a stall run across a clear and across a read
+     - open
+   * - 39
+     - The register table repeats the request's wording (cycles in which rule 3 held the head), while
+       the paragraph below it and the RTL count only cycles with 2 header credits and no ready response.
+       In the ordering run of the scratch copy rule 3 held a head in 68 port cycles without 2 header
+       credits and in 51 with a ready response, and none of them counted. A root port that returns
+       credits slowly can thus hide long snoop waits.
+     - low
+     - The table row says "rule 3 alone", and the specification records the narrower count as a
+       decision. It is also the function that the ECO can build without a hold net.
+     - ``+test=stall_snoop``, a held head at a port with one header credit
+     - open
+   * - 40
+     - The release equivalence check left 2 points to 20,000 random cycles. If the new flag or count
+       flops are not matched to the resynthesized RTL's registers, the same fallback cannot reach the
+       saturation at 0xFFFF, which needs 65,535 counted cycles, or a clear in a stall cycle.
+     - medium
+     - The ECO gives its new flops the register names and polarity of the resynthesized netlist, so that
+       every new point is proved, and the ECO's equivalence fails if one of them is left to random
+       cycles.
+     - equivalence of the ECO netlist against the resynthesized patched RTL
+     - open
+   * - 41
+     - The ECO takes the flag from the next state of ``request_issued``, the end of the issue decision
+       that the specification gives little slack after the queue read. The flag's endpoint lies one or
+       two gates beyond it and adds a load to that net, where the RTL taps the hold in parallel. The
+       four flag wires to the control unit also cross the port columns on new routes.
+     - medium
+     - Sign-off timing must show the flag flops and ``request_issued`` at SS with OCV. If they miss, one
+       more flop per port registers the other three terms and is combined with the inverted
+       ``request_issued`` output, and the count then sees a stall three edges after it. The RTL patch
+       and the interface text change with it.
+     - sign-off timing of the ECO layout
+     - open
+   * - 42
+     - The count cannot be written, so saturation and a clear at 0xFFFF are reached only after 65,535
+       counted cycles, far longer than the current runs (at most 767 counted cycles in the scratch
+       copy).
+     - low
+     - The stall run has the host withhold one answer for more than 65,536 cycles with credits given,
+       checks that the count stays at 0xFFFF, and then clears it while the hold continues.
+     - ``+test=stall_snoop``
+     - open
+   * - 43
+     - The RTL patch adds an empty line after the hold in the port channel, a change to a frozen file
+       with no function.
+     - low
+     - Drop that hunk from the patch.
+     - none, as the line has no function
+     - open

@@ -518,7 +518,8 @@ listed read 0.
    * - 0x000
      - ``ID``
      - RO
-     - 0x5844_0000 + ``WINDOWS`` x 256 + 0x01 (0x5844_0401 with the 4 windows built)
+     - 0x5844_0000 + ``WINDOWS`` x 256 + 0x02 (0x5844_0402 with the 4 windows built) from release
+       1.1; release 1.0 reads 0x01 in the low byte (0x5844_0401)
    * - 0x001
      - ``CONTROL``
      - RW
@@ -547,6 +548,11 @@ listed read 0.
      - ``ERR_STALE_RSP``
      - RO, a write clears
      - [15:0] saturating count of dropped snoop responses
+   * - 0x009
+     - ``STALL_SNOOP``
+     - RO, a write clears
+     - [15:0] saturating count of cycles in which rule 3 alone held the request at the head of at
+       least one port queue, described below (from release 1.1; release 1.0 reads 0 here)
    * - 0x100 + 8w
      - ``WIN<w>_BASE``
      - RW
@@ -586,6 +592,33 @@ b = 0, 1 and ranges r = 0 to 3. A write to an error count sets it to 0 whatever 
 comes in the same cycle as that write, the count after it is 0 or 1, and which one is free. Every
 accepted write in 0x100 to 0x2FF counts as a decode change (see Ordering and conflicts), also one that
 leaves the value as it was.
+
+``STALL_SNOOP`` shows how often host traffic waits behind outstanding snoops. It counts cycles, not
+requests. A cycle counts when, in at least one of the four port queues, rule 3 alone keeps the request
+at the head from issuing: a request is at the head, no response is ready to issue ahead of it, the
+port holds the two header credits that a request needs (see Root-port credits), and rule 3 holds the
+request (see Ordering and conflicts). The count rises by one in such a cycle however many port queues
+are held in it. A cycle in which a head request also lacks header credits or waits behind a response
+does not count, nor does a request that waits in the dispatch queue. Rule 3 also holds for one cycle a
+request whose line only shares the hash of an outstanding entry, in the cycle in which it becomes the
+head, and that cycle counts too. The hold behind an entry ends one cycle after its response has
+issued, so a request held behind it also counts in that cycle.
+
+Seen from the ports, the count stays 0 while no outstanding snoop's line shares the hash of a queued
+request. With one held request, at least two header credits at its port throughout and no response
+queued there, the count rises by that request's latency less its latency without the conflict, to
+within one cycle.
+
+A write sets the count to 0 whatever the data. Stall cycles before ``cfg_req`` rises for the clearing
+write are cleared, those after ``cfg_ack`` rises are counted, and those in between may be either. In
+the same way a read returns every stall cycle before its ``cfg_req`` rises and none after its
+``cfg_ack`` rises. The count stops at 0xFFFF and stays there until a write clears it. It resets to 0
+with ``rst_core_n`` only. A receive link reset leaves it as it is, and so does ``rst_cfg_n``, except
+that a clearing write cut by that reset may have taken effect.
+
+Release 1.1 changes two registers and nothing else at the ports: ``STALL_SNOOP`` is new at 0x009, where
+release 1.0 has no register, and ``ID`` reads 0x02 in its low byte, so that software can tell the two
+releases apart.
 
 Decode
 ~~~~~~

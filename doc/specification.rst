@@ -954,3 +954,30 @@ The RTL changed three times after the freeze, each for a reason in the design re
 With them the scan netlist fills 52.9% of the frozen core, inside the floorplan check's band of one
 point around the 52% target.
 
+
+ECO 1 (release 1.1)
+-------------------
+
+Release 1.1 adds the ``STALL_SNOOP`` count at 0x009 and raises the ``ID`` low byte to 0x02, as the
+interface describes. Release 1.0 stays as it is, and the change is made on its routed database. The
+RTL and testbench change is kept as a patch in ``eco/`` that the build applies to a copy of the
+project, so the frozen RTL keeps building release 1.0.
+
+Each port channel registers a stall flag next to its issue logic. The flag is set for a cycle in
+which a request is at the head, no response is ready, the header count allows a request (the same
+``header_two`` term that the issue uses) and the rule 3 hold is active. This is the issue condition
+with the hold inverted, so a flagged cycle is exactly one in which the request would have issued
+without rule 3. ``cfg_port`` takes the OR of the four flags into a 16-bit saturating counter, reset by
+the core reset, cleared by a write to 0x009 that loads the current OR (as the error counts load their
+event), and read through the existing read multiplexer. The flag register keeps the hold decision,
+which is late in the cycle, away from the long wire to the control unit. The count therefore sees a
+stall cycle two edges after it.
+
+The ECO builds the same function from the release netlist, since synthesis left no single net for the
+hold. A port's flag is the AND of the inverted reset, ``present``, the inverted ``response_ready``, the
+header-count term and the inverse of the ``request_issued`` register's next state. With the other
+terms true, that next state is the inverted hold. The ECO adds four flag flops next to their port's
+issue registers, 16 counter flops and the count logic next to the control unit's error counts, and
+changes the read data registers' next state for 0x009 and for the two ``ID`` bits. The new flops are
+scan flops on the ``core_clk`` tree's existing leaves, inserted into scan chains next to them. The
+equivalence check proves the ECO netlist against the resynthesized patched RTL.
