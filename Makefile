@@ -15,6 +15,8 @@ include tools/tools.mk
 -include formal/formal.mk
 -include tools/checks.mk
 -include scripts/checks.mk
+-include eco/eco.mk
+-include tools/eco.mk
 
 SIGNOFF_CONFIG := signoff/xdec.toml
 SIGNOFF_OUT ?= build/signoff-make
