@@ -27,3 +27,25 @@ eco_layout_stage = cd $(CURDIR) && ECO_RELEASE_DIR=$(PNR_DIR) ECO_OUT_DIR=$(ECO_
 	grep -E '^eco:' $(ECO_PNR)/eco1.log
 eco_layout_gds = cd $(CURDIR) && nice $(PYTHON_EXE) flow/gds.py $(ECO_PNR)/6_final.def $(ECO_PNR)/6_final.gds xdec > $(ECO_PNR)/6_gds.log
 eco_layout_picture = $(call layout_picture,$(ECO_PNR)/6_final.def,$(1),$(2))
+
+# Equivalence of the ECO netlist
+# The patched RTL is proved equal to its synthesis in the copy, and that synthesis equal to the
+# ECO netlist register by register, as for release 1.0.
+.PHONY: eco-eqcheck eco-eqcheck-fail
+eco-eqcheck:
+	@$(MAKE) --no-print-directory -C $(ECO_DIR) equivalence EQ_NETLIST=build/pnr-eco/6_final.v
+
+# Show that the layout step fails on a bad ECO netlist
+# One AND gate of the patch logic becomes an OR in a copy of the ECO netlist, which is compared
+# with the patched synthesis, and only exit 1 passes here.
+ECO_FAULT_PATTERN := AND2x2_ASAP7_75t_R eco1_logic_
+eco-eqcheck-fail:
+	@rm -rf $(EQ_DIR)/eco-fail && mkdir -p $(EQ_DIR)/eco-fail/in
+	@python3 tools/eqcheck/strip_ports.py xdec $(EQ_REMOVED_PORTS) < $(ECO_DIR)/$(SYNTH_NETLIST) > $(EQ_DIR)/eco-fail/in/golden.v
+	@gate=$$(grep -o -m1 '$(ECO_FAULT_PATTERN)[0-9_]*' $(ECO_PNR)/6_final.v | cut -d' ' -f2); \
+	test -n "$$gate" || { echo "eqcheck: no patch gate to swap"; exit 1; }; \
+	python3 tools/eqcheck/strip_ports.py xdec $(EQ_REMOVED_PORTS) < $(ECO_PNR)/6_final.v \
+	    | python3 tools/eqcheck/swap_gate.py $(EQ_FAULT_CELL) $(EQ_FAULT_SWAP) $$gate > $(EQ_DIR)/eco-fail/in/net.v
+	@$(call eq_job,netlist.yaml.in,$(EQ_DIR)/eco-fail,$(EQ_LAYOUT_WALL_S))
+	@echo "eqcheck: patched synthesis against the ECO netlist with one swapped patch gate, exit 1 expected"
+	@$(call eq_run,$(EQ_DIR)/eco-fail,swapped patch gate); test $$status -eq 1
