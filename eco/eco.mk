@@ -128,14 +128,15 @@ eco-handoff: eco
 	@$(eco_copy_make) handoff-check
 
 # Views of the two releases side by side
-# The abstracts must be equal, and the timing models are compared at every port and corner.
+# The abstracts must be equal but for the comment naming their database, and the timing models
+# are compared at every port and corner.
 ECO_MODEL_TOLERANCE ?= 3
 eco-handoff-diff:
 	@$(MAKE) --no-print-directory handoff
 	@for corner in $(HANDOFF_CORNERS); do $(MAKE) --no-print-directory $(HANDOFF_DIR)/compare_model_$$corner.tsv || exit 1; done
-	@if cmp -s $(HANDOFF_DIR)/xdec.lef $(ECO_DIR)/$(ECO_HANDOFF_DIR)/xdec.lef; then \
-	    echo "PASS eco views: the abstract of release 1.1 equals that of release 1.0"; \
+	@if diff <(grep -v '^#' $(HANDOFF_DIR)/xdec.lef) <(grep -v '^#' $(ECO_DIR)/$(ECO_HANDOFF_DIR)/xdec.lef) > $(ECO_DIR)/$(ECO_HANDOFF_DIR)/lef.diff; then \
+	    echo "PASS eco views: the abstract of release 1.1 equals that of release 1.0 but for its comment lines, $$(grep -c . $(HANDOFF_DIR)/xdec.lef) lines"; \
 	else \
-	    diff $(HANDOFF_DIR)/xdec.lef $(ECO_DIR)/$(ECO_HANDOFF_DIR)/xdec.lef | head -20; echo "FAIL eco views: the abstracts differ"; exit 1; fi
+	    head -20 $(ECO_DIR)/$(ECO_HANDOFF_DIR)/lef.diff; echo "FAIL eco views: the abstracts differ"; exit 1; fi
 	@tclsh flow/handoff_compare_table.tcl $(ECO_MODEL_TOLERANCE) $(ECO_DIR)/$(ECO_HANDOFF_DIR)/compare_releases.tsv - \
 	    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/compare_model_$(corner).tsv $(ECO_DIR)/$(ECO_HANDOFF_DIR)/compare_model_$(corner).tsv)
