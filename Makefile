@@ -57,7 +57,7 @@ signoff: synth
 
 # Continuous integration
 # Steps run in order and the first failure ends the run.
-CI_STEPS := formal synth bench place check-floorplan early eqcheck
+CI_STEPS := formal synth bench eco-bench place check-floorplan early eqcheck
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

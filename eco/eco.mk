@@ -64,7 +64,7 @@ eco-layout-picture: $(ECO_PNR)/6_final.gds
 ECO_SIGNOFF_CONFIG := signoff/xdec_eco1.toml
 ECO_BENCH_CHECKS ?= lock,design,bench
 ECO_FAIL_DIR := build/$(ECO_NAME)-fail
-ECO_FAIL_RUN := stall_snoop
+ECO_FAIL_RUN := control
 
 eco-bench: eco-source
 	cd $(ECO_DIR) && signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only $(ECO_BENCH_CHECKS) --out build/signoff-bench
@@ -73,14 +73,15 @@ eco-bench-fail:
 	@mkdir -p $(ECO_FAIL_DIR)/build
 	@rsync -a -c --delete $(ECO_COPY_EXCLUDES) ./ $(ECO_FAIL_DIR)/
 	@patch -d $(ECO_FAIL_DIR) -p1 --quiet --forward < eco/tb.patch
-	@echo "eco-bench-fail: the patched testbench on the release RTL, run $(ECO_FAIL_RUN) must fail"
+	@echo "eco-bench-fail: the patched testbench on the release RTL, the $(ECO_FAIL_RUN) run must fail on ID or STALL_SNOOP"
 	@cd $(ECO_FAIL_DIR) && signoff run signoff/xdec.toml -j $(SIGNOFF_JOBS) --only design,bench --out build/signoff-bench \
 	    > build/signoff-bench.log 2>&1; \
-	cat build/signoff-bench.log | grep -E '^(PASS|FAIL|SIGNOFF)|$(ECO_FAIL_RUN)' | head -20; \
-	if ! grep -E '^FAIL +bench' build/signoff-bench.log > /dev/null; then \
-	    echo "MISSED eco-bench-fail: the bench passed on the release RTL"; exit 1; fi; \
-	if ! grep -q 'test=$(ECO_FAIL_RUN)' build/signoff-bench/bench/*.log 2>/dev/null && ! grep -rq '$(ECO_FAIL_RUN)' build/signoff-bench/report.json; then \
-	    echo "MISSED eco-bench-fail: no record of the $(ECO_FAIL_RUN) run"; exit 1; fi
+	log="build/signoff-bench/bench/run.test=$(ECO_FAIL_RUN),seed=7.log"; \
+	grep -E '^(PASS|FAIL|SIGNOFF)' build/signoff-bench.log; \
+	if [ ! -s "$$log" ]; then echo "MISSED eco-bench-fail: no log of the $(ECO_FAIL_RUN) run"; exit 1; fi; \
+	if ! grep -q 'BENCH FAIL' "$$log"; then echo "MISSED eco-bench-fail: the $(ECO_FAIL_RUN) run passed on the release RTL"; exit 1; fi; \
+	grep -E 'ID reads|register 009|STALL_SNOOP|stall' "$$log" | grep -i -E 'fail|error|expected' | head -3 | sed 's/^/    /'; \
+	grep -q -E 'ID reads|register 009|STALL_SNOOP' "$$log" || { echo "MISSED eco-bench-fail: the run failed on something else"; exit 1; }
 	@echo "detected: the release RTL fails the $(ECO_FAIL_RUN) run"
 
 # Sign-off of release 1.1
