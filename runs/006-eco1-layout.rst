@@ -14,7 +14,7 @@ First run: a first version of the stage, not committed
 The patch logic was synthesized without budgets, so it came out as a ripple carry chain, and the
 fill next to each new cell was cleared one filler at a time, nearest first. Freed single sites lay
 apart in different rows, so the legalizer found no gap wide enough near many aims and put cells up
-to 126 um away. Port 3's stall flag landed 85 um from its port and drove the wire to the control
+to 126 um away. Port 3's stall flag was the furthest, and it drove the wire to the control
 unit straight from its flop::
 
     226.7  546.0 ^ u_port3.rule3_stall$_SDFF_PP0_/QN (SDFHx1_ASAP7_75t_R)
