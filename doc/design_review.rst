@@ -462,9 +462,10 @@ patch read against the frozen RTL around it.
      - The testbench patch expects 0x02 in all three places (the window count taken from bits 15:8 stays
        4 to 12), drops 0x009 from the unlisted addresses and gives the model's register file
        ``STALL_SNOOP``.
-     - every bench run on the patched RTL, ``+test=stall_snoop``
-     - open. The control, ordering, models, reset_link, workload and credits runs failed on the ID read
-       in the scratch copy
+     - every bench run on the patched RTL, the control run's ``STALL_SNOOP`` cases
+     - closed: the testbench patch expects 0x02 in the control and reset_all runs and sizes every run
+       from the window count. The patched bench passes 12 of 12 runs in the release 1.1 run of ``4098e96``, and
+       ``make eco-bench-fail`` shows the control and reset_all runs failing on the release RTL
    * - 37
      - The count cannot be predicted from the ports. A request received after a response is still held,
        and counted, in the cycle after the response issues, because its tracker entry is freed one edge
@@ -479,8 +480,9 @@ patch read against the frozen RTL around it.
        at least 2 header credits throughout and no response queued at its port, the count rises by that
        request's latency less its unconflicted latency, to within one cycle. It names the cycle after
        the response's issue as counted.
-     - ``+test=stall_snoop``
-     - open
+     - the control run's ``STALL_SNOOP`` cases
+     - closed: the interface document states the count at the ports and names the cycle after the
+       response. The bench holds every read between low and high bounds and passes in the release 1.1 run of ``4098e96``
    * - 38
      - The clear is described by "the write's core cycle", which is not visible at the ports, and "up to
        two cycles before" also reads as "within two cycles before". The RTL clears the stall cycles that
@@ -493,8 +495,9 @@ patch read against the frozen RTL around it.
        those after ``cfg_ack`` rises are counted, and those in between may be either. A read includes
        every stall cycle before ``cfg_req`` rises and none after ``cfg_ack`` rises. A clearing write cut
        by ``rst_cfg_n`` may have cleared the count.
-     - ``+test=stall_snoop`` with a stall run across a clear and across a read
-     - open
+     - the control run's clear cases, 21 clears across the handshake
+     - closed: the interface document gives the clear and read windows by ``cfg_req`` and ``cfg_ack``
+       and the clearing write cut by ``rst_cfg_n``. The clear cases pass in the release 1.1 run of ``4098e96``
    * - 39
      - The register table repeats the request's wording (cycles in which rule 3 held the head), while
        the paragraph below it and the RTL count only cycles with 2 header credits and no ready response.
@@ -504,8 +507,9 @@ patch read against the frozen RTL around it.
      - low
      - The table row says "rule 3 alone", and the specification records the narrower count as a
        decision. It is also the function that the ECO can build without a hold net.
-     - ``+test=stall_snoop``, a held head at a port with one header credit
-     - open
+     - the control run's case of a read held on the reserved credit alone
+     - closed: the table row says "rule 3 alone" and the specification (ECO 1) records the decision.
+       The case passes in the release 1.1 run of ``4098e96``
    * - 40
      - The release equivalence check left 2 points to 20,000 random cycles. If the new flag or count
        flops are not matched to the resynthesized RTL's registers, the same fallback cannot reach the
@@ -515,7 +519,9 @@ patch read against the frozen RTL around it.
        every new point is proved, and the ECO's equivalence fails if one of them is left to random
        cycles.
      - equivalence of the ECO netlist against the resynthesized patched RTL
-     - open
+     - closed: the new flops carry the patched synthesis's register names. The sign-off equivalence
+       passes, and its RTL check leaves only the two release points (``u_ordering.tracker_used``) to
+       random cycles, so every new point is proved; eqcheck proves the ECO netlist too
    * - 41
      - The ECO takes the flag from the next state of ``request_issued``, the end of the issue decision
        that the specification gives little slack after the queue read. The flag's endpoint lies one or
@@ -527,7 +533,9 @@ patch read against the frozen RTL around it.
        ``request_issued`` output, and the count then sees a stall three edges after it. The RTL patch
        and the interface text change with it.
      - sign-off timing of the ECO layout
-     - open
+     - closed: after routing the stall flags have +145.4 ps of setup at SS and the touched ends at
+       least +63.4 ps (``runs/006-eco1-layout.rst``). Sign-off slack of release 1.1 fails on the
+       transmit window alone, at release 1.0's figures
    * - 42
      - The count cannot be written, so saturation and a clear at 0xFFFF are reached only after 65,535
        counted cycles, far longer than the current runs (at most 767 counted cycles in the scratch
@@ -535,12 +543,13 @@ patch read against the frozen RTL around it.
      - low
      - The stall run has the host withhold one answer for more than 65,536 cycles with credits given,
        checks that the count stays at 0xFFFF, and then clears it while the hold continues.
-     - ``+test=stall_snoop``
-     - open
+     - the control run's saturation case
+     - closed: one read is held for 66,000 cycles, the count reads 0xFFFF at the limit and 300 cycles
+       later, and a clear restarts it. The case passes in the release 1.1 run of ``4098e96``
    * - 43
      - The RTL patch adds an empty line after the hold in the port channel, a change to a frozen file
        with no function.
      - low
      - Drop that hunk from the patch.
      - none, as the line has no function
-     - open
+     - closed: the hunk is out of ``eco/rtl.patch`` from commit ``3522594`` on

@@ -967,7 +967,11 @@ Each port channel registers a stall flag next to its issue logic. The flag is se
 which a request is at the head, no response is ready, the header count allows a request (the same
 ``header_two`` term that the issue uses) and the rule 3 hold is active. This is the issue condition
 with the hold inverted, so a flagged cycle is exactly one in which the request would have issued
-without rule 3. ``cfg_port`` takes the OR of the four flags into a 16-bit saturating counter, reset by
+without rule 3. The count is thus narrower than "cycles in which rule 3 held the head": a cycle in
+which the head also lacks header credits or waits behind a response does not count. This was decided
+so that the count shows only the waits that outstanding snoops cause, since credits are the root
+port's own pace, and because the ECO can build exactly this function from the release netlist, which
+has no single net for the hold. ``cfg_port`` takes the OR of the four flags into a 16-bit saturating counter, reset by
 the core reset, cleared by a write to 0x009 that loads the current OR (as the error counts load their
 event), and read through the existing read multiplexer. The flag register keeps the hold decision,
 which is late in the cycle, away from the long wire to the control unit. The count therefore sees a
