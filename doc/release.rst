@@ -230,3 +230,191 @@ What was not checked
 * The models' pin capacitances, pulse-width and minimum-period arcs and the reset pins' arcs were not
   compared with the block.
 * The kit's technology LEF has no antenna rules, so antennas across the block's edge are not checked.
+
+Release 1.1
+===========
+
+Release 1.1 is release 1.0 with ECO 1: the ``STALL_SNOOP`` count at 0x009 and ``ID`` 0x5844_0402.
+The change was made on the routed database of release 1.0, which stays as it is and is still what
+``make signoff`` builds. The interface document (Register map) and the specification (ECO 1)
+describe the change, ``eco/README.rst`` the build, and ``runs/006-eco1-layout.rst`` the layout runs.
+
+Commit and layout
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - value
+   * - commit
+     - ``make eco-signoff SIGNOFF_FLAGS=--record SIGNOFF_FULL_JOBS=6`` and the view, comparison and
+       failure targets below ran from a clean checkout of ``4098e96``, with an empty home
+   * - RTL and testbench
+     - the frozen RTL and testbench with ``eco/rtl.patch`` and ``eco/tb.patch``, applied to a copy of
+       the project in ``build/eco1``
+   * - layout
+     - the release 1.0 layout, which the checkout built again (its DEF equal to release 1.0's), with
+       141 cells added by ``flow/eco1.tcl``: 117 of patch logic, 4 buffers and 20 flops
+   * - outline, pins
+     - unchanged: die 336.42 x 170.37 um, 1,918 signal pins in the same places and order
+   * - run record
+     - ``runs/006-eco1-layout.rst``, the rows of ``xdec_eco1`` in ``runs/signoff.csv`` (written by
+       ``signoff run --record``)
+
+What was run
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - run
+     - what it does
+     - result
+   * - ``make eco-signoff SIGNOFF_FLAGS=--record SIGNOFF_FULL_JOBS=6``
+     - the release layout, the patched copy and its synthesis, the ECO layout stage, the whole
+       sign-off command in the copy (``signoff/xdec_eco1.toml``) and the project's own checks on the
+       ECO layout with the sign-off parasitics
+     - ``SIGNOFF OPEN``: 27 checks pass, slack is open (the transmit window), 6 do not apply;
+       own checks 6 of 6; 2 h 33 min with both layouts, at 8 layout threads and 6 sign-off jobs
+   * - ``make eco-eqcheck``, ``make eco-eqcheck-fail``
+     - the patched RTL against its synthesis and that synthesis against the ECO netlist register by
+       register, then one swapped patch gate
+     - equivalent in both steps (56 s); the swapped gate ends NOT-EQUIVALENT, as it must
+   * - ``make eco-lane-compare``
+     - the lane reports of both layouts, each on wires extracted in its own session
+     - equal line by line, all 203 lanes within their limits
+   * - ``make eco-handoff`` (its three steps, run in the copy)
+     - the views from the ECO layout, each model against the block at every port, and the read-back
+     - every view written; largest model difference +0.74 ps (``rp0_hdr_valid``, late output at SS);
+       read-back 5 of 5
+   * - ``make eco-handoff-diff``
+     - the views of release 1.0, built again in the same checkout, beside those of release 1.1
+     - the abstracts are equal but for their comment line, which names the database; the 1.1 models
+       differ from the 1.0 models by at most +0.50 ps (``rp0_data_credit``, hold at SS)
+   * - ``make eco-bench-fail``
+     - the patched testbench on the release RTL
+     - the control run fails on ``ID`` and ``STALL_SNOOP`` (``ID reads 58440401``, ``STALL_SNOOP
+       reads 0, expected 158 to 198``), and reset_all on ``ID``
+   * - ``make ci``
+     - as for release 1.0, with the patched copy's bench after the bench
+     - 8 passed, 0 failed at ``20e6ec7`` (``.ci/run`` on a fresh clone, empty home) in 42 min, run
+       with 3 sign-off jobs beside the release 1.1 run; the patched copy's bench took 247 s of it
+   * - ``signoff run --release``
+     - the release bars
+     - not run, because the design is not signed off
+
+The rebuilt release layout in that checkout has the same DEF as release 1.0 (SHA-256
+``e3a728ac868ff444...``), and its abstract, SS model and netlist have release 1.0's sums, so
+``make signoff`` still builds release 1.0 unchanged. The ECO stage gave the same DEF in the
+checkout as in the working build (``0d84e551ad4c8d4e...``).
+
+Verdict
+-------
+
+Release 1.1 is **not signed off**. The sign-off command ended::
+
+    SIGNOFF OPEN xdec_eco1 (not signed off): 27 passed; open: slack; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+The slack group is open on the transmit window alone, at release 1.0's figures to the tenth of a
+picosecond::
+
+    fail output_setup/func/SS: -0.015112 ns (at least 0), u_tx.u_lane[23].rise_state$_SDFF_PP0_/QN to tx_data[23]; 41 of 1366 endpoints miss
+    fail output_hold/func/SS: -0.001038 ns (at least 0), u_tx.u_lane[29].fall_state$_DFF_N_/QN to tx_data[29]; 3 of 1366 endpoints miss
+    fail output_setup/func/TT: -0.008242 ns (at least 0), u_tx.u_lane[23].rise_state$_SDFF_PP0_/QN to tx_data[23]; 39 of 1366 endpoints miss
+    fail output_setup/func/FF: -0.005223 ns (at least 0), u_tx.u_lane[23].fall_state$_DFF_N_/QN to tx_data[23]; 36 of 1366 endpoints miss
+
+Every other path meets timing as in release 1.0: the worst other setup in ``func`` is +38.5 ps at SS
+(``rp0_snp[32]``), the worst hold +8.5 ps at FF, and in ``shift`` the worst hold is +5.3 ps at FF
+(``rp2_hdr_credit``, +4.8 ps in release 1.0). The frozen check passed 7 of 7 items against the
+release 1.0 database (ports, pins, pin order, outline, placement and the clock tree with the 20 new
+flops as its only new sinks): 141 cells added, 0 removed, 0 resized, 0 moved, 320 nets rerouted. The equivalence check proved the ECO netlist against the
+resynthesized patched RTL, and the RTL check leaves only release 1.0's two points
+(``u_ordering.tracker_used``) to random cycles out of 77,001. DRC (0 judged markers on 123 of 612
+windows), LVS (0 opens, 0 shorts), routing, grid, static drop (VDD 1.71%, VSS 1.42%), power,
+electrical, the testbench (12 runs, the ``STALL_SNOOP`` cases in the control run), coverage (100%),
+mutants (28 of 30 and 20 of 20, the two release 1.0 survivors), the gate-level bench (24 of 24) and
+crossings passed. The constraint audits (clocks, sdc, constrained, exceptions) passed, the clocks check with a clock-pin slew of 46.6 ps at TT and a ``core_clk`` port skew of 38.4 ps at SS (35.6 ps in release 1.0, against 50 ps), and the goals passed 9 of 9, the ECO's limits among them. Power is 112.7 mW at SS, 77.0 mW of it in the SRAMs (an estimate), as in release 1.0.
+
+The project's own checks on the ECO layout with the sign-off parasitics passed 6 of 6: 32 chains
+shift their patterns with the new flops in them, no control output is unknown after 6 reset sequences
+in the patched RTL and the ECO netlist, all 203 lanes lie within their limits, ``core_clk`` skew is
+56.1 ps and insertion 332.0 ps at SS (41.9 and 222.8 ps at FF, all as in release 1.0), SLVT is 6.4%
+of the cells (6,900 of 108,402), and the supply wiring stays on M8 and below.
+
+Views
+-----
+
+Written in the copy into ``build/eco1/build/handoff-eco/``, with the first 16 hex digits of each
+file's SHA-256.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 30
+
+   * - view
+     - content
+     - size and sum
+   * - ``xdec.gds``
+     - routed layout of release 1.1
+     - 160.07 MB, ``93ceb5560ba8a2fb``
+   * - ``xdec.lef``
+     - equal to release 1.0's but for the comment line that names the database
+     - 0.29 MB, ``da57e9d5f22ce6f1``
+   * - ``xdec_ss.lib``, ``xdec_tt.lib``, ``xdec_ff.lib``
+     - timing models, 1,918 pins and 4,064 arcs each, each written in a session of its own corner
+     - 5.20, 5.30 and 5.18 MB; ``2aca90143a856c03``, ``309b7f9472aa6255``, ``c4da244802cc3429``
+   * - ``xdec_ss.spef``, ``xdec_tt.spef``, ``xdec_ff.spef``
+     - parasitics of the routed layout, 111,402 nets
+     - 162.9 MB each; ``d0cd621770621830``, ``70f75323823b38d5``, ``8898a82b9ec48654``
+   * - ``xdec.v``
+     - routed netlist without taps, fillers and decaps, 108,414 instances
+     - 14.34 MB, ``292a61cdb93cec07``
+   * - ``func.sdc``, ``shift.sdc``
+     - the constraints of release 1.0, unchanged
+     - ``f33b886861a99430``, ``682b186399de41fb``
+
+What changed for integration
+----------------------------
+
+Only the registers: ``STALL_SNOOP`` at 0x009 and the ``ID`` low byte. The ports, pins, outline,
+supply straps, obstructions and constraints are those of release 1.0, so a top level built on the 1.0
+abstract takes the 1.1 block as it is. Swap the GDS, netlist, timing models and parasitics. The models
+move by at most 0.50 ps at any port, and the transmit window is the same.
+
+Known limitations
+-----------------
+
+Release 1.0's limitations hold, the transmit window with its figures. For the change:
+
+* The count is the narrower one of the specification (ECO 1): a cycle in which a held head also
+  lacks header credits or waits behind a response does not count.
+* The bench checks the count within the interface's windows. A read or clear takes about 40 cycles
+  from ``cfg_req`` to ``cfg_ack``, and the stall cycles in that window are free, so the delay of two
+  edges from a stall to the count is not seen at the ports.
+* The ECO added base-layer cells. The block has no spare cells, so a later change needs a new base
+  or another base-layer ECO.
+* Mutant 25 of a second mutant draw (seed 2; port 2's hash compare bit 3 stuck at 0) survives the
+  patched bench, as do mutants 4, 7 and 23 of that draw, all in release 1.0 logic. Mutant 25 appears
+  to remove only an alias's one-cycle wait, which the interface allows; this is argued from the
+  ports, not proved. The draw that sign-off makes leaves mutants 8 and 17, as for release 1.0, and
+  in that second draw the one mutant in the new logic (port 2's stall flag inverted) was caught.
+
+Pending list
+------------
+
+``signoff/pending`` holds ``xdec_eco1:slack`` beside ``xdec:slack``, the same transmit window, left
+as it was.
+
+What was not checked
+--------------------
+
+Release 1.0's list holds. Also:
+
+* Shift-mode timing of the new scan paths was judged by the sign-off command alone, since the ECO
+  stage times the touched ends in ``func``.
+* The second mutant draw (seed 2) ran on the patched copy's bench while the stall cases were still a
+  run of their own, before they moved into the control run. The draw that sign-off makes ran on the
+  final bench.

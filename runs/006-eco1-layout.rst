@@ -89,3 +89,19 @@ Run in the patched copy on that layout before the whole sign-off:
 The limit on rerouted nets had been set at 300 from the 259 nets that the stage takes the wires off.
 The router also ripped up 61 neighbours, so the frozen check counted 320, and the limit now allows
 about a third more than the stage's own count (350).
+
+Release 1.1 run: commit ``4098e96``
+-----------------------------------
+
+``make eco-signoff SIGNOFF_FLAGS=--record SIGNOFF_FULL_JOBS=6`` in a clean checkout with an empty
+home took 2 h 33 min. It built release 1.0 again (the same DEF as release 1.0), the ECO layout (the
+same DEF as the second run above) and ran the whole sign-off in the patched copy::
+
+    PASS  frozen       7 of 7 items passed, 513 s
+    OPEN  slack        38 of 42 items passed, 2051 s
+    PASS  goals        9 of 9 items passed, 0 s
+    SIGNOFF OPEN xdec_eco1 (not signed off): 27 passed; open: slack; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+The frozen check counted 141 cells added, 0 removed, 0 resized, 0 moved and 320 nets rerouted, and
+slack is open on the transmit window alone at release 1.0's figures. The own checks passed 6 of 6 on
+the sign-off parasitics. ``doc/release.rst`` (Release 1.1) gives every figure.

@@ -22,3 +22,26 @@ xdec,setup_slack_ns,-0.015112
 xdec,synth_cells,89154
 xdec,timed_endpoints,105909
 xdec,wire_length_um,1.00806e+06
+xdec_eco1,bench_cycles,8369
+xdec_eco1,bench_max_req_latency_cycles,11
+xdec_eco1,bench_max_snoop_latency_cycles,7
+xdec_eco1,bench_power_from_ns,3989
+xdec_eco1,bench_power_to_ns,7989
+xdec_eco1,bench_req_latency_cycles,11
+xdec_eco1,bench_req_per_kcycle,1000
+xdec_eco1,bench_snoop_latency_cycles,7
+xdec_eco1,bench_wline_per_kcycle,500
+xdec_eco1,cell_area_um2,17306.9
+xdec_eco1,core_area_um2,55145.2
+xdec_eco1,die_area_um2,57315.9
+xdec_eco1,excepted_endpoints,1442
+xdec_eco1,exceptions,26
+xdec_eco1,hold_slack_ns,-0.001038
+xdec_eco1,max_delays_ns,1
+xdec_eco1,multicycles,-1
+xdec_eco1,period_ns,1
+xdec_eco1,power_mw,112.748
+xdec_eco1,setup_slack_ns,-0.015112
+xdec_eco1,synth_cells,88649
+xdec_eco1,timed_endpoints,105989
+xdec_eco1,wire_length_um,1.01036e+06
