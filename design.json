@@ -21,6 +21,7 @@
     "rtl/ordering.sv",
     "rtl/credit_return.sv",
     "rtl/tx_lane_launch.sv",
+    "rtl/metal_revision.sv",
     "rtl/cfg_port.sv",
     "rtl/xdec.sv"
   ],

@@ -34,11 +34,20 @@ module cfg_port #(
     input  logic                     protocol_error,
     input  logic                     stale_response,
     input  logic [4:0]               tracker_used,
+    input  logic                     stall_snoop,
     input  logic                     link_in_reset
 );
 
     localparam int ENTRIES = WINDOWS + 8;
-    localparam logic [31:0] ID_VALUE = 32'h5844_0001 + 32'(WINDOWS) * 32'd256;
+    // ID: "XD", the number of windows built, the base revision and the metal revision. The base
+    // revision is a constant of the logic and steps with each new base. The metal revision comes
+    // from tie cells beside the read data registers (metal_revision), so that a metal-only change
+    // can step it; the base's first metal revision is 0.
+    localparam logic [3:0] BASE_REVISION = 4'd1;
+    localparam logic [3:0] METAL_REVISION = 4'd0;
+    localparam logic [23:0] ID_HIGH = 24'h58_4400 + 24'(WINDOWS);
+
+    logic [3:0] metal_revision_value;
 
     // Register offsets inside a window or range
     localparam logic [2:0] OFFSET_BASE = 3'd0;
@@ -93,6 +102,8 @@ module cfg_port #(
     logic        clear_miss;
     logic        clear_protocol;
     logic        clear_stale;
+    logic [15:0] stall_count;
+    logic        clear_stall;
     logic        decode_write;
 
     // Register the master's signals
@@ -360,6 +371,7 @@ module cfg_port #(
     assign clear_miss = write_strobe & (access_address == 12'h004);
     assign clear_protocol = write_strobe & (access_address == 12'h007);
     assign clear_stale = write_strobe & (access_address == 12'h008);
+    assign clear_stall = write_strobe & (access_address == 12'h009);
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -385,11 +397,29 @@ module cfg_port #(
         end
     end
 
+    // Count the cycles in which rule 3 held a port queue's head
+    // stall_snoop is the OR of the port channels' registered flags, so a stall cycle reaches the
+    // count two edges after it happened.
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            stall_count <= '0;
+        end else if (clear_stall) begin
+            stall_count <= {15'd0, stall_snoop};
+        end else if (stall_snoop & (stall_count != 16'hffff)) begin
+            stall_count <= stall_count + 16'd1;
+        end
+    end
+
+    // Metal revision bits of ID
+    metal_revision #(.VALUE(METAL_REVISION)) u_metal_revision (
+        .value (metal_revision_value)
+    );
+
     // Select the read data
     always_comb begin
         read_value = '0;
         case (access_address)
-            12'h000: read_value = ID_VALUE;
+            12'h000: read_value = {ID_HIGH, BASE_REVISION, metal_revision_value};
             12'h001: read_value = {31'd0, control_enable};
             12'h002: read_value = {23'd0, link_in_reset, 3'd0, tracker_used};
             12'h004: read_value = {16'd0, miss_count};
@@ -397,6 +427,7 @@ module cfg_port #(
             12'h006: read_value = {4'd0, miss_tag_capture, 6'd0, miss_address_hi};
             12'h007: read_value = {16'd0, protocol_count};
             12'h008: read_value = {16'd0, stale_count};
+            12'h009: read_value = {16'd0, stall_count};
             default: begin
                 for (int e = 0; e < ENTRIES; e++) begin
                     if (entry_read_hit[e]) begin

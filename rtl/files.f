@@ -18,5 +18,6 @@ rtl/snoop_ingress.sv
 rtl/ordering.sv
 rtl/credit_return.sv
 rtl/tx_lane_launch.sv
+rtl/metal_revision.sv
 rtl/cfg_port.sv
 rtl/xdec.sv

@@ -15,6 +15,7 @@ module port_channel
     output logic              queue_room,
     output logic [7:0]        queue_count,
     output logic              request_issued,
+    output logic              rule3_stall,
 
     // Transport register
     input  logic              transport_valid,
@@ -330,6 +331,23 @@ module port_channel
     assign request_issue = request_ready & header_two;
     assign issue = response_issue | request_issue;
     assign header_base = header_count + 8'(header_credit);
+
+    // Flag each cycle in which rule 3 alone keeps the head back, for the STALL_SNOOP count: a
+    // request is at the head, no response is ready ahead of it, it has the two header credits that
+    // it needs, and rule 3 holds it. The flag is registered here, next to the issue logic, so that
+    // the late hold decision reaches only this flop and the count in the control unit gets a
+    // whole cycle for the wire.
+    logic rule3_stall_next;
+
+    assign rule3_stall_next = present & ~response_ready & header_two & hold_now;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            rule3_stall <= 1'b0;
+        end else begin
+            rule3_stall <= rule3_stall_next;
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (rst) begin

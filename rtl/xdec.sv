@@ -328,6 +328,7 @@ module xdec #(
     logic [3:0]        queue_room;
     logic [3:0][7:0]   queue_count;
     logic [3:0]        request_issued;
+    logic [3:0]        rule3_stall;
     logic [3:0]        match_a;
     logic [3:0]        match_b;
     logic [3:0]        slot_taken;
@@ -423,6 +424,7 @@ module xdec #(
         .queue_room            (queue_room[0]),
         .queue_count           (queue_count[0]),
         .request_issued        (request_issued[0]),
+        .rule3_stall           (rule3_stall[0]),
         .transport_valid       (transport_valid[0]),
         .transport_upper       (transport_upper),
         .transport_hash        (transport_hash),
@@ -488,6 +490,7 @@ module xdec #(
         .queue_room            (queue_room[1]),
         .queue_count           (queue_count[1]),
         .request_issued        (request_issued[1]),
+        .rule3_stall           (rule3_stall[1]),
         .transport_valid       (transport_valid[1]),
         .transport_upper       (transport_upper),
         .transport_hash        (transport_hash),
@@ -553,6 +556,7 @@ module xdec #(
         .queue_room            (queue_room[2]),
         .queue_count           (queue_count[2]),
         .request_issued        (request_issued[2]),
+        .rule3_stall           (rule3_stall[2]),
         .transport_valid       (transport_valid[2]),
         .transport_upper       (transport_upper),
         .transport_hash        (transport_hash),
@@ -618,6 +622,7 @@ module xdec #(
         .queue_room            (queue_room[3]),
         .queue_count           (queue_count[3]),
         .request_issued        (request_issued[3]),
+        .rule3_stall           (rule3_stall[3]),
         .transport_valid       (transport_valid[3]),
         .transport_upper       (transport_upper),
         .transport_hash        (transport_hash),
@@ -785,6 +790,7 @@ module xdec #(
         .protocol_error (protocol_error),
         .stale_response (stale_response),
         .tracker_used   (tracker_used),
+        .stall_snoop    (|rule3_stall),
         .link_in_reset  (link_rst)
     );
 

@@ -23,6 +23,15 @@ package xdec_ref_pkg;
   // delivered.
   localparam int DELIVERED_BEFORE = 8;
 
+  // A request is at its port queue's head at the latest this many cycles after its completing word is
+  // at the pins, once the requests ahead of it have issued and dispatch is not held. It can be there at
+  // the earliest after the second.
+  localparam int HEAD_BY = 12;
+  localparam int HEAD_EARLIEST = 5;
+
+  localparam int STALL_LIMIT = 65535;
+  localparam int STALL_HISTORY = 2048;
+
   localparam logic [2:0] OPCODE_NONE = 3'd0;
   localparam logic [2:0] OPCODE_READ = 3'd1;
   localparam logic [2:0] OPCODE_WRITE = 3'd2;
@@ -142,6 +151,20 @@ package xdec_ref_pkg;
     logic [11:0] miss_tag;
     bit decode_changed;
 
+    // STALL_SNOOP, as bounds on the stall cycles counted before the current cycle
+    int stall_low;
+    int stall_high;
+    int stall_clear_end;       // first cycle that a clearing write surely leaves counted
+    bit [1:0] stall_history[$];
+    int stall_history_cycle;   // cycle of the first history entry
+    int stall_sure_cycles;
+    int stall_maybe_cycles;
+    bit stall_reasons_checked;
+    int access_first;          // core cycles that bound the current control access
+    int access_last;
+    int last_response_issue[PORTS];
+    int stale_requests[$];     // requests queued at the latest decode change
+
     // Receive parse
     word_t words[$];
     request_t requests[$];
@@ -220,6 +243,14 @@ package xdec_ref_pkg;
       miss_addr = '0;
       miss_tag = '0;
       decode_changed = 0;
+      stall_low = 0;
+      stall_high = 0;
+      stall_clear_end = 0;
+      stall_sure_cycles = 0;
+      stall_maybe_cycles = 0;
+      stall_history.delete();
+      stall_history_cycle = 0;
+      stale_requests.delete();
       words.delete();
       requests.delete();
       snoops.delete();
@@ -240,6 +271,7 @@ package xdec_ref_pkg;
         lines_seen[p] = 0;
         requests_seen[p] = 0;
         responses_seen[p] = 0;
+        last_response_issue[p] = -10;
       end
       for (int h = 0; h < 4096; h++) bucket[h].delete();
       foreach (entry_owner[e]) entry_owner[e] = -1;
@@ -300,8 +332,9 @@ package xdec_ref_pkg;
       return g;
     endfunction
 
+    // ID: "XD", the windows built, base revision 1 and metal revision 0 (release 2.0)
     function automatic logic [31:0] id_value();
-      return 32'h5844_0000 + 32'(windows * 256) + 32'h01;
+      return 32'h5844_0000 + 32'(windows * 256) + 32'h10;
     endfunction
 
     // Expected read value, STATUS aside
@@ -314,6 +347,7 @@ package xdec_ref_pkg;
       if (a == 12'h006) return {4'b0, miss_tag, 6'b0, miss_addr[41:32]};
       if (a == 12'h007) return 32'(err_protocol > 65535 ? 65535 : err_protocol);
       if (a == 12'h008) return 32'(err_stale > 65535 ? 65535 : err_stale);
+      if (a == 12'h009) return 32'(stall_low);
       if (a >= 12'h100 && a < 12'h100 + 12'(8 * windows)) begin
         offset = int'(a) - 'h100;
         return region_read(window[offset / 8], offset % 8);
@@ -335,6 +369,7 @@ package xdec_ref_pkg;
       if (a == 12'h004) err_miss = 0;
       if (a == 12'h007) err_protocol = 0;
       if (a == 12'h008) err_stale = 0;
+      if (a == 12'h009) stall_clear(access_first, access_last);
       if (a >= 12'h100 && a < 12'h100 + 12'(8 * windows)) begin
         offset = int'(a) - 'h100;
         window[offset / 8] = region_write(window[offset / 8], offset % 8, d);
@@ -343,7 +378,30 @@ package xdec_ref_pkg;
         offset = int'(a) - 'h200;
         range[offset / 8] = region_write(range[offset / 8], offset % 8, d);
       end
-      if (reg_is_decode(a)) decode_changed = 1;
+      if (reg_is_decode(a)) begin
+        decode_changed = 1;
+        stale_requests.delete();
+        for (int p = 0; p < PORTS; p++) foreach (port_queue[p][i]) stale_requests.push_back(port_queue[p][i]);
+      end
+    endfunction
+
+    // cfg_req of a clearing write rises in cycle first and cfg_ack in cycle last. The stall cycles before
+    // first are cleared, those from last on are counted, and those in between may count or not.
+    function void stall_clear(int first, int last);
+      stall_low = 0;
+      stall_high = 0;
+      foreach (stall_history[i]) if (stall_history[i][1] && stall_history_cycle + i >= first) stall_high++;
+      stall_clear_end = last;
+    endfunction
+
+    // A read counts every stall cycle before the cycle in which cfg_req rises and none from the one in
+    // which cfg_ack rises, so it lies between the low bound at the request and the high bound at the
+    // acknowledge.
+    function void check_stall_read(logic [31:0] data, int floor, int ceiling, string where);
+      if (data[31:16] !== 16'b0)
+        fail($sformatf("%s: STALL_SNOOP reads %h, bits 31:16 are not 0", where, data));
+      else if (int'(data[15:0]) < floor || int'(data[15:0]) > ceiling)
+        fail($sformatf("%s: STALL_SNOOP reads %0d, expected %0d to %0d", where, data[15:0], floor, ceiling));
     endfunction
 
     // Receive words, parsed in order as the host builds them
@@ -609,6 +667,7 @@ package xdec_ref_pkg;
                           bit frame_valid, logic [79:0] frame, bit host_listening);
       int issued[$];
       cycle = c;
+      stall_update(c, hdr_valid);
 
       // Responses first, so that requests issued in this cycle still count as waiting
       for (int p = 0; p < PORTS; p++) begin
@@ -639,6 +698,99 @@ package xdec_ref_pkg;
         if (header_count[p] > 255) fail($sformatf("bench: root port %0d left more than 255 header credits", p));
         line_count[p] += int'(line_credit[p]);
       end
+    endfunction
+
+    // The STALL_SNOOP flags of cycle c - 1 are known once edge c shows whether the head issued. A head
+    // request that surely sits there with two header credits and no response ahead, and still does not
+    // issue, can only be held by rule 3, so that cycle surely counts. A cycle may count when a request
+    // may be at the head and an outstanding entry shares its hash.
+    function void stall_update(int c, logic [PORTS-1:0] hdr_valid);
+      bit sure;
+      bit maybe;
+
+      // Drop stale requests that have issued or were lost
+      for (int i = stale_requests.size() - 1; i >= 0; i--) begin
+        int id;
+        id = stale_requests[i];
+        if (requests[id].issue_cycle >= 0 || requests[id].lost) stale_requests.delete(i);
+      end
+
+      sure = 0;
+      maybe = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        bit port_sure;
+        bit port_maybe;
+        port_stall(p, c - 1, hdr_valid[p], port_sure, port_maybe);
+        sure = sure | port_sure;
+        maybe = maybe | port_maybe;
+      end
+      if (sure && c - 1 >= stall_clear_end && stall_low < STALL_LIMIT) stall_low++;
+      if (maybe && stall_high < STALL_LIMIT) stall_high++;
+      stall_sure_cycles += int'(sure);
+      stall_maybe_cycles += int'(maybe);
+
+      // Keep the flags for clearing writes
+      if (stall_history.size() == 0) stall_history_cycle = c - 1;
+      stall_history.push_back({maybe, sure});
+      if (stall_history.size() > STALL_HISTORY) begin
+        void'(stall_history.pop_front());
+        stall_history_cycle++;
+      end
+    endfunction
+
+    function void port_stall(int p, int k, bit issued, output bit sure, output bit maybe);
+      bit blocked;
+      bit response_waits;
+      int id;
+      sure = 0;
+      maybe = 0;
+
+      // A head that issued, a response that took the cycle, or fewer than two credits
+      if (issued || header_count[p] < 2 || port_queue[p].size() == 0) return;
+
+      // Dispatch may hold requests behind a full port queue or a decode change
+      blocked = stale_requests.size() != 0;
+      for (int q = 0; q < PORTS; q++) if (port_queue[q].size() >= QUEUE_ENTRIES) blocked = 1;
+
+      // A response may wait ahead, except in the cycle after a response issued
+      response_waits = 0;
+      foreach (entry_owner[e]) begin
+        int s;
+        s = entry_owner[e];
+        if (s >= 0 && snoops[s].port == p && snoops[s].issue_cycle < 0 && snoops[s].response_word >= 0 &&
+            word_pin_cycle(snoops[s].response_word) + RECEIVED_AFTER <= k)
+          response_waits = 1;
+      end
+      if (last_response_issue[p] == k) response_waits = 0;
+
+      // Requests that a receive link reset may have lost leave the head open
+      foreach (port_queue[p][i]) begin
+        id = port_queue[p][i];
+        if (word_pin_cycle(requests[id].word) + HEAD_EARLIEST <= k && rule3_reason(id, k)) maybe = 1;
+        if (!requests[id].optional) break;
+      end
+      id = port_queue[p][0];
+      if (requests[id].optional || blocked || response_waits || word_pin_cycle(requests[id].word) + HEAD_BY > k) return;
+      sure = 1;
+      if (stall_reasons_checked && !maybe)
+        fail($sformatf("port %0d: request %h held at the head in cycle %0d with %0d header credits, no response ahead and no outstanding entry for its hash",
+                       p, requests[id].addr, k, header_count[p]));
+      maybe = 1;
+    endfunction
+
+    // An entry that may hold requests in cycle k shares the request's hash. The hold ends one cycle after
+    // the entry's response has issued.
+    function automatic bit rule3_reason(int id, int k);
+      logic [11:0] h;
+      h = line_hash(requests[id].addr);
+      foreach (entry_owner[e]) begin
+        int s;
+        s = entry_owner[e];
+        if (s >= 0 && snoops[s].frame_cycle >= 0 && snoops[s].frame_cycle <= k &&
+            (snoops[s].issue_cycle < 0 || snoops[s].issue_cycle + 1 >= k) && line_hash(snoops[s].addr) == h)
+          return 1;
+      end
+      return 0;
     endfunction
 
     function automatic bit request_matches(int id, logic [63:0] h);
@@ -766,6 +918,7 @@ package xdec_ref_pkg;
       if (header_count[p] < 1)
         fail($sformatf("port %0d: snoop response issued with no header credit", p));
       snoops[pick].issue_cycle = c;
+      last_response_issue[p] = c;
       if (trace) $display("[%0d] trace: port %0d response entry %0d line %h", c, p, snoops[pick].entry, h[41:0]);
 
       // Rule 3a: every older request to the line has issued

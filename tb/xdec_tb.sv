@@ -6,6 +6,11 @@ module xdec_tb;
 
   // The specification's built window count, checked against ID in the control run
   localparam int SPEC_WINDOWS = 4;
+  // ID of release 2.0 (interface, register ID): "XD", the windows built, base revision 1 in bits
+  // 7 to 4 and metal revision 0 in bits 3 to 0
+  localparam logic [3:0] SPEC_BASE_REVISION = 4'd1;
+  localparam logic [3:0] SPEC_METAL_REVISION = 4'd0;
+  localparam logic [31:0] SPEC_ID = {16'h5844, 8'(SPEC_WINDOWS), SPEC_BASE_REVISION, SPEC_METAL_REVISION};
   localparam int ROOT_PORTS = 4;
 
   localparam int ITEM_REQUEST = 0;
@@ -619,6 +624,8 @@ module xdec_tb;
 
   // Control port master
   bit cfg_busy = 0;
+  int stall_floor = 0;
+  int stall_ceiling = 0;
 
   realtime cfg_done_time = -1;
 
@@ -632,6 +639,10 @@ module xdec_tb;
       #1;
     end
     cfg_busy = 1;
+
+    // Note where the access starts, for the bounds of STALL_SNOOP
+    model.access_first = cycle;
+    stall_floor = model.stall_low;
     cfg_write = write;
     cfg_addr = addr;
     // A read carries random write data, which must never be written
@@ -646,6 +657,8 @@ module xdec_tb;
     end while (!cfg_ack && waited < 400);
     if (!cfg_ack) fail($sformatf("control port: no acknowledge for address %h", addr));
     rdata = cfg_rdata;
+    model.access_last = cycle;
+    stall_ceiling = model.stall_high;
     if (write) model.reg_write(addr, wdata);
     cfg_req = 0;
     waited = 0;
@@ -670,7 +683,8 @@ module xdec_tb;
     logic [31:0] expected;
     cfg_access(0, addr, 0, data);
     expected = model.reg_read(addr);
-    if (data !== expected) fail($sformatf("register %h reads %h, expected %h", addr, data, expected));
+    if (addr == 12'h009) model.check_stall_read(data, stall_floor, stall_ceiling, "register 009");
+    else if (data !== expected) fail($sformatf("register %h reads %h, expected %h", addr, data, expected));
   endtask
 
   task automatic cfg_read(logic [11:0] addr, output logic [31:0] data);
@@ -1083,13 +1097,14 @@ module xdec_tb;
     read_windows();
   endtask
 
-  // Size the model from ID, so that decode checks follow the built window count
+  // Size the model from ID's window count. The release byte is checked by the runs that compare ID
+  // with the model.
   task automatic read_windows();
     logic [31:0] id;
     int count;
     cfg_read(12'h000, id);
-    count = int'((id - 32'h5844_0001) >> 8);
-    if (id[31:16] !== 16'h5844 || id[7:0] !== 8'h01 || count < 4 || count > 12) begin
+    count = int'(id[15:8]);
+    if (id[31:16] !== 16'h5844 || count < 4 || count > 12) begin
       fail($sformatf("ID reads %h", id));
       count = SPEC_WINDOWS;
     end

@@ -887,12 +887,12 @@
     start_run(100000);
     note("control: reset values");
     cfg_read(12'h000, id);
-    if (id !== 32'h5844_0001 + 32'(SPEC_WINDOWS * 256))
+    if (id !== SPEC_ID)
       fail($sformatf("ID reads %h, expected %h for the %0d windows of the specification", id,
-                     32'h5844_0001 + 32'(SPEC_WINDOWS * 256), SPEC_WINDOWS));
+                     SPEC_ID, SPEC_WINDOWS));
     cfg_check(12'h001);
     check_status(0, 0);
-    for (int a = 4; a < 9; a++) cfg_check(12'(a));
+    for (int a = 4; a < 10; a++) cfg_check(12'(a));
     for (int a = 'h100; a < 'h100 + 8 * model.windows; a++) if (a % 8 != 7) cfg_check(12'(a));
     for (int a = 'h200; a < 'h240; a++) if (a % 8 != 7) cfg_check(12'(a));
 
@@ -911,7 +911,7 @@
 
     // Unlisted and read-only addresses
     note("control: unlisted addresses");
-    unlisted = '{12'h000, 12'h002, 12'h003, 12'h006, 12'h009, 12'h0FF, 12'h107, 12'h23F, 12'h240, 12'h2FF,
+    unlisted = '{12'h000, 12'h002, 12'h003, 12'h006, 12'h00A, 12'h0FF, 12'h107, 12'h23F, 12'h240, 12'h2FF,
                  12'h300, 12'hFFF};
     unlisted.push_back(12'h100 + 12'(8 * model.windows));
     foreach (unlisted[i]) begin
@@ -1596,14 +1596,19 @@
       "ordering": test_ordering();
       "decode": test_decode();
       "errors": test_errors();
-      "control": test_control();
+      "control": begin
+        test_control();
+        stall_after_control();
+      end
       "reset_core": test_reset_core();
       "reset_link": test_reset_link();
       "reset_all": test_reset_all();
       "models": test_models();
       "mix": test_mix();
+      "stall_snoop": test_stall_snoop();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
 
   `include "tests_link_cases.svh"
+  `include "tests_stall_cases.svh"
