@@ -61,7 +61,7 @@ eq_run = cd $$(readlink -f $(1)) && start=$$SECONDS && nice eqcheck --config job
 # placed netlist equal to the RTL, as long as both steps read the same synthesized netlist.
 # A placed netlist left from another synthesis fails the second step within two minutes,
 # where a direct proof of such a pair ended undecided after 15.
-.PHONY: equivalence equivalence-rtl equivalence-layout equivalence-fault
+.PHONY: equivalence equivalence-rtl equivalence-layout equivalence-fault equivalence-spare-fault
 .NOTPARALLEL: equivalence
 equivalence: equivalence-rtl equivalence-layout
 	@if [ -f $(EQ_DIR)/layout/in/golden.v ] && ! cmp -s $(EQ_DIR)/rtl/in/net.v $(EQ_DIR)/layout/in/golden.v; then \
@@ -97,7 +97,9 @@ equivalence-rtl: $(SYNTH_NETLIST)
 # Prove the placed netlist equal to the synthesized one
 # Both are netlists of the same libraries and the layout keeps every register's name, so
 # registers pair one to one and the layout's buffers, resized cells and inverter pairs are
-# compared cone by cone. A placed netlist from another synthesis fails here.
+# compared cone by cone. A placed netlist from another synthesis fails here. The spare flops
+# have no partner, so the free spares come out of the placed netlist first, and a spare that
+# logic uses stops the step.
 equivalence-layout: $(EQ_NETLIST) $(SYNTH_NETLIST)
 	@rm -rf $(EQ_DIR)/layout && mkdir -p $(EQ_DIR)/layout/in
 	@if [ "$$(readlink -f $(EQ_NETLIST))" = "$$(readlink -f $(SYNTH_NETLIST))" ]; then \
@@ -105,7 +107,8 @@ equivalence-layout: $(EQ_NETLIST) $(SYNTH_NETLIST)
 	fi; \
 	echo "eqcheck: golden $(SYNTH_NETLIST), candidate $(EQ_NETLIST), both without $(EQ_REMOVED_PORTS)"; \
 	python3 tools/eqcheck/strip_ports.py xdec $(EQ_REMOVED_PORTS) < $(SYNTH_NETLIST) > $(EQ_DIR)/layout/in/golden.v && \
-	python3 tools/eqcheck/strip_ports.py xdec $(EQ_REMOVED_PORTS) < $(EQ_NETLIST) > $(EQ_DIR)/layout/in/net.v && \
+	python3 tools/eqcheck/strip_ports.py xdec $(EQ_REMOVED_PORTS) < $(EQ_NETLIST) \
+	    | python3 tools/eqcheck/strip_spares.py > $(EQ_DIR)/layout/in/net.v && \
 	$(call eq_job,netlist.yaml.in,$(EQ_DIR)/layout,$(EQ_LAYOUT_WALL_S)) && \
 	echo "eqcheck: synthesized against placed netlist, at most $(EQ_LAYOUT_WALL_S) s on $(EQ_THREADS) threads" && \
 	$(call eq_run,$(EQ_DIR)/layout,synthesis against layout); exit $$status
@@ -115,8 +118,21 @@ equivalence-layout: $(EQ_NETLIST) $(SYNTH_NETLIST)
 equivalence-fault: $(EQ_NETLIST) $(SYNTH_NETLIST)
 	@rm -rf $(EQ_DIR)/fault && mkdir -p $(EQ_DIR)/fault/in
 	@python3 tools/eqcheck/strip_ports.py xdec $(EQ_REMOVED_PORTS) < $(SYNTH_NETLIST) > $(EQ_DIR)/fault/in/golden.v
-	@python3 tools/eqcheck/strip_ports.py xdec $(EQ_REMOVED_PORTS) < $(EQ_NETLIST) \
+	@python3 tools/eqcheck/strip_ports.py xdec $(EQ_REMOVED_PORTS) < $(EQ_NETLIST) | python3 tools/eqcheck/strip_spares.py \
 	    | python3 tools/eqcheck/swap_gate.py $(EQ_FAULT_CELL) $(EQ_FAULT_SWAP) > $(EQ_DIR)/fault/in/net.v
 	@$(call eq_job,netlist.yaml.in,$(EQ_DIR)/fault,$(EQ_LAYOUT_WALL_S))
 	@echo "eqcheck: synthesized against a placed netlist with one swapped gate, exit 1 expected"
 	@$(call eq_run,$(EQ_DIR)/fault,swapped gate); test $$status -eq 1
+
+# Show that the spares step refuses a spare in use
+# A copy of the placed netlist has one spare gate's output on a register's data input, which
+# the step must refuse rather than strip.
+EQ_SPARE_FAULT_GATE := spare_00_nand2_0
+equivalence-spare-fault: $(EQ_NETLIST)
+	@mkdir -p $(EQ_DIR)/spare-fault
+	@python3 tools/eqcheck/use_spare.py $(EQ_SPARE_FAULT_GATE) < $(EQ_NETLIST) > $(EQ_DIR)/spare-fault/net.v
+	@echo "eqcheck: spares step on a netlist that uses $(EQ_SPARE_FAULT_GATE), failure expected"
+	@if python3 tools/eqcheck/strip_spares.py < $(EQ_DIR)/spare-fault/net.v > /dev/null; then \
+	    echo "eqcheck: the spares step took out a spare in use"; exit 1; \
+	fi
+	@echo "eqcheck: the spares step refused the spare in use"
