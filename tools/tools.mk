@@ -125,14 +125,22 @@ equivalence-fault: $(EQ_NETLIST) $(SYNTH_NETLIST)
 	@$(call eq_run,$(EQ_DIR)/fault,swapped gate); test $$status -eq 1
 
 # Show that the spares step refuses a spare in use
-# A copy of the placed netlist has one spare gate's output on a register's data input, which
-# the step must refuse rather than strip.
-EQ_SPARE_FAULT_GATE := spare_00_nand2_0
+# The step must first pass on the placed netlist as it is. Then one copy has a spare gate's
+# output on a register's data input, and another a spare flop's data input on a register's
+# data net, and the step must stop on each with a line that names that spare.
+EQ_SPARE_FAULTS := spare_00_nand2_0 spare_00_flop_0
 equivalence-spare-fault: $(EQ_NETLIST)
 	@mkdir -p $(EQ_DIR)/spare-fault
-	@python3 tools/eqcheck/use_spare.py $(EQ_SPARE_FAULT_GATE) < $(EQ_NETLIST) > $(EQ_DIR)/spare-fault/net.v
-	@echo "eqcheck: spares step on a netlist that uses $(EQ_SPARE_FAULT_GATE), failure expected"
-	@if python3 tools/eqcheck/strip_spares.py < $(EQ_DIR)/spare-fault/net.v > /dev/null; then \
-	    echo "eqcheck: the spares step took out a spare in use"; exit 1; \
-	fi
-	@echo "eqcheck: the spares step refused the spare in use"
+	@python3 tools/eqcheck/strip_spares.py < $(EQ_NETLIST) > $(EQ_DIR)/spare-fault/clean.v \
+	    || { echo "eqcheck: the spares step fails on $(EQ_NETLIST) as it is"; exit 1; }
+	@for spare in $(EQ_SPARE_FAULTS); do \
+	    python3 tools/eqcheck/use_spare.py $$spare < $(EQ_NETLIST) > $(EQ_DIR)/spare-fault/$$spare.v || exit 1; \
+	    echo "eqcheck: spares step on a netlist that uses $$spare, failure expected"; \
+	    if python3 tools/eqcheck/strip_spares.py < $(EQ_DIR)/spare-fault/$$spare.v > /dev/null 2> $(EQ_DIR)/spare-fault/$$spare.log; then \
+	        echo "eqcheck: the spares step took out $$spare in use"; exit 1; \
+	    fi; \
+	    grep -q "^strip_spares: $$spare .*in use" $(EQ_DIR)/spare-fault/$$spare.log \
+	        || { echo "eqcheck: the spares step failed without naming $$spare:"; cat $(EQ_DIR)/spare-fault/$$spare.log; exit 1; }; \
+	    sed 's/^/    /' $(EQ_DIR)/spare-fault/$$spare.log; \
+	done
+	@echo "eqcheck: the spares step refused every spare in use"

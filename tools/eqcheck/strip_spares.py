@@ -6,13 +6,15 @@ import sys
 # The spare flops have no partner in the synthesized netlist, so a proof that pairs registers
 # by name must not see them. A spare is taken out only while it is free: a gate whose output
 # drives nothing, a flop whose data input is on its cluster's tie net and whose output drives
-# only scan inputs. Each spare flop is bridged in its scan chain, so the next stage's scan
-# input reads what the spare's scan input read. A spare that logic uses stops the run.
+# only scan inputs, also through the hold buffers of the scan path. Each spare flop is bridged
+# in its scan chain, so the stage after it, or its first hold buffer, reads what the spare's
+# scan input read. A spare that logic uses stops the run.
 
 SPARE = re.compile(r"spare_\d+_")
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\?\S+)\s*\((.*?)\);", re.M | re.S)
 PIN = re.compile(r"\.(\w+)\s*\(\s*(\\?[^\s()]*(?:\[\d+\])?)\s*\)")
 OUTPUTS = {"Y", "QN", "Q", "L", "H", "CON", "SN"}
+BUFFER = re.compile(r"(BUF|HB)\w*x")
 
 
 def fail(message):
@@ -37,6 +39,21 @@ for _, _, cell, name, pins in instances:
         if net and pin not in OUTPUTS:
             loads.setdefault(net, []).append((name, cell, pin))
 
+# Follow a net through the hold buffers of a scan path to its real loads
+buffers = {name: pins for _, _, cell, name, pins in instances
+           if BUFFER.match(cell) and not SPARE.match(name) and set(pins) == {"A", "Y"}}
+
+
+def scan_loads(net):
+    found = []
+    for load in loads.get(net, []):
+        if load[0] in buffers and load[2] == "A":
+            found += scan_loads(buffers[load[0]]["Y"])
+        else:
+            found.append(load)
+    return found
+
+
 spares = [item for item in instances if SPARE.match(item[3])]
 if not spares:
     fail("no spare cells in the netlist")
@@ -45,14 +62,14 @@ bridges = {}
 counts = {"gates": 0, "ties": 0, "flops": 0}
 for _, _, cell, name, pins in spares:
     cluster = SPARE.match(name).group(0)
-    tie_net = cluster + "tie"
-    if name.endswith("_tie"):
+    tie_net = cluster + "low"
+    if name.endswith(("_tielo", "_tiehi")):
         counts["ties"] += 1
         continue
     if cell.startswith("SDF"):
         if pins.get("D") != tie_net:
             fail(f"{name} has its data input on {pins.get('D')}, not {tie_net}, so it is in use")
-        for load_name, load_cell, load_pin in loads.get(pins.get("QN", ""), []):
+        for load_name, load_cell, load_pin in scan_loads(pins.get("QN", "")):
             if load_pin != "SI" and not load_name.startswith("scan_out_gate_"):
                 fail(f"{name} drives {load_name}/{load_pin}, so it is in use")
         if pins.get("QN"):
