@@ -23,7 +23,8 @@ endef
 $(eval $(call stage_sum,1_floorplan,$(FLOW_COMMON) flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl $(SDC),$(NETLIST)))
 $(eval $(call stage_sum,2_scan_swap,$(FLOW_COMMON) flow/scan_swap.tcl $(SDC),$(PNR_DIR)/1_floorplan.def))
 $(eval $(call stage_sum,3_1_global,$(FLOW_COMMON) flow/place.tcl $(SDC),$(PNR_DIR)/2_scan_swap.def))
-$(eval $(call stage_sum,3_2_stitch,$(FLOW_COMMON) flow/scan_stitch.tcl $(SDC),$(PNR_DIR)/3_1_global.def))
+$(eval $(call stage_sum,3_1_spares,$(FLOW_COMMON) flow/spares.tcl $(SDC),$(PNR_DIR)/3_1_global.def))
+$(eval $(call stage_sum,3_2_stitch,$(FLOW_COMMON) flow/scan_stitch.tcl $(SDC),$(PNR_DIR)/3_1_spares.def))
 $(eval $(call stage_sum,3_place,$(FLOW_COMMON) flow/detail_place.tcl $(SDC),$(PNR_DIR)/3_2_stitch.def))
 $(eval $(call stage_sum,3_report,$(FLOW_COMMON) flow/report_place.tcl $(SDC),$(PNR_DIR)/3_place.def))
 $(eval $(call stage_sum,3_transmit,$(FLOW_COMMON) flow/transmit_trial.tcl $(SDC),$(PNR_DIR)/3_place.def))
@@ -48,6 +49,9 @@ $(PNR_DIR)/2_scan_swap.def: $(PNR_DIR)/2_scan_swap.sum
 
 $(PNR_DIR)/3_1_global.def: $(PNR_DIR)/3_1_global.sum
 	$(call layout_stage,place,3_1_global)
+
+$(PNR_DIR)/3_1_spares.def: $(PNR_DIR)/3_1_spares.sum
+	$(call layout_stage,spares,3_1_spares)
 
 $(PNR_DIR)/3_2_stitch.def: $(PNR_DIR)/3_2_stitch.sum
 	$(call layout_stage,scan_stitch,3_2_stitch)

@@ -1,6 +1,6 @@
 # Scan chain stitching by location
 source flow/settings.tcl
-set load_from 3_1_global
+set load_from 3_1_spares
 source flow/load.tcl
 
 set db [ord::get_db]

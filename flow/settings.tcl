@@ -114,6 +114,35 @@ set transmit_side_buffer BUFx2_ASAP7_75t_SL
 set place_setup_margin 0.0
 set place_slew_margin 20
 
+# Spare cells
+# Clusters stand on a grid over the standard-cell area, none within reach of a fenced unit (the
+# transmit stage and the receive capture rows, with their clock branches). Each holds the kinds
+# that ECO 1 took after mapping, a low tie for all their inputs and a high tie. The flops are scan
+# flops of the core clock, so that a register added in metal needs no new branch or chain.
+set spare_pitch 30.0
+set spare_fence_reach 12.0
+set spare_macro_reach 3.0
+set spare_min_distance 12.0
+set spare_tie TIELOx1_ASAP7_75t_L
+set spare_tie_high TIEHIx1_ASAP7_75t_L
+set spare_flop SDFHx1_ASAP7_75t_L
+set spare_kinds {
+  inv INVx1_ASAP7_75t_L 4
+  buf BUFx4f_ASAP7_75t_L 1
+  nand2 NAND2x1_ASAP7_75t_L 2
+  nor2 NOR2x1_ASAP7_75t_L 2
+  aoi221 AOI221x1_ASAP7_75t_L 1
+  ao33 AO33x2_ASAP7_75t_L 1
+  oa211 OA211x2_ASAP7_75t_L 2
+  oa33 OA33x2_ASAP7_75t_L 1
+  and5 AND5x1_ASAP7_75t_L 1
+  or5 OR5x1_ASAP7_75t_L 1
+  xor2 XOR2x1_ASAP7_75t_L 1
+  xnor2 XNOR2x1_ASAP7_75t_L 1
+}
+set spare_flop_count 2
+set spare_cluster_width 4.0
+
 # Transmit trial
 set clock_trunk_buffer BUFx24_ASAP7_75t_R
 
