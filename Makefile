@@ -15,8 +15,8 @@ include tools/tools.mk
 -include formal/formal.mk
 -include tools/checks.mk
 -include scripts/checks.mk
--include eco/eco.mk
--include tools/eco.mk
+-include scripts/spares.mk
+-include release.mk
 
 SIGNOFF_CONFIG := signoff/xdec.toml
 SIGNOFF_OUT ?= build/signoff-make
@@ -57,7 +57,7 @@ signoff: synth
 
 # Continuous integration
 # Steps run in order and the first failure ends the run.
-CI_STEPS := formal synth bench eco-bench place check-floorplan early eqcheck
+CI_STEPS := formal synth bench place check-floorplan early eqcheck
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

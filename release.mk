@@ -1,0 +1,42 @@
+# Earlier releases, rebuilt from the commits of their release runs
+#
+# Each target extracts the commit of a release run into a folder of its own under build/ and runs
+# that commit's own make targets there, so that no file of the head enters the rebuilt release.
+# The rebuilt release 1.0 layout is compared with the DEF sum that its release run recorded.
+
+.PHONY: release-1.0 release-1.1
+
+RELEASE_DIR ?= build/releases
+RELEASE_1_0_COMMIT := 322603652ede9e76e1e22211b36787b34f7ddd54
+RELEASE_1_0_DEF_SHA256 := e3a728ac868ff444b3e43cd6ec9c1eb0b833e22637d1b37f6d5418236f084252
+RELEASE_1_1_COMMIT := 4098e967ad61e9d48fdc4c4ac5a741efc77a953f
+RELEASE_1_1_DEF_SHA256 := 0d84e551ad4c8d4e12879687ad90b443dc048b62ca66008b249de77997dcad29
+
+# Extract a commit into a folder: $(1) folder, $(2) commit
+define release_extract
+	@git cat-file -e $(2)^{commit} || { echo "release: commit $(2) is not in this clone (a shallow clone lacks it)"; exit 1; }
+	@rm -rf $(1) && mkdir -p $(1)
+	@git archive $(2) | tar -x -C $(1)
+	@echo "release: $(1) holds commit $(2)"
+endef
+
+# Compare a DEF with its recorded sum: $(1) DEF, $(2) sum
+define release_compare
+	@test -s $(1) || { echo "release: $(1) was not built"; exit 1; }
+	@sum=$$(sha256sum $(1) | cut -d' ' -f1); \
+	if [ "$$sum" = "$(2)" ]; then echo "release: $(1) equals the recorded layout ($$sum)"; \
+	else echo "release: $(1) differs from the recorded layout: $$sum, recorded $(2)"; exit 1; fi
+endef
+
+# Release 1.0: synthesis and layout to GDS from its own commit
+release-1.0:
+	$(call release_extract,$(RELEASE_DIR)/1.0,$(RELEASE_1_0_COMMIT))
+	@$(MAKE) --no-print-directory -C $(RELEASE_DIR)/1.0 layout
+	$(call release_compare,$(RELEASE_DIR)/1.0/build/pnr/6_final.def,$(RELEASE_1_0_DEF_SHA256))
+
+# Release 1.1: release 1.0's layout and the ECO 1 stage, both from release 1.1's own commit
+release-1.1:
+	$(call release_extract,$(RELEASE_DIR)/1.1,$(RELEASE_1_1_COMMIT))
+	@$(MAKE) --no-print-directory -C $(RELEASE_DIR)/1.1 eco
+	$(call release_compare,$(RELEASE_DIR)/1.1/build/pnr/6_final.def,$(RELEASE_1_0_DEF_SHA256))
+	$(call release_compare,$(RELEASE_DIR)/1.1/build/eco1/build/pnr-eco/6_final.def,$(RELEASE_1_1_DEF_SHA256))
