@@ -151,7 +151,7 @@ layer-check:
 	$(call require_verdict,layer check,$(LAYER_DIR)/layers.log)
 
 # Every project check on the final layout, for the sign-off
-OWN_CHECKS := scan-sim xcheck lane-report clock-check slvt-check layer-check
+OWN_CHECKS := scan-sim xcheck lane-report clock-check slvt-check layer-check spare-report
 FINAL_LAYOUT ?= $(PNR_DIR)/6_final
 own-checks:
 	@passed=0; failed=0; \
