@@ -40,3 +40,20 @@ release-1.1:
 	@$(MAKE) --no-print-directory -C $(RELEASE_DIR)/1.1 eco
 	$(call release_compare,$(RELEASE_DIR)/1.1/build/pnr/6_final.def,$(RELEASE_1_0_DEF_SHA256))
 	$(call release_compare,$(RELEASE_DIR)/1.1/build/eco1/build/pnr-eco/6_final.def,$(RELEASE_1_1_DEF_SHA256))
+
+# Views of this release beside an earlier release's
+# The abstracts must be equal but for their comment lines, and the timing models are compared at
+# every port and corner through the model figure files that each release's views step writes.
+# The earlier views are those of the release 1.1 rebuild unless HANDOFF_BASE_DIR names others.
+.PHONY: handoff-diff
+HANDOFF_BASE_DIR ?= $(RELEASE_DIR)/1.1/build/eco1/build/handoff-eco
+HANDOFF_DIFF_TOLERANCE ?= 3
+handoff-diff:
+	@test -s $(HANDOFF_BASE_DIR)/xdec.lef || { echo "FAIL views: no earlier abstract in $(HANDOFF_BASE_DIR)"; exit 1; }
+	@for corner in $(HANDOFF_CORNERS); do $(MAKE) --no-print-directory $(HANDOFF_DIR)/compare_model_$$corner.tsv || exit 1; done
+	@if diff <(grep -v '^#' $(HANDOFF_BASE_DIR)/xdec.lef) <(grep -v '^#' $(HANDOFF_DIR)/xdec.lef) > $(HANDOFF_DIR)/lef.diff; then \
+	    echo "PASS views: the abstract equals $(HANDOFF_BASE_DIR)/xdec.lef but for its comment lines, $$(grep -c . $(HANDOFF_DIR)/xdec.lef) lines"; \
+	else \
+	    head -20 $(HANDOFF_DIR)/lef.diff; echo "FAIL views: the abstracts differ"; exit 1; fi
+	@tclsh flow/handoff_compare_table.tcl $(HANDOFF_DIFF_TOLERANCE) $(HANDOFF_DIR)/compare_releases.tsv - \
+	    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BASE_DIR)/compare_model_$(corner).tsv $(HANDOFF_DIR)/compare_model_$(corner).tsv)

@@ -518,8 +518,8 @@ listed read 0.
    * - 0x000
      - ``ID``
      - RO
-     - 0x5844_0000 + ``WINDOWS`` x 256 + 0x02 (0x5844_0402 with the 4 windows built) from release
-       1.1; release 1.0 reads 0x01 in the low byte (0x5844_0401)
+     - [31:16] 0x5844 ("XD"), [15:8] ``WINDOWS``, [7:4] base revision, [3:0] metal revision,
+       described below (0x5844_0410 with the 4 windows built)
    * - 0x001
      - ``CONTROL``
      - RW
@@ -618,7 +618,34 @@ that a clearing write cut by that reset may have taken effect.
 
 Release 1.1 changes two registers and nothing else at the ports: ``STALL_SNOOP`` is new at 0x009, where
 release 1.0 has no register, and ``ID`` reads 0x02 in its low byte, so that software can tell the two
-releases apart.
+releases apart. Release 2.0 has the registers of release 1.1 and changes only the value of ``ID``.
+
+``ID`` tells you which slice and which release you are talking to. Bits 31:16 read 0x5844 ("XD") and
+bits 15:8 the number of windows built. Bits 7:4 are the base revision, which steps with each new base,
+a release built again on all layers. Bits 3:0 are the metal revision, which starts at 0 in each base
+and steps with each change made in the metal layers alone. Release 2.0 is base revision 1 and metal
+revision 0, so it reads 0x5844_0410, and a metal-only change of it would read 0x5844_0411.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 24 56
+
+   * - release
+     - ``ID`` (4 windows)
+     - low byte
+   * - 1.0
+     - 0x5844_0401
+     - release number 0x01
+   * - 1.1
+     - 0x5844_0402
+     - release number 0x02
+   * - 2.0
+     - 0x5844_0410
+     - base revision 1, metal revision 0
+
+Releases 1.0 and 1.1 came before the two fields, and their low byte is a plain release number. Read a
+low byte of 0x01 or 0x02 as one of those releases and never as base revision 0, which no release
+has.
 
 Decode
 ~~~~~~

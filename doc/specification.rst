@@ -95,11 +95,11 @@ Units and pipeline
    * - wrappers
      -
      - ``clock_gate`` (ICG), ``clock_mux`` (test clock), ``sync_2ff``, ``reset_sync``, ``rq_queue_ram``,
-       ``wd_ram``
+       ``wd_ram``, ``metal_revision`` (tie cells of the ``ID`` metal revision)
      -
 
-Every SRAM, clock gate and synchronizer sits behind its wrapper, and kit cells are instantiated only
-inside the wrappers.
+Every SRAM, clock gate, synchronizer and revision tie sits behind its wrapper, and kit cells are
+instantiated only inside the wrappers.
 
 Receive word
 ------------
@@ -935,7 +935,8 @@ commit message states it. The frozen outline is a die of 336.42 x 170.37 um (57,
 placed design held 116,100 cells at 57.0% utilization. The floorplan keeps that outline for every
 later netlist.
 
-The RTL changed three times after the freeze, each for a reason in the design review table:
+The RTL changed three times after the freeze up to release 1.0, each for a reason in the design review
+table:
 
 .. list-table::
    :header-rows: 1
@@ -952,16 +953,18 @@ The RTL changed three times after the freeze, each for a reason in the design re
      - finding 32 of the independent review of the transmit stage
 
 With them the scan netlist fills 52.9% of the frozen core, inside the floorplan check's band of one
-point around the 52% target.
+point around the 52% target. Release 2.0 changes the RTL again as a new base (section Release 2.0).
 
 
 ECO 1 (release 1.1)
 -------------------
 
 Release 1.1 adds the ``STALL_SNOOP`` count at 0x009 and raises the ``ID`` low byte to 0x02, as the
-interface describes. Release 1.0 stays as it is, and the change is made on its routed database. The
-RTL and testbench change is kept as a patch in ``eco/`` that the build applies to a copy of the
-project, so the frozen RTL keeps building release 1.0.
+interface describes. Release 1.0 stays as it is, and the change was made on its routed database. The
+RTL and testbench change was kept as a patch that the build applied to a copy of the project, so that
+the frozen RTL kept building release 1.0. Since release 2.0 the sources hold the change, and release
+1.1, with its patch and ECO stage, is rebuilt from the commit of its own release run, as release 1.0
+is from its own.
 
 Each port channel registers a stall flag next to its issue logic. The flag is set for a cycle in
 which a request is at the head, no response is ready, the header count allows a request (the same
@@ -985,3 +988,161 @@ issue registers, 16 counter flops and the count logic next to the control unit's
 changes the read data registers' next state for 0x009 and for the two ``ID`` bits. The new flops are
 scan flops on the ``core_clk`` tree's existing leaves, inserted into scan chains next to them. The
 equivalence check proves the ECO netlist against the resynthesized patched RTL.
+
+
+Release 2.0
+-----------
+
+Release 2.0 is the next base, laid out again on all layers by the same flow. It keeps the function of
+release 1.1 and the outline, ports, pin places and order, supply straps and obstructions of release
+1.0, so its abstract is release 1.0's. It adds what the change after it needs to be made in the metal
+layers alone: a revision in ``ID`` that a change of wiring can step, and spare cells over the
+standard-cell area. ``make signoff`` builds release 2.0.
+
+RTL changes
+~~~~~~~~~~~
+
+Against release 1.0 the RTL changes in these points and no others.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - change
+     - reason
+   * - ``STALL_SNOOP`` at 0x009, with the registered stall flag in each ``port_channel`` and the
+       saturating count in ``cfg_port``, as the RTL patch of ECO 1 has them (section ECO 1)
+     - Release 1.1's change, taken into the base so that the sources build it and no patch is applied
+       to a copy. The flag is taken from the hold term itself, where the ECO had to rebuild it from the
+       next state of ``request_issued``. The testbench runs the ECO 1 cases in its control run.
+   * - ``ID`` in four fields, with the low byte split into a base and a metal revision (0x5844_0410)
+     - Software must be able to tell a new base from a metal-only change of it (section Revisions).
+   * - ``metal_revision`` in ``cfg_port``, which drives the four metal revision bits from kept tie
+       cells
+     - A metal-only change must be able to step the revision without a base-layer cell.
+
+Revisions
+~~~~~~~~~
+
+The interface document gives the fields of ``ID`` (section Register map). The base revision (bits 7
+to 4) is a constant of the logic. It steps only with a new base, which is laid out again on all
+layers, so a constant that synthesis folds into the read logic costs nothing there. The metal
+revision (bits 3 to 0) must step in a change that leaves every base layer as it is. Releases 1.0 and
+1.1 had the whole low byte as a constant of the logic. Synthesis folded it into the read data
+registers' next state, so ECO 1 had to change base-layer cells to raise it from 0x01 to 0x02.
+
+Each metal revision bit therefore comes from a tie cell of its value (``TIELOx1`` for 0), with a tie
+cell of the other value beside it whose output is open. Both are kit cells instantiated under keep in
+``metal_revision``, so synthesis keeps them and reads the driving one as an input of the read data
+logic. It never folds the constant in, which would leave no net to move. The spare stage places each
+pair just east of the control unit's read data register of that bit (``u_cfg.rdata_core[b]``), the
+driving tie first, firm so that no repair moves it, and keeps both cells and the driven net from every
+repair. A metal-only change steps a bit by moving the driven pins from one tie to the other, 0.16 um
+apart. The coverage report checks each pair on the final layout and gives the wire to the farthest
+driven pin. Each base thus allows 15 metal-only changes.
+
+Spare cells
+~~~~~~~~~~~
+
+The spare cells are added after global placement in a stage of their own (``3_1_spares``), before the
+scan stitch. Clusters stand on a 30 um grid over the standard-cell area, in the south band, in the
+port channels beside the SRAM columns and in the north band. A grid point that falls on a macro moves
+sideways into the nearer channel. A point within 12 um of a fence or of another cluster is dropped.
+The fences hold the transmit stage and the receive capture rows, whose clock branches start inside
+them, and the 12 um reach keeps the spares off those branches too. These units are matched lane by
+lane and kept out of every repair, so a spare must neither take their room nor, once used, load their
+clock. This leaves 51 clusters, each of which holds the cells below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 16 38
+
+   * - cell
+     - a cluster
+     - in all
+     - stands in for
+   * - ``TIELOx1`` (``spare_NN_tielo``)
+     - 1
+     - 51
+     - nothing (drives the cluster's low net ``spare_NN_low``)
+   * - ``TIEHIx1`` (``spare_NN_tiehi``)
+     - 1
+     - 51
+     - nothing (its net ``spare_NN_high`` is the 1 for a later change)
+   * - ``INVx1``
+     - 4
+     - 204
+     - INV
+   * - ``BUFx4f``
+     - 1
+     - 51
+     - BUFx4f
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - 204
+     - NAND2, NOR2, and AND2, OR2 with an inverter
+   * - ``AOI221x1``
+     - 1
+     - 51
+     - AO221 and AO21 with an inverter
+   * - ``AO33x2``
+     - 1
+     - 51
+     - AND2, AND3, AO21, AO32, AO33, OR2
+   * - ``OA211x2``
+     - 2
+     - 102
+     - AND2, AND3, OA211, OR2
+   * - ``OA33x2``
+     - 1
+     - 51
+     - AND2, OA33, OR2, OR3
+   * - ``AND5x1``, ``OR5x1``
+     - 1 each
+     - 102
+     - AND2 to AND5, OR2 to OR5
+   * - ``XOR2x1``, ``XNOR2x1``
+     - 1 each
+     - 102
+     - XOR2, XNOR2
+   * - ``SDFHx1``
+     - 2
+     - 102
+     - a rising-edge ``core_clk`` register
+
+The mix is sized from ECO 1, which took 141 cells after mapping (117 of logic, 4 buffers and 20
+flops), all of the kinds in the last column but XOR2 and XNOR2. Each kind is carried in the inverting
+or wider form that can stand in for the others with some inputs tied. Inverters were the most common
+of ECO 1's cells, so a cluster has four, and one cell in ten is a flop where ECO 1 had one in seven.
+XOR2 and XNOR2 are added because ECO 1's kinds need several gates for either. In all there are 1,020
+spare cells (918 gates and 102 flops) and 102 ties, 141.3 um2 of cell area and about 1% of the placed
+cells, seven times ECO 1's count. A cell stands in when its function, with each of the ECO cell's
+inputs on one of its inputs and the others on the low or high net, equals the ECO cell's function, or
+its complement together with a spare inverter. The coverage script derives this from the Liberty
+functions. The coverage report in ``spares/`` gives, for each of ECO 1's cells as placed in
+release 1.1, the distance to the nearest free spare that can stand in for it.
+
+The high tie's net has no load. The pins are connected as follows:
+
+* gates: every input on the cluster's low net and the output open, so a gate holds one state and
+  draws only leakage
+* flops: D on the low net, scan enable on ``scan_en`` and the clock on the core clock root net, so
+  that the tree builder puts each flop on a leaf of the ``core_clk`` tree as one more sink, and the
+  scan stitch joins its scan input and output into a ``core_clk`` rising-edge chain like any other
+  flop
+
+A register added in metal thus needs no new clock branch and no new chain. The gates, the ties and
+the tie nets are kept from every repair, which would otherwise remove a gate that drives nothing or
+change its size. The flops are not kept, because the tree builder and the stitch cannot connect a pin
+of a kept cell, and the layout would stop at clock tree synthesis. Their size and threshold may
+therefore change in repair, and the coverage report reads the final layout.
+
+The equivalence step that pairs registers by name, from the synthesized netlist to the placed one,
+finds no partner for a spare flop. It therefore takes the free spares out of the placed netlist first
+and bridges each spare flop in its scan chain, so that the next scan input reads what the spare's
+read. It refuses a spare that logic uses, so a change that puts spares to work must pair them itself.
+
+Starting utilization is still measured on the scan netlist without the spares, because the floorplan
+check reads the layout from before the spare stage. The floorplan stage of the release 2.0 sources
+gives 52.7% at the frozen outline (target 52%). The spares add 141.3 um2, 0.26% of the 55,145 um2
+core.
