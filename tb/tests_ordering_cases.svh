@@ -56,7 +56,9 @@
     ordering_snoop_counts();
     ordering_transport_recheck();
     ordering_response_full_port();
+    ordering_response_past_full_port();
     ordering_writeback_entries();
+    ordering_entries_every_port();
     ordering_writeback_dispatch_entries();
     ordering_alias_writeback();
   endtask
@@ -302,6 +304,40 @@
     end
   endtask
 
+  // Each port in turn holds its reserved credit with its queue and the dispatch queue full of its
+  // reads. A response of that port for a line that no request uses must issue on the reserved credit
+  // ahead of all of them, so it must not wait on the queued requests of its own or any other port.
+  task automatic ordering_response_past_full_port();
+    for (int q = 0; q < ROOT_PORTS; q++) begin
+      int s;
+      host_item_t answer;
+      note($sformatf("ordering: response past port %0d and dispatch full", q));
+      wait_drained("before a full port", 1500);
+      hold_reserve(q);
+      for (int i = 0; i < QUEUE_ENTRIES + DISPATCH_ENTRIES; i++) send_read(line_for_port(q));
+      wait_stable_credits(60);
+      if (host_header_credits != 0 || model.port_queue[q].size() != QUEUE_ENTRIES + DISPATCH_ENTRIES)
+        fail($sformatf("bench: port %0d expects %0d requests with %0d host credits, not full", q,
+                       model.port_queue[q].size(), host_header_credits));
+      host_answer = 0;
+      snoop_framed(q, fresh_line(q), s, 100);
+      host_answer = 1;
+      if (framed(s)) begin
+        answer = take_answer(s);
+        host_todo.push_back(answer);
+        wait_host_idle(100);
+        wait_cycles(40);
+        if (model.snoops[s].issue_cycle < 0)
+          fail($sformatf("full port %0d: a response with no request to its line did not issue on the reserved credit", q));
+      end
+      header_percent[q] = 100;
+      header_cap[q] = 64;
+      wait_drained("full port", 1500);
+      header_percent[q] = 70;
+      header_cap[q] = 16;
+    end
+  endtask
+
   // Write-backs against the response of their snoop, each held in turn by rule 3 and by credits,
   // with one more tracker entry kept outstanding each round so that the rounds go through every
   // entry. Then the response in the write-back's header word, where the write-back comes after it.
@@ -328,6 +364,79 @@
     wait_drained("write-back rounds", 1000);
     for (int k = 0; k < 4; k++) writeback_in_header_word(k, k % 2 == 0);
     ports_credit(70, 16, 70, 16);
+  endtask
+
+  // Two reads of a snooped line at each port, with the snoop in every tracker entry in turn. Entries
+  // below the round's own are kept outstanding by snoops whose answers wait until the port is done.
+  task automatic ordering_entries_every_port();
+    int used[ROOT_PORTS][TRACKER_ENTRIES];
+    int e;
+    int s;
+    note("ordering: reads held behind every tracker entry at every port");
+    wait_drained("before the entry rounds", 1000);
+    ports_credit(100, 4, 100, 16);
+    foreach (used[q, k]) used[q][k] = 0;
+    for (int q = 0; q < ROOT_PORTS; q++) begin
+      hold_reserve(q);
+      host_answer = 0;
+      for (int k = 0; k < TRACKER_ENTRIES; k++) begin
+        held_reads_round(q, e);
+        if (e >= 0) used[q][e]++;
+        if (k < TRACKER_ENTRIES - 1) snoop_framed((q + 2) % ROOT_PORTS, fresh_line(q), s, 100);
+      end
+      host_answer = 1;
+      header_percent[q] = 100;
+      wait_drained("entry rounds", 1000);
+    end
+    foreach (used[q, k]) if (used[q][k] == 0) fail($sformatf("entry rounds: no round used tracker entry %0d at port %0d", k, q));
+    ports_credit(70, 16, 70, 16);
+  endtask
+
+  // The snoop comes from the next port, and the line's hash is all ones (bit 11 aside where the
+  // decode ties it to the port). Port q holds two header credits, so rule 3 alone holds the first
+  // read until the answer. The first read then issues and the second waits for a credit, and the
+  // response must wait for the second read too.
+  task automatic held_reads_round(int q, output int entry);
+    logic [41:0] line;
+    logic [11:0] first_tag;
+    logic [11:0] second_tag;
+    int p;
+    int s;
+    host_item_t answer;
+    entry = -1;
+    p = (q + 1) % ROOT_PORTS;
+    line = line_with_hash(q, 12'hFFF);
+    snoop_framed(p, line, s, 100);
+    if (!framed(s)) return;
+    entry = model.snoops[s].entry;
+    answer = take_answer(s);
+
+    // Hold the first read by rule 3 with two credits
+    header_pulses[q] = 1;
+    first_tag = next_tag;
+    send_read(line);
+    second_tag = next_tag;
+    send_read(line);
+    wait_host_idle(100);
+    wait_cycles(16);
+    if (model.header_count[q] != 2)
+      fail($sformatf("bench: port %0d holds %0d header credits, expected 2", q, model.header_count[q]));
+    if (issue_of(first_tag) >= 0)
+      fail($sformatf("entry rounds: a read of line %h issued at port %0d before the answer for entry %0d", line, q, entry));
+
+    // Answer, and keep the second read waiting for a credit
+    host_todo.push_back(answer);
+    wait_host_idle(100);
+    wait_cycles(20);
+    if (issue_of(first_tag) < 0)
+      fail($sformatf("entry rounds: the first read at port %0d did not issue after the answer for entry %0d", q, entry));
+    if (model.snoops[s].issue_cycle >= 0)
+      fail($sformatf("entry rounds: the response of entry %0d issued while an older read of its line waits at port %0d",
+                     entry, q));
+    header_pulses[q] = 1;
+    wait_response_issued(s, 100, "entry rounds");
+    if (issue_of(second_tag) < 0 || issue_of(second_tag) >= model.snoops[s].issue_cycle)
+      fail($sformatf("entry rounds: the response of entry %0d issued ahead of the second read at port %0d", entry, q));
   endtask
 
   // The write-back comes after the snoop left and has the credits to issue, but rule 3 holds it until

@@ -700,7 +700,8 @@
   endtask
 
   // Lines at and around the bounds of window 0, moved inside window 3 with a span that crosses many
-  // values of the upper address bits, so that a wrong bound sends a line through window 3
+  // values of the upper address bits, so that a wrong bound sends a line through window 3. Then the
+  // same for the ranges of each bridge.
   task automatic decode_bounds();
     logic [27:0] base;
     logic [27:0] limit;
@@ -729,7 +730,55 @@
       if (i % 3 == 0) send_write(a); else send_read(a);
     end
     wait_drained("window bounds", 2000);
+    for (int b = 0; b < 2; b++) range_bounds(b);
   endtask
+
+  // Window 0 sends every line to bridge b, whose four ranges lie apart in ascending order. Lines
+  // whose upper half is one below a range's base or one above its limit must miss every range,
+  // also where their lower half lies inside the bounds' lower halves.
+  task automatic range_bounds(int b);
+    logic [27:0] base[4];
+    logic [27:0] limit[4];
+    note($sformatf("decode: lines at the bounds of the ranges of bridge %0d", b));
+    wait_drained("before the range bounds", 1000);
+    write_region(window_addr(0), 28'h0, 28'hFFF_FFFF, model_mask(window_addr(0), 0), model_mask(window_addr(0), 1),
+                 b == 0 ? 4'b0000 : 4'b1111, 1);
+    for (int r = 0; r < 4; r++) begin
+      base[r] = {14'(16'h800 * (r + 1) + 16'(rng.below(16'h400))), 14'(rng.next())};
+      limit[r] = base[r] + 28'h4_0000 + 28'(rng.below(32'h4_0000));
+      write_region(range_addr(b, r), base[r], limit[r], model_mask(range_addr(b, r), 0), model_mask(range_addr(b, r), 1),
+                   4'(rng.next()), 1);
+    end
+    for (int i = 0; i < 64; i++) begin
+      logic [41:0] a;
+      logic [27:0] f;
+      int r;
+      r = (i / 8) % 4;
+      a = rng.line();
+      case (i % 8)
+        0: f = {base[r][27:14] - 14'd1, base[r][13:0]};
+        1: f = {base[r][27:14] - 14'd1, 14'(rng.next())};
+        2: f = {limit[r][27:14] + 14'd1, limit[r][13:0]};
+        3: f = {limit[r][27:14] + 14'd1, 14'(rng.next())};
+        4: f = base[r] - 1;
+        5: f = base[r];
+        6: f = limit[r];
+        default: f = limit[r] + 1;
+      endcase
+      a[41:14] = f;
+      if (i % 3 == 0) send_write(a); else send_read(a);
+    end
+    wait_drained("range bounds", 2000);
+  endtask
+
+  // Mask 0 or 1 of a window or range as the model holds it
+  function automatic logic [41:0] model_mask(logic [11:0] region, int k);
+    logic [31:0] low;
+    logic [31:0] high;
+    low = model.reg_read(region + 12'(2 + 2 * k));
+    high = model.reg_read(region + 12'(3 + 2 * k));
+    return {high[9:0], low};
+  endfunction
 
   // Protocol errors, stale responses, exhausted resources, drain against writes
   task automatic test_errors();
