@@ -57,3 +57,24 @@ handoff-diff:
 	    head -20 $(HANDOFF_DIR)/lef.diff; echo "FAIL views: the abstracts differ"; exit 1; fi
 	@tclsh flow/handoff_compare_table.tcl $(HANDOFF_DIFF_TOLERANCE) $(HANDOFF_DIR)/compare_releases.tsv - \
 	    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BASE_DIR)/compare_model_$(corner).tsv $(HANDOFF_DIR)/compare_model_$(corner).tsv)
+
+# Lane report beside release 1.0's recorded one
+# Release 1.0's report is the document that its release run's own checks wrote on the sign-off
+# parasitics. The comparison pairs every lane and fails on a lane that either report lacks, an
+# unparsed row, or a lane outside its limit now; lane-compare-fail shows it failing on a new
+# report with one lane taken out.
+.PHONY: lane-compare lane-compare-fail
+LANE_BASE_COMMIT := 7c16894c3a76bf56cd5b6fd7120711bb6c2e7a9a
+LANE_BASE_DOC := build/reports/lane_report_1.0.rst
+LANE_COMPARE := build/reports/lane_compare.tsv
+$(LANE_BASE_DOC):
+	@mkdir -p $(@D)
+	@git show $(LANE_BASE_COMMIT):doc/lane_report.rst > $@
+lane-compare: $(LANE_BASE_DOC)
+	@python3 scripts/lane_compare.py $(LANE_BASE_DOC) $(LANE_REPORT) $(LANE_COMPARE)
+lane-compare-fail: $(LANE_BASE_DOC)
+	@mkdir -p build/reports/bad
+	@grep -v '^tx_data\[7\]	' $(LANE_REPORT) > build/reports/bad/lane_report.tsv
+	@if python3 scripts/lane_compare.py $(LANE_BASE_DOC) build/reports/bad/lane_report.tsv build/reports/bad/lane_compare.tsv; then \
+	    echo "MISSED lane compare on a report without tx_data[7]"; exit 1; fi
+	@echo "detected: lane compare on a report without tx_data[7]"

@@ -399,7 +399,9 @@ Release 1.0's limitations hold, the transmit window with its figures. For the ch
 * Mutant 25 of a second mutant draw (seed 2; port 2's hash compare bit 3 stuck at 0) survives the
   patched bench, as do mutants 4, 7 and 23 of that draw, all in release 1.0 logic. Mutant 25 appears
   to remove only an alias's one-cycle wait, which the interface allows; this is argued from the
-  ports, not proved. The draw that sign-off makes leaves mutants 8 and 17, as for release 1.0, and
+  ports, not proved. The argument was wrong: the mutant drops a rule 3 hold in one tracker entry of
+  port 2 for lines whose hash has bit 3 set, and release 2.0's ordering run catches it (section
+  Release 2.0). The draw that sign-off makes leaves mutants 8 and 17, as for release 1.0, and
   in that second draw the one mutant in the new logic (port 2's stall flag inverted) was caught.
 
 Pending list
