@@ -70,3 +70,18 @@ module XNOR2x2_ASAP7_75t_R (
     output logic Y
 );
 endmodule
+
+
+// The kit's tie cells, which give the metal revision bits of ID
+module TIEHIx1_ASAP7_75t_L (
+    output logic H
+);
+    assign H = 1'b1;
+endmodule
+
+
+module TIELOx1_ASAP7_75t_L (
+    output logic L
+);
+    assign L = 1'b0;
+endmodule
