@@ -20,7 +20,7 @@ $(PNR_DIR)/$(1).sum: $(3) FORCE
 	@rm -f $$@.new
 endef
 
-$(eval $(call stage_sum,1_floorplan,$(FLOW_COMMON) flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl $(SDC),$(NETLIST)))
+$(eval $(call stage_sum,1_floorplan,$(FLOW_COMMON) flow/floorplan.tcl flow/pins.tcl flow/pin_places.txt flow/pdn.tcl $(SDC),$(NETLIST)))
 $(eval $(call stage_sum,2_scan_swap,$(FLOW_COMMON) flow/scan_swap.tcl $(SDC),$(PNR_DIR)/1_floorplan.def))
 $(eval $(call stage_sum,3_1_global,$(FLOW_COMMON) flow/place.tcl $(SDC),$(PNR_DIR)/2_scan_swap.def))
 $(eval $(call stage_sum,3_1_spares,$(FLOW_COMMON) flow/spares.tcl $(SDC),$(PNR_DIR)/3_1_global.def))

@@ -1,5 +1,43 @@
 # Pin placement
 
+# Take the pin places of release 1.0's abstract
+# Every later release keeps release 1.0's pins, so that a top level built on its abstract takes the
+# new layout as it is. The pin placer would place them again from the new netlist's cells.
+set pin_places_file flow/pin_places.txt
+if {[file exists $pin_places_file]} {
+  set handle [open $pin_places_file r]
+  set count 0
+  foreach line [split [read $handle] \n] {
+    if {$line eq "" || [string match "#*" $line]} {
+      continue
+    }
+    lassign $line name layer_name x0 y0 x1 y1 status
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "pins: $pin_places_file names $name, which the design lacks"
+    }
+    foreach old_pin [$bterm getBPins] {
+      odb::dbBPin_destroy $old_pin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer_name] $x0 $y0 $x1 $y1
+    $bpin setPlacementStatus [expr {$status eq "FIXED" ? "FIRM" : "PLACED"}]
+    incr count
+  }
+  close $handle
+  set loose {}
+  foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] == 0} {
+      lappend loose [$bterm getName]
+    }
+  }
+  if {$loose ne {}} {
+    error "pins: ports without a place in $pin_places_file: [lrange $loose 0 9]"
+  }
+  puts "pins: $count ports placed as $pin_places_file gives"
+  return
+}
+
 # Collect the ports of each edge by name
 proc port_names {patterns} {
   set names {}
