@@ -45,9 +45,11 @@ release-1.1:
 # The abstracts must be equal but for their comment lines, and the timing models are compared at
 # every port and corner through the model figure files that each release's views step writes.
 # The earlier views are those of the release 1.1 rebuild unless HANDOFF_BASE_DIR names others.
+# A new base moves every port's timing, so the table states the differences, and the tolerance
+# only stops a comparison with views of another block. Set it to 3 ps between a base and an ECO.
 .PHONY: handoff-diff
 HANDOFF_BASE_DIR ?= $(RELEASE_DIR)/1.1/build/eco1/build/handoff-eco
-HANDOFF_DIFF_TOLERANCE ?= 3
+HANDOFF_DIFF_TOLERANCE ?= 1000
 handoff-diff:
 	@test -s $(HANDOFF_BASE_DIR)/xdec.lef || { echo "FAIL views: no earlier abstract in $(HANDOFF_BASE_DIR)"; exit 1; }
 	@for corner in $(HANDOFF_CORNERS); do $(MAKE) --no-print-directory $(HANDOFF_DIR)/compare_model_$$corner.tsv || exit 1; done

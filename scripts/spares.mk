@@ -1,6 +1,6 @@
 # Spare cell report
 
-.PHONY: spare-report spare-report-keep spare-report-fail eco1-cells
+.PHONY: spare-report spare-report-keep spare-report-fail eco1-cells spare-picture
 
 PNR_DIR ?= build/pnr
 CHECKS_DIR ?= build/checks
@@ -71,3 +71,8 @@ spare-report-fail:
 	fi; \
 	grep -E '^FAIL .*metal revision bit 0' $(SPARE_BAD_DIR)/tie_apart.log | sed 's/^/    /'; \
 	echo "detected: spare report on split metal revision ties"
+
+# Map of the spares and ECO 1's cells for the documents
+SPARE_PICTURE ?= doc/images/spares_2.0.svg
+spare-picture:
+	@python3 scripts/spare_picture.py $(SPARE_DEF) $(SPARE_KEEP_DIR)/spares.csv $(ECO1_CELLS) $(SPARE_PICTURE)
