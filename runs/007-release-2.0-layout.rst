@@ -127,4 +127,40 @@ kept layout differs from the first only in the spare stage (the high ties and th
 ties), and its new placement put the window 2.0 ps nearer setup. Its sign-off slack is better than
 release 1.0's in setup at every corner (-12.6 against -15.1 at SS, -6.5 against -8.2 at TT and -3.4
 against -5.2 at FF) and 0.1 ps worse in hold at SS (-1.1 against -1.0), with its whole window 2.4 ps
-narrower. The release run builds this layout.
+narrower.
+
+Pins
+----
+
+That layout's abstract was then found to differ from release 1.1's: the pin placer had placed 1,601
+of the 1,918 signal pins again for the new netlist, within the same stretches of edge but in other
+places and order (``cfg_ack`` at y = 150.444 um where release 1.0 has 139.884 um). The floorplan now
+takes every pin from ``flow/pin_places.txt``, which ``scripts/pin_places.py`` generates from release
+1.0's layout, and the abstract equals release 1.1's but for its comment lines. With the pins back, the
+placement and every lane's wiring changed once more, and the window moved towards setup:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 10 10 10 32
+
+   * - run
+     - setup SS
+     - hold SS
+     - setup FF
+     - outcome
+   * - kept layout above, pins from the pin placer
+     - -12.0
+     - -1.4
+     - -3.1
+     - dropped: pins differ from release 1.0's
+   * - the same with release 1.0's pins
+     - -16.5
+     - -0.6
+     - -5.5
+     - the release layout (sign-off figures in ``runs/008-release-2.0-signoff.rst``)
+
+Its whole window (17.1 ps at SS by the flow's figures) is about 1 ps wider than release 1.0's, where
+the layouts of the runs above gave 14.5 to 17.7 ps: with the same transmit stage, scripts and cells,
+the lanes' own wires and neighbours move each layout's window by a picosecond or two at each edge, and
+no setting of the stage tried here moves it by less than the 4.5 ps of one buffer step. The release
+run builds this layout, and the transmit window stays open with its figures.
