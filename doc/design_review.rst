@@ -553,3 +553,131 @@ patch read against the frozen RTL around it.
      - Drop that hunk from the patch.
      - none, as the line has no function
      - closed: the hunk is out of ``eco/rtl.patch`` from commit ``3522594`` on
+
+Release 2.0 review
+------------------
+
+The plan of release 2.0 was reviewed before the work, from the requirements and the rest of the plan
+with release 1.1 as it stood (findings 44 to 48). The change itself, the merge of ECO 1, the revision
+scheme and the spares, was then read by a reviewer who had no part in it, against the requirements,
+the specification and the sources, with a few probe runs of its own (findings 49 to 55).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 26 18 14
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - outcome
+   * - 44
+     - Every spare cell, the flops included, is kept from optimization while the spare flops are also
+       clock sinks and scan cells. The tree builder and the scan stitch cannot connect a pin of a kept
+       cell, so the layout stops at clock tree synthesis.
+     - high
+     - Only the spare gates and ties are kept. The spare flops stay free, with D tied, the clock on the
+       core clock root net, which the tree builder turns into a leaf of the ``core_clk`` tree, and the
+       scan pins in a chain of their domain and edge.
+     - layout through the clock tree and the stitch with the spares, the scan shift simulation through
+       every chain, the clock check with the spare sinks
+     - closed: in the release run the tree builder took the 102 spare flops as sinks (``core_clk`` skew 39.5 ps and insertion 319.0 ps at SS in the own clock check), the stitch put them into ``core_clk`` rising-edge chains, and the scan shift simulation passed through all 32 chains
+   * - 45
+     - The spare flops stand in the placed netlist with no partner in the synthesized one, so an
+       equivalence step that pairs registers by name stops on them, CI's on every landing included,
+       and later the metal-only change's proof when a spare flop becomes a register.
+     - high
+     - The register-paired step takes the free spares out of its copy of the placed netlist and bridges
+       each spare flop in its scan chain. It refuses a spare that logic uses, so the metal-only change
+       must rename a used spare flop to its register's name.
+     - CI's equivalence step, sign-off ``equiv`` and ``rtl`` on the release 2.0 layout,
+       ``make equivalence-spare-fault``
+     - closed: CI's equivalence step passed at ``5cb37fe`` and again at ``dcbaa20`` (8 s for the layout step); in the release run sign-off ``equiv`` passed 6 of 6 and ``rtl`` 7 of 7 (2 of 77,097 points on random cycles, both of release 1.0) with the spare flops in the netlist; ``make equivalence-spare-fault`` refuses both planted spares
+   * - 46
+     - With ECO 1 merged into the sources, the patched-copy bench applies the patch to sources that
+       already hold it, so that step and CI fail, and the ECO 1 stage would take the 2.0 layout as its
+       base.
+     - medium
+     - The patched-copy bench leaves CI. Releases 1.0 and 1.1 are rebuilt from the commits of their
+       release runs, the ECO 1 stage from 1.1's own commit (``make release-1.0``, ``make
+       release-1.1``).
+     - CI on the head, a rebuild of release 1.0 to its recorded DEF
+     - closed: CI at ``5cb37fe`` ran formal, synthesis, the bench, placement, the floorplan check, the early check and equivalence, 7 passed, 0 failed, with no patched-copy step; ``make release-1.0`` gave release 1.0's DEF (``e3a728ac...``) and ``make release-1.1`` both release 1.0's and release 1.1's (``0d84e551...``), at ``06b87d8``
+   * - 47
+     - Comparing the 2.0 lane report for equality with a 1.0 report made again from 1.0's commit fails
+       twice over: that commit's own checks timed the layout without the sign-off parasitics, and a new
+       layout moves every lane by amounts of the size of the margins (5.2 ps receive, 7.0 ps transmit).
+     - medium
+     - The 2.0 lane report, made by the head's scripts on the sign-off parasitics, keeps every lane
+       within its limit and is set beside release 1.0's recorded report lane by lane, with the
+       differences stated.
+     - the lane report of the release 2.0 run beside release 1.0's
+     - closed: ``make lane-compare`` on the release layout's report (sign-off parasitics): every lane within its limit, receive centres moved -2.8 to +6.1 ps and transmit -6.1 to +10.3 ps, least margins 4.0 and 6.8 ps (``runs/lanes/``)
+   * - 48
+     - "Inputs tied, outputs open" is said of every spare while the spare flops sit in scan chains, and a
+       spare flop left off a chain fails the floorplan check's scan cover.
+     - medium
+     - Gates: inputs tied, outputs open. Flops: D tied, scan input and output in a chain.
+     - the scan shift simulation, the floorplan check's scan cover
+     - closed: the floorplan check's scan cover and the scan shift simulation passed on the release layout, the spare flops in the chains
+   * - 49
+     - The spare stage named each cluster's tie cell and its net alike (``spare_NN_tie``). Sign-off reads
+       the final netlist through a parser that refuses a cell with the name of a net, so ``equiv``,
+       ``rtl``, ``structure`` and ``crossings`` stop before they judge anything.
+     - high
+     - The ties are ``spare_NN_tielo`` and ``spare_NN_tiehi`` on nets ``spare_NN_low`` and
+       ``spare_NN_high``, and the stage stops if a name it would give is taken.
+     - sign-off ``equiv``, ``rtl``, ``structure`` and ``crossings`` on the release 2.0 layout
+     - closed: in the release run of ``dcbaa20`` ``structure`` passed 7 of 7, ``equiv`` 6 of 6, ``rtl`` 7 of 7 and ``crossings`` 8 of 8
+   * - 50
+     - The register-paired step refused the routed netlist, the base of the metal-only change: routing's
+       hold repair put a buffer between 41 spare flops and the next scan input, and the step took the
+       buffer for logic.
+     - medium
+     - The step follows a spare flop's output through single-input buffers to the scan inputs and
+       bridges the chain at the first buffer's input.
+     - the step on the routed netlist and a proof of the result against the synthesized netlist
+     - closed: on the routed netlist of the release layout the step took out 918 gates, 102 flops and 102 ties, and eqcheck proved the synthesized netlist equal to the result, register by register, in 10 s
+   * - 51
+     - ``make equivalence-spare-fault`` passed on any failure of the step, a step that failed on every
+       netlist included, and tried a spare gate in use but no spare flop.
+     - medium
+     - The target first needs the step to pass on the placed netlist as it is, then plants a spare gate
+       that drives a register and a spare flop that takes a register's data, and needs a refusal that
+       names each.
+     - ``make equivalence-spare-fault``
+     - closed: the target passes the placed netlist as it is and then refuses ``spare_00_nand2_0`` (drives ``u_align.word_data[0]``) and ``spare_00_flop_0`` (data input on a register's data net), each by name
+   * - 52
+     - The coverage report took a spare whose function is only the complement of the ECO cell's as a
+       stand-in by itself, and allowed inputs tied to 1 where the clusters had no 1.
+     - medium
+     - A complement takes a free spare inverter as well, the nearest to the spare, and the cell's
+       distance is the farther of the two. Each cluster gains a high tie whose net is left unloaded.
+     - the coverage report on the release 2.0 layout
+     - closed: on the release layout every one of ECO 1's 141 cells has a free stand-in, 25 of them a complement and an inverter, worst distance 107.0 um, median 48.5 um (``spares/spares.rpt``)
+   * - 53
+     - Repair moved each driving revision tie towards its load, away from its partner, and nothing
+       checked the pairs on the final layout.
+     - low
+     - The pairs are placed firm, and the coverage report checks on the final layout that each bit has
+       exactly one driving tie on a direct net, the other tie open and within 2 um.
+     - the coverage report's revision lines on the release 2.0 layout
+     - closed: on the release layout each pair stands 0.16 um apart and drives its read logic directly (farthest pin 0.16 to 18.85 um). A copy of the routed netlist with bit 0's pins moved from the low tie to the high tie was proved equal to the RTL with metal revision 1 (``ID`` 0x5844_0411) by synthesis and register-paired equivalence, and the routed netlist as built is NOT-EQUIVALENT to that RTL, run by hand in a scratch copy
+   * - 54
+     - Each cluster's low tie drives 53 inputs, which repair reports as a constant output with too many
+       pins, and the electrical check had not been run on a layout with spares.
+     - low
+     - None in the design: the net is constant, so no slew or delay limit applies to it. The sign-off
+       electrical check judges it.
+     - sign-off ``electrical`` on the release 2.0 layout
+     - closed: sign-off ``electrical`` passed 13 of 13 in the release run
+   * - 55
+     - The documents and the sources disagreed in places: the coverage report was not in ``spares/``, a
+       trial setting of the forwarded clock's buffer stood in the working tree against the
+       specification, and ``make release-1.1`` had not been run.
+     - low
+     - Commit the report with the layout, keep the trial settings in run records only, and run the
+       release 1.1 rebuild.
+     - ``spares/``, ``runs/007-release-2.0-layout.rst``, ``make release-1.1``
+     - closed: ``spares/`` holds the report and inventory of the release layout; the trial settings stand only in ``runs/007-release-2.0-layout.rst``; ``make release-1.1`` gave both recorded layouts

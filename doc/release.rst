@@ -420,3 +420,187 @@ Release 1.0's list holds. Also:
 * The second mutant draw (seed 2) ran on the patched copy's bench while the stall cases were still a
   run of their own, before they moved into the control run. The draw that sign-off makes ran on the
   final bench.
+
+Release 2.0
+===========
+
+Release 2.0 is the next base of the block: the function of release 1.1, laid out again on all layers
+by the same flow from sources that hold ECO 1, with a metal revision in ``ID`` (0x5844_0410) and
+1,020 spare cells, so that the change after it can be made in the metal layers alone. Its outline,
+pins, pin order, supply straps and obstructions are release 1.0's. The specification (section Release
+2.0) describes the change, ``runs/007-release-2.0-layout.rst`` the layout runs that decided it and
+``runs/008-release-2.0-signoff.rst`` the release run.
+
+Commit and layout
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - value
+   * - commit
+     - ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_FULL_JOBS=6`` ran from a clean checkout of
+       ``dcbaa20`` with an empty home, and ``make handoff``, ``make handoff-compare`` and
+       ``make handoff-check`` in the same checkout after it
+   * - RTL and testbench
+     - release 1.0's RTL with ECO 1 and the revision scheme merged (``9efb3ed``), and its testbench
+       with the ECO 1 cases and the four mutant cases (``0541e62``)
+   * - layout
+     - built by ``make signoff`` in that checkout, with the spare stage and every pin from release 1.0's layout; its DEF (``8247d3a024cee50c``) equals the working tree's
+   * - outline and pins
+     - die 336.42 x 170.37 um, core 332.10 x 166.05 um; every pin where release 1.0 has it
+       (``flow/pin_places.txt``, generated from release 1.0's layout); 52.7% starting utilization from
+       the scan netlist without the spares, which add 141.3 um2 (0.26% of the core)
+   * - run record
+     - ``runs/008-release-2.0-signoff.rst``, the rows of ``xdec`` in ``runs/signoff.csv`` (written by
+       ``signoff run --record``)
+
+What was run
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - run
+     - what it does
+     - result
+   * - ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_FULL_JOBS=6``
+     - synthesis, the layout with the spare stage and release 1.0's pins, the whole sign-off command
+       in both modes and the project's own checks on the sign-off parasitics
+     - slack open (37 of 42 items: the transmit window and one shift-mode hold end); 21 other checks passed; the constraint audits and goals had not finished when this release was landed
+   * - ``make handoff``, ``make handoff-compare``, ``make handoff-check``
+     - the views, each model against the block at every port, and the read-back
+     - every view written; largest model difference +1.33 ps (``cfg_rdata[24]``, late output at SS);
+       read-back 5 of 5; 23 min
+   * - ``make handoff-diff`` against release 1.1's views
+     - the abstracts without their comment lines, and the models at every port and corner
+     - the abstracts are equal (15,408 lines); the largest model difference is +274.3 ps
+       (``cfg_rdata[20]``, late output at SS)
+   * - ``make lane-compare``
+     - the lane report beside release 1.0's recorded one, lane by lane
+     - every lane within its limit; receive centres moved -2.8 to +6.1 ps, transmit -6.1 to +10.3 ps; least margins 4.0 and 6.8 ps (``runs/lanes/``)
+   * - ``make release-1.0``, ``make release-1.1`` (at ``06b87d8``)
+     - the earlier releases from the commits of their release runs
+     - release 1.0's DEF ``e3a728ac...`` in both, and release 1.1's ECO layout ``0d84e551...``
+   * - ``make equivalence-layout`` on the routed netlist
+     - the free spares taken out of the routed netlist, which is then proved equal to the synthesized
+       one register by register
+     - 918 gates, 102 flops and 102 ties taken out; EQUIVALENT in 10 s
+   * - a stepped metal revision, by hand in a scratch copy
+     - the routed netlist with bit 0's read logic moved from the low tie to the high tie, against the
+       RTL with metal revision 1, through synthesis and ``make eqcheck``
+     - equal to the RTL that reads 0x5844_0411; the routed netlist as built is NOT-EQUIVALENT to it
+   * - ``make equivalence-spare-fault``, ``make spare-report-fail``, ``make lane-compare-fail``
+     - the project's new checks on bad inputs
+     - each bad input detected
+   * - ``make ci``
+     - as for release 1.0, without the patched-copy bench
+     - 7 passed, 0 failed at ``5cb37fe`` (``.ci/run`` on a fresh clone, empty home) in 51 min, beside
+       the first release 2.0 sign-off run; the early check and equivalence passed again at
+       ``dcbaa20`` in the working build
+   * - ``signoff run --release``
+     - the release bars
+     - not run, because the design is not signed off
+
+Verdict
+-------
+
+Release 2.0 is **not signed off**. When it was landed the release run had judged every check but the
+constraint audits (clocks, sdc, constrained, exceptions) and goals. The slack check is open::
+
+    fail output_setup/func/SS: -0.016528 ns (at least 0), u_tx.u_lane[33].rise_state$_SDFF_PP0_/QN to tx_data[33]; 41 of 1366 endpoints miss
+    fail output_hold/func/SS: -0.001237 ns (at least 0), u_tx.u_lane[29].fall_state$_DFF_N_/QN to tx_data[29]; 2 of 1366 endpoints miss
+    fail output_setup/func/TT: -0.009306 ns (at least 0), u_tx.u_lane[33].rise_state$_SDFF_PP0_/QN to tx_data[33]; 41 of 1366 endpoints miss
+    fail output_setup/func/FF: -0.005568 ns (at least 0), u_tx.u_lane[33].rise_state$_SDFF_PP0_/QN to tx_data[33]; 38 of 1366 endpoints miss
+    fail hold/shift/FF: -0.005693 ns (at least 0), rp0_data_credit to u_port0.data_credit$_SDFF_PP0_/D; 1 of 51720 endpoints miss
+
+The transmit window is worse than release 1.0's, and the shift-mode hold end is a new miss; both stand
+under the pending row ``xdec:slack`` with their cause (``runs/008-release-2.0-signoff.rst``). Size,
+placement, structure, design, grid, equiv, crossings, lvs, macros, coverage, bench, rtl, power,
+parasitics, electrical, corners, routing, ir (VDD 1.71%, VSS 1.43%), gatesim, drc and mutants passed.
+The project's own checks passed 7 of 7 on the same layout with the run's parasitics.
+
+Views
+-----
+
+Written into ``build/handoff/`` of the release run's checkout, with the first 16 hex digits of each
+file's SHA-256.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 30
+
+   * - view
+     - content
+     - size and sum
+   * - ``xdec.gds``
+     - routed layout of release 2.0
+     - 166.68 MB, ``fa90dd0522cf677b``
+   * - ``xdec.lef``
+     - equal to release 1.1's (and 1.0's) but for the comment line that names the database
+     - 0.29 MB, ``7c7e37688a639b06``
+   * - ``xdec_ss.lib``, ``xdec_tt.lib``, ``xdec_ff.lib``
+     - timing models, 1,918 pins and 4,064 arcs each, each written in a session of its own corner
+     - 5.14, 5.29 and 5.17 MB; ``8276f0cf866cb527``, ``1cf759ca7c651d07``, ``9e8138cf35eb66eb``
+   * - ``xdec_ss.spef``, ``xdec_tt.spef``, ``xdec_ff.spef``
+     - parasitics of the routed layout, 112,514 nets
+     - 164.4 MB each; ``d77b3ac22d630a3b``, ``e9e86d8b408c1d37``, ``cdc637c6737e52a9``
+   * - ``xdec.v``
+     - routed netlist without taps, fillers and decaps, 110,497 instances, the spares included
+     - 14.59 MB, ``50b964caa3e0331b``
+   * - ``func.sdc``, ``shift.sdc``
+     - the constraints of release 1.0, unchanged
+     - ``f33b886861a99430``, ``682b186399de41fb``
+   * - ``spares/spares.csv``
+     - every spare cell with its cluster, kind, master, place and whether it is free, for the next
+       change's script
+     - in the repository, generated by ``scripts/spare_report.py``
+
+What changed for integration
+----------------------------
+
+The integration notes (section Release 2.0) give it: ``ID`` reads 0x5844_0410, and the spares change
+no port, budget, constraint or the abstract. Swap the GDS, netlist, timing models and parasitics and
+time the top level again with them, since a new layout moves every port's timing (up to +274.3 ps at
+a control output and +94.8 ps at a root-port output against release 1.1's models), and take the
+lane skews from the release 2.0 lane report.
+
+Known limitations
+-----------------
+
+* The transmit window stays open, at setup -16.5 ps at SS (41 pins), -9.3 ps at TT and -5.6 ps at FF and hold -1.2 ps at SS, 1.4, 1.1, 0.4 and 0.2 ps worse than release 1.0's. The transmit stage, its scripts and cells are release
+  1.0's; a new placement moves each lane's wires and the window by a picosecond or two at each edge,
+  and no setting of the stage tried moves it by less than 4.5 ps (``runs/007-release-2.0-layout.rst``).
+* Clock insertion of ``core_clk`` at SS is 319.0 ps against its 350 ps limit.
+* A complement stand-in costs a spare inverter, and the far kinds of ECO 1's cells (AO21, flops)
+  lie up to 107.0 um from their spares, so a change of ECO 1's size and place would need long wires.
+* The spare flops are not kept, so repair may resize them (99 of 102 are ``SDFHx1`` in RVT); the
+  inventory gives each one's master as built.
+* A metal-only change that turns a spare flop into a register must rename it to its register's name,
+  or the register-paired equivalence step refuses it.
+* Shift-mode setup pairing exceptions, the host's replay near a receive link reset, and review
+  findings 28, 29 and 30 stand as in release 1.0.
+* The abstract obstructs M1 to M7 and takes the M8 straps as supply pins, with M9 free; no top-level
+  router was tried on it.
+* SS and FF parasitics come from one set of RC rules, and the SRAM views are typical only, so the
+  macro paths, power and IR drop are estimates.
+* The testbench's twelve runs take about 46 s together on a loaded machine, over the 40 s that the
+  sign-off command asks for; the saturation case of ``STALL_SNOOP`` takes 20 s of it.
+* CI took 51 min beside a sign-off run, over its 20-minute aim.
+
+Pending list
+------------
+
+``signoff/pending`` holds only ``xdec:slack``, the transmit window, with release 2.0's figures.
+
+What was not checked
+--------------------
+
+* No top-level router or flat top-level timing was run on the release 2.0 views.
+* The release bars (``signoff run --release``) were not run.
+* The coverage report's distances are Manhattan distances between cell centres; no ECO was routed
+  on the spares.
+* The stepped metal revision was proved on a netlist edit, not on a rerouted layout.

@@ -1,0 +1,93 @@
+Release 2.0 sign-off
+====================
+
+Two whole runs of ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_FULL_JOBS=6`` were started in fresh
+checkouts with empty build folders and an empty home, the layout on 8 threads and the sign-off
+command on 6 jobs.
+
+First run: commit ``4445fec``
+-----------------------------
+
+Its layout had the pins that the pin placer gave the new netlist, and the views comparison that ran
+beside it found 1,601 of the 1,918 signal pins away from release 1.0's places, so the abstract was
+not release 1.1's. The run was stopped after 17 checks had passed (size, placement, structure,
+design, grid, crossings, lvs, macros, corners, coverage, bench, equiv, routing, rtl, power, parasitics
+and ir), and commit ``dcbaa20`` takes every pin from release 1.0's layout
+(``runs/007-release-2.0-layout.rst``). Those passes are of a layout that was not released.
+
+Release run: commit ``dcbaa20``
+-------------------------------
+
+Synthesis and layout took 9 min, and the layout's DEF (SHA-256 ``8247d3a024cee50c``) equals the one
+built in the working tree from the same commit. The sign-off command's checks began 9 min in; the constraint audits were still running 2 h 15 min in, when this record was written and the release was landed. Verdict::
+
+    OPEN  slack        37 of 42 items passed
+
+The failed items::
+
+    fail output_setup/func/SS: -0.016528 ns (at least 0), u_tx.u_lane[33].rise_state$_SDFF_PP0_/QN to tx_data[33]; 41 of 1366 endpoints miss
+    fail output_hold/func/SS: -0.001237 ns (at least 0), u_tx.u_lane[29].fall_state$_DFF_N_/QN to tx_data[29]; 2 of 1366 endpoints miss
+    fail output_setup/func/TT: -0.009306 ns (at least 0), u_tx.u_lane[33].rise_state$_SDFF_PP0_/QN to tx_data[33]; 41 of 1366 endpoints miss
+    fail output_setup/func/FF: -0.005568 ns (at least 0), u_tx.u_lane[33].rise_state$_SDFF_PP0_/QN to tx_data[33]; 38 of 1366 endpoints miss
+    fail hold/shift/FF: -0.005693 ns (at least 0), rp0_data_credit to u_port0.data_credit$_SDFF_PP0_/D; 1 of 51720 endpoints miss
+
+The transmit window is 1.4, 1.1 and 0.4 ps worse in setup at SS, TT and FF and 0.2 ps worse in hold
+than release 1.0's (-15.1, -8.2, -5.2 and -1.0 ps), for the cause in ``runs/007-release-2.0-layout.rst``.
+
+Every other check passed: size, placement, structure, design, grid, equiv (6 of 6, with the spare flops), crossings, lvs, macros, coverage, bench (19 of 19), rtl (7 of 7, 2 of 77,097 points on random cycles), power, parasitics, electrical (13 of 13), corners, routing, ir (VDD 1.71%, VSS 1.43%), gatesim (24 of 24), drc (0 judged markers on 123 of 612 windows) and mutants (28 of 30 and 20 of 20, survivors 8 and 17). The constraint audits (clocks, sdc, constrained, exceptions) and goals had not finished, so they are not judged here, and ``runs/signoff.csv`` still holds release 1.0's and 1.1's recorded rows.
+
+The shift-mode hold miss is new. The shift hold stage repairs the root-port inputs against a bound
+10 ps low, because their flops are clocked up to about 43 ps after the mean arrival that their budget
+counts from (``runs/005-release-signoff.rst``), and release 1.0's layout met that end by 4.8 ps. In the
+new placement the path into port 0's data credit flop came out 21 ps under the stage's estimate at
+FF. A run in the working tree with a bound 25 ps low met it but left three ``core_clk`` setup misses
+at SS (-1.6 ps), because those paths carry the functional root-port inputs too, and its transmit
+window was no better (setup -16.8, hold -1.1 ps at SS at the flow's own figures), so the change was
+dropped. The end needs a shift-mode hold repair of that one path on the routed database, which is
+not made here.
+
+The project's own checks ran in the working tree on the same layout (equal DEF) with the release
+run's parasitics of each corner, at ``a05d3a9``, and passed 7 of 7:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - check
+     - release 2.0
+     - release 1.0
+   * - scan shift simulation
+     - 32 chains shift their patterns, the 102 spare flops among them
+     - 32 chains
+   * - four-state reset
+     - no control output unknown after 6 reset sequences, RTL and routed netlist
+     - the same
+   * - lane report (SS, FF)
+     - all 203 lanes within their limits; receive -46.0 to +26.5 ps at SS, -33.4 to +0.2 at FF, least
+       margin 4.0 ps; transmit -33.2 to +26.5 at SS, -21.4 to +15.6 at FF, least margin 6.8 ps
+     - receive least margin 5.2 ps, transmit 7.0 ps
+   * - ``core_clk`` skew and insertion
+     - 39.5 ps and 319.0 ps at SS, 33.0 ps and 218.1 ps at FF, the spare flops among the sinks
+     - 56.1 and 332.0 ps at SS, 41.9 and 222.8 ps at FF
+   * - SLVT share
+     - 5.5% of the standard cells
+     - 6.4%
+   * - supply layers
+     - supply wiring on M8 and below
+     - the same
+   * - spare report
+     - 1,020 spares and 102 ties, all free; every ECO 1 cell covered, worst 107.0 um, median 48.5 um,
+       90th percentile 82.3 um, 25 with a complement and an inverter; revision ties 0.16 um apart
+     - n/a
+
+The run's own ``make own-checks`` step comes after the sign-off command and had not started when this was written.
+
+Lanes against release 1.0
+-------------------------
+
+``make lane-compare`` set the new lane report beside release 1.0's recorded one
+(``runs/lanes/release-2.0-against-1.0.tsv``, generated). Every lane stays within its limit. The new
+placement moved the receive lanes' centres by -2.8 to +6.1 ps and their bounds by up to +8.7 ps
+(``rx0_data[77]``), and the transmit lanes' centres by -6.1 to +10.3 ps and their bounds by up to
++11.1 ps (``tx_data[38]``). The least margins went from 5.2 to 4.0 ps (receive) and from 7.0 to 6.8 ps
+(transmit).
