@@ -35,7 +35,8 @@ $(eval $(call stage_sum,4_shift,$(FLOW_COMMON) flow/shift_hold.tcl $(SHIFT_SDC),
 $(eval $(call stage_sum,4_receive_pad,$(FLOW_COMMON) flow/receive_pad.tcl $(SDC),$(PNR_DIR)/4_shift.def))
 $(eval $(call stage_sum,5_1_grt,$(FLOW_COMMON) flow/global_route.tcl $(SDC),$(PNR_DIR)/4_receive_pad.def))
 $(eval $(call stage_sum,5_2_route,$(FLOW_COMMON) flow/route.tcl $(SDC),$(PNR_DIR)/5_1_grt.def))
-$(eval $(call stage_sum,6_final,$(FLOW_COMMON) flow/finish.tcl $(SDC),$(PNR_DIR)/5_2_route.def))
+$(eval $(call stage_sum,5_3_shift,$(FLOW_COMMON) flow/shift_route.tcl $(SHIFT_SDC),$(PNR_DIR)/5_2_route.def))
+$(eval $(call stage_sum,6_final,$(FLOW_COMMON) flow/finish.tcl $(SDC),$(PNR_DIR)/5_3_shift.def))
 $(eval $(call stage_sum,6_gds,flow/gds.py,$(PNR_DIR)/6_final.def))
 $(eval $(call stage_sum,6_picture,flow/settings.tcl flow/picture.tcl,$(PNR_DIR)/6_final.def))
 $(eval $(call stage_sum,7_eco,$(FLOW_COMMON) flow/eco.tcl $(SDC),$(PNR_DIR)/6_final.def))
@@ -73,6 +74,9 @@ $(PNR_DIR)/5_1_grt.def: $(PNR_DIR)/5_1_grt.sum
 
 $(PNR_DIR)/5_2_route.def: $(PNR_DIR)/5_2_route.sum
 	$(call layout_stage,route,5_2_route)
+
+$(PNR_DIR)/5_3_shift.def: $(PNR_DIR)/5_3_shift.sum
+	$(call layout_stage,shift_route,5_3_shift)
 
 $(PNR_DIR)/6_final.def: $(PNR_DIR)/6_final.sum
 	$(call layout_stage,finish,6_final)

@@ -182,6 +182,11 @@ foreach vt {R L SL} {
   }
 }
 
+# Shift hold on the routed layout
+# Ends under this hold slack in shift, on extracted wires at either corner, are repaired after
+# detailed routing; sign-off's extraction read within 1 to 3 ps of the flow's on this layout.
+set shift_route_hold_margin 5
+
 # ECO
 # The ECO pads only the ends that miss hold, since every buffer it adds costs routing.
 set eco_hold_margin 0
