@@ -19,6 +19,10 @@ PYTHON_EXE ?= python3
 # which carries its generated clock and so takes no output delay.
 PNR_ALLOW ?= STA-9737,STA-9740,STA-3438,STA-9760:5 input port(s) missing set_input_delay,STA-9760:1 input(s) have no delay,STA-9761:1 output port(s) missing set_output_delay,STA-9764:1 unconstrained endpoint(s)
 
+# The repair steps with the layout tool's own commands and options, sourced by every stage
+PNR_REPAIR_HOOK ?= tools/hooks/repair.tcl
+export PNR_REPAIR_HOOK
+
 # One stage: $(1) is the script in flow/, $(2) the name of its log
 # The wall time and peak memory of each stage go to its .time file.
 layout_stage = cd $(CURDIR) && nice /usr/bin/time -f '%e s wall, %M kB peak' -o $(PNR_DIR)/$(2).time \
