@@ -122,7 +122,7 @@ foreach cluster {0 1} {
 # buffered against real slews.
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_design -case_ports -slew_margin $place_slew_margin
+repair_design_held_ports $place_slew_margin
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 join_fences
 

@@ -28,8 +28,7 @@ foreach inst [$block getInsts] {
 }
 
 # Mend the last setup and hold misses without moving the cells that stay
-repair_timing -setup -skip_cell_moves -skip_pin_swap
-repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves
+repair_eco_timing $eco_hold_margin
 
 # Legalize the new and resized cells alone
 # Unchanged cells are locked around the legalization, so that only the cells of the repair

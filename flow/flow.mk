@@ -8,7 +8,7 @@ PLACEMENT_PICTURE ?= doc/images/placement.png
 LAYOUT_PICTURE ?= doc/images/layout.png
 export PNR_DIR NETLIST SDC SHIFT_SDC
 
-FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/units.tcl flow/receive.tcl flow/stage_report.tcl
+FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/units.tcl flow/receive.tcl flow/stage_report.tcl $(PNR_REPAIR_HOOK)
 
 # Each stage runs again when the content of its inputs changes. A stage's sum file is
 # rewritten only when the sums differ, so its date moves only then.
@@ -36,7 +36,8 @@ $(eval $(call stage_sum,4_receive_pad,$(FLOW_COMMON) flow/receive_pad.tcl $(SDC)
 $(eval $(call stage_sum,5_1_grt,$(FLOW_COMMON) flow/global_route.tcl $(SDC),$(PNR_DIR)/4_receive_pad.def))
 $(eval $(call stage_sum,5_2_route,$(FLOW_COMMON) flow/route.tcl $(SDC),$(PNR_DIR)/5_1_grt.def))
 $(eval $(call stage_sum,5_3_shift,$(FLOW_COMMON) flow/shift_route.tcl $(SHIFT_SDC),$(PNR_DIR)/5_2_route.def))
-$(eval $(call stage_sum,6_final,$(FLOW_COMMON) flow/finish.tcl $(SDC),$(PNR_DIR)/5_3_shift.def))
+$(eval $(call stage_sum,5_4_trim,$(FLOW_COMMON) flow/transmit_trim.tcl $(SDC),$(PNR_DIR)/5_3_shift.def))
+$(eval $(call stage_sum,6_final,$(FLOW_COMMON) flow/finish.tcl $(SDC),$(PNR_DIR)/5_4_trim.def))
 $(eval $(call stage_sum,6_gds,flow/gds.py,$(PNR_DIR)/6_final.def))
 $(eval $(call stage_sum,6_picture,flow/settings.tcl flow/picture.tcl,$(PNR_DIR)/6_final.def))
 $(eval $(call stage_sum,7_eco,$(FLOW_COMMON) flow/eco.tcl $(SDC),$(PNR_DIR)/6_final.def))
@@ -77,6 +78,9 @@ $(PNR_DIR)/5_2_route.def: $(PNR_DIR)/5_2_route.sum
 
 $(PNR_DIR)/5_3_shift.def: $(PNR_DIR)/5_3_shift.sum
 	$(call layout_stage,shift_route,5_3_shift)
+
+$(PNR_DIR)/5_4_trim.def: $(PNR_DIR)/5_4_trim.sum
+	$(call layout_stage,transmit_trim,5_4_trim)
 
 $(PNR_DIR)/6_final.def: $(PNR_DIR)/6_final.sum
 	$(call layout_stage,finish,6_final)

@@ -20,7 +20,7 @@ report_worst_slack -min -digits 1
 # Repair on the global routes, then update the routes that the repair touched
 global_route -start_incremental
 unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_design -case_ports -slew_margin $route_slew_margin
+repair_design_held_ports $route_slew_margin
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin

@@ -1,5 +1,8 @@
 # Design loading
 
+# The repair steps that take the layout tool's own options
+source $::env(PNR_REPAIR_HOOK)
+
 # Read the libraries, with the fast corner beside the slow one where a stage asks for it
 if {[info exists load_corners] && $load_corners eq "slow fast"} {
   define_corners slow fast

@@ -25,8 +25,7 @@ set violations [detailed_route_num_drvs]
 puts "route: $violations violations after detailed routing"
 
 # Repair the last misses on extracted wires, routing each round again
-repair_routed_timing -rounds 2 -setup_margin $route_setup_margin -hold_margin 0 \
-  -design_args [list -case_ports -slew_margin $route_slew_margin] -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
+repair_on_extracted_wires 2 $route_setup_margin $route_slew_margin $platform_dir/rcx_patterns.rules
 puts "route: [detailed_route_num_drvs] violations after the repair on extracted wires"
 
 # Check antennas and mend any with bridges, then route again

@@ -182,6 +182,17 @@ foreach vt {R L SL} {
   }
 }
 
+# Trim of the transmit lanes on the routed layout
+# Lanes under either floor at SS, on the flow's extraction, get the port buffer or state flop
+# master that leaves them the most slack above both. The floors lie about a picosecond above the
+# transmit figures of release 1.0 (setup -15.1 ps, hold -1.0 ps), the difference seen between
+# the flow's extraction and sign-off's.
+set transmit_trim_setup_floor -14.0
+set transmit_trim_hold_floor 0.0
+set transmit_trim_buffers {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx10_ASAP7_75t_SL}
+set transmit_trim_rise_flops {SDFHx1_ASAP7_75t_SL SDFHx2_ASAP7_75t_SL SDFHx3_ASAP7_75t_SL SDFHx4_ASAP7_75t_SL SDFHx4_ASAP7_75t_L}
+set transmit_trim_fall_flops {SDFLx1_ASAP7_75t_SL SDFLx2_ASAP7_75t_SL SDFLx3_ASAP7_75t_SL SDFLx4_ASAP7_75t_SL SDFLx4_ASAP7_75t_L}
+
 # Shift hold on the routed layout
 # Ends under this hold slack in shift, on extracted wires at either corner, are repaired after
 # detailed routing; sign-off's extraction read within 1 to 3 ps of the flow's on this layout.

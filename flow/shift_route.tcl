@@ -39,12 +39,11 @@ set before [shift_hold_ends before]
 # Repair hold alone, and route each round again
 # Setup in shift has nine of its ten nanoseconds to spare, and the functional mode's slew and
 # capacitance were repaired by the routing stage, so only hold is repaired here, and only at the
-# ends that miss the margin: without -hold_missed_only the repair also pads ends that meet it,
-# which on this layout added 556 buffers for one end. The functional
+# ends that miss the margin: a repair that also pads the ends that meet it added 556 buffers on
+# this layout for one end. The functional
 # timing of the result is reported by the final stage.
 if {$before > 0} {
-  repair_routed_timing -rounds 2 -skip_design -skip_layers -hold_margin $shift_route_hold_margin \
-    -hold_args [list -hold_missed_only -skip_cell_moves] -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
+  repair_hold_on_extracted_wires 2 $shift_route_hold_margin $platform_dir/rcx_patterns.rules
 }
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 set after [shift_hold_ends after]
