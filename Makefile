@@ -2,7 +2,7 @@
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: all synth eqcheck bench early signoff ci FORCE
+.PHONY: all synth eqcheck bench ci-bench early signoff ci FORCE
 
 all: synth
 
@@ -26,6 +26,9 @@ SIGNOFF_FULL_JOBS ?= 4
 # Extra flags of the whole run, for example --record to write runs/signoff.csv from it
 SIGNOFF_FLAGS ?=
 BENCH_CHECKS := lock,design,bench,coverage,mutants
+# CI runs the bench and coverage alone; the mutant draw (about 15 min) and the constraint audits of
+# the early run (about 25 min) run in every whole sign-off, and on demand as make bench and make early.
+CI_BENCH_CHECKS := lock,design,bench,coverage
 PLACED_DEF ?= build/pnr/3_place.def
 FINAL_TARGET ?= layout
 
@@ -38,6 +41,10 @@ eqcheck: equivalence
 # Testbench on the RTL through sign-off
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only $(BENCH_CHECKS) --out $(SIGNOFF_OUT)/bench
+
+# Testbench and coverage alone, for CI
+ci-bench:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only $(CI_BENCH_CHECKS) --out $(SIGNOFF_OUT)/ci-bench
 
 # Constraints and taps on the placed design
 early: $(PLACED_DEF)
@@ -57,7 +64,7 @@ signoff: synth
 
 # Continuous integration
 # Steps run in order and the first failure ends the run.
-CI_STEPS := formal synth bench place check-floorplan early eqcheck
+CI_STEPS := formal synth ci-bench place check-floorplan eqcheck
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
