@@ -118,8 +118,7 @@ round-robin choice that only delays a response, and 17, a clock gate's clock inv
 `make formal` proves unobservable in functional mode; the four of a second draw now have cases that
 catch them), the host's replay near a receive link reset, for which the slice guarantees only the
 requests at its pins 8 cycles before the reset, the count's window of free cycles at a read or clear
-of `STALL_SNOOP`, the bench's 46 s against the 40 s that sign-off asks for, and CI's 51 min against
-its 20-minute aim.
+of `STALL_SNOOP`, and the bench's 46 s against the 40 s that sign-off asks for.
 
 ## Hand-off
 
@@ -152,13 +151,14 @@ one runs, and the open tools of the property proofs. The test command, which CI 
 
     make ci
 
-It runs the property proofs, synthesizes the RTL, runs the testbench, coverage and mutants through
-`signoff run --only lock,design,bench,coverage,mutants`, places the design with its spare cells, holds
-the placement to the floorplan and scan targets, runs `signoff run --early` on the placed design and
-proves the placed netlist equal to the RTL, with the free spares taken out. It ran at `5cb37fe` on a
-fresh clone with an empty home in 51 min, 7 passed and 0 failed, beside the first release 2.0
-sign-off run with 3 sign-off jobs; the bench took 19 min of it and the early check 25 min, so CI stays
-over its 20-minute aim.
+It runs the property proofs, synthesizes the RTL, runs the testbench and coverage through
+`signoff run --only lock,design,bench,coverage`, places the design with its spare cells, holds the
+placement to the floorplan and scan targets and proves the placed netlist equal to the RTL, with the
+free spares taken out. The mutant draw (about 15 min) and the early run's constraint audits (about
+25 min) left CI for the whole sign-off, which runs both; `make bench` and `make early` run them on
+demand. CI ran at `8654770` on a fresh clone with an empty home in 19 min (1,144 s: proofs 445 s,
+synthesis 34 s, bench and coverage 426 s, placement 173 s, equivalence 65 s), 6 passed and 0 failed,
+beside the release 2.0 sign-off run and its hand-off views on the same machine.
 
 | target | what it does |
 |---|---|
@@ -168,6 +168,8 @@ over its 20-minute aim.
 | `make eqcheck` | equivalence of the placed netlist with the RTL, in two steps, the free spares taken out |
 | `make equivalence-spare-fault` | the spares step refusing a spare gate and a spare flop put to use |
 | `make bench` | the testbench, coverage and mutants through the sign-off command |
+| `make ci-bench` | the testbench and coverage alone, as CI runs them |
+| `make early` | the sign-off command's early run on the placed design: taps and the constraint audits |
 | `make own-checks` | the project's own checks (scan shift, four-state reset, lane report, clock, SLVT, supply layers, spare report) |
 | `make signoff` | release 2.0: everything to GDS, the whole sign-off and the project's own checks |
 | `make spare-report`, `make spare-report-keep`, `make spare-report-fail` | the spare cells by kind and cluster, ECO 1's coverage and the revision ties; copy them to `spares/`; the report on a layout without spare flops and on split revision ties, where it must fail |
