@@ -28,6 +28,9 @@ export PNR_REPAIR_HOOK
 layout_stage = cd $(CURDIR) && nice /usr/bin/time -f '%e s wall, %M kB peak' -o $(PNR_DIR)/$(2).time \
 	$(LAYPNR) -threads $(PNR_THREADS) -exit -log $(PNR_DIR)/$(2).log flow/$(1).tcl > /dev/null
 
+# A layout script from any folder: $(1) the script, $(2) its log; PNR_DIR as the caller sets it
+layout_script = cd $(CURDIR) && nice $(LAYPNR) -threads $(PNR_THREADS) -exit -log $(2) $(1) > /dev/null
+
 # The GDS merge in KLayout: $(1) the routed DEF, $(2) the GDS
 layout_gds = cd $(CURDIR) && nice $(PYTHON_EXE) flow/gds.py $(1) $(2) xdec > $(PNR_DIR)/6_gds.log
 
