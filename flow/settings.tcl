@@ -189,6 +189,7 @@ foreach vt {R L SL} {
 # the flow's extraction and sign-off's.
 set transmit_trim_setup_floor -14.0
 set transmit_trim_hold_floor 0.0
+set transmit_trim_other_loss 1.5
 set transmit_trim_buffers {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx10_ASAP7_75t_SL}
 set transmit_trim_rise_flops {SDFHx1_ASAP7_75t_SL SDFHx2_ASAP7_75t_SL SDFHx3_ASAP7_75t_SL SDFHx4_ASAP7_75t_SL SDFHx4_ASAP7_75t_L}
 set transmit_trim_fall_flops {SDFLx1_ASAP7_75t_SL SDFLx2_ASAP7_75t_SL SDFLx3_ASAP7_75t_SL SDFLx4_ASAP7_75t_SL SDFLx4_ASAP7_75t_L}

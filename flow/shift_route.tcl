@@ -42,12 +42,18 @@ set before [shift_hold_ends before]
 # ends that miss the margin: a repair that also pads the ends that meet it added 556 buffers on
 # this layout for one end. The functional
 # timing of the result is reported by the final stage.
+set violations 0
 if {$before > 0} {
   repair_hold_on_extracted_wires 2 $shift_route_hold_margin $platform_dir/rcx_patterns.rules
+  set violations [detailed_route_num_drvs]
 }
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 set after [shift_hold_ends after]
 report_worst_slack -min -digits 1
+puts "shift route: $violations routing violations"
+if {$after > 0 || $violations > 0} {
+  error "shift route: $after ends under the margin and $violations routing violations after the repair"
+}
 
 check_placement -verbose
 check_wiring

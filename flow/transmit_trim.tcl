@@ -4,9 +4,12 @@
 # (runs/tx-window.rst), and each new placement moves a lane's edges by a picosecond or two. This
 # stage takes the lanes whose setup or hold slack at SS falls under the trim floors and gives
 # each one the port buffer or state flop master, from the lists in flow/settings.tcl, that
-# leaves it the most slack above both floors; cells and wires of every other lane stay as
-# routed. The slow corner is loaded alone, since with several corners in one session the
-# forwarded clock's latency mixes them.
+# leaves it the most slack above both floors. Every other cell stays where it is placed. The
+# nets of a swapped cell are routed again, and for a state flop these include the lanes' shared
+# clock leaf and a scan enable, so the other lanes move by up to about a picosecond; the stage
+# fails if a swapped lane ends under a floor or another lane loses more than the set amount. The
+# slow corner is loaded alone, since with several corners in one session the forwarded clock's
+# latency mixes them.
 source flow/settings.tcl
 set load_from 5_3_shift
 set ::clock_tree_built 1
@@ -53,8 +56,11 @@ foreach port [get_ports {tx_data[*] tx_valid}] {
   set buffer [driver_of [[$block findBTerm $name] getNet]]
   set drive [lindex [input_drivers $buffer] 0]
   set flops [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [input_drivers $drive]]
-  if {[llength $flops] != 2 || ![string match *u_drive [$drive getName]]} {
-    error "transmit trim: the lane of $name does not have the expected buffer, XNOR and two state flops"
+  set masters [lmap inst [list $buffer $drive {*}$flops] {[$inst getMaster] getName}]
+  if {[llength $flops] != 2 || ![string match *u_drive [$drive getName]]
+      || ![string match BUF* [lindex $masters 0]] || ![string match XNOR2* [lindex $masters 1]]
+      || ![string match SDF* [lindex $masters 2]] || ![string match SDF* [lindex $masters 3]]} {
+    error "transmit trim: the lane of $name is $masters, not a port buffer, an XNOR and two state flops"
   }
   dict set lanes $name [list $port $buffer {*}$flops]
 }
@@ -81,11 +87,12 @@ proc lane_margin {slacks} {
   return [expr {min($setup - $transmit_trim_setup_floor, $hold - $transmit_trim_hold_floor)}]
 }
 proc lane_table {label} {
-  global lanes
+  global lanes lane_figures
   set worst_setup 1e9
   set worst_hold 1e9
   foreach name [lsort -dictionary [dict keys $lanes]] {
     lassign [lane_slack [lindex [dict get $lanes $name] 0]] setup hold
+    dict set lane_figures $label $name [list $setup $hold]
     note [format "%-7s %-12s setup %7.1f hold %7.1f" $label $name $setup $hold]
     set worst_setup [expr {min($worst_setup, $setup)}]
     set worst_hold [expr {min($worst_hold, $hold)}]
@@ -121,6 +128,7 @@ lassign [lane_table before] before_setup before_hold
 
 # Choose one swap for each lane under a floor
 set chosen {}
+set trimmed {}
 foreach name [lsort -dictionary [dict keys $lanes]] {
   set cells [lassign [dict get $lanes $name] port]
   set slacks [lane_slack $port]
@@ -148,6 +156,7 @@ foreach name [lsort -dictionary [dict keys $lanes]] {
   note [format "%s: setup %.1f hold %.1f, %s %s to %s, estimated setup %.1f hold %.1f" $name {*}$slacks \
           [$inst getName] [[$inst getMaster] getName] $candidate {*}$trial]
   lappend chosen [list $inst $candidate]
+  lappend trimmed $name
 }
 
 # Swap the chosen masters on the routed layout
@@ -218,13 +227,33 @@ filler_placement $filler_cells
 global_connect
 check_placement -verbose
 
-# Time the result, and keep it only if neither worst figure of the lanes came out lower
+# Time the result, and keep it only where every lane came out as the trim meant
+# A trimmed lane must end above both floors, any other lane may lose at most the set amount in
+# either figure, and neither worst figure of the lanes may come out lower.
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 lassign [lane_table after] after_setup after_hold
-close $trim_report
+set faults {}
+dict for {name figures} [dict get $lane_figures after] {
+  lassign $figures setup hold
+  lassign [dict get $lane_figures before $name] setup_before hold_before
+  if {$name in $trimmed} {
+    if {$setup < $transmit_trim_setup_floor || $hold < $transmit_trim_hold_floor} {
+      lappend faults [format "%s ends at setup %.1f hold %.1f, under a floor" $name $setup $hold]
+    }
+  } elseif {$setup < $setup_before - $transmit_trim_other_loss || $hold < $hold_before - $transmit_trim_other_loss} {
+    lappend faults [format "%s moved from setup %.1f hold %.1f to %.1f and %.1f" $name $setup_before $hold_before $setup $hold]
+  }
+}
 if {$after_setup < $before_setup || $after_hold < $before_hold} {
-  error [format "transmit trim: worst setup %.1f to %.1f ps, worst hold %.1f to %.1f ps; the trim lost" \
-           $before_setup $after_setup $before_hold $after_hold]
+  lappend faults [format "worst setup %.1f to %.1f ps, worst hold %.1f to %.1f ps" $before_setup $after_setup $before_hold $after_hold]
+}
+foreach fault $faults {
+  note "fault: $fault"
+}
+note "[llength $trimmed] lanes trimmed, [llength $faults] faults"
+close $trim_report
+if {[llength $faults] > 0} {
+  error "transmit trim: [llength $faults] lanes or figures came out worse than the trim allows"
 }
 
 write_db $results_dir/5_4_trim.odb

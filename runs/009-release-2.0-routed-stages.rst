@@ -9,10 +9,11 @@ of them changed: the routed DEF of ``5_2_route`` is byte for byte the release ru
 (SHA-256 ``8247d3a024cee50c``), so the figures below are the same layout before and after.
 
 Slack here is the flow's own, on its extraction (``-for_timing``, the platform's rules), in ps. The
-transmit figures before each change were also read with sign-off's parasitics of the ``dcbaa20``
-run (``build/signoff-make/full/parasitics/CORNER.spef``) and that run's libraries and constraints,
-one corner a session, in the working tree; the flow's extraction read up to 1.2 ps off them on a
-transmit lane.
+transmit figures before each change, and the single swaps below, were also timed with sign-off's
+parasitics of the ``dcbaa20`` run (``build/signoff-make/full/parasitics/CORNER.spef``) and that
+run's libraries and constraints, one corner a session, in scratch sessions of the working tree
+whose logs were not kept. The flow's extraction read up to 1.4 ps off sign-off's on a transmit
+lane.
 
 Shift hold (``5_3_shift``, ``flow/shift_route.tcl``)
 ----------------------------------------------------
@@ -39,8 +40,8 @@ hold alone at the ends under 5 ps, routing again what it touched:
      - ``core_clk`` +32.3 setup SS, +9.4 hold FF
      - unchanged
 
-The first try let the repair pad every end under its margin as well as those that miss it, and it
-added 556 buffers and resized 69 cells for the one end. The stage now repairs only ends that miss
+The first try, in a scratch build on the same route, let the repair pad every end under its margin
+as well as those that miss it, and it added 556 buffers and resized 69 cells for the one end. The stage now repairs only ends that miss
 (the option stands in the layout tool's hook), which added one buffer.
 
 Transmit lane trim (``5_4_trim``, ``flow/transmit_trim.tcl``)
@@ -79,9 +80,12 @@ for the difference between the two extractions), tries every master of the lists
 ``flow/settings.tcl`` on the lane's port buffer and both state flops, one at a time, and keeps the
 one that leaves the most slack above both floors. Only the slow corner is loaded, since the
 forwarded clock's latency mixes corners in one session. The swapped cells are legalized with all
-others locked (largest move 2.6 um, the wider buffers beside their old places), their 20 nets are
-routed again, the rows filled again, and the stage stops if either worst lane figure comes out
-lower than before.
+others locked (largest move 2.6 um, the wider buffers beside their old places; six of them joined
+the transmit fence group there), their 20 nets are routed again and the rows filled again. For the
+two flops these nets include the lanes' shared clock leaf and a scan enable, so every other lane
+moved too, by -1.0 to +0.6 ps in setup and -0.6 to +0.5 ps in hold (``tx_valid`` -13.6 to -13.8
+ps). The stage stops if a trimmed lane ends under a floor, another lane loses more than 1.5 ps in
+either figure, or a worst figure comes out lower.
 
 On the release 2.0 route it swapped eight cells:
 
@@ -125,7 +129,9 @@ On the release 2.0 route it swapped eight cells:
      - port buffer ``BUFx3`` to ``BUFx4f`` SLVT
      - -12.0, +3.5
 
-After routing again, the flow's figures for the transmit window (``tx_fwd_clk``) were:
+After routing again, the transmit window (``tx_fwd_clk``) read as follows. The flow's figures
+are from the stage's SS session; sign-off's are from the release runs of ``dcbaa20`` (before) and
+``8654770`` (after), one corner a session.
 
 .. list-table::
    :header-rows: 1
@@ -134,28 +140,49 @@ After routing again, the flow's figures for the transmit window (``tx_fwd_clk``)
      - before the trim
      - after the trim
      - release 1.0 (sign-off)
-   * - setup at SS
+   * - setup at SS, flow
      - -16.5
      - -13.8
-     - -15.1
-   * - hold at SS
+     - 
+   * - hold at SS, flow
      - -0.6
      - +0.5
+     - 
+   * - setup at SS, TT and FF, sign-off
+     - -16.5, -9.3, -5.6
+     - -13.2, -7.3, -4.4
+     - -15.1, -8.2, -5.2
+   * - hold at SS, sign-off
+     - -1.2 (lanes 29 and 32)
+     - -0.2 (lane 9)
      - -1.0
-   * - setup at FF
-     - -5.5
-     - -4.3
-     - -5.2
-   * - ``core_clk`` setup SS, hold FF
+   * - ``core_clk`` setup SS, hold FF, flow (two-corner session)
      - +32.3, +9.4
      - +32.3, +9.4
      - 
 
 A trial of seven swaps close to the stage's (lanes 6 and 17 with ``BUFx4f``, lane 30 left as
 built), timed on the ``dcbaa20`` sign-off parasitics without routing again, gave setup -13.2, -6.7
-and -3.6 ps at SS, TT and FF and hold +0.5 ps at SS. The figures of the release
-layout with the trim, from sign-off, are in ``runs/008-release-2.0-signoff.rst``.
+and -3.6 ps at SS, TT and FF and hold +0.5 ps at SS. The release run of the trimmed layout is in
+``runs/008-release-2.0-signoff.rst``.
 
-The trim changes no function: each swap keeps the cell's logic and pins, and the lane cells keep
-their dont_touch. It spends no design margin: the window's constraints are as before, and the lanes
-that meet neither floor are left as routed.
+The trim changes no function (each swap keeps the cell's logic and pins, and the lane cells keep
+their dont_touch) and no constraint. It trades slack between the two checks of a lane: lanes 6, 9,
+17, 30, 33 and 38 gave hold for setup, and lanes 29 and 32 gave setup for hold.
+
+Weaknesses of the two stages
+----------------------------
+
+* The trim judges SS alone, since the forwarded clock needs a session of one corner. TT and FF are
+  judged by sign-off only.
+* The hold floor of 0.0 ps sits inside the 1.4 ps gap between the two extractions, so the trim took
+  lane 9 from +7.2 ps of hold (sign-off) to -0.2 ps, the window's worst hold in the release run. A
+  floor raised by that gap would have given lane 9 ``BUFx4f`` (about -13.3 ps setup and +4.5 ps hold
+  at sign-off, from the single-swap trial) in place of ``BUFx6f``.
+* Swapping a state flop routes the lanes' shared clock leaf again. Only Vt swaps of the same size keep
+  the flop's pins where they were, and would need no new route.
+* The shift repair runs before the trim, which swaps two scan flops and routes their clock and scan
+  enable again; no stage times shift mode after the trim, so sign-off alone judges it (hold +6.0 ps at
+  FF in the release run).
+* The trim fills the rows again after its detailed route, without a design rule check of its own;
+  sign-off's deck judges the result.
