@@ -170,6 +170,11 @@ The trim changes no function (each swap keeps the cell's logic and pins, and the
 their dont_touch) and no constraint. It trades slack between the two checks of a lane: lanes 6, 9,
 17, 30, 33 and 38 gave hold for setup, and lanes 29 and 32 gave setup for hold.
 
+Both stages stop on a bad input (``make routed-stages-fail``, run at ``a60102b``). The shift stage
+without its repair stopped with ``1 ends under the margin and 0 routing violations after the
+repair``, and the trim with an allowance of 0.1 ps for the other lanes stopped on 33 lanes that
+moved by more (``33 lanes or figures came out worse than the trim allows``).
+
 Weaknesses of the two stages
 ----------------------------
 

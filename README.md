@@ -24,7 +24,7 @@ inventory of release 2.0 in `spares/`.
 |---|---|---|---|
 | 1.0 | the block as specified, `ID` 0x5844_0401 | `make release-1.0`, which runs `make layout` of commit `3226036` in `build/releases/1.0` | clean checkout of `3226036` (`runs/005-release-signoff.rst`) |
 | 1.1 | ECO 1: `STALL_SNOOP` at 0x009, `ID` 0x5844_0402 | `make release-1.1`, which runs `make eco` of commit `4098e96` (release 1.0's layout and the scripted ECO on it) in `build/releases/1.1` | clean checkout of `4098e96` (`runs/006-eco1-layout.rst`) |
-| 2.0 | the next base: ECO 1 in the sources, `ID` 0x5844_0410 with a metal revision, 1,020 spare cells | `make signoff` at the head | clean checkout of `dcbaa20` (`runs/007-release-2.0-layout.rst`, `runs/008-release-2.0-signoff.rst`) |
+| 2.0 | the next base: ECO 1 in the sources, `ID` 0x5844_0410 with a metal revision, 1,020 spare cells | `make signoff` at the head | clean checkout of `8654770` (`runs/007-release-2.0-layout.rst`, `runs/008-release-2.0-signoff.rst`, `runs/009-release-2.0-routed-stages.rst`) |
 
 Each release target extracts its release run's commit with `git archive` and runs that commit's own
 targets, so no file of the head enters an earlier release, and it checks the layout's DEF against the
@@ -35,6 +35,8 @@ Release 2.0 is the base for the next change, which is meant to be made in metal 
 database. It keeps release 1.0's outline, pins and abstract, takes ECO 1 into the RTL and testbench,
 steps the metal revision of `ID` from tie cells that a rewiring can swap, and spreads 51 clusters of
 spare cells (ECO 1's kinds, two scan flops and a low and a high tie each) over the standard-cell area.
+Two stages on the routed layout mend what a new placement moved: a scan-shift hold repair, and a trim
+that gives the transmit lanes under its floors another port buffer or state flop size.
 
 ## Targets and results
 
@@ -43,14 +45,14 @@ checks run again on that layout at `b27e549` on the sign-off parasitics. Release
 from the release 1.1 run, `make eco-signoff SIGNOFF_FLAGS=--record` and the ECO targets in a clean
 checkout of `4098e96`; where one figure stands for both, the two runs gave the same. Release 2.0
 figures come from its release run, `make signoff SIGNOFF_FLAGS=--record` with the project's own checks
-in a clean checkout of `dcbaa20` (`runs/008-release-2.0-signoff.rst`), and its views from
-`make handoff` in the same checkout. Figures that
+in a clean checkout of `8654770` (`runs/008-release-2.0-signoff.rst`), and its views from
+`make handoff` in the same checkout. The head's flow builds the same layout (DEF `ab29dd39...`). Figures that
 include the SRAM macros rest on their typical-only views and are estimates.
 
 | target | limit | release 1.0 | release 1.1 | release 2.0 | status of 2.0 |
 |---|---|---|---|---|---|
-| clock, mode `func` | 1.0 GHz | every path met at SS, TT and FF but the transmit window: setup -15.1 ps at SS (41 pins), -8.2 ps at TT, -5.2 ps at FF, hold -1.0 ps at SS (3 pins); worst other setup +38.5 ps at SS | the same transmit window and figures; every other path met, worst other setup +38.5 ps at SS (`rp0_snp[32]`) | every path met at SS, TT and FF but the transmit window: setup -16.5 ps at SS (41 pins), -9.3 ps at TT, -5.6 ps at FF, hold -1.2 ps at SS (2 pins); worst other setup +28.6 ps at SS (`rp1_snp[8]`) | open |
-| scan shift | 100 MHz | met: recovery +0.71 ns (`rst_core_n`), setup +4.39 ns, hold +4.8 ps at FF (`rp2_hdr_credit`) | met: recovery +0.71 ns (`rst_core_n`), setup +4.39 ns, hold +5.3 ps at FF (`rp2_hdr_credit`) | one end misses: hold -5.7 ps at FF (`rp0_data_credit` to `u_port0.data_credit`); recovery +0.70 ns (`rst_core_n`) | open |
+| clock, mode `func` | 1.0 GHz | every path met at SS, TT and FF but the transmit window: setup -15.1 ps at SS (41 pins), -8.2 ps at TT, -5.2 ps at FF, hold -1.0 ps at SS (3 pins); worst other setup +38.5 ps at SS | the same transmit window and figures; every other path met, worst other setup +38.5 ps at SS (`rp0_snp[32]`) | every path met at SS, TT and FF but the transmit window: setup -13.2 ps at SS (41 pins), -7.3 ps at TT, -4.4 ps at FF, hold -0.2 ps at SS (1 pin), each better than release 1.0's; worst other setup +28.8 ps at SS (`rp1_snp[8]`) | open |
+| scan shift | 100 MHz | met: recovery +0.71 ns (`rst_core_n`), setup +4.39 ns, hold +4.8 ps at FF (`rp2_hdr_credit`) | met: recovery +0.71 ns (`rst_core_n`), setup +4.39 ns, hold +5.3 ps at FF (`rp2_hdr_credit`) | met: recovery +0.70 ns (`rst_core_n`), setup +4.38 ns, hold +6.0 ps at FF (`rp0_data_credit`, one hold buffer from the shift stage on the routed layout) | met |
 | requests | 1,000 per 1,000 cycles | 1,000 (testbench workload) | the same | 1,000 (testbench workload) | met |
 | write lines | 500 per 1,000 cycles | 500 | the same | 500 | met |
 | request latency | 12 cycles | 11 at most | the same | 11 at most | met |
@@ -63,7 +65,7 @@ include the SRAM macros rest on their typical-only views and are estimates.
 | starting utilization | 52% | 52.9% of the frozen core from the scan netlist (56.3% placed, with taps, trees and repair) | the same base (141 cells added by the ECO) | 52.7% of the frozen core from the scan netlist without the spares, which add 141.3 um2 (0.26%); 56% placed | met |
 | signal layers | M1 to M7 | M2 to M7 used | M2 to M7 used | M2 to M7 used | met |
 | static drop | 3% a rail | VDD 1.71% (10.8 mV), VSS 1.42% (9.0 mV), at 112.7 mW (77.0 mW in the SRAMs; estimate) | VDD 1.71%, VSS 1.42%, at 112.7 mW (77.0 mW in the SRAMs; estimate) | VDD 1.71% (10.8 mV), VSS 1.43% (9.0 mV); power check 6 of 6 (SRAM power an estimate) | met |
-| cells | 100,000 planned, 150,000 synthesized at most | 89,154 synthesized, 108,261 placed | 88,661 synthesized from the patched RTL (for equivalence); 108,402 in the layout, release 1.0's 108,261 and the 141 of the ECO | 88,717 synthesized; 110,497 in the routed netlist, 109,375 without the 1,122 spare cells and ties | met |
+| cells | 100,000 planned, 150,000 synthesized at most | 89,154 synthesized, 108,261 placed | 88,661 synthesized from the patched RTL (for equivalence); 108,402 in the layout, release 1.0's 108,261 and the 141 of the ECO | 88,717 synthesized; 110,498 in the routed netlist, 109,376 without the 1,122 spare cells and ties | met |
 | DRC, LVS, router | no violation | 0 DRC markers judged (258 rules on 123 of 612 windows), 0 opens and 0 shorts, 0 router violations | 0 DRC markers judged (123 of 612 windows), 0 opens and 0 shorts, 0 router violations | 0 DRC markers judged (123 of 612 windows), LVS 7 of 7 items, 0 router violations | met |
 | clock-pin slew, port skew (sign-off clocks check) | 60 ps at TT, 50 ps | 46.6 ps at TT; core_clk port skew 35.6 ps at SS | 46.6 ps at TT; core_clk port skew 38.4 ps at SS | the clocks check had not finished when this was written (see Status) | met |
 | equivalence, RTL against layout | proved | proved (2 of 76,941 points on 20,000 random cycles) | proved against the patched RTL (2 of 77,001 points on 20,000 random cycles, both of release 1.0); eqcheck proves the ECO netlist too | proved with the spare flops in the netlist (2 of 77,097 points on 20,000 random cycles, both of release 1.0) | met |
@@ -124,7 +126,7 @@ of `STALL_SNOOP`, and the bench's 46 s against the 40 s that sign-off asks for.
 
 Release 1.0's views were written by `make handoff` in its release run's checkout (`3226036`), release
 1.1's by the view steps of `make eco-handoff` in the copy of its run's checkout (`4098e96`), and
-release 2.0's by `make handoff` in its run's checkout (`dcbaa20`). `doc/release.rst` lists each with
+release 2.0's by `make handoff` in its run's checkout (`8654770`). `doc/release.rst` lists each with
 its size and checksum, and the integration notes (`doc/integration.rst`) say how to place, connect and
 time the eight copies.
 
@@ -133,8 +135,8 @@ time the eight copies.
 | `xdec.gds` | routed layout, SRAM macros as empty cells | 141 cells more | a new layout with 1,122 spare cells and ties |
 | `xdec.lef` | outline 336.42 x 170.37 um, 1,918 signal pins, `VDD` and `VSS` straps on M8 as supply pins, obstructions on M1 to M7, M9 free | equal but for the comment line naming the database | equal but for the comment line naming the database |
 | `xdec_ss.lib`, `xdec_tt.lib`, `xdec_ff.lib` | timing models of mode `func`, each written in a session of its own corner | within 0.50 ps at every port and corner | moved by the new layout, up to +274.3 ps (`cfg_rdata[20]`, late output at SS) |
-| `xdec_ss.spef`, `xdec_tt.spef`, `xdec_ff.spef` | parasitics of the routed layout | 141 nets more | 112,514 nets |
-| `xdec.v`, `func.sdc`, `shift.sdc` | routed netlist and the constraints of both modes | netlist with the ECO cells, constraints equal | netlist with the spares, constraints equal |
+| `xdec_ss.spef`, `xdec_tt.spef`, `xdec_ff.spef` | parasitics of the routed layout | 141 nets more | 112,515 nets |
+| `xdec.v`, `func.sdc`, `shift.sdc` | routed netlist and the constraints of both modes | netlist with the ECO cells, constraints equal | netlist with the spares and the trimmed lane cells, constraints equal |
 | `doc/lane_report.rst` | every receive and transmit lane's skew, limit and margin at SS and FF | equal | every lane within its limit, differences from 1.0 in `runs/lanes/` |
 | `spares/spares.csv` | every spare cell with its cluster, kind, master, place and state | n/a | new |
 
@@ -164,7 +166,8 @@ beside the release 2.0 sign-off run and its hand-off views on the same machine.
 |---|---|
 | `make synth` | synthesis to `build/syn/xdec.v` |
 | `make place` | floorplan with release 1.0's pins, power grid, scan swap, placement, spare cells, scan stitching, placement report |
-| `make layout` | clock trees, routing, fill, GDS and the routed picture |
+| `make layout` | clock trees, routing, fill, the shift hold repair and transmit trim on the routed layout, GDS and the routed picture |
+| `make routed-stages-fail` | the shift hold stage without its repair, and the transmit trim with a 0.1 ps allowance for the other lanes, where each must stop |
 | `make eqcheck` | equivalence of the placed netlist with the RTL, in two steps, the free spares taken out |
 | `make equivalence-spare-fault` | the spares step refusing a spare gate and a spare flop put to use |
 | `make bench` | the testbench, coverage and mutants through the sign-off command |
