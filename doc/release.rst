@@ -427,9 +427,11 @@ Release 2.0
 Release 2.0 is the next base of the block: the function of release 1.1, laid out again on all layers
 by the same flow from sources that hold ECO 1, with a metal revision in ``ID`` (0x5844_0410) and
 1,020 spare cells, so that the change after it can be made in the metal layers alone. Its outline,
-pins, pin order, supply straps and obstructions are release 1.0's. The specification (section Release
-2.0) describes the change, ``runs/007-release-2.0-layout.rst`` the layout runs that decided it and
-``runs/008-release-2.0-signoff.rst`` the release run.
+pins, pin order, supply straps and obstructions are release 1.0's. Two stages on the routed layout
+repair one scan-shift hold end and trim eight transmit lanes' cells. The specification (section
+Release 2.0) describes the change, ``runs/007-release-2.0-layout.rst`` the layout runs that decided
+it, ``runs/009-release-2.0-routed-stages.rst`` the two routed-layout stages and
+``runs/008-release-2.0-signoff.rst`` the release runs.
 
 Commit and layout
 -----------------
@@ -442,13 +444,15 @@ Commit and layout
      - value
    * - commit
      - ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_FULL_JOBS=6`` ran from a clean checkout of
-       ``dcbaa20`` with an empty home, and ``make handoff``, ``make handoff-compare`` and
-       ``make handoff-check`` in the same checkout after it
+       ``8654770`` with an empty home, and ``make handoff``, ``make handoff-compare``,
+       ``make handoff-check`` and ``make handoff-diff`` in the same checkout beside it
    * - RTL and testbench
      - release 1.0's RTL with ECO 1 and the revision scheme merged (``9efb3ed``), and its testbench
        with the ECO 1 cases and the four mutant cases (``0541e62``)
    * - layout
-     - built by ``make signoff`` in that checkout, with the spare stage and every pin from release 1.0's layout; its DEF (``8247d3a024cee50c``) equals the working tree's
+     - built by ``make signoff`` in that checkout, with the spare stage, every pin from release 1.0's
+       layout, the shift hold repair and the transmit trim on the routed layout; its DEF
+       (``ab29dd39a6fd4869``) equals the working tree's at ``8654770`` and at ``a60102b``
    * - outline and pins
      - die 336.42 x 170.37 um, core 332.10 x 166.05 um; every pin where release 1.0 has it
        (``flow/pin_places.txt``, generated from release 1.0's layout); 52.7% starting utilization from
@@ -468,27 +472,28 @@ What was run
      - what it does
      - result
    * - ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_FULL_JOBS=6``
-     - synthesis, the layout with the spare stage and release 1.0's pins, the whole sign-off command
-       in both modes and the project's own checks on the sign-off parasitics
-     - slack open (37 of 42 items: the transmit window and one shift-mode hold end); 21 other checks passed; the constraint audits and goals had not finished when this release was landed
+     - synthesis, the layout with the spare stage, release 1.0's pins and the two routed-layout stages,
+       the whole sign-off command in both modes and the project's own checks on the sign-off parasitics
+     - ``SIGNOFF OPEN``: slack open (38 of 42 items, the transmit window alone), 26 other checks
+       passed; own checks 7 of 7; 2 h 35 min in all, 2 h 27 min of it in the sign-off command
    * - ``make handoff``, ``make handoff-compare``, ``make handoff-check``
      - the views, each model against the block at every port, and the read-back
      - every view written; largest model difference +1.33 ps (``cfg_rdata[24]``, late output at SS);
-       read-back 5 of 5; 23 min
+       read-back 5 of 5; 28 min beside the sign-off run
    * - ``make handoff-diff`` against release 1.1's views
      - the abstracts without their comment lines, and the models at every port and corner
      - the abstracts are equal (15,408 lines); the largest model difference is +274.3 ps
        (``cfg_rdata[20]``, late output at SS)
    * - ``make lane-compare``
      - the lane report beside release 1.0's recorded one, lane by lane
-     - every lane within its limit; receive centres moved -2.8 to +6.1 ps, transmit -6.1 to +10.3 ps; least margins 4.0 and 6.8 ps (``runs/lanes/``)
+     - every lane within its limit; receive centres moved -2.8 to +6.1 ps, transmit -6.1 to +10.1 ps; least margins 4.0 and 7.8 ps (``runs/lanes/``)
    * - ``make release-1.0``, ``make release-1.1`` (at ``06b87d8``)
      - the earlier releases from the commits of their release runs
      - release 1.0's DEF ``e3a728ac...`` in both, and release 1.1's ECO layout ``0d84e551...``
    * - ``make equivalence-layout`` on the routed netlist
      - the free spares taken out of the routed netlist, which is then proved equal to the synthesized
-       one register by register
-     - 918 gates, 102 flops and 102 ties taken out; EQUIVALENT in 10 s
+       one register by register (at ``a60102b``, on the same layout)
+     - 918 gates, 102 flops and 102 ties taken out; EQUIVALENT in 11 s
    * - a stepped metal revision, by hand in a scratch copy
      - the routed netlist with bit 0's read logic moved from the low tie to the high tie, against the
        RTL with metal revision 1, through synthesis and ``make eqcheck``
@@ -497,10 +502,13 @@ What was run
      - the project's new checks on bad inputs
      - each bad input detected
    * - ``make ci``
-     - as for release 1.0, without the patched-copy bench
-     - 7 passed, 0 failed at ``5cb37fe`` (``.ci/run`` on a fresh clone, empty home) in 51 min, beside
-       the first release 2.0 sign-off run; the early check and equivalence passed again at
-       ``dcbaa20`` in the working build
+     - proofs, synthesis, bench and coverage, placement and its check, equivalence; the mutant draw
+       and the early run's audits left CI for the whole sign-off
+     - 6 passed, 0 failed at ``8654770`` (``.ci/run`` on a fresh clone, empty home) in 19 min, beside
+       the release run
+   * - ``make routed-stages-fail``
+     - the shift hold stage and the transmit trim on bad inputs
+     - both stop (``runs/009-release-2.0-routed-stages.rst``)
    * - ``signoff run --release``
      - the release bars
      - not run, because the design is not signed off
@@ -508,20 +516,21 @@ What was run
 Verdict
 -------
 
-Release 2.0 is **not signed off**. When it was landed the release run had judged every check but the
-constraint audits (clocks, sdc, constrained, exceptions) and goals. The slack check is open::
+Release 2.0 is **not signed off**. The release run ended ``SIGNOFF OPEN`` with the slack check open on
+the transmit window alone::
 
-    fail output_setup/func/SS: -0.016528 ns (at least 0), u_tx.u_lane[33].rise_state$_SDFF_PP0_/QN to tx_data[33]; 41 of 1366 endpoints miss
-    fail output_hold/func/SS: -0.001237 ns (at least 0), u_tx.u_lane[29].fall_state$_DFF_N_/QN to tx_data[29]; 2 of 1366 endpoints miss
-    fail output_setup/func/TT: -0.009306 ns (at least 0), u_tx.u_lane[33].rise_state$_SDFF_PP0_/QN to tx_data[33]; 41 of 1366 endpoints miss
-    fail output_setup/func/FF: -0.005568 ns (at least 0), u_tx.u_lane[33].rise_state$_SDFF_PP0_/QN to tx_data[33]; 38 of 1366 endpoints miss
-    fail hold/shift/FF: -0.005693 ns (at least 0), rp0_data_credit to u_port0.data_credit$_SDFF_PP0_/D; 1 of 51720 endpoints miss
+    fail output_setup/func/SS: -0.013166 ns (at least 0), u_tx.u_lane[17].rise_state$_SDFF_PP0_/QN to tx_data[17]; 41 of 1366 endpoints miss
+    fail output_hold/func/SS: -0.000207 ns (at least 0), u_tx.u_lane[9].fall_state$_DFF_N_/QN to tx_data[9]; 1 of 1366 endpoints miss
+    fail output_setup/func/TT: -0.007277 ns (at least 0), u_tx.u_lane[17].rise_state$_SDFF_PP0_/QN to tx_data[17]; 41 of 1366 endpoints miss
+    fail output_setup/func/FF: -0.004447 ns (at least 0), u_tx.u_lane[17].rise_state$_SDFF_PP0_/QN to tx_data[17]; 39 of 1366 endpoints miss
 
-The transmit window is worse than release 1.0's, and the shift-mode hold end is a new miss; both stand
-under the pending row ``xdec:slack`` with their cause (``runs/008-release-2.0-signoff.rst``). Size,
-placement, structure, design, grid, equiv, crossings, lvs, macros, coverage, bench, rtl, power,
-parasitics, electrical, corners, routing, ir (VDD 1.71%, VSS 1.43%), gatesim, drc and mutants passed.
-The project's own checks passed 7 of 7 on the same layout with the run's parasitics.
+Each figure is better than release 1.0's (setup -15.1, -8.2 and -5.2 ps, hold -1.0 ps). The window
+stands under the pending row ``xdec:slack`` with its cause. Size, placement, structure, design, grid,
+equiv, crossings, lvs, macros, coverage, bench, rtl, power, parasitics, electrical, corners, routing,
+ir (VDD 1.71%, VSS 1.43%), gatesim, drc, mutants, clocks, sdc, constrained, exceptions and goals
+passed. The project's own checks passed 7 of 7 in the same run. The earlier run of ``dcbaa20``, whose
+window was worse than release 1.0's and which missed one shift hold end, is kept in
+``runs/008-release-2.0-signoff.rst``.
 
 Views
 -----
@@ -538,19 +547,19 @@ file's SHA-256.
      - size and sum
    * - ``xdec.gds``
      - routed layout of release 2.0
-     - 166.68 MB, ``fa90dd0522cf677b``
+     - 166.71 MB, ``f79a4b44c2c1eb15``
    * - ``xdec.lef``
      - equal to release 1.1's (and 1.0's) but for the comment line that names the database
-     - 0.29 MB, ``7c7e37688a639b06``
+     - 0.29 MB, ``10da38b2b23a8eae``
    * - ``xdec_ss.lib``, ``xdec_tt.lib``, ``xdec_ff.lib``
      - timing models, 1,918 pins and 4,064 arcs each, each written in a session of its own corner
-     - 5.14, 5.29 and 5.17 MB; ``8276f0cf866cb527``, ``1cf759ca7c651d07``, ``9e8138cf35eb66eb``
+     - 5.15, 5.29 and 5.17 MB; ``ad583ddf8ecb4478``, ``cfc52377fac21a70``, ``cdf04a2f3892a022``
    * - ``xdec_ss.spef``, ``xdec_tt.spef``, ``xdec_ff.spef``
-     - parasitics of the routed layout, 112,514 nets
-     - 164.4 MB each; ``d77b3ac22d630a3b``, ``e9e86d8b408c1d37``, ``cdc637c6737e52a9``
+     - parasitics of the routed layout, 112,515 nets
+     - 164.45 MB each; ``b5f59eb5b227f310``, ``f66a68a572ecf90a``, ``17d70c9899878fb9``
    * - ``xdec.v``
-     - routed netlist without taps, fillers and decaps, 110,497 instances, the spares included
-     - 14.59 MB, ``50b964caa3e0331b``
+     - routed netlist without taps, fillers and decaps, 110,498 instances, the spares included
+     - 14.59 MB, ``2db0e7cf7f079017``
    * - ``func.sdc``, ``shift.sdc``
      - the constraints of release 1.0, unchanged
      - ``f33b886861a99430``, ``682b186399de41fb``
@@ -571,9 +580,14 @@ lane skews from the release 2.0 lane report.
 Known limitations
 -----------------
 
-* The transmit window stays open, at setup -16.5 ps at SS (41 pins), -9.3 ps at TT and -5.6 ps at FF and hold -1.2 ps at SS, 1.4, 1.1, 0.4 and 0.2 ps worse than release 1.0's. The transmit stage, its scripts and cells are release
-  1.0's; a new placement moves each lane's wires and the window by a picosecond or two at each edge,
-  and no setting of the stage tried moves it by less than 4.5 ps (``runs/007-release-2.0-layout.rst``).
+* The transmit window stays open, at setup -13.2 ps at SS (41 pins), -7.3 ps at TT and -4.4 ps at FF
+  and hold -0.2 ps at SS (1 pin). The trim stage on the routed layout reached these figures by giving
+  eight lanes another port buffer or falling-edge flop size, so the lanes are no longer built alike.
+  It judges SS alone, and its hold floor of 0 ps lies inside the 1.4 ps between the flow's
+  extraction and sign-off's, which left lane 9 at -0.2 ps of hold where it had +7.2 ps. Its flop
+  swaps route the lanes' shared clock leaf again, which moved the other lanes by up to 1 ps, and no
+  stage times shift mode after it (sign-off does: +6.0 ps of hold at FF)
+  (``runs/009-release-2.0-routed-stages.rst``).
 * Clock insertion of ``core_clk`` at SS is 319.0 ps against its 350 ps limit.
 * A complement stand-in costs a spare inverter, and the far kinds of ECO 1's cells (AO21, flops)
   lie up to 107.0 um from their spares, so a change of ECO 1's size and place would need long wires.
@@ -589,7 +603,8 @@ Known limitations
   macro paths, power and IR drop are estimates.
 * The testbench's twelve runs take about 46 s together on a loaded machine, over the 40 s that the
   sign-off command asks for; the saturation case of ``STALL_SNOOP`` takes 20 s of it.
-* CI took 51 min beside a sign-off run, over its 20-minute aim.
+* CI leaves out the mutant draw and the early run's constraint audits, which only the whole
+  sign-off (or ``make bench`` and ``make early``) runs; CI took 19 min beside the release run.
 
 Pending list
 ------------

@@ -1,9 +1,9 @@
 Release 2.0 sign-off
 ====================
 
-Two whole runs of ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_FULL_JOBS=6`` were started in fresh
+Three whole runs of ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_FULL_JOBS=6`` were started in fresh
 checkouts with empty build folders and an empty home, the layout on 8 threads and the sign-off
-command on 6 jobs.
+command on 6 jobs. The third, of commit ``8654770``, is the release run.
 
 First run: commit ``4445fec``
 -----------------------------
@@ -15,8 +15,8 @@ design, grid, crossings, lvs, macros, corners, coverage, bench, equiv, routing, 
 and ir), and commit ``dcbaa20`` takes every pin from release 1.0's layout
 (``runs/007-release-2.0-layout.rst``). Those passes are of a layout that was not released.
 
-Release run: commit ``dcbaa20``
--------------------------------
+Second run: commit ``dcbaa20``
+------------------------------
 
 Synthesis and layout took 9 min, and the layout's DEF (SHA-256 ``8247d3a024cee50c``) equals the one
 built in the working tree from the same commit. The sign-off command's checks began 9 min in; the constraint audits were still running 2 h 15 min in, when this record was written and the release was landed. Verdict::
@@ -91,3 +91,90 @@ placement moved the receive lanes' centres by -2.8 to +6.1 ps and their bounds b
 (``rx0_data[77]``), and the transmit lanes' centres by -6.1 to +10.3 ps and their bounds by up to
 +11.1 ps (``tx_data[38]``). The least margins went from 5.2 to 4.0 ps (receive) and from 7.0 to 6.8 ps
 (transmit).
+
+Release run: commit ``8654770``
+-------------------------------
+
+This commit adds the two stages on the routed layout (``runs/009-release-2.0-routed-stages.rst``):
+the shift hold repair and the transmit trim. Everything ahead of them is ``dcbaa20``'s, and the
+routed DEF before them equals that run's final one. Synthesis and layout took 13 min, the sign-off
+command 2 h 27 min (the constraint audit of mode ``shift`` last) and the own checks 3 min. The final
+DEF (SHA-256 ``ab29dd39a6fd4869``) equals the working tree's. Verdict::
+
+    SIGNOFF OPEN xdec (not signed off): 26 passed; open: slack; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    own-checks: 7 passed, 0 failed
+
+The slack check failed on the transmit window alone (38 of 42 items)::
+
+    fail output_setup/func/SS: -0.013166 ns (at least 0), u_tx.u_lane[17].rise_state$_SDFF_PP0_/QN to tx_data[17]; 41 of 1366 endpoints miss
+    fail output_hold/func/SS: -0.000207 ns (at least 0), u_tx.u_lane[9].fall_state$_DFF_N_/QN to tx_data[9]; 1 of 1366 endpoints miss
+    fail output_setup/func/TT: -0.007277 ns (at least 0), u_tx.u_lane[17].rise_state$_SDFF_PP0_/QN to tx_data[17]; 41 of 1366 endpoints miss
+    fail output_setup/func/FF: -0.004447 ns (at least 0), u_tx.u_lane[17].rise_state$_SDFF_PP0_/QN to tx_data[17]; 39 of 1366 endpoints miss
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - ``dcbaa20``
+     - ``8654770``
+   * - transmit setup at SS, TT, FF (ps)
+     - -15.1, -8.2, -5.2
+     - -16.5, -9.3, -5.6
+     - -13.2, -7.3, -4.4
+   * - transmit hold at SS (ps)
+     - -1.0 (3 pins)
+     - -1.2 (2 pins)
+     - -0.2 (1 pin, lane 9)
+   * - shift hold at FF (ps)
+     - +4.8
+     - -5.7 (``rp0_data_credit``)
+     - +6.0 (the same end)
+   * - worst other setup at SS (ps)
+     - +38.5
+     - +28.6
+     - +28.8 (``rp1_snp[8]``)
+   * - worst functional hold (ps)
+     - +8.5
+     - +9.1 at FF
+     - +9.1 at FF (a spare flop's scan output into ``u_align.word_data[122]``)
+
+The lane 9 hold miss is the trim's: the lane had +7.2 ps of hold before it and took the faster port
+buffer that the trim's 0 ps floor allowed. Every other check passed: size, placement, structure,
+design, grid, equiv (6 of 6), crossings, lvs, macros, coverage, bench (19 of 19, 46 s of runs),
+rtl (7 of 7), power (112.8 mW), parasitics, electrical (13 of 13), corners, routing, ir (VDD 1.71%,
+VSS 1.43%), gatesim (24 of 24), drc (0 judged markers on 123 of 612 windows), mutants (survivors 8
+and 17), clocks (13 of 13: clock-pin slew 48.4 ps at TT, ``core_clk`` port skew 21.0 ps at SS), sdc
+(26 of 26), constrained (19 of 19), exceptions (3 of 3) and goals. ``runs/signoff.csv`` holds the
+run's recorded figures.
+
+The project's own checks in the same run, on its parasitics:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - check
+     - result
+   * - scan shift simulation
+     - 32 chains shift their patterns
+   * - four-state reset
+     - no control output unknown after 6 reset sequences, RTL and routed netlist
+   * - lane report (SS, FF)
+     - all 203 lanes within their limits; receive -46.0 to +26.5 ps at SS, -33.4 to +0.2 ps at FF,
+       least margin 4.0 ps; transmit -32.2 to +23.2 ps at SS, -20.4 to +14.4 ps at FF, least margin
+       7.8 ps
+   * - ``core_clk`` skew and insertion
+     - 40.0 ps and 319.0 ps at SS, 33.6 ps and 218.0 ps at FF
+   * - SLVT share
+     - 5.5% (6,056 of 110,486 standard cells)
+   * - supply layers
+     - supply wiring on M8 and below
+   * - spare report
+     - every ECO 1 cell covered, worst 107.0 um, 25 with a complement and an inverter; revision ties
+       in order
+
+``make lane-compare`` on this run's report (``runs/lanes/release-2.0-against-1.0.tsv``) gives the
+receive centres moved by -2.8 to +6.1 ps against release 1.0 and the transmit centres by -6.1 to
++10.1 ps, with the largest transmit bound change +11.6 ps (``tx_data[29]``, whose falling-edge flop
+was trimmed to be later) and least margins 4.0 ps (receive) and 7.8 ps (transmit).

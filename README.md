@@ -57,17 +57,17 @@ include the SRAM macros rest on their typical-only views and are estimates.
 | write lines | 500 per 1,000 cycles | 500 | the same | 500 | met |
 | request latency | 12 cycles | 11 at most | the same | 11 at most | met |
 | snoop latency | 7 cycles | 7 at most (four together), 4 alone | the same | 7 at most | met |
-| receive lane skew, pin to capture flop | +-50 ps | -44.8 to +19.9 ps at SS, -33.0 to -5.1 ps at FF, under derates; least margin 5.2 ps | equal to release 1.0, lane by lane (`make eco-lane-compare`) | -46.0 to +26.5 ps at SS, -33.4 to +0.2 ps at FF, under derates; least margin 4.0 ps; beside release 1.0 lane by lane, centres moved -2.8 to +6.1 ps (`make lane-compare`) | met |
-| transmit lane skew at the pins, no uncertainty | +-40 ps | -33.0 to +25.1 ps at SS, -21.1 to +15.2 ps at FF, under derates; least margin 7.0 ps | equal to release 1.0, lane by lane (`make eco-lane-compare`) | -33.2 to +26.5 ps at SS, -21.4 to +15.6 ps at FF, under derates; least margin 6.8 ps; centres moved -6.1 to +10.3 ps against release 1.0 | met |
-| core_clk skew | 80 ps | 56.1 ps at SS, 41.9 ps at FF (own clock check, sign-off parasitics) | 56.1 ps at SS, 41.9 ps at FF (own clock check, sign-off parasitics) | 39.5 ps at SS, 33.0 ps at FF (own clock check, sign-off parasitics, the 102 spare flops among the sinks) | met |
-| core_clk insertion | 350 ps | 332.0 ps at SS, 222.8 ps at FF (own clock check, sign-off parasitics) | 332.0 ps at SS, 222.8 ps at FF (own clock check, sign-off parasitics) | 319.0 ps at SS, 218.1 ps at FF (own clock check, sign-off parasitics) | met |
-| SLVT share | 32% of cells | 6.4% (6,900 of 108,261 cells) | 6.4% (6,900 of 108,402 cells) | 5.5% of the standard cells | met |
+| receive lane skew, pin to capture flop | +-50 ps | -44.8 to +19.9 ps at SS, -33.0 to -5.1 ps at FF, under derates; least margin 5.2 ps | equal to release 1.0, lane by lane (`make eco-lane-compare`) | -46.0 to +26.5 ps at SS, -33.4 to +0.2 ps at FF, under derates; least margin 4.0 ps; beside release 1.0 lane by lane, centres moved -2.8 to +6.1 ps (`make lane-compare`, `runs/lanes/`) | met |
+| transmit lane skew at the pins, no uncertainty | +-40 ps | -33.0 to +25.1 ps at SS, -21.1 to +15.2 ps at FF, under derates; least margin 7.0 ps | equal to release 1.0, lane by lane (`make eco-lane-compare`) | -32.2 to +23.2 ps at SS, -20.4 to +14.4 ps at FF, under derates; least margin 7.8 ps; centres moved -6.1 to +10.1 ps against release 1.0, eight lanes trimmed | met |
+| core_clk skew | 80 ps | 56.1 ps at SS, 41.9 ps at FF (own clock check, sign-off parasitics) | 56.1 ps at SS, 41.9 ps at FF (own clock check, sign-off parasitics) | 40.0 ps at SS, 33.6 ps at FF (own clock check, sign-off parasitics, the 102 spare flops among the sinks) | met |
+| core_clk insertion | 350 ps | 332.0 ps at SS, 222.8 ps at FF (own clock check, sign-off parasitics) | 332.0 ps at SS, 222.8 ps at FF (own clock check, sign-off parasitics) | 319.0 ps at SS, 218.0 ps at FF (own clock check, sign-off parasitics) | met |
+| SLVT share | 32% of cells | 6.4% (6,900 of 108,261 cells) | 6.4% (6,900 of 108,402 cells) | 5.5% (6,056 of 110,486 standard cells) | met |
 | starting utilization | 52% | 52.9% of the frozen core from the scan netlist (56.3% placed, with taps, trees and repair) | the same base (141 cells added by the ECO) | 52.7% of the frozen core from the scan netlist without the spares, which add 141.3 um2 (0.26%); 56% placed | met |
 | signal layers | M1 to M7 | M2 to M7 used | M2 to M7 used | M2 to M7 used | met |
-| static drop | 3% a rail | VDD 1.71% (10.8 mV), VSS 1.42% (9.0 mV), at 112.7 mW (77.0 mW in the SRAMs; estimate) | VDD 1.71%, VSS 1.42%, at 112.7 mW (77.0 mW in the SRAMs; estimate) | VDD 1.71% (10.8 mV), VSS 1.43% (9.0 mV); power check 6 of 6 (SRAM power an estimate) | met |
+| static drop | 3% a rail | VDD 1.71% (10.8 mV), VSS 1.42% (9.0 mV), at 112.7 mW (77.0 mW in the SRAMs; estimate) | VDD 1.71%, VSS 1.42%, at 112.7 mW (77.0 mW in the SRAMs; estimate) | VDD 1.71% (10.8 mV), VSS 1.43% (9.0 mV), at 112.8 mW (SRAM power an estimate) | met |
 | cells | 100,000 planned, 150,000 synthesized at most | 89,154 synthesized, 108,261 placed | 88,661 synthesized from the patched RTL (for equivalence); 108,402 in the layout, release 1.0's 108,261 and the 141 of the ECO | 88,717 synthesized; 110,498 in the routed netlist, 109,376 without the 1,122 spare cells and ties | met |
-| DRC, LVS, router | no violation | 0 DRC markers judged (258 rules on 123 of 612 windows), 0 opens and 0 shorts, 0 router violations | 0 DRC markers judged (123 of 612 windows), 0 opens and 0 shorts, 0 router violations | 0 DRC markers judged (123 of 612 windows), LVS 7 of 7 items, 0 router violations | met |
-| clock-pin slew, port skew (sign-off clocks check) | 60 ps at TT, 50 ps | 46.6 ps at TT; core_clk port skew 35.6 ps at SS | 46.6 ps at TT; core_clk port skew 38.4 ps at SS | the clocks check had not finished when this was written (see Status) | met |
+| DRC, LVS, router | no violation | 0 DRC markers judged (258 rules on 123 of 612 windows), 0 opens and 0 shorts, 0 router violations | 0 DRC markers judged (123 of 612 windows), 0 opens and 0 shorts, 0 router violations | 0 DRC markers judged (123 of 612 windows), LVS 7 of 7 items, 0 router violations, the trim's route included | met |
+| clock-pin slew, port skew (sign-off clocks check) | 60 ps at TT, 50 ps | 46.6 ps at TT; core_clk port skew 35.6 ps at SS | 46.6 ps at TT; core_clk port skew 38.4 ps at SS | 48.4 ps at TT; core_clk port skew 21.0 ps at SS (clocks 13 of 13) | met |
 | equivalence, RTL against layout | proved | proved (2 of 76,941 points on 20,000 random cycles) | proved against the patched RTL (2 of 77,001 points on 20,000 random cycles, both of release 1.0); eqcheck proves the ECO netlist too | proved with the spare flops in the netlist (2 of 77,097 points on 20,000 random cycles, both of release 1.0) | met |
 | scan chains | 32, each one domain and edge | 32, every chain shifts its pattern in simulation | 32, with the 20 new flops in chains next to them; every chain shifts its pattern | 32, the 102 spare flops in the `core_clk` rising-edge chains; every chain shifts its pattern | met |
 | reset, four-state | no control output unknown | none, after each of 6 reset sequences, RTL and layout netlist | none, after each of 6 reset sequences, patched RTL and ECO netlist | none, after each of 6 reset sequences, RTL and routed netlist | met |
@@ -81,38 +81,33 @@ include the SRAM macros rest on their typical-only views and are estimates.
 
 ## Status
 
-No release is **signed off**. The release 2.0 run had its slack check open (37 of 42 items) and every
-other finished check passed when this was landed, as releases 1.0 and 1.1 ended `SIGNOFF OPEN` on
-slack alone, with the transmit window as the one open item in
-`signoff/pending` (`xdec:slack`):
+No release is **signed off**. The release 2.0 run ended `SIGNOFF OPEN` with slack open (38 of 42
+items) and every other check passed, 26 in all, as releases 1.0 and 1.1 ended on slack alone. The
+transmit window is the one open item, in `signoff/pending` (`xdec:slack`):
 
-- The transmit window in mode `func`: setup -16.5 ps at SS on 41 pins, -9.3 ps at TT and -5.6 ps at FF, and hold -1.2 ps at SS in release 2.0, against setup -15.1 ps at SS on 41
-  pins, -8.2 ps at TT and -5.2 ps at FF, and hold -1.0 ps at SS in releases 1.0 and 1.1. Each lane is
-  the XNOR of a rising-edge and a falling-edge state flop, and the forwarded clock is one more such
-  lane, so the timer credits their common clock path. What it cannot credit is the lane's own arcs:
-  the `XNOR2x2` falls in about 37 ps and rises in about 19 ps at SS, and the state flops alternate
+- The transmit window in mode `func`: setup -13.2 ps at SS on 41 pins, -7.3 ps at TT and -4.4 ps at
+  FF, and hold -0.2 ps at SS on one pin in release 2.0, against setup -15.1 ps at SS on 41 pins,
+  -8.2 ps at TT and -5.2 ps at FF, and hold -1.0 ps at SS in releases 1.0 and 1.1. Each lane is the
+  XNOR of a rising-edge and a falling-edge state flop, and the forwarded clock is one more such lane,
+  so the timer credits their common clock path. What it cannot credit is the lane's own arcs: the
+  `XNOR2x2` falls in about 37 ps and rises in about 19 ps at SS, and the state flops alternate
   direction from cycle to cycle, so setup pairs a lane's slowest arc with the forwarded clock's
   fastest and hold the reverse, and the derates add about 13 ps. Three launch stages were tried
   (`runs/tx-window.rst`). A DDR output cell, which the kit does not have, is the remaining way.
-  Release 2.0 keeps the stage, its scripts and cells; its new placement moves each lane's wires and the
-  window by a picosecond or two at each edge, and eleven layout runs of it, recorded in
-  `runs/007-release-2.0-layout.rst`, found no setting that moves the window by less than 4.5 ps.
-  Release 2.0's window is therefore 1.4, 1.1 and 0.4 ps worse in setup and 0.2 ps worse in hold than
-  release 1.0's, where its targets asked for none worse.
-- Shift-mode hold at FF misses at one end, by 5.7 ps from `rp0_data_credit` to
-  `u_port0.data_credit`. The shift hold stage repairs the root-port inputs against a bound 10 ps low,
-  and the new placement took 21 ps at that path where release 1.0 met it by 4.8 ps. A bound 25 ps low
-  cost `core_clk` setup, so the end needs a shift-mode hold repair on the routed database, which this
-  release does not have (`runs/008-release-2.0-signoff.rst`). It stands under the same pending row.
+  Release 2.0's new placement moved each lane by a picosecond or two (setup -16.5 ps and hold -1.2 ps
+  at SS before the trim, `runs/007-release-2.0-layout.rst`). The trim stage on the routed layout then
+  gave the eight lanes under its floors another port buffer or falling-edge flop size
+  (`runs/009-release-2.0-routed-stages.rst`), which brought every figure of the window to or above
+  release 1.0's. It also took lane 9 from +7.2 to -0.2 ps of hold, because its hold floor of 0 ps
+  lies inside the 1.4 ps by which the flow's extraction differs from sign-off's.
 
-Every other check of the sign-off command and every project check passes in release 2.0 (size, placement, structure, design, grid, equiv, crossings, lvs, macros, coverage, bench, rtl, power, parasitics, electrical, corners, routing, ir, gatesim, drc and mutants passed; the constraint audits (clocks, sdc, constrained, exceptions) and goals were still running when this release was landed, so they are not judged here).
-The `core_clk` insertion at SS lies 31 ps inside its limit. The release bars of the sign-off
+The shift-mode hold end of the earlier run (-5.7 ps at FF, `rp0_data_credit`) is met at +6.0 ps,
+with one buffer from the shift stage on the routed layout. Every other check of the sign-off command
+passed in release 2.0: size, placement, structure, design, grid, equiv, crossings, lvs, macros,
+coverage, bench, rtl, power, parasitics, electrical, corners, routing, ir, gatesim, drc, mutants,
+clocks, sdc, constrained, exceptions and goals. The project's own checks passed 7 of 7 in the same
+run. The `core_clk` insertion at SS lies 31 ps inside its limit. The release bars of the sign-off
 command (`signoff run --release`) were not run, since no release is signed off.
-
-The RTL was frozen from commit `a50f015` on for releases 1.0 and 1.1. Release 2.0 is a new base, and
-the specification (section Release 2.0) lists its RTL changes with their reasons: ECO 1 taken into the
-sources and the metal revision of `ID`. The outline is a die of 336.42 x 170.37 um (57,316 um2) with a
-core of 332.10 x 166.05 um (55,145 um2), and every pin stands where release 1.0 has it.
 
 Open items that are not sign-off checks are listed in `doc/release.rst` (known limitations of each
 release) and in the testbench guide's limits: two surviving mutants of the sign-off draw (8, a
