@@ -560,7 +560,9 @@ Release 2.0 review
 The plan of release 2.0 was reviewed before the work, from the requirements and the rest of the plan
 with release 1.1 as it stood (findings 44 to 48). The change itself, the merge of ECO 1, the revision
 scheme and the spares, was then read by a reviewer who had no part in it, against the requirements,
-the specification and the sources, with a few probe runs of its own (findings 49 to 55).
+the specification and the sources, with a few probe runs of its own (findings 49 to 55). The two stages on
+the routed layout, added after the first release run, were read the same way from their scripts,
+logs and run record (findings 56 to 64).
 
 .. list-table::
    :header-rows: 1
@@ -681,3 +683,68 @@ the specification and the sources, with a few probe runs of its own (findings 49
        release 1.1 rebuild.
      - ``spares/``, ``runs/007-release-2.0-layout.rst``, ``make release-1.1``
      - closed: ``spares/`` holds the report and inventory of the release layout; the trial settings stand only in ``runs/007-release-2.0-layout.rst``; ``make release-1.1`` gave both recorded layouts
+   * - 56
+     - The transmit trim routes again every net of a swapped cell. For a state flop these are the
+       lanes' shared clock leaf and a scan enable, so lanes that the trim did not choose moved too,
+       and the script said they stay as routed.
+     - medium
+     - None in this release: the movement is measured and bounded instead. A flop swap of the same
+       size (a Vt swap) would keep the pins and need no new route.
+     - the trim's after table and its bound on other lanes
+     - open, listed: the other lanes moved by -1.0 to +0.6 ps in setup and -0.6 to +0.5 ps in hold;
+       the script's header and the record say so
+   * - 57
+     - The trim compared only the two worst figures before and after, so a lane could get worse, or a
+       trimmed lane end under a floor, without the stage failing.
+     - medium
+     - The stage fails if a trimmed lane ends under either floor or another lane loses over 1.5 ps.
+     - ``make routed-stages-fail``
+     - closed: the check passes on the release layout and stops a run with a 0.1 ps allowance
+       (33 lanes)
+   * - 58
+     - The shift stage computed its after count and never tested it, nor the router's violations.
+     - medium
+     - The stage fails on an end still under its margin or a routing violation.
+     - ``make routed-stages-fail``
+     - closed: the stage without its repair stops on the one end
+   * - 59
+     - The shift repair runs before the trim, which swaps two scan flops and routes their clock and
+       scan enable again, and no stage times shift mode after the trim.
+     - low
+     - None in the flow; sign-off times shift mode on the final layout.
+     - sign-off ``slack`` in mode ``shift``
+     - open, listed: shift hold +6.0 ps at FF in the release run
+   * - 60
+     - The trim judges SS alone, and the record took FF figures from a session with both corners
+       loaded, which mixes the forwarded clock's latency.
+     - low
+     - The record gives sign-off's figures of each corner.
+     - ``runs/009-release-2.0-routed-stages.rst``
+     - closed for the record; the stage still judges SS alone (listed)
+   * - 61
+     - The hold floor of 0 ps lies inside the 1.4 ps by which the flow's extraction differs from
+       sign-off's, so the trim gave lane 9 a buffer that left it under zero.
+     - low
+     - None in this release: a floor raised by the gap would have chosen the smaller buffer.
+     - sign-off ``slack`` on the release layout
+     - open, listed: lane 9 hold -0.2 ps at SS, within release 1.0's -1.0 ps
+   * - 62
+     - The trim fills the rows again after its detailed route, without a rule check of its own.
+     - low
+     - None; sign-off's deck judges the final layout.
+     - sign-off ``drc``
+     - closed: drc passed in the release run
+   * - 63
+     - Six of the trimmed port buffers joined the transmit fence group when they were legalized, which
+       the record did not say.
+     - note
+     - State it in the record.
+     - ``runs/009-release-2.0-routed-stages.rst``
+     - closed
+   * - 64
+     - The trim took a lane's cells by name and count, so a hold buffer between a flop and the XNOR
+       would have been taken for a port buffer.
+     - low
+     - The stage checks each lane's cell kinds (port buffer, XNOR, two scan flops) and stops otherwise.
+     - the trim's lane search on the release layout
+     - closed: 41 lanes found with the expected cells
