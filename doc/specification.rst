@@ -491,7 +491,10 @@ forwarded clock's port buffer is one size smaller than the lanes' (``BUFx2`` aga
 that its edges come a few picoseconds after the lanes' at the slow corner. That offset holds for the
 10 fF load of the specification's limits on every pin, and all 42 pins must see the same load. The
 layout keeps the stage's flops, XNORs, port buffers and their nets out of every repair, so the lanes
-keep one cell, one size and one input order.
+keep one cell and one input order. In release 2.0 a trim after routing gives each lane whose slack
+at SS falls under its floors (setup -14 ps, hold 0 ps) the port buffer or state flop size that
+leaves it most slack above both, so six lanes there have a larger port buffer (``BUFx4f`` to
+``BUFx10``) and two a smaller falling-edge flop (``SDFLx1``).
 
 Each check still carries the state flop's rising and falling outputs and the XNOR's two input states,
 since a flop that turns at every edge alternates its direction. At SS these arcs differ by about 20 ps,
