@@ -505,7 +505,7 @@ What was run
      - proofs, synthesis, bench and coverage, placement and its check, equivalence; the mutant draw
        and the early run's audits left CI for the whole sign-off
      - 6 passed, 0 failed at ``8654770`` (``.ci/run`` on a fresh clone, empty home) in 19 min, beside
-       the release run
+       the release run, and at ``57da542`` in 10 min
    * - ``make routed-stages-fail``
      - the shift hold stage and the transmit trim on bad inputs
      - both stop (``runs/009-release-2.0-routed-stages.rst``)
@@ -604,7 +604,7 @@ Known limitations
 * The testbench's twelve runs take about 46 s together on a loaded machine, over the 40 s that the
   sign-off command asks for; the saturation case of ``STALL_SNOOP`` takes 20 s of it.
 * CI leaves out the mutant draw and the early run's constraint audits, which only the whole
-  sign-off (or ``make bench`` and ``make early``) runs; CI took 19 min beside the release run.
+  sign-off (or ``make bench`` and ``make early``) runs; CI took 10 min at ``57da542``.
 
 Pending list
 ------------

@@ -153,9 +153,10 @@ It runs the property proofs, synthesizes the RTL, runs the testbench and coverag
 placement to the floorplan and scan targets and proves the placed netlist equal to the RTL, with the
 free spares taken out. The mutant draw (about 15 min) and the early run's constraint audits (about
 25 min) left CI for the whole sign-off, which runs both; `make bench` and `make early` run them on
-demand. CI ran at `8654770` on a fresh clone with an empty home in 19 min (1,144 s: proofs 445 s,
-synthesis 34 s, bench and coverage 426 s, placement 173 s, equivalence 65 s), 6 passed and 0 failed,
-beside the release 2.0 sign-off run and its hand-off views on the same machine.
+demand. CI ran at `57da542` on a fresh clone with an empty home in 10 min (612 s: proofs 189 s,
+synthesis 22 s, bench and coverage 225 s, placement 127 s, floorplan check 2 s, equivalence 47 s), 6
+passed and 0 failed, beside the release 1.0 rebuild; at `8654770`, beside the release 2.0 sign-off
+run and its hand-off views, it took 19 min.
 
 | target | what it does |
 |---|---|
