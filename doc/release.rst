@@ -487,7 +487,7 @@ What was run
    * - ``make lane-compare``
      - the lane report beside release 1.0's recorded one, lane by lane
      - every lane within its limit; receive centres moved -2.8 to +6.1 ps, transmit -6.1 to +10.1 ps; least margins 4.0 and 7.8 ps (``runs/lanes/``)
-   * - ``make release-1.0``, ``make release-1.1`` (at ``06b87d8``)
+   * - ``make release-1.0``, ``make release-1.1`` (at ``06b87d8`` and ``57da542``)
      - the earlier releases from the commits of their release runs
      - release 1.0's DEF ``e3a728ac...`` in both, and release 1.1's ECO layout ``0d84e551...``
    * - ``make equivalence-layout`` on the routed netlist

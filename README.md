@@ -28,7 +28,7 @@ inventory of release 2.0 in `spares/`.
 
 Each release target extracts its release run's commit with `git archive` and runs that commit's own
 targets, so no file of the head enters an earlier release, and it checks the layout's DEF against the
-sum that the release run recorded. Both were run at `06b87d8` and gave the recorded layouts: release
+sum that the release run recorded. Both were run at `06b87d8` and again at `57da542` (8 and 12 min) and gave the recorded layouts: release
 1.0 `e3a728ac...`, and release 1.1 both release 1.0's base and its ECO layout `0d84e551...`.
 
 Release 2.0 is the base for the next change, which is meant to be made in metal alone on its routed
