@@ -2,7 +2,7 @@
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: all synth eqcheck bench ci-bench early signoff ci FORCE
+.PHONY: all synth eqcheck bench ci-bench early ci-early signoff ci FORCE
 
 all: synth
 
@@ -26,9 +26,6 @@ SIGNOFF_FULL_JOBS ?= 4
 # Extra flags of the whole run, for example --record to write runs/signoff.csv from it
 SIGNOFF_FLAGS ?=
 BENCH_CHECKS := lock,design,bench,coverage,mutants
-# CI runs the bench and coverage alone; the mutant draw (about 15 min) and the constraint audits of
-# the early run (about 25 min) run in every whole sign-off, and on demand as make bench and make early.
-CI_BENCH_CHECKS := lock,design,bench,coverage
 PLACED_DEF ?= build/pnr/3_place.def
 FINAL_TARGET ?= layout
 
@@ -42,13 +39,23 @@ eqcheck: equivalence
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only $(BENCH_CHECKS) --out $(SIGNOFF_OUT)/bench
 
-# Testbench and coverage alone, for CI
+# Testbench, coverage and mutants for CI, on part of the cores
+# CI runs this beside synthesis, placement and the early run.
+CI_BENCH_JOBS ?= $(shell echo $$(( ($$(nproc) + 1) / 2 )))
 ci-bench:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only $(CI_BENCH_CHECKS) --out $(SIGNOFF_OUT)/ci-bench
+	signoff run $(SIGNOFF_CONFIG) -j $(CI_BENCH_JOBS) --only $(BENCH_CHECKS) --out $(SIGNOFF_OUT)/ci-bench
 
 # Constraints and taps on the placed design
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
+
+# The early run for CI, on the design that CI placed just before
+# It names no prerequisite, so it leaves the stages' sums to the equivalence step beside it, and
+# it fails when the placed design is missing.
+CI_EARLY_JOBS ?= 4
+ci-early:
+	test -f $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) -j $(CI_EARLY_JOBS) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/ci-early
 
 # Layout to GDS and the whole sign-off
 # Both the sign-off command and the project's own checks always run, and either failure fails the target.
@@ -63,19 +70,9 @@ signoff: synth
 	exit $$status
 
 # Continuous integration
-# Steps run in order and the first failure ends the run.
-CI_STEPS := formal synth ci-bench place check-floorplan eqcheck
+# The proofs, bench, coverage and mutants run beside synthesis and placement, and the early run
+# beside equivalence once the design is placed. The first failure in a branch ends that branch.
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	    echo "ci: $$step"; start=$$SECONDS; \
-	    if $(MAKE) --no-print-directory $$step; then \
-	        passed=$$((passed + 1)); echo "ci: $$step passed in $$((SECONDS - start)) s"; \
-	    else \
-	        failed=$$((failed + 1)); echo "ci: $$step failed after $$((SECONDS - start)) s"; break; \
-	    fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	CI_LOG_DIR=build/ci scripts/ci.sh
 
 FORCE:
