@@ -502,10 +502,10 @@ What was run
      - the project's new checks on bad inputs
      - each bad input detected
    * - ``make ci``
-     - proofs, synthesis, bench and coverage, placement and its check, equivalence; the mutant draw
-       and the early run's audits left CI for the whole sign-off
-     - 6 passed, 0 failed at ``8654770`` (``.ci/run`` on a fresh clone, empty home) in 19 min, beside
-       the release run, and at ``57da542`` in 10 min
+     - proofs, then bench, coverage and mutants, beside synthesis, placement and its check, then the
+       early run beside equivalence
+     - 7 passed, 0 failed at ``626d2f5`` (``.ci/run`` on a fresh clone, empty home) in 19 min; from
+       ``8654770`` to ``57da542`` CI left out the mutant draw and the early run (6 steps, 10 min)
    * - ``make routed-stages-fail``
      - the shift hold stage and the transmit trim on bad inputs
      - both stop (``runs/009-release-2.0-routed-stages.rst``)
@@ -603,8 +603,8 @@ Known limitations
   macro paths, power and IR drop are estimates.
 * The testbench's twelve runs take about 46 s together on a loaded machine, over the 40 s that the
   sign-off command asks for; the saturation case of ``STALL_SNOOP`` takes 20 s of it.
-* CI leaves out the mutant draw and the early run's constraint audits, which only the whole
-  sign-off (or ``make bench`` and ``make early``) runs; CI took 10 min at ``57da542``.
+* CI takes about 19 min, most of it in the early run's two constraint audits, which run one after
+  the other.
 
 Pending list
 ------------

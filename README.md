@@ -148,15 +148,18 @@ one runs, and the open tools of the property proofs. The test command, which CI 
 
     make ci
 
-It runs the property proofs, synthesizes the RTL, runs the testbench and coverage through
-`signoff run --only lock,design,bench,coverage`, places the design with its spare cells, holds the
-placement to the floorplan and scan targets and proves the placed netlist equal to the RTL, with the
-free spares taken out. The mutant draw (about 15 min) and the early run's constraint audits (about
-25 min) left CI for the whole sign-off, which runs both; `make bench` and `make early` run them on
-demand. CI ran at `57da542` on a fresh clone with an empty home in 10 min (612 s: proofs 189 s,
-synthesis 22 s, bench and coverage 225 s, placement 127 s, floorplan check 2 s, equivalence 47 s), 6
-passed and 0 failed, beside the release 1.0 rebuild; at `8654770`, beside the release 2.0 sign-off
-run and its hand-off views, it took 19 min.
+It runs two branches side by side (`scripts/ci.sh`). One runs the property proofs and then the
+testbench, coverage and mutant draw through `signoff run --only lock,design,bench,coverage,mutants`
+on half the cores. The other synthesizes the RTL, places the design with its spare cells and holds
+the placement to the floorplan and scan targets. Once the design is placed, the sign-off command's
+early run on it (taps and the constraint audits) runs beside the two-step proof that the placed
+netlist equals the RTL, with the free spares taken out. A failed step ends its branch, and CI fails
+when any step failed or did not run. A run of the script with two unknown steps failed, with 0
+passed, 2 failed and 2 not run. CI ran at `626d2f5` on a fresh clone with an empty home in 19 min
+(1,127 s), 7 passed and 0 failed, beside a testbench run of about 8 threads: proofs 246 s and then
+bench, coverage and mutants 525 s, in parallel with synthesis 28 s, placement 130 s, floorplan check
+2 s, and then the early run 967 s beside equivalence 49 s. The early run's two constraint audits,
+which run one after the other, make up most of its time.
 
 | target | what it does |
 |---|---|
@@ -167,8 +170,9 @@ run and its hand-off views, it took 19 min.
 | `make eqcheck` | equivalence of the placed netlist with the RTL, in two steps, the free spares taken out |
 | `make equivalence-spare-fault` | the spares step refusing a spare gate and a spare flop put to use |
 | `make bench` | the testbench, coverage and mutants through the sign-off command |
-| `make ci-bench` | the testbench and coverage alone, as CI runs them |
+| `make ci-bench` | the same on half the cores, as CI runs them |
 | `make early` | the sign-off command's early run on the placed design: taps and the constraint audits |
+| `make ci-early` | the early run on the design that the step before placed, as CI runs it beside equivalence |
 | `make own-checks` | the project's own checks (scan shift, four-state reset, lane report, clock, SLVT, supply layers, spare report) |
 | `make signoff` | release 2.0: everything to GDS, the whole sign-off and the project's own checks |
 | `make spare-report`, `make spare-report-keep`, `make spare-report-fail` | the spare cells by kind and cluster, ECO 1's coverage and the revision ties; copy them to `spares/`; the report on a layout without spare flops and on split revision ties, where it must fail |
