@@ -60,22 +60,23 @@
 
   task automatic test_stall_snoop();
     start_run(110000);
-    stall_snoop_cases();
+    stall_snoop_cases(1);
   endtask
 
-  // Run the STALL_SNOOP cases after the control run, from a fresh core reset
-  // The bench holds at most twelve runs, so the control run carries these cases too.
+  // Run the STALL_SNOOP cases after the control run, from a fresh core reset. The bench holds at
+  // most twelve runs, so the control run carries these cases too, and its own cases have already
+  // run the saturation case.
   task automatic stall_after_control();
-    watchdog_cycles = cycle + 110000;
+    watchdog_cycles = cycle + 40000;
     note("stall: core reset after the control cases");
     core_reset(16, 0);
     host_answer = 1;
     ports_enabled = 1;
     wait_cycles(12);
-    stall_snoop_cases();
+    stall_snoop_cases(0);
   endtask
 
-  task automatic stall_snoop_cases();
+  task automatic stall_snoop_cases(bit saturation);
     model.stall_reasons_checked = 1;
     configure_basic();
     ports_credit(70, 16, 70, 16);
@@ -90,7 +91,7 @@
     stall_clear_cases();
     stall_other_addresses();
     stall_traffic();
-    stall_saturation();
+    if (saturation) stall_saturation();
     stall_core_reset();
     quiesce("stall_snoop");
     check_errors("stall_snoop");
@@ -630,25 +631,24 @@
   endtask
 
   // One read held long enough to saturate the count, with a receive link reset and a control reset
-  // on the way, then a clear while it is still held
+  // on the way, then a clear while it is still held. The control run does its register cases
+  // between the two halves.
   task automatic stall_saturation();
-    int s;
-    logic [11:0] tag;
-    host_item_t answer;
-    int first;
-    int issue;
+    saturation_start();
+    saturation_finish();
+  endtask
+
+  task automatic saturation_start();
     int value;
     int last;
-    int write_first;
-    int write_last;
     note("stall: one read held for 66,000 cycles at port 0");
     wait_drained("before the long stall", 1000);
     cfg_write_reg(12'h009, 0);
     stall_read("before the long stall", value);
     stall_expect("before the long stall", value, 0, 0);
     hold_reserve(0);
-    stall_setup(0, 2, s, tag, answer);
-    stall_start(0, first);
+    stall_setup(0, 2, long_snoop, long_tag, long_answer);
+    stall_start(0, long_first);
     wait_cycles(100);
     stall_read("long stall", last);
 
@@ -657,7 +657,7 @@
     wait_cycles(40);
     stall_read("after a receive link reset", value);
     stall_expect("after a receive link reset", value, last + 40, 65535);
-    take_owed_answer(s, answer, 100);
+    take_owed_answer(long_snoop, long_answer, 100);
     last = value;
 
     // A control reset leaves it too
@@ -673,11 +673,33 @@
     stall_read("after a control reset", value);
     stall_expect("after a control reset", value, last + 100, 65535);
 
+    // Keep other traffic off port 0 and off the held read's hash, and let the host answer again
+    long_hold_port = 0;
+    long_hold_hash = line_hash(model.snoops[long_snoop].addr);
+    generator_port_mask &= ~(1 << long_hold_port);
+    recent_lines.delete();
+    model.kept_request = find_request(long_tag);
+    model.kept_snoop = long_snoop;
+    host_answer = 1;
+  endtask
+
+  task automatic saturation_finish();
+    int issue;
+    int value;
+    int write_first;
+    int write_last;
+    if (issue_of(long_tag) >= 0) fail("long stall: the held read issued before the answer");
+    if (cycle > long_first + 65300) fail("bench: the cases during the long stall ran past its limit");
+    generator_port_mask |= 1 << long_hold_port;
+    long_hold_port = -1;
+    model.kept_request = -1;
+    model.kept_snoop = -1;
+
     // Up to the limit and on it
-    while (cycle < first + 65400) wait_cycles(100);
+    while (cycle < long_first + 65400) wait_cycles(100);
     stall_read("near the limit", value);
     stall_expect("near the limit", value, 65000, 65534);
-    while (cycle < first + 65560) @(cycle_done);
+    while (cycle < long_first + 65560) @(cycle_done);
     stall_read("at the limit", value);
     stall_expect("at the limit", value, 65535, 65535);
     wait_cycles(300);
@@ -691,7 +713,7 @@
     stall_read("cleared at the limit", value);
     stall_expect("cleared at the limit", value, 0, cycle - write_first);
     wait_cycles(50);
-    stall_release(answer, tag, issue);
+    stall_release(long_answer, long_tag, issue);
     wait_cycles(10);
     stall_read("long stall released", value);
     stall_expect("long stall released", value, span(write_last, issue - 2), span(write_first, issue - 2));

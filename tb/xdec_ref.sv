@@ -164,6 +164,9 @@ package xdec_ref_pkg;
     int access_last;
     int last_response_issue[PORTS];
     int stale_requests[$];     // requests queued at the latest decode change
+    int sure_head[PORTS];      // request that surely sat at the head in a counted cycle, -1 when none
+    int kept_request;          // request that a long hold keeps out of drained(), -1 when none
+    int kept_snoop;            // snoop whose entry that hold keeps outstanding, -1 when none
 
     // Receive parse
     word_t words[$];
@@ -272,7 +275,10 @@ package xdec_ref_pkg;
         requests_seen[p] = 0;
         responses_seen[p] = 0;
         last_response_issue[p] = -10;
+        sure_head[p] = -1;
       end
+      kept_request = -1;
+      kept_snoop = -1;
       for (int h = 0; h < 4096; h++) bucket[h].delete();
       foreach (entry_owner[e]) entry_owner[e] = -1;
       link_reset_active = 0;
@@ -769,9 +775,12 @@ package xdec_ref_pkg;
         if (word_pin_cycle(requests[id].word) + HEAD_EARLIEST <= k && rule3_reason(id, k)) maybe = 1;
         if (!requests[id].optional) break;
       end
+      // A request once surely at the head stays there until it issues, whatever dispatch does since
       id = port_queue[p][0];
+      if (id == sure_head[p]) blocked = 0;
       if (requests[id].optional || blocked || response_waits || word_pin_cycle(requests[id].word) + HEAD_BY > k) return;
       sure = 1;
+      sure_head[p] = id;
       if (stall_reasons_checked && !maybe)
         fail($sformatf("port %0d: request %h held at the head in cycle %0d with %0d header credits, no response ahead and no outstanding entry for its hash",
                        p, requests[id].addr, k, header_count[p]));
@@ -1112,15 +1121,17 @@ package xdec_ref_pkg;
                        p, snoop_credits_total[p], snoops_framed_total[p]));
     endfunction
 
-    // Everything sent has arrived
+    // Everything sent has arrived, but for a request and an entry that a long hold keeps
     function automatic bit drained();
       for (int p = 0; p < PORTS; p++) begin
-        for (int i = 0; i < port_queue[p].size(); i++) if (!requests[port_queue[p][i]].optional) return 0;
+        for (int i = 0; i < port_queue[p].size(); i++)
+          if (!requests[port_queue[p][i]].optional && port_queue[p][i] != kept_request) return 0;
         if (line_queue[p].size() != 0 || high_beat_due[p] >= 0) return 0;
         if (snoop_queue[p].size() != 0) return 0;
       end
       if (held_write >= 0) return 0;
-      if (outstanding_entries() != 0) return 0;
+      foreach (entry_owner[e])
+        if (entry_owner[e] >= 0 && snoops[entry_owner[e]].issue_cycle < 0 && entry_owner[e] != kept_snoop) return 0;
       return 1;
     endfunction
 

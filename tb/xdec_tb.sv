@@ -172,6 +172,14 @@ module xdec_tb;
   bit generator_last_write = 0;
   logic [41:0] recent_lines[$];
 
+  // Long hold of the saturation case: the held port, the held read's hash, its snoop and answer
+  int long_hold_port = -1;
+  logic [11:0] long_hold_hash;
+  int long_snoop = -1;
+  logic [11:0] long_tag;
+  host_item_t long_answer;
+  int long_first;
+
   // Root-port policies
   int header_percent[ROOT_PORTS] = '{default: 0};
   int header_cap[ROOT_PORTS] = '{default: 16};
@@ -233,6 +241,7 @@ module xdec_tb;
     forever begin
       #(period / 2.0);
       core_clk = ~core_clk;
+      lane_service();
     end
   end
 
@@ -276,7 +285,7 @@ module xdec_tb;
     if (n == 0) @(posedge rx_fwd_clk0); else @(posedge rx_fwd_clk1);
   endtask
 
-  task automatic drive_lanes(int n, logic valid, logic [79:0] bits);
+  function automatic void drive_lanes(int n, logic valid, logic [79:0] bits);
     if (n == 0) begin
       rx0_valid = valid;
       rx0_data = bits;
@@ -284,65 +293,95 @@ module xdec_tb;
       rx1_valid = valid;
       rx1_data = bits;
     end
-  endtask
+  endfunction
 
-  task automatic cluster_driver(int n);
-    logic [159:0] half;
-    int word;
-    bit sending;
-    int glitch;
-    real quarter;
+  // A half word goes on the lanes in the first bench time step that lies at least 0.11 of a period
+  // after the edge before it. The core clock edges and the monitor's two steps are a quarter period
+  // apart, so every half is stable from 0.11 of a period after one edge to 0.13 before the next.
+  // Sharing those steps keeps the simulator's time steps per cycle few, and these set the run time.
+  bit lane_due[2] = '{0, 0};
+  bit lane_upper[2] = '{0, 0};
+  realtime lane_due_time[2];
+  logic [159:0] lane_half[2];
+  int lane_word[2] = '{-1, -1};
+  bit lane_sending[2] = '{0, 0};
+  int lane_glitch[2] = '{0, 0};
+
+  // Put the half word for the rising edge on the lanes
+  function automatic void drive_lower_half(int n);
+    logic [255:0] fill;
+    if (n == 0) host_generate();
+    lane_sending[n] = 0;
+    lane_glitch[n] = 0;
+    fill = rng.wide();
+    lane_half[n] = fill[159:0];
+    lane_word[n] = -1;
+    if (garbage) begin
+      drive_lanes(n, rng.chance(50), lane_half[n][79:0]);
+    end else if (host_listening && !cluster_hold[n] && (n == 0 ? half_queue0.size() : half_queue1.size()) > 0) begin
+      if (glitch_percent > 0 && rng.chance(glitch_percent)) begin
+        lane_glitch[n] = 1 + rng.below(2);
+      end else begin
+        if (n == 0) begin
+          lane_half[n] = half_queue0.pop_front();
+          lane_word[n] = half_word0.pop_front();
+        end else begin
+          lane_half[n] = half_queue1.pop_front();
+          lane_word[n] = half_word1.pop_front();
+        end
+        lane_sending[n] = 1;
+      end
+      drive_lanes(n, lane_sending[n] || lane_glitch[n] == 1, lane_half[n][79:0]);
+    end else begin
+      drive_lanes(n, 0, lane_half[n][79:0]);
+    end
+  endfunction
+
+  // Put the half word for the falling edge on the lanes
+  function automatic void drive_upper_half(int n);
+    if (garbage) drive_lanes(n, rng.chance(50), lane_half[n][159:80]);
+    else drive_lanes(n, lane_sending[n] || lane_glitch[n] == 2, lane_half[n][159:80]);
+  endfunction
+
+  // Called in every bench time step of the core clock and the monitor
+  function automatic void lane_service();
+    for (int n = 0; n < 2; n++) begin
+      if (lane_due[n] && $realtime >= lane_due_time[n]) begin
+        lane_due[n] = 0;
+        if (lane_upper[n]) drive_upper_half(n);
+        else drive_lower_half(n);
+      end
+    end
+  endfunction
+
+  function automatic void lane_schedule(int n, bit upper);
+    if (lane_due[n]) fail($sformatf("bench: cluster %0d lanes not driven between two edges", n));
+    lane_upper[n] = upper;
+    lane_due_time[n] = $realtime + 0.11 * period - 0.0001;
+    lane_due[n] = 1;
+  endfunction
+
+  task automatic cluster_edges(int n);
     forever begin
       wait_rx_negedge(n);
-      quarter = rx_period_ps[n] / 4000.0;
-      #(quarter);
-      if (n == 0) host_generate();
-      sending = 0;
-      glitch = 0;
-      begin
-        logic [255:0] fill;
-        fill = rng.wide();
-        half = fill[159:0];
-      end
-      word = -1;
-      if (garbage) begin
-        drive_lanes(n, rng.chance(50), half[79:0]);
-      end else if (host_listening && !cluster_hold[n] && (n == 0 ? half_queue0.size() : half_queue1.size()) > 0) begin
-        if (glitch_percent > 0 && rng.chance(glitch_percent)) begin
-          glitch = 1 + rng.below(2);
-        end else begin
-          if (n == 0) begin
-            half = half_queue0.pop_front();
-            word = half_word0.pop_front();
-          end else begin
-            half = half_queue1.pop_front();
-            word = half_word1.pop_front();
-          end
-          sending = 1;
-        end
-        drive_lanes(n, sending || glitch == 1, half[79:0]);
-      end else begin
-        drive_lanes(n, 0, half[79:0]);
-      end
+      lane_schedule(n, 0);
       wait_rx_posedge(n);
 
       // A half popped just before a receive link reset is not sent
-      if (sending && !host_listening) sending = 0;
-      if (sending) model.half_sent(n, word, $realtime);
-      #(quarter);
-      if (garbage) drive_lanes(n, rng.chance(50), half[159:80]);
-      else drive_lanes(n, sending || glitch == 2, half[159:80]);
+      if (lane_sending[n] && !host_listening) lane_sending[n] = 0;
+      if (lane_sending[n]) model.half_sent(n, lane_word[n], $realtime);
+      lane_schedule(n, 1);
     end
   endtask
 
   initial begin
     wait (clocks_set);
-    cluster_driver(0);
+    cluster_edges(0);
   end
 
   initial begin
     wait (clocks_set);
-    cluster_driver(1);
+    cluster_edges(1);
   end
 
   // Host word building
@@ -478,7 +517,7 @@ module xdec_tb;
       w = rng.below(model.windows);
       if (model.window[w].enable) begin
         a = line_in_window(w);
-        if (model.decode(a) == p) return a;
+        if (model.decode(a) == p && (long_hold_port < 0 || line_hash(a) != long_hold_hash)) return a;
       end
     end
     fail($sformatf("bench: no line found for port %0d", p));
@@ -786,13 +825,13 @@ module xdec_tb;
     forever begin
       @(posedge core_clk);
       cycle++;
-      #(0.1 * period);
-      drive_root_ports();
-      #(0.15 * period);
+
+      // Sample the high phase of the transmit lanes and the root-port outputs, which all come from
+      // registers, and then drive the root-port inputs in the same time step
+      #(0.25 * period);
       tx_valid_high = tx_valid;
       tx_clock_high = tx_fwd_clk;
       frame[39:0] = tx_data;
-      #(0.05 * period);
       seen_hdr_valid = rp_hdr_valid;
       seen_data_valid = rp_data_valid;
       seen_snp_credit = rp_snp_credit;
@@ -801,7 +840,9 @@ module xdec_tb;
         seen_hdr[p] = rp_hdr[p];
         seen_data[p] = rp_data[p];
       end
-      #(0.45 * period);
+      drive_root_ports();
+      lane_service();
+      #(0.5 * period);
       tx_valid_low = tx_valid;
       tx_clock_low = tx_fwd_clk;
       frame[79:40] = tx_data;
@@ -810,6 +851,7 @@ module xdec_tb;
           if (seen_data_valid[p] && model.high_beat_due[p] < 0) measured_lines++;
       end
       process_cycle();
+      lane_service();
       if (cycle > watchdog_cycles) begin
         fail($sformatf("watchdog: run passed %0d cycles;%s", watchdog_cycles, model.pending_text()));
         finish_run();
@@ -981,8 +1023,10 @@ module xdec_tb;
   endtask
 
   // Root-port policy helpers
+  // A port that holds the long stall keeps its settings
   function automatic void ports_credit(int header_pct, int header_max, int line_pct, int line_max);
     for (int p = 0; p < ROOT_PORTS; p++) begin
+      if (p == long_hold_port) continue;
       header_percent[p] = header_pct;
       header_cap[p] = header_max;
       line_percent[p] = line_pct;
@@ -991,7 +1035,7 @@ module xdec_tb;
   endfunction
 
   function automatic void ports_snoop(int pct);
-    for (int p = 0; p < ROOT_PORTS; p++) snoop_percent[p] = pct;
+    for (int p = 0; p < ROOT_PORTS; p++) if (p != long_hold_port) snoop_percent[p] = pct;
   endfunction
 
   // Stop a port's header credits and use up all but the reserved one, so that its queue holds

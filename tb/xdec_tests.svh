@@ -929,11 +929,26 @@
     line_cap[3] = 16;
   endtask
 
-  // Registers, enable and the control reset
+  // Registers, enable and the control reset. Once the reset values are read, the rest runs while
+  // one read is held at port 0 for the saturation of STALL_SNOOP, whose 66,000 cycles would
+  // otherwise be spent waiting.
   task automatic test_control();
-    logic [11:0] unlisted[$];
-    logic [31:0] id;
     start_run(100000);
+    control_reset_values();
+    configure_basic();
+    ports_credit(70, 16, 70, 16);
+    wait_cycles(30);
+    model.stall_reasons_checked = 1;
+    saturation_start();
+    control_cases();
+    saturation_finish();
+
+    // Restart the traffic, which the core reset before the stall cases then cuts
+    generator_on = 1;
+  endtask
+
+  task automatic control_reset_values();
+    logic [31:0] id;
     note("control: reset values");
     cfg_read(12'h000, id);
     if (id !== SPEC_ID)
@@ -944,6 +959,13 @@
     for (int a = 4; a < 10; a++) cfg_check(12'(a));
     for (int a = 'h100; a < 'h100 + 8 * model.windows; a++) if (a % 8 != 7) cfg_check(12'(a));
     for (int a = 'h200; a < 'h240; a++) if (a % 8 != 7) cfg_check(12'(a));
+  endtask
+
+  // Control cases with a read held at port 0 behind an outstanding entry. Their requests and snoops
+  // keep to the other ports and to lines whose hash the held read does not use, and every drain
+  // leaves the held read and its entry.
+  task automatic control_cases();
+    logic [11:0] unlisted[$];
 
     // Every window register, and every range register of two ranges and the base and target of the rest
     note("control: read back");
@@ -965,7 +987,8 @@
     unlisted.push_back(12'h100 + 12'(8 * model.windows));
     foreach (unlisted[i]) begin
       cfg_write_reg(unlisted[i], 32'hFFFF_FFFF);
-      cfg_check(unlisted[i]);
+      if (unlisted[i] == 12'h002) check_status(model.outstanding_entries(), 0);
+      else cfg_check(unlisted[i]);
     end
     cfg_check(12'h001);
     cfg_write_reg(12'h001, 32'hFFFF_FFFE);
@@ -981,7 +1004,7 @@
     if (host_header_credits != DISPATCH_ENTRIES || host_line_credits != DATA_SLOTS)
       fail($sformatf("enable: host holds %0d and %0d credits", host_header_credits, host_line_credits));
     cfg_write_reg(12'h001, 0);
-    for (int i = 0; i < 20; i++) send_read(line_for_port(i % 4));
+    for (int i = 0; i < 20; i++) send_read(line_for_port(1 + i % 3));
     send_write(line_for_port(1));
     wait_host_idle(300);
     wait_drained("disabled", 500);
@@ -1000,6 +1023,8 @@
       logic [41:0] a;
       a = rng.line();
       a[41:14] = 28'h3FF_FFFF;
+      if (model.snoops[long_snoop].entry == 9 || model.snoops[long_snoop].entry == 11)
+        fail("bench: the held read's entry is one that the stale responses use");
       send_read(a);
       it = read_item(line_for_port(0));
       it.kind = ITEM_RESERVED;
@@ -1036,6 +1061,7 @@
     wait_cycles(100);
     ports_snoop(0);
     quiesce("control");
+    generator_on = 0;
   endtask
 
   function automatic bit control_range_register(int a);
