@@ -504,8 +504,9 @@ What was run
    * - ``make ci``
      - proofs, then bench, coverage and mutants, beside synthesis, placement and its check, then the
        early run beside equivalence
-     - 7 passed, 0 failed at ``626d2f5`` (``.ci/run`` on a fresh clone, empty home) in 19 min; from
-       ``8654770`` to ``57da542`` CI left out the mutant draw and the early run (6 steps, 10 min)
+     - 7 passed, 0 failed at ``31678da`` (``.ci/run`` on a fresh clone, empty home) in 17 min beside
+       the release run, and at ``626d2f5`` in 19 min; from ``8654770`` to ``57da542`` CI left out the
+       mutant draw and the early run (6 steps, 10 min)
    * - ``make routed-stages-fail``
      - the shift hold stage and the transmit trim on bad inputs
      - both stop (``runs/009-release-2.0-routed-stages.rst``)
@@ -603,7 +604,7 @@ Known limitations
   macro paths, power and IR drop are estimates.
 * The testbench's twelve runs take about 46 s together on a loaded machine, over the 40 s that the
   sign-off command asks for; the saturation case of ``STALL_SNOOP`` takes 20 s of it.
-* CI takes about 19 min, most of it in the early run's two constraint audits, which run one after
+* CI takes 17 to 19 min, most of it in the early run's two constraint audits, which run one after
   the other.
 
 Pending list

@@ -155,11 +155,11 @@ the placement to the floorplan and scan targets. Once the design is placed, the 
 early run on it (taps and the constraint audits) runs beside the two-step proof that the placed
 netlist equals the RTL, with the free spares taken out. A failed step ends its branch, and CI fails
 when any step failed or did not run. A run of the script with two unknown steps failed, with 0
-passed, 2 failed and 2 not run. CI ran at `626d2f5` on a fresh clone with an empty home in 19 min
-(1,127 s), 7 passed and 0 failed, beside a testbench run of about 8 threads: proofs 246 s and then
-bench, coverage and mutants 525 s, in parallel with synthesis 28 s, placement 130 s, floorplan check
-2 s, and then the early run 967 s beside equivalence 49 s. The early run's two constraint audits,
-which run one after the other, make up most of its time.
+passed, 2 failed and 2 not run. CI ran at `31678da` on a fresh clone with an empty home in 17 min
+(1,038 s), 7 passed and 0 failed, beside the release run: proofs 163 s and then bench, coverage and
+mutants 509 s, in parallel with synthesis 20 s, placement 91 s, floorplan check 1 s, and then the
+early run 926 s beside equivalence 43 s. The early run's two constraint audits, which run one after
+the other, make up most of its time. At `626d2f5`, with the earlier testbench, it took 19 min.
 
 | target | what it does |
 |---|---|
