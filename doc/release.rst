@@ -445,14 +445,17 @@ Commit and layout
    * - commit
      - ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_FULL_JOBS=6`` ran from a clean checkout of
        ``8654770`` with an empty home, and ``make handoff``, ``make handoff-compare``,
-       ``make handoff-check`` and ``make handoff-diff`` in the same checkout beside it
+       ``make handoff-check`` and ``make handoff-diff`` in the same checkout beside it. After the
+       testbench change, the same command ran from a clean checkout of ``31678da``, the run of
+       record, and built the same layout
    * - RTL and testbench
      - release 1.0's RTL with ECO 1 and the revision scheme merged (``9efb3ed``), and its testbench
        with the ECO 1 cases and the four mutant cases (``0541e62``)
    * - layout
      - built by ``make signoff`` in that checkout, with the spare stage, every pin from release 1.0's
        layout, the shift hold repair and the transmit trim on the routed layout; its DEF
-       (``ab29dd39a6fd4869``) equals the working tree's at ``8654770`` and at ``a60102b``
+       (``ab29dd39a6fd4869``) equals the working tree's at ``8654770`` and at ``a60102b``, and the
+       one that the run of ``31678da`` built
    * - outline and pins
      - die 336.42 x 170.37 um, core 332.10 x 166.05 um; every pin where release 1.0 has it
        (``flow/pin_places.txt``, generated from release 1.0's layout); 52.7% starting utilization from
@@ -476,6 +479,11 @@ What was run
        the whole sign-off command in both modes and the project's own checks on the sign-off parasitics
      - ``SIGNOFF OPEN``: slack open (38 of 42 items, the transmit window alone), 26 other checks
        passed; own checks 7 of 7; 2 h 35 min in all, 2 h 27 min of it in the sign-off command
+   * - the same at ``31678da``, after the testbench change
+     - the same, with the testbench that runs in 23.9 s
+     - the same layout (DEF ``ab29dd39a6fd4869``) and verdict, the same slack figures; bench 19 of 19
+       items with 23.9 s of runs, gatesim 24 of 24, mutants with survivors 8 and 17; own checks 7 of
+       7; 2 h 22 min in all
    * - ``make handoff``, ``make handoff-compare``, ``make handoff-check``
      - the views, each model against the block at every port, and the read-back
      - every view written; largest model difference +1.33 ps (``cfg_rdata[24]``, late output at SS);
@@ -517,8 +525,8 @@ What was run
 Verdict
 -------
 
-Release 2.0 is **not signed off**. The release run ended ``SIGNOFF OPEN`` with the slack check open on
-the transmit window alone::
+Release 2.0 is **not signed off**. The release run of ``31678da`` ended ``SIGNOFF OPEN`` with the
+slack check open on the transmit window alone, as the run of ``8654770`` did on the same layout::
 
     fail output_setup/func/SS: -0.013166 ns (at least 0), u_tx.u_lane[17].rise_state$_SDFF_PP0_/QN to tx_data[17]; 41 of 1366 endpoints miss
     fail output_hold/func/SS: -0.000207 ns (at least 0), u_tx.u_lane[9].fall_state$_DFF_N_/QN to tx_data[9]; 1 of 1366 endpoints miss
@@ -536,8 +544,9 @@ window was worse than release 1.0's and which missed one shift hold end, is kept
 Views
 -----
 
-Written into ``build/handoff/`` of the release run's checkout, with the first 16 hex digits of each
-file's SHA-256.
+Written into ``build/handoff/`` of the checkout of ``8654770``, with the first 16 hex digits of each
+file's SHA-256. The run of ``31678da`` built the same layout, whose GDS differs from this one only in
+its date fields.
 
 .. list-table::
    :header-rows: 1
@@ -602,8 +611,6 @@ Known limitations
   router was tried on it.
 * SS and FF parasitics come from one set of RC rules, and the SRAM views are typical only, so the
   macro paths, power and IR drop are estimates.
-* The testbench's twelve runs take about 46 s together on a loaded machine, over the 40 s that the
-  sign-off command asks for; the saturation case of ``STALL_SNOOP`` takes 20 s of it.
 * CI takes 17 to 19 min, most of it in the early run's two constraint audits, which run one after
   the other.
 

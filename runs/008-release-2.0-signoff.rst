@@ -178,3 +178,28 @@ The project's own checks in the same run, on its parasitics:
 receive centres moved by -2.8 to +6.1 ps against release 1.0 and the transmit centres by -6.1 to
 +10.1 ps, with the largest transmit bound change +11.6 ps (``tx_data[29]``, whose falling-edge flop
 was trimmed to be later) and least margins 4.0 ps (receive) and 7.8 ps (transmit).
+
+Release run after the testbench change: commit ``31678da``
+-----------------------------------------------------------
+
+This commit changes the testbench alone (``runs/010-testbench-time.rst``), and CI and documents
+since ``8654770``. The same command ran in a clean checkout with an empty home. Synthesis and layout
+gave the same layout as ``8654770`` (final DEF SHA-256 ``ab29dd39a6fd4869``, routed netlist equal;
+the GDS differs only in its date fields), so the slack figures and the layout checks are those
+above. Verdict::
+
+    SIGNOFF OPEN xdec (not signed off): 26 passed; open: slack; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    own-checks: 7 passed, 0 failed
+
+The slack check failed on the same four items, at the same figures (setup -13.2, -7.3 and -4.4 ps at
+SS, TT and FF on lane 17, hold -0.2 ps at SS on lane 9). The bench check passed 19 of 19 items with
+23.9 s of runs (46 s at ``8654770``, with the note that over 40 s slows the gate-level check and the
+mutant draw), and without that note. The gate-level check passed 24 of 24 runs on the synthesized
+and the routed netlist, and the mutant draw left survivors 8 and 17 alone, as before. Every other check passed
+as at ``8654770``, with the same figures but power, which the changed bench drive moved from 112.78
+to 112.81 mW: equiv 6 of 6, rtl 7 of 7 (2 of 77,097 points on random cycles), crossings 8 of 8,
+lvs, drc (0 judged markers on 123 of 612 windows), ir (VDD 1.71%), clocks 13 of 13 (clock-pin slew
+48.4 ps at TT), sdc 26 of 26, constrained 19 of 19, exceptions 3 of 3 and the rest. The whole
+target took 2 h 22 min. The own checks gave the figures above (``core_clk`` skew 40.0 ps and
+insertion 319.0 ps at SS, all 203 lanes within their limits, SLVT 5.5%, every ECO 1 cell covered,
+worst 107.0 um). ``runs/signoff.csv`` now holds this run's recorded figures.

@@ -17,7 +17,7 @@ xdec,hold_slack_ns,-0.000207
 xdec,max_delays_ns,1
 xdec,multicycles,-1
 xdec,period_ns,1
-xdec,power_mw,112.776
+xdec,power_mw,112.813
 xdec,setup_slack_ns,-0.013166
 xdec,synth_cells,88705
 xdec,timed_endpoints,106193

@@ -24,7 +24,7 @@ inventory of release 2.0 in `spares/`.
 |---|---|---|---|
 | 1.0 | the block as specified, `ID` 0x5844_0401 | `make release-1.0`, which runs `make layout` of commit `3226036` in `build/releases/1.0` | clean checkout of `3226036` (`runs/005-release-signoff.rst`) |
 | 1.1 | ECO 1: `STALL_SNOOP` at 0x009, `ID` 0x5844_0402 | `make release-1.1`, which runs `make eco` of commit `4098e96` (release 1.0's layout and the scripted ECO on it) in `build/releases/1.1` | clean checkout of `4098e96` (`runs/006-eco1-layout.rst`) |
-| 2.0 | the next base: ECO 1 in the sources, `ID` 0x5844_0410 with a metal revision, 1,020 spare cells | `make signoff` at the head | clean checkout of `8654770` (`runs/007-release-2.0-layout.rst`, `runs/008-release-2.0-signoff.rst`, `runs/009-release-2.0-routed-stages.rst`) |
+| 2.0 | the next base: ECO 1 in the sources, `ID` 0x5844_0410 with a metal revision, 1,020 spare cells | `make signoff` at the head | clean checkouts of `8654770` and, after the testbench change, `31678da`, which built the same layout (`runs/007-release-2.0-layout.rst`, `runs/008-release-2.0-signoff.rst`, `runs/009-release-2.0-routed-stages.rst`) |
 
 Each release target extracts its release run's commit with `git archive` and runs that commit's own
 targets, so no file of the head enters an earlier release, and it checks the layout's DEF against the
@@ -45,9 +45,10 @@ checks run again on that layout at `b27e549` on the sign-off parasitics. Release
 from the release 1.1 run, `make eco-signoff SIGNOFF_FLAGS=--record` and the ECO targets in a clean
 checkout of `4098e96`; where one figure stands for both, the two runs gave the same. Release 2.0
 figures come from its release run, `make signoff SIGNOFF_FLAGS=--record` with the project's own checks
-in a clean checkout of `8654770` (`runs/008-release-2.0-signoff.rst`), and its views from
-`make handoff` in the same checkout. The head's flow builds the same layout (DEF `ab29dd39...`). Figures that
-include the SRAM macros rest on their typical-only views and are estimates.
+in a clean checkout of `31678da` (`runs/008-release-2.0-signoff.rst`). That run built the same layout
+(DEF `ab29dd39...`) as the earlier release run of `8654770`, whose checkout wrote the views with
+`make handoff`. Figures that include the SRAM macros rest on their typical-only views and are
+estimates.
 
 | target | limit | release 1.0 | release 1.1 | release 2.0 | status of 2.0 |
 |---|---|---|---|---|---|
@@ -71,7 +72,7 @@ include the SRAM macros rest on their typical-only views and are estimates.
 | equivalence, RTL against layout | proved | proved (2 of 76,941 points on 20,000 random cycles) | proved against the patched RTL (2 of 77,001 points on 20,000 random cycles, both of release 1.0); eqcheck proves the ECO netlist too | proved with the spare flops in the netlist (2 of 77,097 points on 20,000 random cycles, both of release 1.0) | met |
 | scan chains | 32, each one domain and edge | 32, every chain shifts its pattern in simulation | 32, with the 20 new flops in chains next to them; every chain shifts its pattern | 32, the 102 spare flops in the `core_clk` rising-edge chains; every chain shifts its pattern | met |
 | reset, four-state | no control output unknown | none, after each of 6 reset sequences, RTL and layout netlist | none, after each of 6 reset sequences, patched RTL and ECO netlist | none, after each of 6 reset sequences, RTL and routed netlist | met |
-| testbench, coverage, mutants | 12 runs, 90%, 85% and 70% | 12 of 12 runs pass (19 of 19 bench items), 100% lines and branches, 28 of 30 (93%) and 20 of 20 in control logic | 12 of 12 runs pass (19 of 19 bench items), the `STALL_SNOOP` cases in the control run; 100% lines and branches; 28 of 30 and 20 of 20, the same two survivors | 12 of 12 runs pass (19 of 19 bench items), the ECO 1 cases and the four cases of the second mutant draw included; coverage 3 of 3 items; 28 of 30 and 20 of 20, survivors 8 and 17; the second draw catches 30 of 30 and 20 of 20 | met |
+| testbench, coverage, mutants | 12 runs in 40 s, 90%, 85% and 70% | 12 of 12 runs pass (19 of 19 bench items), 100% lines and branches, 28 of 30 (93%) and 20 of 20 in control logic | 12 of 12 runs pass (19 of 19 bench items), the `STALL_SNOOP` cases in the control run; 100% lines and branches; 28 of 30 and 20 of 20, the same two survivors | 12 of 12 runs pass (19 of 19 bench items) in 23.9 s together, under the 40 s that sign-off asks for, the ECO 1 cases and the four cases of the second mutant draw included; coverage 3 of 3 items; 28 of 30 and 20 of 20, survivors 8 and 17; the second draw catches 30 of 30 and 20 of 20 | met |
 | gate-level bench, equivalence, crossings, grid, power | pass | pass | pass (gate-level bench 24 of 24) | pass (gate-level bench 24 of 24, equivalence 6 of 6, crossings 8 of 8, grid 7 of 7, power 6 of 6) | met |
 | spare cells, ECO 1 coverage | about 1% of cells; ECO 1 could be made from them | n/a | n/a | 1,020 spares and 102 ties (1.02% of the placed cells, 141.3 um2); every one of ECO 1's 141 cells has a free stand-in, worst 107.0 um, median 48.5 um, 90th percentile 82.3 um (`spares/spares.rpt`) | met |
 | abstract, pins | equal to release 1.1's | n/a | equal to 1.0's but for the comment line | equal to 1.1's but for the comment line (`make handoff-diff`), every pin from release 1.0's layout | met |
@@ -114,14 +115,15 @@ release) and in the testbench guide's limits: two surviving mutants of the sign-
 round-robin choice that only delays a response, and 17, a clock gate's clock inverted, which
 `make formal` proves unobservable in functional mode; the four of a second draw now have cases that
 catch them), the host's replay near a receive link reset, for which the slice guarantees only the
-requests at its pins 8 cycles before the reset, the count's window of free cycles at a read or clear
-of `STALL_SNOOP`, and the bench's 46 s against the 40 s that sign-off asks for.
+requests at its pins 8 cycles before the reset, and the count's window of free cycles at a read or clear
+of `STALL_SNOOP`.
 
 ## Hand-off
 
 Release 1.0's views were written by `make handoff` in its release run's checkout (`3226036`), release
 1.1's by the view steps of `make eco-handoff` in the copy of its run's checkout (`4098e96`), and
-release 2.0's by `make handoff` in its run's checkout (`8654770`). `doc/release.rst` lists each with
+release 2.0's by `make handoff` in the checkout of its first release run (`8654770`), whose layout the
+run of `31678da` built again. `doc/release.rst` lists each with
 its size and checksum, and the integration notes (`doc/integration.rst`) say how to place, connect and
 time the eight copies.
 
