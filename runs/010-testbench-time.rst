@@ -69,5 +69,7 @@ before: the default draw catches 28 of 30 (survivors 8 and 17) and 20 of 20, and
 catches 30 of 30 and 20 of 20. The figures of the workload run are unchanged (1,000 requests and 500
 lines per 1,000 cycles, latencies 11 and 7 cycles, 8,369 cycles).
 
-Not checked here: the gate-level runs, which the release run of ``31678da`` makes. The control port
-crossing still sees one phase relation only, because ``cfg_clk`` is exactly ten core periods.
+The release run of ``31678da`` (``runs/008-release-2.0-signoff.rst``) then passed the gate-level
+check, 24 of 24 runs on the synthesized and the routed netlist, with 23.9 s of bench runs on a
+loaded machine. The control port's crossing still sees one phase relation only, because ``cfg_clk``
+is exactly ten core periods.
