@@ -512,8 +512,8 @@ What was run
    * - ``make ci``
      - proofs, then bench, coverage and mutants, beside synthesis, placement and its check, then the
        early run beside equivalence
-     - 7 passed, 0 failed at ``31678da`` (``.ci/run`` on a fresh clone, empty home) in 17 min beside
-       the release run, and at ``626d2f5`` in 19 min; from ``8654770`` to ``57da542`` CI left out the
+     - 7 passed, 0 failed at ``5bdf838`` (``.ci/run`` on a fresh clone, empty home) in 17 min, at
+       ``31678da`` in 17 min beside the release run, and at ``626d2f5`` in 19 min; from ``8654770`` to ``57da542`` CI left out the
        mutant draw and the early run (6 steps, 10 min)
    * - ``make routed-stages-fail``
      - the shift hold stage and the transmit trim on bad inputs

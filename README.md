@@ -161,7 +161,9 @@ passed, 2 failed and 2 not run. CI ran at `31678da` on a fresh clone with an emp
 (1,038 s), 7 passed and 0 failed, beside the release run: proofs 163 s and then bench, coverage and
 mutants 509 s, in parallel with synthesis 20 s, placement 91 s, floorplan check 1 s, and then the
 early run 926 s beside equivalence 43 s. The early run's two constraint audits, which run one after
-the other, make up most of its time. At `626d2f5`, with the earlier testbench, it took 19 min.
+the other, make up most of its time. At `5bdf838`, whose later commits change documents alone, it
+took 17 min (1,033 s) on an idle machine, 7 passed and 0 failed, and at `626d2f5`, with the earlier
+testbench, 19 min.
 
 | target | what it does |
 |---|---|
