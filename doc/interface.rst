@@ -519,11 +519,14 @@ listed read 0.
      - ``ID``
      - RO
      - [31:16] 0x5844 ("XD"), [15:8] ``WINDOWS``, [7:4] base revision, [3:0] metal revision,
-       described below (0x5844_0410 with the 4 windows built)
+       described below (with the 4 windows built, 0x5844_0410 in release 2.0 and 0x5844_0411 in
+       release 2.1)
    * - 0x001
      - ``CONTROL``
      - RW
-     - [0] ``ENABLE``: upstream credits are granted
+     - [0] ``ENABLE``: upstream credits are granted; [1] ``MISS_FIRST``: ``MISS_ADDR_LO`` and
+       ``MISS_ADDR_HI`` keep the first miss of the count instead of the last, described below (from
+       release 2.1; earlier releases read 0 here and ignore the bit)
    * - 0x002
      - ``STATUS``
      - RO
@@ -535,11 +538,12 @@ listed read 0.
    * - 0x005
      - ``MISS_ADDR_LO``
      - RO
-     - [31:0] line address bits 31:0 of the last miss
+     - [31:0] line address bits 31:0 of the last miss, or of the first one counted in
+       ``ERR_MISS`` while ``CONTROL.MISS_FIRST`` is 1
    * - 0x006
      - ``MISS_ADDR_HI``
      - RO
-     - [9:0] line address bits 41:32, [27:16] tag of the last miss
+     - [9:0] line address bits 41:32, [27:16] tag of the same miss as ``MISS_ADDR_LO``
    * - 0x007
      - ``ERR_PROTOCOL``
      - RO, a write clears
@@ -588,8 +592,11 @@ listed read 0.
        (1) root port
 
 Windows are numbered w = 0 to ``WINDOWS`` - 1 (``WINDOWS`` is 4, and can be set from 4 to 12), bridges
-b = 0, 1 and ranges r = 0 to 3. A write to an error count sets it to 0 whatever the data. When an event
-comes in the same cycle as that write, the count after it is 0 or 1, and which one is free. Every
+b = 0, 1 and ranges r = 0 to 3. A write to an error count sets it to 0 whatever the data. An event in
+the core clock cycle in which that write takes effect is the first of the new count, so the count after
+the write is 1 (release 2.0 and earlier leave 0 or 1 free; every release built counts it). Seen from
+the ports, events before ``cfg_req`` rises for the clearing write are cleared, those after ``cfg_ack``
+rises are counted, and those in between may be either. Every
 accepted write in 0x100 to 0x2FF counts as a decode change (see Ordering and conflicts), also one that
 leaves the value as it was.
 
@@ -619,12 +626,33 @@ that a clearing write cut by that reset may have taken effect.
 Release 1.1 changes two registers and nothing else at the ports: ``STALL_SNOOP`` is new at 0x009, where
 release 1.0 has no register, and ``ID`` reads 0x02 in its low byte, so that software can tell the two
 releases apart. Release 2.0 has the registers of release 1.1 and changes only the value of ``ID``.
+Release 2.1 adds ``CONTROL.MISS_FIRST`` and changes the value of ``ID``, and nothing else at the ports.
+
+``CONTROL.MISS_FIRST`` chooses which decode miss ``MISS_ADDR_LO`` and ``MISS_ADDR_HI`` keep, so that
+software can see the access that started a burst of misses rather than the last one:
+
+- At 0 (after ``rst_core_n``), they take every miss, and keep the last one, as in release 2.0.
+- At 1, they take only the first miss that ``ERR_MISS`` counts after it was last 0: the first miss
+  after ``rst_core_n`` or after a clearing write of ``ERR_MISS``. Later misses are counted and not
+  captured until the next clearing write.
+- A miss in the core clock cycle of the clearing write of ``ERR_MISS`` is the first of the new count:
+  it is captured, and the count after the write is 1, so a count of at least 1 always goes with the
+  first miss after the clear.
+- A write of ``MISS_FIRST`` = 1 while ``ERR_MISS`` is not 0 captures nothing until the next clearing
+  write; the registers keep the miss that they held.
+- A miss in the core clock cycle of a ``CONTROL`` write sees the setting from before the write, and a
+  miss in any later cycle the new one. Seen from the ports, misses before ``cfg_req`` rises for the
+  write see the old setting, those after ``cfg_ack`` rises the new one, and those in between either.
+- ``MISS_FIRST`` reads back as written. It resets to 0 with ``rst_core_n`` only; ``rst_cfg_n`` and the
+  receive link resets leave it as it is, like every other register. The two address registers reset
+  to 0 with ``rst_core_n``, so with ``MISS_FIRST`` at 1 and no miss yet they read 0.
 
 ``ID`` tells you which slice and which release you are talking to. Bits 31:16 read 0x5844 ("XD") and
 bits 15:8 the number of windows built. Bits 7:4 are the base revision, which steps with each new base,
 a release built again on all layers. Bits 3:0 are the metal revision, which starts at 0 in each base
 and steps with each change made in the metal layers alone. Release 2.0 is base revision 1 and metal
-revision 0, so it reads 0x5844_0410, and a metal-only change of it would read 0x5844_0411.
+revision 0, so it reads 0x5844_0410. Release 2.1, a metal-only change of it, is metal revision 1 and
+reads 0x5844_0411.
 
 .. list-table::
    :header-rows: 1
@@ -642,6 +670,9 @@ revision 0, so it reads 0x5844_0410, and a metal-only change of it would read 0x
    * - 2.0
      - 0x5844_0410
      - base revision 1, metal revision 0
+   * - 2.1
+     - 0x5844_0411
+     - base revision 1, metal revision 1
 
 Releases 1.0 and 1.1 came before the two fields, and their low byte is a plain release number. Read a
 low byte of 0x01 or 0x02 as one of those releases and never as base revision 0, which no release
@@ -659,7 +690,8 @@ compared the same way, the lowest-numbered hit wins, and its ``TARGET[index]`` g
 A request that hits no window, or whose bridge has no range hit, is a decode miss. It is discarded,
 with both data beats for a write, and no root port sees it. Its header credit, and its line credit for
 a write, are returned. ``ERR_MISS`` counts it, and ``MISS_ADDR_LO`` and ``MISS_ADDR_HI`` hold its line
-address and tag until the next miss.
+address and tag until the next miss, or, while ``CONTROL.MISS_FIRST`` is 1, until the first miss after
+the next clearing write of ``ERR_MISS`` (Register map).
 
 Ordering and conflicts
 ----------------------
