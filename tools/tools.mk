@@ -44,6 +44,8 @@ comma := ,
 space := $(subst x, ,x)
 EQ_LIB_LIST = $(subst $(space),$(comma)$(space),$(strip $(patsubst %,'%',$(EQ_LIBS))))
 EQ_REMOVED_PORTS := scan_out
+# Spares that the layout uses, each kept, and each flop paired with its register by that name
+EQ_SPARES_USED ?= spares/used.csv
 EQ_FAULT_CELL := AND2x2_ASAP7_75t_R
 EQ_FAULT_SWAP := OR2x2_ASAP7_75t_R
 
@@ -99,7 +101,7 @@ equivalence-rtl: $(SYNTH_NETLIST)
 # registers pair one to one and the layout's buffers, resized cells and inverter pairs are
 # compared cone by cone. A placed netlist from another synthesis fails here. The spare flops
 # have no partner, so the free spares come out of the placed netlist first, and a spare that
-# logic uses stops the step.
+# logic uses stops the step unless the list of used spares names it.
 equivalence-layout: $(EQ_NETLIST) $(SYNTH_NETLIST)
 	@rm -rf $(EQ_DIR)/layout && mkdir -p $(EQ_DIR)/layout/in
 	@if [ "$$(readlink -f $(EQ_NETLIST))" = "$$(readlink -f $(SYNTH_NETLIST))" ]; then \
@@ -108,7 +110,7 @@ equivalence-layout: $(EQ_NETLIST) $(SYNTH_NETLIST)
 	echo "eqcheck: golden $(SYNTH_NETLIST), candidate $(EQ_NETLIST), both without $(EQ_REMOVED_PORTS)"; \
 	python3 tools/eqcheck/strip_ports.py xdec $(EQ_REMOVED_PORTS) < $(SYNTH_NETLIST) > $(EQ_DIR)/layout/in/golden.v && \
 	python3 tools/eqcheck/strip_ports.py xdec $(EQ_REMOVED_PORTS) < $(EQ_NETLIST) \
-	    | python3 tools/eqcheck/strip_spares.py > $(EQ_DIR)/layout/in/net.v && \
+	    | python3 tools/eqcheck/strip_spares.py $(EQ_SPARES_USED) $(SYNTH_NETLIST) > $(EQ_DIR)/layout/in/net.v && \
 	$(call eq_job,netlist.yaml.in,$(EQ_DIR)/layout,$(EQ_LAYOUT_WALL_S)) && \
 	echo "eqcheck: synthesized against placed netlist, at most $(EQ_LAYOUT_WALL_S) s on $(EQ_THREADS) threads" && \
 	$(call eq_run,$(EQ_DIR)/layout,synthesis against layout); exit $$status
@@ -118,7 +120,7 @@ equivalence-layout: $(EQ_NETLIST) $(SYNTH_NETLIST)
 equivalence-fault: $(EQ_NETLIST) $(SYNTH_NETLIST)
 	@rm -rf $(EQ_DIR)/fault && mkdir -p $(EQ_DIR)/fault/in
 	@python3 tools/eqcheck/strip_ports.py xdec $(EQ_REMOVED_PORTS) < $(SYNTH_NETLIST) > $(EQ_DIR)/fault/in/golden.v
-	@python3 tools/eqcheck/strip_ports.py xdec $(EQ_REMOVED_PORTS) < $(EQ_NETLIST) | python3 tools/eqcheck/strip_spares.py \
+	@python3 tools/eqcheck/strip_ports.py xdec $(EQ_REMOVED_PORTS) < $(EQ_NETLIST) | python3 tools/eqcheck/strip_spares.py $(EQ_SPARES_USED) $(SYNTH_NETLIST) \
 	    | python3 tools/eqcheck/swap_gate.py $(EQ_FAULT_CELL) $(EQ_FAULT_SWAP) > $(EQ_DIR)/fault/in/net.v
 	@$(call eq_job,netlist.yaml.in,$(EQ_DIR)/fault,$(EQ_LAYOUT_WALL_S))
 	@echo "eqcheck: synthesized against a placed netlist with one swapped gate, exit 1 expected"
@@ -129,14 +131,14 @@ equivalence-fault: $(EQ_NETLIST) $(SYNTH_NETLIST)
 # output on a register's data input, and another a spare flop's data input on a register's
 # data net, and the step must stop on each with a line that names that spare.
 EQ_SPARE_FAULTS := spare_00_nand2_0 spare_00_flop_0
-equivalence-spare-fault: $(EQ_NETLIST)
+equivalence-spare-fault: $(EQ_NETLIST) $(SYNTH_NETLIST)
 	@mkdir -p $(EQ_DIR)/spare-fault
-	@python3 tools/eqcheck/strip_spares.py < $(EQ_NETLIST) > $(EQ_DIR)/spare-fault/clean.v \
+	@python3 tools/eqcheck/strip_spares.py $(EQ_SPARES_USED) $(SYNTH_NETLIST) < $(EQ_NETLIST) > $(EQ_DIR)/spare-fault/clean.v \
 	    || { echo "eqcheck: the spares step fails on $(EQ_NETLIST) as it is"; exit 1; }
 	@for spare in $(EQ_SPARE_FAULTS); do \
 	    python3 tools/eqcheck/use_spare.py $$spare < $(EQ_NETLIST) > $(EQ_DIR)/spare-fault/$$spare.v || exit 1; \
 	    echo "eqcheck: spares step on a netlist that uses $$spare, failure expected"; \
-	    if python3 tools/eqcheck/strip_spares.py < $(EQ_DIR)/spare-fault/$$spare.v > /dev/null 2> $(EQ_DIR)/spare-fault/$$spare.log; then \
+	    if python3 tools/eqcheck/strip_spares.py $(EQ_SPARES_USED) $(SYNTH_NETLIST) < $(EQ_DIR)/spare-fault/$$spare.v > /dev/null 2> $(EQ_DIR)/spare-fault/$$spare.log; then \
 	        echo "eqcheck: the spares step took out $$spare in use"; exit 1; \
 	    fi; \
 	    grep -q "^strip_spares: $$spare .*in use" $(EQ_DIR)/spare-fault/$$spare.log \
