@@ -1149,3 +1149,84 @@ Starting utilization is still measured on the scan netlist without the spares, b
 check reads the layout from before the spare stage. The floorplan stage of the release 2.0 sources
 gives 52.7% at the frozen outline (target 52%). The spares add 141.3 um2, 0.26% of the 55,145 um2
 core.
+
+
+ECO 2 (release 2.1)
+-------------------
+
+Release 2.1 adds ``CONTROL.MISS_FIRST`` and steps the metal revision to 1, so ``ID`` reads
+0x5844_0411 (interface, Register map). With the bit at 1, ``MISS_ADDR_LO`` and ``MISS_ADDR_HI`` keep
+the first miss that ``ERR_MISS`` counts after it was last 0 instead of the last miss. A burst of misses
+usually comes from one wrong window or a host that runs off the end of a range, and the first access
+of the burst names the cause, where the last one only shows how far the host went.
+
+The change is made in the metal layers alone on the routed database of release 2.0. The release 2.0
+RTL, testbench and scripts stay as they are, so ``make layout`` still builds release 2.0. The RTL and
+testbench change is kept in ``eco/rtl.patch`` and ``eco/tb.patch``, which the build applies to a copy
+of the project, and the layout change is the scripted stage ``flow/eco2.tcl``.
+
+Function
+~~~~~~~~
+
+The RTL patch adds two registers to ``cfg_port``, both on the plain core clock with a synchronous
+reset, because the layout builds them from spare flops, which have no reset pin:
+
+* ``miss_first``, written from bit 1 of a write to 0x001 and read back there
+* ``miss_counted``, set by a counted miss and loaded with the miss event by a clearing write of
+  ``ERR_MISS``, so that it equals ``ERR_MISS`` not 0 (the count saturates and never wraps)
+
+The miss address clock gate is then enabled by ``miss_event & (~miss_first | clear_miss |
+~miss_counted)``, with the reset as before. The ``clear_miss`` term lets a miss in the cycle of the
+clearing write through, since the count already loads that miss as its first (design review, finding
+17). The capture sees the ``miss_first`` register, not the write data, so a miss in the cycle of a
+``CONTROL`` write sees the old setting. A write of 1 while the flag is set therefore captures nothing
+until the next clear.
+
+A flag in place of a compare of the 16-bit count with 0 keeps the change inside one spare cluster,
+since that compare alone would take about nine spare gates (design review, finding 19).
+
+Layout
+~~~~~~
+
+Every term that the change needs already exists as a net of the release netlist, so the stage only
+rewires. It uses both flops and eight gates of spare cluster 48, which stands among the control
+unit's read and miss logic, and the tie pair of metal revision bit 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - spare
+     - function
+   * - ``spare_48_flop_0``
+     - ``miss_first``; its data input is the AO33 below
+   * - ``spare_48_flop_1``
+     - ``miss_counted``; its data input is the OA211 below
+   * - ``spare_48_nor2_0``
+     - hold term of ``miss_first``: the control register's clock gate enable (a write to 0x001 or the
+       reset) is low and the register is set
+   * - ``spare_48_ao33_0``
+     - ``miss_first`` next state: the gate enable with the entry registers' data net for bit 1 (write
+       data bit 1 and not reset), or the hold term
+   * - ``spare_48_nor2_1``
+     - hold term of the flag: no clearing write and the flag set
+   * - ``spare_48_oa211_0``
+     - flag next state: the miss event or the hold term, and not reset
+   * - ``spare_48_oa33_0``
+     - capture enable, from both flops' inverted outputs, the clearing write and the miss event; it
+       takes the place of the miss event at the input of the OR that feeds the miss clock gate
+   * - ``spare_48_inv_0``, ``spare_48_and5_0``, ``spare_48_or5_0``
+     - read of ``miss_first``: the read strobe, the decode of 0x001 and the inverted reset, ORed into
+       the data input of ``rdata_core[1]``, which reads 0 at that address in release 2.0
+
+Metal revision bit 0 is stepped by moving the one pin that the low tie of its pair drives to the high
+tie beside it. No cell is added, removed, moved or resized, and the used flops keep their place, their
+``core_clk`` leaf and their scan connections, so the chains of release 2.0 stand. The stage routes
+only the 21 nets that gain or lose a pin, and writes the list of used spares
+(``spares_used.csv``) beside the layout.
+
+Each equivalence step that pairs registers by name reads that list. It keeps the listed gates, gives
+each listed flop the name of its register in the golden netlist, keeps the ties that a kept cell reads
+and takes out the free spares. A spare in use that the list leaves out still stops it (design review,
+finding 18). The spare report marks the used spares in the inventory, and fails when the layout and
+the list disagree.

@@ -8,6 +8,15 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 }
 read_def $::env(PICTURE_DEF)
 
-# Draw every cell in detail, without the supply wiring
-save_image -width $::env(PICTURE_WIDTH) -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  -display_option [list "Misc/Detailed view" true] $::env(PICTURE_PNG)
+# Draw every cell in detail, without the supply wiring, over the whole die or one area
+set options [list -width $::env(PICTURE_WIDTH) -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option [list "Misc/Detailed view" true]]
+if {[info exists ::env(PICTURE_AREA)]} {
+  lappend options -area $::env(PICTURE_AREA)
+}
+
+# Highlight the named nets
+if {[info exists ::env(PICTURE_NETS)]} {
+  select -type Net -name $::env(PICTURE_NETS) -highlight 0
+}
+save_image {*}$options $::env(PICTURE_PNG)

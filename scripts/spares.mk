@@ -10,11 +10,13 @@ SPARE_DEF ?= $(PNR_DIR)/6_final.def
 SPARE_REPORT ?= $(PNR_DIR)/reports/spares.rpt
 SPARE_INVENTORY ?= $(PNR_DIR)/reports/spares.csv
 SPARE_KEEP_DIR ?= spares
+# The list of spares that an ECO stage put to use, beside its layout; none in release 2.0
+SPARE_USED ?=
 ECO1_CELLS ?= spares/eco1_cells.csv
 
 # Spare inventory and ECO 1 coverage
 spare-report:
-	@python3 scripts/spare_report.py $(SPARE_DEF) $(ECO1_CELLS) $(SPARE_REPORT) $(SPARE_INVENTORY)
+	@python3 scripts/spare_report.py $(SPARE_DEF) $(ECO1_CELLS) $(SPARE_REPORT) $(SPARE_INVENTORY) $(SPARE_USED)
 
 # Copy the report and inventory beside the ECO 1 cell list, to be committed
 spare-report-keep: spare-report
