@@ -124,8 +124,8 @@ for _, _, cell, name, pins in spares:
         if pin in OUTPUTS and net and loads.get(net):
             first = loads[net][0]
             fail(f"{name} drives {first[0]}/{first[2]}, so it is in use")
-        if pin not in OUTPUTS and net != tie_net:
-            fail(f"{name} has input {pin} on {net}, not {tie_net}, so it is in use")
+        if pin not in OUTPUTS and net not in (tie_net, cluster + "high"):
+            fail(f"{name} has input {pin} on {net}, not on a tie of its cluster, so it is in use")
     counts["gates"] += 1
 
 # Follow chains of adjacent spare flops back to the first scan input that is no spare's output
@@ -139,11 +139,19 @@ def source(net):
     return net
 
 
-# Keep each tie that a kept cell reads
-kept_nets = {net for _, _, cell, name, pins in instances if not SPARE.match(name) or name in kept
+# Keep each tie that a listed spare reads, and refuse a tie that release logic reads
+kept_nets = {net for _, _, cell, name, pins in instances if name in kept
              for pin, net in pins.items() if pin not in OUTPUTS}
 for _, _, cell, name, pins in spares:
-    if name.endswith(("_tielo", "_tiehi")) and any(net in kept_nets for pin, net in pins.items() if pin in OUTPUTS):
+    if not name.endswith(("_tielo", "_tiehi")):
+        continue
+    for pin, net in pins.items():
+        if pin not in OUTPUTS:
+            continue
+        for load_name, load_cell, load_pin in loads.get(net, []):
+            if not SPARE.match(load_name):
+                fail(f"{name} drives {load_name}/{load_pin}, so it is in use")
+    if any(net in kept_nets for pin, net in pins.items() if pin in OUTPUTS):
         kept.add(name)
         counts["ties"] -= 1
         counts["kept"] += 1
