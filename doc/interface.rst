@@ -592,13 +592,16 @@ listed read 0.
        (1) root port
 
 Windows are numbered w = 0 to ``WINDOWS`` - 1 (``WINDOWS`` is 4, and can be set from 4 to 12), bridges
-b = 0, 1 and ranges r = 0 to 3. A write to an error count sets it to 0 whatever the data. An event in
-the core clock cycle in which that write takes effect is the first of the new count, so the count after
-the write is 1 (release 2.0 and earlier leave 0 or 1 free; every release built counts it). Seen from
-the ports, events before ``cfg_req`` rises for the clearing write are cleared, those after ``cfg_ack``
-rises are counted, and those in between may be either. Every
-accepted write in 0x100 to 0x2FF counts as a decode change (see Ordering and conflicts), also one that
-leaves the value as it was.
+b = 0, 1 and ranges r = 0 to 3. A write to one of the three error counts (``ERR_MISS``,
+``ERR_PROTOCOL``, ``ERR_STALE_RSP``) sets it to 0 whatever the data. An event in the core clock cycle
+in which that write takes effect is the first of the new count, so the count after the write is 1
+(release 2.0 and earlier leave 0 or 1 free; every release built counts it). Seen from the ports, an
+event is timed by the word that caused it at the receive pins, and it reaches its count up to 12 core
+cycles after the edge of ``rx_fwd_clk0`` that sampled that word (the request latency limit). Events
+whose word was sampled more than 12 cycles before ``cfg_req`` rises for the clearing write are cleared,
+those whose word was sampled after ``cfg_ack`` rises are counted, and those in between may be either.
+Every accepted write in 0x100 to 0x2FF counts as a decode change (see Ordering and conflicts), also one
+that leaves the value as it was.
 
 ``STALL_SNOOP`` shows how often host traffic waits behind outstanding snoops. It counts cycles, not
 requests. A cycle counts when, in at least one of the four port queues, rule 3 alone keeps the request
@@ -641,8 +644,10 @@ software can see the access that started a burst of misses rather than the last 
 - A write of ``MISS_FIRST`` = 1 while ``ERR_MISS`` is not 0 captures nothing until the next clearing
   write; the registers keep the miss that they held.
 - A miss in the core clock cycle of a ``CONTROL`` write sees the setting from before the write, and a
-  miss in any later cycle the new one. Seen from the ports, misses before ``cfg_req`` rises for the
-  write see the old setting, those after ``cfg_ack`` rises the new one, and those in between either.
+  miss in any later cycle the new one. Seen from the ports, and with a miss timed by its request
+  header at the receive pins as for the error counts, misses whose header was sampled more than 12
+  cycles before ``cfg_req`` rises for the write see the old setting, those whose header was sampled
+  after ``cfg_ack`` rises the new one, and those in between either.
 - ``MISS_FIRST`` reads back as written. It resets to 0 with ``rst_core_n`` only; ``rst_cfg_n`` and the
   receive link resets leave it as it is, like every other register. The two address registers reset
   to 0 with ``rst_core_n``, so with ``MISS_FIRST`` at 1 and no miss yet they read 0.

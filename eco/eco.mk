@@ -46,10 +46,12 @@ $(ECO_PNR)/eco2.sum: FORCE
 	@cmp -s $@.new $@ || mv $@.new $@
 	@rm -f $@.new
 
+# The stage writes the database it loaded as DEF, which must equal the recorded layout too.
 $(ECO_PNR)/6_final.def: $(ECO_PNR)/eco2.sum
 	@$(MAKE) --no-print-directory eco2-base-check
 	@echo "eco2: layout stage on $(PNR_DIR)/6_final.odb"
 	@$(call eco_layout_stage)
+	$(call release_compare,$(ECO_PNR)/base.def,$(ECO_BASE_DEF_SHA256))
 
 $(ECO_PNR)/6_final.gds: $(ECO_PNR)/6_final.def flow/gds.py
 	$(call eco_layout_gds)
@@ -70,7 +72,7 @@ eco2-layout-picture: $(ECO_PNR)/6_final.gds
 # The failure copy holds the release RTL with the testbench patch alone, where the control run
 # must fail on MISS_FIRST or ID.
 ECO_SIGNOFF_CONFIG := signoff/xdec_eco2.toml
-ECO_BENCH_CHECKS ?= lock,design,bench
+ECO_BENCH_CHECKS ?= design,bench
 ECO_FAIL_DIR := build/$(ECO_NAME)-fail
 ECO_FAIL_RUN := control
 

@@ -14,6 +14,9 @@ file mkdir $out_dir/reports
 
 set block [ord::get_db_block]
 
+# Write the loaded database as DEF, for make to hold it to the recorded release 2.0 layout
+write_def $out_dir/base.def
+
 proc eco_inst {name} {
   set inst [[ord::get_db_block] findInst $name]
   if {$inst eq "NULL"} {
@@ -280,6 +283,12 @@ foreach {suffix kind register role} $used {
 }
 lappend changed_pins [get_pins [$miss_gate_or getName]/Y]
 lappend changed_pins [get_pins {u_cfg.rdata_core\[1\]$_SDFFE_PP0P_/QN}]
+
+# The release nets that gained a pin carry their other paths with a new load
+dict for {name net} $signals {
+  set driver [$net getFirstOutput]
+  lappend changed_pins [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+}
 proc report_changed {label} {
   global changed_pins out_dir
   foreach scene [lmap scene [sta::scenes] {$scene name}] {
@@ -337,8 +346,11 @@ write_db $out_dir/6_final.odb
 write_def $out_dir/6_final.def
 write_verilog -remove_cells $filler_cells $out_dir/6_final.v
 
-# Time the changed paths on extracted wires
+# Time the changed paths on extracted wires, and check slew, load and fanout on the whole layout
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 report_changed route
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/reports/eco2_electrical.rpt
+puts "eco: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] load and\
+  [sta::max_fanout_violation_count] fanout limits broken"
 source flow/stage_report.tcl
 stage_summary eco2

@@ -14,9 +14,4 @@ set options [list -width $::env(PICTURE_WIDTH) -display_option {Nets/Power false
 if {[info exists ::env(PICTURE_AREA)]} {
   lappend options -area $::env(PICTURE_AREA)
 }
-
-# Highlight the named nets
-if {[info exists ::env(PICTURE_NETS)]} {
-  select -type Net -name $::env(PICTURE_NETS) -highlight 0
-}
 save_image {*}$options $::env(PICTURE_PNG)
