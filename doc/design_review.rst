@@ -748,3 +748,141 @@ logs and run record (findings 56 to 64).
      - The stage checks each lane's cell kinds (port buffer, XNOR, two scan flops) and stops otherwise.
      - the trim's lane search on the release layout
      - closed: 41 lanes found with the expected cells
+
+Release 2.1 review
+------------------
+
+The plan of release 2.1 was reviewed before the work, from the requirements, the plan and release
+2.0 as built (findings 65 to 67). The change itself, the RTL patch, the ECO stage, its make targets
+and sign-off configuration, the list of used spares and the equivalence step that reads it, was then
+read by a reviewer who had no part in it, against the requirements, the specification and the
+interface, with the two routed netlists and the stage's logs (findings 68 to 80). The testbench patch
+did not exist yet when that review ended, so it was not read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 26 18 14
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - outcome
+   * - 65
+     - With ``MISS_FIRST`` at 1 and ``ERR_MISS`` at 5, a miss A in the cycle of the clearing write
+       meets a capture enable built from the old count, so ``MISS_ADDR`` keeps line B from before the
+       clear while the count becomes 1 and no later miss is captured.
+     - high
+     - The capture enable is ``miss_event & (~MISS_FIRST | clear_miss | ~miss_counted)``, and the
+       interface states that the count after a clearing write with an event in its cycle is 1.
+     - bench case on the patched RTL with a miss stepped from 3 cycles before to 3 cycles after the
+       clearing write's core cycle; the same case in the gate-level bench on the 2.1 netlist
+     - open until the release run
+   * - 66
+     - The register-paired equivalence step refuses any spare in use, so the used gates and flops of
+       a metal-only change are refused, and stripping every spare would drop them.
+     - high
+     - The ECO stage writes the list of used spares. The step keeps the listed gates, gives each
+       listed flop its register's name, keeps the ties they read, strips only free spares and still
+       refuses an unlisted spare in use.
+     - ``make eco2-eqcheck`` on the 2.1 routed netlist; ``make eco2-spare-refusal`` with a planted
+       unlisted gate
+     - closed: EQUIVALENT in 13 s with 10 listed spares kept; the planted gate is refused by name
+   * - 67
+     - A 16-bit count-is-zero term takes about nine spare gates, more than the nearest cluster holds
+       of the kinds needed.
+     - medium
+     - A second spare flop holds "a miss counted since the clear", which equals ``ERR_MISS`` not 0
+       because the count saturates; the RTL patch holds the same register.
+     - the used-spare list with each spare's distance; sign-off slack of 2.1
+     - closed for the layout: 8 gates and 2 flops, all of cluster 48, farthest load 22.3 um
+   * - 68
+     - The commit that put the ECO 2 bench into CI and ``make signoff`` came before the bench patch,
+       so both stopped on the missing patch.
+     - high
+     - Land the bench patch with them.
+     - ``make eco2-source`` and CI on a fresh clone
+     - open until CI runs
+   * - 69
+     - ``signoff/pending`` held only ``xdec:slack``, which does not cover the name ``xdec_eco2``, so
+       the 2.1 run would end SIGNOFF FAIL on the transmit window.
+     - medium
+     - Add the row ``xdec_eco2:slack``.
+     - the 2.1 sign-off run
+     - open until the release run
+   * - 70
+     - The stage counts 21 nets routed again, while the sign-off frozen check counts 22: the detailed
+       router also patched one scan enable net near the cluster.
+     - medium
+     - The documents give 21 as the stage's nets and 22 as the rerouted figure; sign-off's count is
+       the one judged.
+     - sign-off ``frozen`` and ``goals``
+     - closed in the documents
+   * - 71
+     - The run record stopped at the bound, with no results.
+     - medium
+     - Complete it with the stage's figures and the runs that judged it.
+     - ``runs/011-eco2-layout.rst``
+     - closed
+   * - 72
+     - The specification cited the plan's finding numbers, which in this table are other findings.
+     - medium
+     - Enter the plan's findings here as 65 to 67 and cite those.
+     - the specification, section ECO 2
+     - closed
+   * - 73
+     - The port-level windows for a clearing write and for a ``CONTROL`` write timed an event at the
+       pins as though it reached the core at once, but a miss reaches its count up to 12 cycles after
+       its header was sampled.
+     - medium
+     - The interface times each event from its word at the receive pins, with the 12-cycle bound.
+     - the interface, sections Register map and Decode
+     - closed in the interface; the bench reads the core cycle of each case
+   * - 74
+     - The stage timed only paths through the spares' outputs, in functional mode, and checked no
+       slew or load.
+     - low
+     - Time the release nets that gained a pin too, and check slew, load and fanout on the whole
+       layout; shift mode is left to sign-off.
+     - the stage's log
+     - closed: 0 slew, 0 load and 0 fanout limits broken; shift mode by the release run
+   * - 75
+     - The equivalence step never refused a spare tie, so release logic could read a tie unlisted,
+       and it took a gate tied high as in use where the spare report took it as free.
+     - low
+     - Refuse a tie that release logic reads, and take both tie nets as free inputs.
+     - ``make eco2-spare-refusal`` with revision bit 0 planted on ``spare_48_high``
+     - closed: refused by name
+   * - 76
+     - Nothing showed that a wrong mapping of the two flops fails.
+     - low
+     - Swap the two registers in a copy of the list, where eqcheck must fail.
+     - ``make eco2-eqcheck-swap-fail``
+     - closed: NOT-EQUIVALENT in 9 s
+   * - 77
+     - The run record counted nine gates and gave planned distances as though measured.
+     - low
+     - Eight gates and two flops; the planned and the stage's distances both given and named.
+     - ``runs/011-eco2-layout.rst``
+     - closed
+   * - 78
+     - The ``lock`` check in the patched copy's bench step judges nothing there.
+     - low
+     - Leave it out of that step; CI's own bench step at the head covers the lock.
+     - ``make eco2-bench``
+     - closed
+   * - 79
+     - Only ``ERR_MISS`` is tested for the count of 1 after a clearing write with an event in its
+       cycle, while the interface states it for every count.
+     - low
+     - The interface states it for the three error counts alone; ``STALL_SNOOP`` keeps its own
+       window.
+     - the interface, section Register map
+     - closed in the interface; the other two counts are not tested at the exact cycle (listed)
+   * - 80
+     - The base check hashed the DEF while the stage loads the database.
+     - low
+     - The stage writes the database it loaded as DEF, and make holds it to the recorded sum.
+     - the ECO stage
+     - closed: ``base.def`` equals ``ab29dd39a6fd4869``

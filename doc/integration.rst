@@ -51,6 +51,21 @@ ps, so a top level must be timed again with the release 2.0 models. Eight transm
 release 2.0 layout were trimmed after routing (release notes, section Release 2.0); the lane report
 and the models include them.
 
+The control port's outputs move most because the control unit moved. Global placement of release
+2.0 put the control unit's registers about 195 um from the west edge, where release 1.1 had them
+about 16 um from their pins. Each read data bit now crosses about 210 um of wire through three
+repeaters, and the clock mux of the ``cfg_clk`` domain moved east with its registers, which adds
+about 40 ps of ``cfg_clk`` insertion at every one of its 83 registers (141 to 144 ps at SS, against
+102 to 103 ps). For ``cfg_rdata[20]`` at SS the late rising arrival at the pin went from 371.7 to
+645.3 ps: +40.3 ps of clock insertion, -33.3 ps of clock-to-output (the register now drives a short
+wire), and +266.7 ps from the register to the pin (36.8 um of wire before, 215.5 um now). Bit 20
+moves most because its repeater chain is the weakest of the 32 (an x1 and two x2 inverters), and the
+other bits move by +138 to +257 ps. These figures come from the block timed with each release's
+view parasitics and agree with the model difference (+274.3 ps) within 1 ps. Every bit still arrives
+within 650 ps at SS against the 5 ns output budget, so you need not change your constraints, but time
+the control port with the release 2.0 models. What made global placement move the unit was not
+found; the merged ``STALL_SNOOP`` logic and the new netlist are possible causes that were not tested.
+
 Block and pins
 --------------
 

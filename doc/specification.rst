@@ -1178,12 +1178,12 @@ reset, because the layout builds them from spare flops, which have no reset pin:
 The miss address clock gate is then enabled by ``miss_event & (~miss_first | clear_miss |
 ~miss_counted)``, with the reset as before. The ``clear_miss`` term lets a miss in the cycle of the
 clearing write through, since the count already loads that miss as its first (design review, finding
-17). The capture sees the ``miss_first`` register, not the write data, so a miss in the cycle of a
+65). The capture sees the ``miss_first`` register, not the write data, so a miss in the cycle of a
 ``CONTROL`` write sees the old setting. A write of 1 while the flag is set therefore captures nothing
 until the next clear.
 
 A flag in place of a compare of the 16-bit count with 0 keeps the change inside one spare cluster,
-since that compare alone would take about nine spare gates (design review, finding 19).
+since that compare alone would take about nine spare gates (design review, finding 67).
 
 Layout
 ~~~~~~
@@ -1222,11 +1222,12 @@ unit's read and miss logic, and the tie pair of metal revision bit 0.
 Metal revision bit 0 is stepped by moving the one pin that the low tie of its pair drives to the high
 tie beside it. No cell is added, removed, moved or resized, and the used flops keep their place, their
 ``core_clk`` leaf and their scan connections, so the chains of release 2.0 stand. The stage routes
-only the 21 nets that gain or lose a pin, and writes the list of used spares
+only the 21 nets that gain or lose a pin (the router patched one neighbour too, so sign-off counts
+22 rerouted), and writes the list of used spares
 (``spares_used.csv``) beside the layout.
 
 Each equivalence step that pairs registers by name reads that list. It keeps the listed gates, gives
 each listed flop the name of its register in the golden netlist, keeps the ties that a kept cell reads
 and takes out the free spares. A spare in use that the list leaves out still stops it (design review,
-finding 18). The spare report marks the used spares in the inventory, and fails when the layout and
+finding 66). The spare report marks the used spares in the inventory, and fails when the layout and
 the list disagree.

@@ -11,10 +11,12 @@ Planned cells
 The change was mapped by hand onto the release netlist before the first run. Every term it needs
 already exists as a net of the control unit, so the two registers, the capture enable and the read
 path take nine gates and both flops of cluster 48, which sits at (256.6, 137.0) um among the control
-unit's read, miss and count logic. No other cluster is used.
+unit's read, miss and count logic. No other cluster is used: eight gates and both flops.
 
-Distances are Manhattan, between cell origins in the release DEF. "Reads" is the farthest release
-driver whose net the spare reads, "drives" the farthest load of its output.
+The distances below were planned before the first run. They are Manhattan, between cell origins in
+the release DEF. "Reads" is the farthest release driver whose net the spare reads, "drives" the
+farthest load of its output. The stage's own list measures from cell centres, so its figures differ
+by up to 0.6 um (the OR5 drives 22.3 um there, the OA33 21.5 um).
 
 .. list-table::
    :header-rows: 1
@@ -95,3 +97,78 @@ router may also rip up neighbours. ECO 1 ripped up 61 neighbours for 259 nets, a
 a small change in one spot can disturb more per net, so the bound allows more than one neighbour
 for each net: **at most 50 nets rerouted**, rip-up included. This bound is written before the first
 run and is not raised afterwards.
+
+Runs
+----
+
+The stage (``flow/eco2.tcl``, ``make build/eco2/build/pnr-eco/6_final.gds``) ran on the release 2.0
+database in the working tree at ``9092c0f`` and again, with the checks of review findings 74 and 80,
+at ``e0ecf0f``. Both runs wrote the same DEF (SHA-256 ``9674f2c643a68442``), in about a minute with 4
+threads. The first ran from a copy of the project that held the RTL patch alone, because the bench
+patch did not exist yet; the layout does not read the bench.
+
+.. code-block:: text
+
+   eco: metal revision bit 0 moved from _039088_ to _027879_ at _102758_/C2
+   eco: 10 spares used, listed in build/eco2/build/pnr-eco/spares_used.csv
+   eco: 21 nets to route again
+   eco: 0 violations after detailed routing
+   eco: 0 antenna violations
+   eco: route slow max worst slack through the changed logic 66.2 ps
+   eco: route fast min worst slack through the changed logic 23.5 ps
+   eco: 0 slew, 0 load and 0 fanout limits broken
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure (functional mode, the flow's extraction)
+     - at global route
+     - after detailed route
+   * - worst setup through the changed logic, SS
+     - +37.9 ps
+     - +66.2 ps
+   * - worst hold through the changed logic, FF
+     - +21.0 ps
+     - +23.5 ps
+   * - worst hold through the changed logic, SS
+     - +57.0 ps
+     - +61.8 ps
+
+Shift mode is not timed by the stage; the sign-off run times both modes on the whole layout.
+
+The sign-off frozen check (``signoff run signoff/xdec_eco2.toml --only frozen,goals`` in the copy)
+passed 7 of 7 items, ports, pins, pin order, outline, placement, base layers and clock tree, with 0
+cells added, removed, resized and moved and 22 nets rerouted, within the bound of 50. The 22nd net
+is a scan enable branch near the cluster that the detailed router patched. The goals of the
+specification (throughput, latency, die area) need the bench and layout checks, which that partial
+run left out, so it judged only the ECO's five.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - run
+     - result
+   * - ``make eco2-eqcheck``: patched RTL against its synthesis, then that synthesis against the 2.1
+       routed netlist register by register with the used-spare list
+     - both EQUIVALENT; 910 free gates, 100 free flops and 102 ties taken out, 10 listed spares kept,
+       the two flops paired as ``u_cfg.miss_first`` and ``u_cfg.miss_counted``; the second step in 13 s
+   * - ``make eco2-eqcheck-fail``: the used AND5 made an OR5, and the two flops' registers swapped in
+       the list
+     - NOT-EQUIVALENT in 11 s at ``rdata_core[1]``, and in 9 s at ``miss_first``
+   * - ``make eco2-spare-refusal``: an unlisted gate on a register's data input, and revision bit 0 on
+       the cluster's high tie
+     - both refused by name (``spare_48_nand2_0``, ``spare_48_tiehi``)
+   * - ``make eco2-own-checks`` with the flow's extraction
+     - 7 of 7: every one of the 32 chains shifts its pattern, no control output unknown after any
+       reset, all 203 lanes within limits, core_clk skew 36.3 ps and insertion 315.4 ps at SS, SLVT
+       5.5%, supply layers, and the spare report with the used spares marked
+   * - ``make eco2-lane-compare``
+     - the lane report of 2.1 equals 2.0's, 205 lines
+   * - the copy's ``make handoff``, ``handoff-compare``, ``handoff-check``, then ``make
+       eco2-handoff-diff``
+     - the abstract equals 2.0's but for its comment lines, both modes' constraints are unchanged, the
+       models lie within 0.02 ps of 2.0's at every port and corner, and read-back 5 of 5
+
+The whole sign-off of both releases is recorded in ``runs/012-release-2.1-signoff.rst``.
