@@ -597,7 +597,8 @@ b = 0, 1 and ranges r = 0 to 3. A write to one of the three error counts (``ERR_
 in which that write takes effect is the first of the new count, so the count after the write is 1
 (release 2.0 and earlier leave 0 or 1 free; every release built counts it). Seen from the ports, an
 event is timed by the word that caused it at the receive pins, and it reaches its count up to 12 core
-cycles after the edge of ``rx_fwd_clk0`` that sampled that word (the request latency limit). Events
+cycles after the edge of ``rx_fwd_clk0`` that sampled that word, both clusters sending it in the same
+cycle (the request latency limit). Events
 whose word was sampled more than 12 cycles before ``cfg_req`` rises for the clearing write are cleared,
 those whose word was sampled after ``cfg_ack`` rises are counted, and those in between may be either.
 Every accepted write in 0x100 to 0x2FF counts as a decode change (see Ordering and conflicts), also one

@@ -69,30 +69,41 @@ eco2-layout-picture: $(ECO_PNR)/6_final.gds
 	$(call eco_area_picture,$(ECO_AREA_PICTURE))
 
 # Testbench on the patched RTL, and the new cases on the release RTL
-# The failure copy holds the release RTL with the testbench patch alone, where the control run
-# must fail on MISS_FIRST or ID.
+# The failure copies hold the release RTL with the testbench patch alone, where the control run
+# must fail, first on ID and then, with only the metal revision stepped to 1 in a second copy, on
+# the MISS_FIRST cases themselves.
 ECO_SIGNOFF_CONFIG := signoff/xdec_eco2.toml
 ECO_BENCH_CHECKS ?= design,bench
 ECO_FAIL_DIR := build/$(ECO_NAME)-fail
 ECO_FAIL_RUN := control
+ECO_FAIL_REVISION := localparam logic [3:0] METAL_REVISION = 4'd0;
 
 eco2-bench: eco2-source
 	cd $(ECO_DIR) && signoff run $(ECO_SIGNOFF_CONFIG) -j $(CI_BENCH_JOBS) --only $(ECO_BENCH_CHECKS) --out build/signoff-bench
 
-eco2-bench-fail:
-	@mkdir -p $(ECO_FAIL_DIR)/build
-	@rsync -a -c --delete $(ECO_COPY_EXCLUDES) ./ $(ECO_FAIL_DIR)/
-	@patch -d $(ECO_FAIL_DIR) -p1 --quiet --forward < eco/tb.patch
-	@echo "eco2-bench-fail: the patched testbench on the release RTL, the $(ECO_FAIL_RUN) run must fail on MISS_FIRST or ID"
-	@cd $(ECO_FAIL_DIR) && signoff run signoff/xdec.toml -j $(SIGNOFF_JOBS) --only design,bench --out build/signoff-bench \
+# One failure copy: $(1) its folder, $(2) a sed edit of the release RTL's cfg_port or nothing,
+# $(3) the lines that the failing run must print
+eco_bench_fail = mkdir -p $(1)/build && rsync -a -c --delete $(ECO_COPY_EXCLUDES) ./ $(1)/ && \
+	patch -d $(1) -p1 --quiet --forward < eco/tb.patch && \
+	if [ -n "$(2)" ]; then sed -i "$(2)" $(1)/rtl/cfg_port.sv && ! cmp -s rtl/cfg_port.sv $(1)/rtl/cfg_port.sv \
+	    || { echo "MISSED eco2-bench-fail: the RTL edit changed nothing"; exit 1; }; fi && \
+	cd $(1) && { signoff run signoff/xdec.toml -j $(SIGNOFF_JOBS) --only design,bench --out build/signoff-bench \
 	    > build/signoff-bench.log 2>&1; \
 	log="build/signoff-bench/bench/run.test=$(ECO_FAIL_RUN),seed=7.log"; \
 	grep -E '^(PASS|FAIL|SIGNOFF)' build/signoff-bench.log; \
 	if [ ! -s "$$log" ]; then echo "MISSED eco2-bench-fail: no log of the $(ECO_FAIL_RUN) run"; exit 1; fi; \
-	if ! grep -q 'BENCH FAIL' "$$log"; then echo "MISSED eco2-bench-fail: the $(ECO_FAIL_RUN) run passed on the release RTL"; exit 1; fi; \
-	grep -E 'MISS_FIRST|ID reads|CONTROL' "$$log" | grep -i -E 'fail|error|expected' | head -3 | sed 's/^/    /'; \
-	grep -q -E 'MISS_FIRST|ID reads|CONTROL' "$$log" || { echo "MISSED eco2-bench-fail: the run failed on something else"; exit 1; }
-	@echo "detected: the release RTL fails the $(ECO_FAIL_RUN) run"
+	if ! grep -q 'BENCH FAIL' "$$log"; then echo "MISSED eco2-bench-fail: the $(ECO_FAIL_RUN) run passed"; exit 1; fi; \
+	grep -E '$(3)' "$$log" | grep 'BENCH FAIL' | head -3 | sed 's/^/    /'; \
+	grep 'BENCH FAIL' "$$log" | grep -q -E '$(3)' || { echo "MISSED eco2-bench-fail: the run failed on something else"; exit 1; }; }
+
+eco2-bench-fail:
+	@echo "eco2-bench-fail: the patched testbench on the release RTL, the $(ECO_FAIL_RUN) run must fail on ID"
+	@$(call eco_bench_fail,$(ECO_FAIL_DIR),,ID reads)
+	@echo "detected: the release RTL fails the $(ECO_FAIL_RUN) run on ID"
+	@test "$$(grep -c -F "$(ECO_FAIL_REVISION)" rtl/cfg_port.sv)" = 1 || { echo "MISSED eco2-bench-fail: no single metal revision in rtl/cfg_port.sv"; exit 1; }
+	@echo "eco2-bench-fail: the same with the metal revision alone stepped to 1, the run must fail on MISS_FIRST or CONTROL"
+	@$(call eco_bench_fail,$(ECO_FAIL_DIR)-revision,s/METAL_REVISION = 4'd0;/METAL_REVISION = 4'd1;/,MISS_FIRST|CONTROL)
+	@echo "detected: the release RTL with ID stepped fails the $(ECO_FAIL_RUN) run on the MISS_FIRST cases"
 
 # Sign-off of release 2.1
 # Both the sign-off command and the own checks run in the patched copy on the ECO layout, and

@@ -178,7 +178,13 @@ testbench, 19 min.
 | `make early` | the sign-off command's early run on the placed design: taps and the constraint audits |
 | `make ci-early` | the early run on the design that the step before placed, as CI runs it beside equivalence |
 | `make own-checks` | the project's own checks (scan shift, four-state reset, lane report, clock, SLVT, supply layers, spare report) |
-| `make signoff` | release 2.0: everything to GDS, the whole sign-off and the project's own checks |
+| `make signoff` | releases 2.0 and 2.1: everything to GDS, the ECO 2 layout on it, the whole sign-off of both side by side and the project's own checks on both layouts |
+| `make eco2` | release 2.1: release 2.0's layout, the patched copy in `build/eco2` and its synthesis, and the ECO 2 stage with its GDS and picture |
+| `make eco2-signoff`, `make eco2-own-checks` | the whole sign-off of release 2.1 alone, and the project's own checks on its layout |
+| `make eco2-bench`, `make eco2-bench-fail` | the patched copy's testbench through the sign-off command (CI runs it), and the patched bench on the release 2.0 RTL, where the control run must fail |
+| `make eco2-eqcheck`, `make eco2-eqcheck-fail`, `make eco2-spare-refusal` | the 2.1 netlist against the patched RTL in two steps with the list of used spares; a swapped spare gate and swapped flop registers, where each must fail; an unlisted spare gate and an unlisted tie in use, which the spares step must refuse |
+| `make eco2-lane-compare`, `make eco2-handoff`, `make eco2-handoff-diff` | the lane reports of both releases, which must be equal; the 2.1 views with their model comparison and read-back; the views of both releases side by side (abstract, constraints, models within 0.5 ps) |
+| `make eco2-spare-report`, `make eco2-layout-picture` | the spare inventory and report of the 2.1 layout into `spares/`; the 2.1 pictures for this page |
 | `make spare-report`, `make spare-report-keep`, `make spare-report-fail` | the spare cells by kind and cluster, ECO 1's coverage and the revision ties; copy them to `spares/`; the report on a layout without spare flops and on split revision ties, where it must fail |
 | `make lane-compare`, `make lane-compare-fail` | the lane report beside release 1.0's recorded one, lane by lane; on a report missing a lane, where it must fail |
 | `make release-1.0`, `make release-1.1` | the earlier releases from the commits of their release runs, checked against their recorded DEF sums |
