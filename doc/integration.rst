@@ -66,6 +66,23 @@ within 650 ps at SS against the 5 ns output budget, so you need not change your 
 the control port with the release 2.0 models. What made global placement move the unit was not
 found; the merged ``STALL_SNOOP`` logic and the new netlist are possible causes that were not tested.
 
+Release 2.1
+-----------
+
+Release 2.1 is a metal-only change of release 2.0. For you it changes two things at the ports, both
+in the register file, and nothing else:
+
+* ``ID`` reads 0x5844_0411 (base revision 1, metal revision 1).
+* ``CONTROL`` bit 1 is the new ``MISS_FIRST`` (interface document, section Register map). It resets
+  to 0 with ``rst_core_n``, so software that never writes it sees release 2.0's behaviour. Bit 1 read
+  0 in every earlier release, and a write to it was ignored.
+
+Every cell of release 2.0 keeps its master and place, and only the wiring of 22 nets around one spare
+cluster changed. The abstract equals release 2.0's but for the comment line that names the database,
+the constraints of both modes are the same files, and the timing models lie within 0.02 ps of release
+2.0's at every port and corner (release notes, section Release 2.1). Swap the GDS, netlist, models and
+parasitics, and keep the top level as it is for release 2.0.
+
 Block and pins
 --------------
 

@@ -172,3 +172,21 @@ eco2-handoff-diff:
 	done; echo "PASS eco2 views: the constraints of both modes are unchanged"
 	@tclsh flow/handoff_compare_table.tcl $(ECO_MODEL_TOLERANCE) $(ECO_DIR)/$(ECO_HANDOFF_DIR)/compare_releases.tsv - \
 	    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/compare_model_$(corner).tsv $(ECO_DIR)/$(ECO_HANDOFF_DIR)/compare_model_$(corner).tsv)
+
+# Slack of the paths through the changed logic, in both modes at SS and FF, on the sign-off
+# command's parasitics of the ECO layout
+ECO_PATHS_DIR := $(ECO_DIR)/build/checks-eco/paths
+eco2-paths:
+	@mkdir -p $(ECO_PATHS_DIR)
+	@failed=0; \
+	for mode in func shift; do \
+	    for corner in SS FF; do \
+	        sdc=$$([ $$mode = func ] && echo constraints/func.sdc || echo constraints/shift.sdc); \
+	        CHECK_DEF=$(ECO_PNR)/6_final.def CHECK_SPEF=$(ECO_DIR)/$(ECO_SIGNOFF_OUT)/full/parasitics/CORNER.spef \
+	        CHECK_ROUTED=1 CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_SDC=$$sdc ECO_SPARES_USED=$(ECO_PNR)/spares_used.csv \
+	            $(call check_layout_script,scripts/eco2_paths.tcl) > $(ECO_PATHS_DIR)/$$mode-$$corner.log 2>&1; \
+	        grep -E '^(PASS|FAIL|eco2 paths)' $(ECO_PATHS_DIR)/$$mode-$$corner.log || { echo "FAIL eco2 paths: $$mode at $$corner did not run"; failed=1; }; \
+	        grep -q '^PASS' $(ECO_PATHS_DIR)/$$mode-$$corner.log || failed=1; \
+	    done; \
+	done; \
+	test $$failed -eq 0

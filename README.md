@@ -8,15 +8,18 @@ from the root ports are ordered against the queued requests and leave on the tra
 upstream credits. The block is one flat level, `xdec`, in ASAP7 at a 1.0 GHz core clock, with twelve
 SRAM macros (per root port one 128x64 request queue and two 64x256 write-data macros).
 
-![Routed layout of release 2.0](doc/images/layout_2.0.png)
+![Routed layout of release 2.1](doc/images/layout_2.1.png)
+
+![Release 2.1: the 22 rerouted nets of ECO 2 around spare cluster 48, the rest of the wiring hidden](doc/images/eco2_area.png)
 
 ![Spare cells of release 2.0 beside ECO 1's cells](doc/images/spares_2.0.svg)
 
 The documents are in `doc/`: the specification (`doc/specification.rst`), the ports and registers
 (`doc/interface.rst`), the design review table (`doc/design_review.rst`) and the integration notes
 (`doc/integration.rst`), with the lane report (`doc/lane_report.rst`) and the release notes of the
-three releases (`doc/release.rst`). Run records are in `runs/`, and the spare cell report and
-inventory of release 2.0 in `spares/`.
+four releases (`doc/release.rst`). Run records are in `runs/`, and the spare cell report and
+inventory of release 2.1, with the spares that it used marked, in `spares/`. The ECO 2 patches and
+their targets are in `eco/`.
 
 ## Releases
 
@@ -24,7 +27,8 @@ inventory of release 2.0 in `spares/`.
 |---|---|---|---|
 | 1.0 | the block as specified, `ID` 0x5844_0401 | `make release-1.0`, which runs `make layout` of commit `3226036` in `build/releases/1.0` | clean checkout of `3226036` (`runs/005-release-signoff.rst`) |
 | 1.1 | ECO 1: `STALL_SNOOP` at 0x009, `ID` 0x5844_0402 | `make release-1.1`, which runs `make eco` of commit `4098e96` (release 1.0's layout and the scripted ECO on it) in `build/releases/1.1` | clean checkout of `4098e96` (`runs/006-eco1-layout.rst`) |
-| 2.0 | the next base: ECO 1 in the sources, `ID` 0x5844_0410 with a metal revision, 1,020 spare cells | `make signoff` at the head | clean checkouts of `8654770` and, after the testbench change, `31678da`, which built the same layout (`runs/007-release-2.0-layout.rst`, `runs/008-release-2.0-signoff.rst`, `runs/009-release-2.0-routed-stages.rst`) |
+| 2.0 | the next base: ECO 1 in the sources, `ID` 0x5844_0410 with a metal revision, 1,020 spare cells | `make layout` at the head (and `make signoff`, which builds 2.0 and then 2.1) | clean checkouts of `8654770` and, after the testbench change, `31678da`, which built the same layout (`runs/007-release-2.0-layout.rst`, `runs/008-release-2.0-signoff.rst`, `runs/009-release-2.0-routed-stages.rst`) |
+| 2.1 | ECO 2 in metal alone on 2.0: `CONTROL.MISS_FIRST`, `ID` 0x5844_0411 (metal revision 1), from 10 spares of one cluster | `make eco2` at the head (release 2.0's layout, the patched copy in `build/eco2` and the scripted ECO stage), and `make signoff` | clean checkout of `71d93bb` (`runs/011-eco2-layout.rst`, `runs/012-release-2.1-signoff.rst`) |
 
 Each release target extracts its release run's commit with `git archive` and runs that commit's own
 targets, so no file of the head enters an earlier release, and it checks the layout's DEF against the
@@ -37,6 +41,16 @@ steps the metal revision of `ID` from tie cells that a rewiring can swap, and sp
 spare cells (ECO 1's kinds, two scan flops and a low and a high tie each) over the standard-cell area.
 Two stages on the routed layout mend what a new placement moved: a scan-shift hold repair, and a trim
 that gives the transmit lanes under its floors another port buffer or state flop size.
+
+Release 2.1 is that change. `CONTROL.MISS_FIRST` makes `MISS_ADDR_LO` and `MISS_ADDR_HI` keep the
+first miss that `ERR_MISS` counts after a clear instead of the last, and the metal revision steps to
+1. The frozen RTL, testbench and scripts of release 2.0 stay as they are: the RTL and bench change are
+`eco/rtl.patch` and `eco/tb.patch`, which make applies to a copy in `build/eco2`, and the layout
+change is the scripted stage `flow/eco2.tcl` on the routed database of release 2.0. It rewires both
+flops and eight gates of spare cluster 48, beside the control unit's miss and read logic, and moves
+one pin of metal revision bit 0 from its low tie to the high tie beside it. No cell is added, removed,
+moved or resized, 22 nets are routed again, and the lane report, abstract and constraints are
+release 2.0's.
 
 ## Targets and results
 
