@@ -778,7 +778,8 @@ did not exist yet when that review ended, so it was not read.
        interface states that the count after a clearing write with an event in its cycle is 1.
      - bench case on the patched RTL with a miss stepped from 3 cycles before to 3 cycles after the
        clearing write's core cycle; the same case in the gate-level bench on the 2.1 netlist
-     - open until the release run
+     - closed: the control run passes on the patched RTL (bench 19 of 19) and on the 2.1 routed
+       netlist (gatesim 24 of 24) in the release run of ``71d93bb``, and fails on the release RTL
    * - 66
      - The register-paired equivalence step refuses any spare in use, so the used gates and flops of
        a metal-only change are refused, and stripping every spare would drop them.
@@ -803,14 +804,14 @@ did not exist yet when that review ended, so it was not read.
      - high
      - Land the bench patch with them.
      - ``make eco2-source`` and CI on a fresh clone
-     - open until CI runs
+     - closed: CI at ``550dbec`` passed 8 of 8 steps, ``eco2-bench`` among them
    * - 69
      - ``signoff/pending`` held only ``xdec:slack``, which does not cover the name ``xdec_eco2``, so
        the 2.1 run would end SIGNOFF FAIL on the transmit window.
      - medium
      - Add the row ``xdec_eco2:slack``.
      - the 2.1 sign-off run
-     - open until the release run
+     - closed: ``xdec_eco2`` ended ``SIGNOFF OPEN`` on slack alone in the release run of ``71d93bb``
    * - 70
      - The stage counts 21 nets routed again, while the sign-off frozen check counts 22: the detailed
        router also patched one scan enable net near the cluster.

@@ -627,3 +627,204 @@ What was not checked
 * The coverage report's distances are Manhattan distances between cell centres; no ECO was routed
   on the spares.
 * The stepped metal revision was proved on a netlist edit, not on a rerouted layout.
+
+Release 2.1
+===========
+
+Release 2.1 is ECO 2 on release 2.0: ``CONTROL.MISS_FIRST``, with which ``MISS_ADDR_LO`` and
+``MISS_ADDR_HI`` keep the first miss of a count instead of the last, and metal revision 1, so ``ID``
+reads 0x5844_0411. It is made in the metal layers alone on the routed database of release 2.0, from
+ten spares of one cluster and one metal revision tie, and nothing of release 2.0 is added, removed,
+moved or resized. The interface (section Register map) and the specification (section ECO 2)
+describe the change, ``runs/011-eco2-layout.rst`` the layout stage and ``runs/012-release-2.1-signoff.rst``
+the release run.
+
+Commit and layout
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - value
+   * - commit
+     - ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_FULL_JOBS=5`` ran from a clean checkout of
+       ``71d93bb`` with an empty home, and the ECO 2 targets below in the same checkout beside it
+   * - RTL and testbench
+     - release 2.0's, with ``eco/rtl.patch`` and ``eco/tb.patch`` applied to a copy in
+       ``build/eco2``
+   * - base layout
+     - release 2.0, rebuilt by the same run; its DEF equals the recorded one (``ab29dd39a6fd4869``),
+       and so does the DEF that the ECO stage wrote from the database it loaded
+   * - layout
+     - the ECO 2 stage (``flow/eco2.tcl``) on it, DEF ``9674f2c643a68442``, equal to the working tree's
+   * - used spares
+     - cluster 48 at (256.6, 137.0) um: both flops, ``nor2`` x2, ``ao33``, ``oa211``, ``oa33``,
+       ``inv``, ``and5``, ``or5``; farthest load 22.3 um (the ``or5`` to ``rdata_core[1]``)
+   * - run record
+     - ``runs/012-release-2.1-signoff.rst``, the rows of ``xdec_eco2`` in ``runs/signoff.csv``
+
+What was run
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - run
+     - what it does
+     - result
+   * - ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_FULL_JOBS=5``
+     - synthesis and the release 2.0 layout, the patched copy and its synthesis, the ECO 2 stage, then
+       the whole sign-off of ``xdec`` and of ``xdec_eco2`` side by side, and the project's own checks
+       on both layouts
+     - ``SIGNOFF OPEN`` for both: ``xdec`` 26 passed and ``xdec_eco2`` 27 passed (frozen and the
+       ECO's goals among them), slack open on the transmit window alone in each; own checks 7 of 7
+       on each layout; the two sign-off runs took 3 h 2 min side by side, and the whole target
+       about 3 h 25 min
+   * - ``make eco2-eqcheck``
+     - the patched RTL against its synthesis, then that synthesis against the 2.1 routed netlist
+       register by register, with the list of used spares
+     - both EQUIVALENT (the second step in 16 s); 10 listed spares kept and the two flops paired as
+       ``u_cfg.miss_first`` and ``u_cfg.miss_counted``
+   * - ``make eco2-eqcheck-fail``, ``make eco2-spare-refusal``
+     - the used AND5 made an OR5; the two flops' registers swapped in the list; an unlisted spare gate
+       and an unlisted tie put to use
+     - NOT-EQUIVALENT twice (at ``rdata_core[1]`` and ``miss_first``); both unlisted spares refused by
+       name
+   * - ``make eco2-lane-compare``
+     - the lane reports of 2.0 and 2.1, each timed in its own session
+     - equal, 205 lines
+   * - the patched copy's ``make handoff``, ``handoff-compare`` and ``handoff-check``, then ``make
+       eco2-handoff-diff``
+     - the 2.1 views, each model against the block, the read-back, and the views of both releases side
+       by side
+     - every view written; each model within +1.33 ps of the block (``cfg_rdata[24]``, late output at
+       SS); read-back 5 of 5; the abstract equals 2.0's but for its comment lines (15,408 lines), both
+       modes' constraints are the same files, and the models lie within 0.02 ps of 2.0's at every port
+       and corner (largest ``tx_data[23]``, late output at TT)
+   * - ``make eco2-spare-report``
+     - the spare inventory and report of the 2.1 layout
+     - 1,010 spares free and the 10 used ones marked with their roles; every one of ECO 1's 141 cells
+       still has a free stand-in (worst 107.0 um); the ties read metal revision 1
+   * - ``make eco2-bench-fail`` (working tree at ``71d93bb``)
+     - the patched bench on the release 2.0 RTL, then on the release 2.0 RTL with only the metal
+       revision stepped to 1
+     - the control run fails on ``ID reads 58440410``, and in the second copy on the ``MISS_FIRST``
+       cases (``CONTROL reads 00000001, expected 00000003``, ``MISS_ADDR_LO`` of a later miss)
+   * - ``make formal``, ``make formal-fail`` (working tree at ``ba216ad``)
+     - the proofs of mutant 17 and the new proofs for mutant 8, and each on a bad input
+     - 6 proofs, 2 covers and the input cone pass; 7 bad inputs detected
+   * - ``make ci``
+     - the proofs, bench, coverage, mutants and the patched copy's bench, beside synthesis, placement,
+       its check, the early run and equivalence
+     - 8 passed, 0 failed at ``550dbec`` (``.ci/run`` on a fresh clone, empty home) in 22.5 min
+       (1,350 s), beside the release run's constraint audits; the early run (1,185 s) is the long pole,
+       and ``eco2-bench`` took 345 s after the bench, coverage and mutants (617 s)
+
+Verdict
+-------
+
+Release 2.1 is **not signed off**. The run of ``xdec_eco2`` ended ``SIGNOFF OPEN`` with the slack
+check open on the transmit window alone, at release 2.0's figures exactly::
+
+    fail output_setup/func/SS: -0.013166 ns (at least 0), u_tx.u_lane[17].rise_state$_SDFF_PP0_/QN to tx_data[17]; 41 of 1366 endpoints miss
+    fail output_hold/func/SS: -0.000207 ns (at least 0), u_tx.u_lane[9].fall_state$_DFF_N_/QN to tx_data[9]; 1 of 1366 endpoints miss
+    fail output_setup/func/TT: -0.007277 ns (at least 0), u_tx.u_lane[17].rise_state$_SDFF_PP0_/QN to tx_data[17]; 41 of 1366 endpoints miss
+    fail output_setup/func/FF: -0.004447 ns (at least 0), u_tx.u_lane[17].rise_state$_SDFF_PP0_/QN to tx_data[17]; 39 of 1366 endpoints miss
+
+The window stands under the pending row ``xdec_eco2:slack``. Every other check passed, 27 in all:
+frozen (7 of 7), goals (10 of 10: cells added, removed, moved and resized 0, nets rerouted 22 against
+50, and the specification's throughput, latency and die area), size, placement, structure, design,
+grid, equiv (6 of 6, against the resynthesized patched RTL), rtl (7 of 7, against the patched RTL),
+crossings, lvs, macros, coverage, bench (19 of 19), mutants (28 of 30 and 20 of 20, survivors 8 and
+17), gatesim (24 of 24 on the 2.1 netlist), power (112.8 mW, the SRAMs' share an estimate),
+parasitics, electrical, corners, routing, ir (VDD 1.71%, VSS 1.43%), drc (0 judged markers on 123 of
+612 windows), clocks, sdc, constrained and exceptions. The project's own checks passed 7 of 7 on the
+2.1 layout with this run's parasitics: every one of the 32 chains shifts its pattern, no control
+output is unknown after any reset, all 203 lanes lie within their limits, ``core_clk`` skew is 40.0
+ps at SS and 33.6 ps at FF and its insertion 319.0 and 218.0 ps, SLVT is 5.5%, the supply wiring
+stays on M8 and below, and the spare report passes with the used spares marked.
+
+In the same run release 2.0 (``xdec``) ended ``SIGNOFF OPEN`` with the same four failed items and 26
+checks passed, and its own checks passed 7 of 7 with the same clock and SLVT figures.
+
+Views
+-----
+
+Written into ``build/eco2/build/handoff-eco/`` of the release checkout, with the first 16 hex digits
+of each file's SHA-256.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 30
+
+   * - view
+     - content
+     - size and sum
+   * - ``xdec.gds``
+     - routed layout of release 2.1
+     - 166.72 MB, ``d3d06608b75691f9``
+   * - ``xdec.lef``
+     - equal to release 2.0's but for the comment line that names the database
+     - 0.29 MB, ``da57e9d5f22ce6f1``
+   * - ``xdec_ss.lib``, ``xdec_tt.lib``, ``xdec_ff.lib``
+     - timing models, each written in a session of its own corner; within 0.02 ps of release 2.0's
+       at every port and corner
+     - 5.15, 5.29 and 5.17 MB; ``1daa32f450050710``, ``d1afdc76ecf68f4a``, ``c7c3453ceb45eb5e``
+   * - ``xdec_ss.spef``, ``xdec_tt.spef``, ``xdec_ff.spef``
+     - parasitics of the routed layout, 112,523 nets (8 more than release 2.0, the ECO's new nets)
+     - 164.46 MB each; ``c6c3b567df49aec1``, ``3b1812bc26d4515b``, ``a5dc00da961f9b5b``
+   * - ``xdec.v``
+     - routed netlist without taps, fillers and decaps, 110,498 instances, the spares included
+     - 14.59 MB, ``037514c14c326006``
+   * - ``func.sdc``, ``shift.sdc``
+     - the constraints of release 2.0, the same files
+     - ``f33b886861a99430``, ``682b186399de41fb``
+   * - ``spares/spares.csv``, ``spares/spares.rpt``
+     - every spare cell with its cluster, kind, master, place, whether it is free and, for the 10
+       used ones, its role
+     - in the repository, generated by ``scripts/spare_report.py``
+
+What changed for integration
+----------------------------
+
+The integration notes (section Release 2.1) give it: ``ID`` reads 0x5844_0411 and ``CONTROL`` bit 1
+is ``MISS_FIRST``, which resets to 0, and nothing else at the ports changed. Swap the GDS, netlist,
+timing models and parasitics, and keep the top level of release 2.0, whose constraints, abstract and
+lane skews stand.
+
+Known limitations
+-----------------
+
+* The transmit window stays open at release 2.0's figures, for release 2.0's cause.
+* The shift-mode hold end at ``rp0_data_credit`` has +5.5 ps at FF, against release 2.0's +6.0 ps.
+  The path is release 2.0's; its budget counts from the earliest ``core_clk`` register, which moved
+  by 0.5 ps, with the clock nets' extracted loads changed by a few attofarads near the rerouted nets.
+  The worst other setup moved the other way, from +28.8 to +30.0 ps at ``rp1_snp[8]``, not traced.
+* The bench checks a ``CONTROL`` write or a clear against a miss only through what the ports show,
+  and the interface leaves about 40 cycles free around each, so the exact core cycle of the rule is
+  proved by equivalence with the RTL patch, not by the bench. ``ERR_PROTOCOL`` and ``ERR_STALE_RSP``
+  are not swept across their clearing write (design review, finding 79).
+* The ECO stage times the changed logic in functional mode only; shift mode is timed by sign-off and
+  by ``make eco2-paths``.
+* Cluster 48 keeps three inverters, a buffer, two NAND2s, an AOI221, an OA211, an XOR2 and an
+  XNOR2 and no free flop, so a later change near the control unit must reach to clusters 47 or 49.
+* The release 2.0 limitations stand: the trim stage's weaknesses, ``core_clk`` insertion within 31 ps
+  of its limit, typical-only SRAM views and one RC rule set (figures that include the SRAMs are
+  estimates), and no top-level router tried on the abstract.
+
+Pending list
+------------
+
+``signoff/pending`` holds ``xdec:slack`` and ``xdec_eco2:slack``, the transmit window of each release
+with release 2.0's figures and cause.
+
+What was not checked
+--------------------
+
+* No top-level router or flat top-level timing was run on the release 2.1 views.
+* The release bars (``signoff run --release``) were not run.
+* The bench does not reach a ``CONTROL`` write and a miss in one core cycle on purpose; the sweep
+  lands near it by the forwarded clocks' phase.

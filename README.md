@@ -94,11 +94,41 @@ estimates.
 | ECO: cells added, nets rerouted | 141 and 350, from the patch | n/a | 141 cells added, 320 nets rerouted (goals 9 of 9) | n/a (release 1.1 only) | n/a |
 | ECO: lane report equal to release 1.0 | lane by lane | n/a | equal, 205 lines (`make eco-lane-compare`) | n/a (release 1.1 only) | n/a |
 
+Release 2.1 figures come from its release run, `make signoff SIGNOFF_FLAGS=--record SIGNOFF_FULL_JOBS=5`
+in a clean checkout of `71d93bb`, which built release 2.0 again (the same DEF, `ab29dd39...`), the
+ECO 2 layout on it (DEF `9674f2c6...`) and signed off both side by side, and from the ECO 2 targets run
+in that checkout beside it (`runs/012-release-2.1-signoff.rst`).
+
+| target | limit | release 2.1 | status |
+|---|---|---|---|
+| clock, mode `func` | 1.0 GHz | the transmit window at release 2.0's figures exactly: setup -13.2 ps at SS (41 pins), -7.3 ps at TT, -4.4 ps at FF, hold -0.2 ps at SS (1 pin); every other path met, worst other setup +30.0 ps at SS (`rp1_snp[8]`, +28.8 in 2.0; the same input path, whose change was not traced); the paths through the ECO logic +84.4 ps setup at SS and +22.6 ps hold at FF (`make eco2-paths` on the sign-off parasitics) | open |
+| scan shift | 100 MHz | met; hold +5.5 ps at FF (`rp0_data_credit`, release 2.0's path, whose budget reference moved by 0.5 ps); the paths through the ECO logic +60.4 ps hold at SS and +22.6 ps at FF | met |
+| requests, write lines | 1,000 and 500 per 1,000 cycles | 1,000 and 500 (testbench workload on the patched RTL) | met |
+| request, snoop latency | 12 and 7 cycles | 11 and 7 at most | met |
+| receive and transmit lane skew | +-50 ps, +-40 ps | equal to release 2.0, lane by lane (`make eco2-lane-compare`, 205 lines) | met |
+| core_clk skew, insertion | 80 ps, 350 ps | skew 40.0 ps at SS and 33.6 ps at FF, insertion 319.0 and 218.0 ps (own clock check, sign-off parasitics), equal to release 2.0's | met |
+| SLVT share | 32% of cells | 5.5%, as release 2.0 | met |
+| static drop | 3% a rail | VDD 1.71% (10.8 mV), VSS 1.43% (9.0 mV), SRAM power an estimate | met |
+| cells | 100,000 planned, 150,000 synthesized | 88,835 synthesized from the patched RTL (for equivalence); 110,498 in the routed netlist, as in release 2.0, with 1,010 free spares and 102 ties | met |
+| ECO: cells added, removed, moved, resized | 0 each (frozen goals) | 0, 0, 0, 0; frozen 7 of 7 (ports, pins, pin order, outline, placement, base layers, clock tree) | met |
+| ECO: nets rerouted | at most 50, written before the first run | 22 (21 with a changed pin and one scan enable net that the router patched) | met |
+| equivalence, RTL against layout | proved | sign-off equiv 6 of 6 and rtl 7 of 7 against the patched RTL; `make eco2-eqcheck` EQUIVALENT with the used-spare list | met |
+| testbench, coverage, mutants | 12 runs in 40 s, 90%, 85% and 70% | 19 of 19 bench items on the patched RTL and bench, coverage 3 of 3, mutants 28 of 30 and 20 of 20 (survivors 8 and 17); the seed 2 draw 30 of 30 and 20 of 20, one mutant in `miss_first` caught | met |
+| gate-level bench, DRC, LVS, routing | pass | gatesim 24 of 24 on the 2.1 netlist, drc 0 judged markers (123 of 612 windows), lvs 7 of 7, routing 5 of 5 | met |
+| scan chains, four-state reset | 32 chains; no control output unknown | 32 chains, the two used spare flops still in theirs, each shifts its pattern; no control output unknown after any of 6 reset sequences, patched RTL and 2.1 netlist | met |
+| views | abstract and constraints equal to 2.0's, models within 0.5 ps | abstract equal but for its comment lines, constraints the same files, models within 0.02 ps (`tx_data[23]`, late output at TT); read-back 5 of 5 | met |
+
 ## Status
 
-No release is **signed off**. The release 2.0 run ended `SIGNOFF OPEN` with slack open (38 of 42
+No release is **signed off**. The release run of `71d93bb` signed off both release 2.0 and release 2.1 as far as
+before: `xdec` ended `SIGNOFF OPEN` with 26 checks passed and `xdec_eco2` `SIGNOFF OPEN` with 27
+(frozen and the ECO's goals among them), each with slack open on the transmit window alone, at release
+2.0's figures. The project's own checks passed 7 of 7 on each layout.
+
+The release 2.0 run of `31678da` ended `SIGNOFF OPEN` with slack open (38 of 42
 items) and every other check passed, 26 in all, as releases 1.0 and 1.1 ended on slack alone. The
-transmit window is the one open item, in `signoff/pending` (`xdec:slack`):
+transmit window is the one open item, in `signoff/pending` (`xdec:slack`, and `xdec_eco2:slack` for
+release 2.1 at the same figures):
 
 - The transmit window in mode `func`: setup -13.2 ps at SS on 41 pins, -7.3 ps at TT and -4.4 ps at
   FF, and hold -0.2 ps at SS on one pin in release 2.0, against setup -15.1 ps at SS on 41 pins,
@@ -126,9 +156,10 @@ command (`signoff run --release`) were not run, since no release is signed off.
 
 Open items that are not sign-off checks are listed in `doc/release.rst` (known limitations of each
 release) and in the testbench guide's limits: two surviving mutants of the sign-off draw (8, a
-round-robin choice that only delays a response, and 17, a clock gate's clock inverted, which
-`make formal` proves unobservable in functional mode; the four of a second draw now have cases that
-catch them), the host's replay near a receive link reset, for which the slice guarantees only the
+round-robin choice that only delays a response by a cycle, which the interface leaves free and
+`make formal` proves bounded, with content and order unchanged, and 17, a clock gate's clock
+inverted, which `make formal` proves unobservable in functional mode; the four of a second draw now
+have cases that catch them), the host's replay near a receive link reset, for which the slice guarantees only the
 requests at its pins 8 cycles before the reset, and the count's window of free cycles at a read or clear
 of `STALL_SNOOP`.
 
@@ -137,19 +168,20 @@ of `STALL_SNOOP`.
 Release 1.0's views were written by `make handoff` in its release run's checkout (`3226036`), release
 1.1's by the view steps of `make eco-handoff` in the copy of its run's checkout (`4098e96`), and
 release 2.0's by `make handoff` in the checkout of its first release run (`8654770`), whose layout the
-run of `31678da` built again. `doc/release.rst` lists each with
+run of `31678da` built again, and release 2.1's by the view steps in the patched copy of its release
+checkout (`71d93bb`). `doc/release.rst` lists each with
 its size and checksum, and the integration notes (`doc/integration.rst`) say how to place, connect and
 time the eight copies.
 
-| view | content | release 1.1 against 1.0 | release 2.0 against 1.1 |
-|---|---|---|---|
-| `xdec.gds` | routed layout, SRAM macros as empty cells | 141 cells more | a new layout with 1,122 spare cells and ties |
-| `xdec.lef` | outline 336.42 x 170.37 um, 1,918 signal pins, `VDD` and `VSS` straps on M8 as supply pins, obstructions on M1 to M7, M9 free | equal but for the comment line naming the database | equal but for the comment line naming the database |
-| `xdec_ss.lib`, `xdec_tt.lib`, `xdec_ff.lib` | timing models of mode `func`, each written in a session of its own corner | within 0.50 ps at every port and corner | moved by the new layout, up to +274.3 ps (`cfg_rdata[20]`, late output at SS) |
-| `xdec_ss.spef`, `xdec_tt.spef`, `xdec_ff.spef` | parasitics of the routed layout | 141 nets more | 112,515 nets |
-| `xdec.v`, `func.sdc`, `shift.sdc` | routed netlist and the constraints of both modes | netlist with the ECO cells, constraints equal | netlist with the spares and the trimmed lane cells, constraints equal |
-| `doc/lane_report.rst` | every receive and transmit lane's skew, limit and margin at SS and FF | equal | every lane within its limit, differences from 1.0 in `runs/lanes/` |
-| `spares/spares.csv` | every spare cell with its cluster, kind, master, place and state | n/a | new |
+| view | content | release 1.1 against 1.0 | release 2.0 against 1.1 | release 2.1 against 2.0 |
+|---|---|---|---|---|
+| `xdec.gds` | routed layout, SRAM macros as empty cells | 141 cells more | a new layout with 1,122 spare cells and ties | the same cells in the same places, 22 nets rewired |
+| `xdec.lef` | outline 336.42 x 170.37 um, 1,918 signal pins, `VDD` and `VSS` straps on M8 as supply pins, obstructions on M1 to M7, M9 free | equal but for the comment line naming the database | equal but for the comment line naming the database | equal but for the comment line naming the database |
+| `xdec_ss.lib`, `xdec_tt.lib`, `xdec_ff.lib` | timing models of mode `func`, each written in a session of its own corner | within 0.50 ps at every port and corner | moved by the new layout, up to +274.3 ps (`cfg_rdata[20]`, late output at SS; the control unit moved east, see the integration notes) | within 0.02 ps at every port and corner (`tx_data[23]`, late output at TT) |
+| `xdec_ss.spef`, `xdec_tt.spef`, `xdec_ff.spef` | parasitics of the routed layout | 141 nets more | 112,515 nets | 112,523 nets, the ECO's 8 new ones |
+| `xdec.v`, `func.sdc`, `shift.sdc` | routed netlist and the constraints of both modes | netlist with the ECO cells, constraints equal | netlist with the spares and the trimmed lane cells, constraints equal | netlist with 10 spares in use, constraints the same files |
+| `doc/lane_report.rst` | every receive and transmit lane's skew, limit and margin at SS and FF | equal | every lane within its limit, differences from 1.0 in `runs/lanes/` | equal, lane by lane |
+| `spares/spares.csv` | every spare cell with its cluster, kind, master, place and state | n/a | new | written again on 2.1, the 10 used spares marked with their roles |
 
 In release 2.0 every model differs from the block's own timing at its ports by at most +1.33 ps
 (`make handoff-compare`), and every view loads in a fresh session, the abstract and models as eight
@@ -166,7 +198,7 @@ one runs, and the open tools of the property proofs. The test command, which CI 
 
 It runs two branches side by side (`scripts/ci.sh`). One runs the property proofs and then the
 testbench, coverage and mutant draw through `signoff run --only lock,design,bench,coverage,mutants`
-on half the cores. The other synthesizes the RTL, places the design with its spare cells and holds
+on half the cores, and then the ECO 2 bench in the patched copy. The other synthesizes the RTL, places the design with its spare cells and holds
 the placement to the floorplan and scan targets. Once the design is placed, the sign-off command's
 early run on it (taps and the constraint audits) runs beside the two-step proof that the placed
 netlist equals the RTL, with the free spares taken out. A failed step ends its branch, and CI fails
@@ -177,7 +209,12 @@ mutants 509 s, in parallel with synthesis 20 s, placement 91 s, floorplan check 
 early run 926 s beside equivalence 43 s. The early run's two constraint audits, which run one after
 the other, make up most of its time. At `5bdf838`, whose later commits change documents alone, it
 took 17 min (1,033 s) on an idle machine, 7 passed and 0 failed, and at `626d2f5`, with the earlier
-testbench, 19 min.
+testbench, 19 min. Since release 2.1 the first branch also runs the patched copy's bench
+(`make eco2-bench`) after the mutant draw. CI ran at `550dbec` on a fresh clone with an empty home in
+22.5 min (1,350 s), 8 passed and 0 failed, beside the constraint audits of the release run: proofs
+320 s, bench, coverage and mutants 617 s and the ECO 2 bench 345 s, in parallel with synthesis 33 s,
+placement 130 s and its check, then the early run 1,185 s beside equivalence 50 s. It was not run
+again on an idle machine.
 
 | target | what it does |
 |---|---|
