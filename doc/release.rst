@@ -809,6 +809,10 @@ Known limitations
   are not swept across their clearing write (design review, finding 79).
 * The ECO stage times the changed logic in functional mode only; shift mode is timed by sign-off and
   by ``make eco2-paths``.
+* Mutants 8 and 17 survive the sign-off draw as before. Mutant 8 only delays a response by a cycle,
+  which the interface leaves free, and ``make formal`` now proves that the staging choice with it
+  still grants every waiting port within four cycles with the content and order unchanged (testbench
+  guide, section Limits of the bench).
 * Cluster 48 keeps three inverters, a buffer, two NAND2s, an AOI221, an OA211, an XOR2 and an
   XNOR2 and no free flop, so a later change near the control unit must reach to clusters 47 or 49.
 * The release 2.0 limitations stand: the trim stage's weaknesses, ``core_clk`` insertion within 31 ps
