@@ -682,7 +682,7 @@ What was run
      - ``SIGNOFF OPEN`` for both: ``xdec`` 26 passed and ``xdec_eco2`` 27 passed (frozen and the
        ECO's goals among them), slack open on the transmit window alone in each; own checks 7 of 7
        on each layout; the two sign-off runs took 3 h 2 min side by side, and the whole target
-       about 3 h 25 min
+       about 3 h 20 min
    * - ``make eco2-eqcheck``
      - the patched RTL against its synthesis, then that synthesis against the 2.1 routed netlist
        register by register, with the list of used spares

@@ -22,7 +22,8 @@ the working tree (DEF ``9674f2c643a68442``)::
     eco: 0 violations after detailed routing
     eco: 0 slew, 0 load and 0 fanout limits broken
 
-The two sign-off runs began 14 min after the start.
+The two sign-off runs began 14 min after the start, and the whole target ended with exit 0 after
+about 3 h 20 min, the own checks of both layouts included.
 
 Verdicts
 --------
