@@ -27,7 +27,7 @@ their targets are in `eco/`.
 |---|---|---|---|
 | 1.0 | the block as specified, `ID` 0x5844_0401 | `make release-1.0`, which runs `make layout` of commit `3226036` in `build/releases/1.0` | clean checkout of `3226036` (`runs/005-release-signoff.rst`) |
 | 1.1 | ECO 1: `STALL_SNOOP` at 0x009, `ID` 0x5844_0402 | `make release-1.1`, which runs `make eco` of commit `4098e96` (release 1.0's layout and the scripted ECO on it) in `build/releases/1.1` | clean checkout of `4098e96` (`runs/006-eco1-layout.rst`) |
-| 2.0 | the next base: ECO 1 in the sources, `ID` 0x5844_0410 with a metal revision, 1,020 spare cells | `make layout` at the head (and `make signoff`, which builds 2.0 and then 2.1) | clean checkouts of `8654770` and, after the testbench change, `31678da`, which built the same layout (`runs/007-release-2.0-layout.rst`, `runs/008-release-2.0-signoff.rst`, `runs/009-release-2.0-routed-stages.rst`) |
+| 2.0 | the next base: ECO 1 in the sources, `ID` 0x5844_0410 with a metal revision, 1,020 spare cells | `make layout` at the head (and `make signoff`, which builds 2.0 and then 2.1) | clean checkouts of `8654770` and, after the testbench change, `31678da`, which built the same layout (`runs/007-release-2.0-layout.rst`, `runs/008-release-2.0-signoff.rst`, `runs/009-release-2.0-routed-stages.rst`); the release 2.1 run of `71d93bb` built it again and signed it off beside 2.1 with the same figures (`runs/012-release-2.1-signoff.rst`) |
 | 2.1 | ECO 2 in metal alone on 2.0: `CONTROL.MISS_FIRST`, `ID` 0x5844_0411 (metal revision 1), from 10 spares of one cluster | `make eco2` at the head (release 2.0's layout, the patched copy in `build/eco2` and the scripted ECO stage), and `make signoff` | clean checkout of `71d93bb` (`runs/011-eco2-layout.rst`, `runs/012-release-2.1-signoff.rst`) |
 
 Each release target extracts its release run's commit with `git archive` and runs that commit's own
