@@ -120,8 +120,8 @@ in that checkout beside it (`runs/012-release-2.1-signoff.rst`).
 
 ## Status
 
-No release is **signed off**. The release run of `71d93bb` signed off both release 2.0 and release 2.1 as far as
-before: `xdec` ended `SIGNOFF OPEN` with 26 checks passed and `xdec_eco2` `SIGNOFF OPEN` with 27
+No release is **signed off**. The release run of `71d93bb` took release 2.0 and release 2.1 through the whole sign-off,
+and both stopped where release 2.0 did: `xdec` ended `SIGNOFF OPEN` with 26 checks passed and `xdec_eco2` with 27
 (frozen and the ECO's goals among them), each with slack open on the transmit window alone, at release
 2.0's figures. The project's own checks passed 7 of 7 on each layout.
 
