@@ -721,7 +721,8 @@ What was run
        its check, the early run and equivalence
      - 8 passed, 0 failed at ``550dbec`` (``.ci/run`` on a fresh clone, empty home) in 22.5 min
        (1,350 s), beside the release run's constraint audits; the early run (1,185 s) is the long pole,
-       and ``eco2-bench`` took 345 s after the bench, coverage and mutants (617 s)
+       and ``eco2-bench`` took 345 s after the bench, coverage and mutants (617 s); 8 passed in 22.4 min (1,342 s) at
+       ``ff07ff7`` on an idle machine, 2.4 min over the 20-minute aim
 
 Verdict
 -------

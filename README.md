@@ -213,8 +213,12 @@ testbench, 19 min. Since release 2.1 the first branch also runs the patched copy
 (`make eco2-bench`) after the mutant draw. CI ran at `550dbec` on a fresh clone with an empty home in
 22.5 min (1,350 s), 8 passed and 0 failed, beside the constraint audits of the release run: proofs
 320 s, bench, coverage and mutants 617 s and the ECO 2 bench 345 s, in parallel with synthesis 33 s,
-placement 130 s and its check, then the early run 1,185 s beside equivalence 50 s. It was not run
-again on an idle machine.
+placement 130 s and its check, then the early run 1,185 s beside equivalence 50 s. On an idle
+machine at `ff07ff7`, whose later commits change documents alone, it took 22.4 min (1,342 s), 8
+passed and 0 failed: proofs 299 s, bench, coverage and mutants 659 s and the ECO 2 bench 341 s, beside
+synthesis 26 s, placement 116 s, its check 2 s, equivalence 49 s and the early run 1,198 s. That is
+about 2.4 min over the 20-minute aim; the early run's two constraint audits, which run one after the
+other, and now the ECO 2 bench after the mutant draw make up the time.
 
 | target | what it does |
 |---|---|
