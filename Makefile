@@ -17,8 +17,6 @@ include tools/tools.mk
 -include scripts/checks.mk
 -include scripts/spares.mk
 -include release.mk
--include eco/eco.mk
--include tools/eco.mk
 
 SIGNOFF_CONFIG := signoff/xdec.toml
 SIGNOFF_OUT ?= build/signoff-make
@@ -59,27 +57,22 @@ ci-early:
 	test -f $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) -j $(CI_EARLY_JOBS) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/ci-early
 
-# Layout to GDS, the ECO 2 layout on it, and the whole sign-off of both releases
-# The two sign-off runs go side by side, each into its own log, and the project's own checks run
-# on both layouts once they end. Every run always goes, and any failure fails the target. The own
-# timing checks read the parasitics that the sign-off command extracted at each corner, so that
-# the lane report and the clock check time each layout as sign-off does.
+# Layout to GDS and the whole sign-off
+# The project's own checks run once the sign-off command ends, whatever its verdict, and any
+# failure fails the target. The own timing checks read the parasitics that the sign-off command
+# extracted at each corner, so that the lane report and the clock check time the layout as
+# sign-off does.
 SIGNOFF_SPEF = $(SIGNOFF_OUT)/full/parasitics/CORNER.spef
 signoff: synth
 	$(MAKE) $(FINAL_TARGET)
-	$(MAKE) eco2
 	@mkdir -p $(SIGNOFF_OUT)
 	@status=0; start=$$SECONDS; \
-	echo "signoff: xdec and xdec_eco2 side by side, $(SIGNOFF_FULL_JOBS) jobs each"; \
+	echo "signoff: xdec, $(SIGNOFF_FULL_JOBS) jobs"; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_FULL_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full \
-	    > $(SIGNOFF_OUT)/full.log 2>&1 & release=$$!; \
-	( cd $(ECO_DIR) && signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_FULL_JOBS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT)/full ) \
-	    > $(SIGNOFF_OUT)/eco2.log 2>&1 & eco=$$!; \
-	wait $$release || status=1; wait $$eco || status=1; \
-	cat $(SIGNOFF_OUT)/full.log $(SIGNOFF_OUT)/eco2.log; \
-	echo "signoff: both runs ended after $$((SECONDS - start)) s"; \
+	    > $(SIGNOFF_OUT)/full.log 2>&1 || status=1; \
+	cat $(SIGNOFF_OUT)/full.log; \
+	echo "signoff: the run ended after $$((SECONDS - start)) s"; \
 	$(MAKE) --no-print-directory own-checks CHECK_SPEF=$(SIGNOFF_SPEF) || status=1; \
-	$(MAKE) --no-print-directory eco2-own-checks CHECK_SPEF=$(ECO_SIGNOFF_OUT)/full/parasitics/CORNER.spef || status=1; \
 	exit $$status
 
 # Continuous integration

@@ -4,13 +4,17 @@
 # that commit's own make targets there, so that no file of the head enters the rebuilt release.
 # The rebuilt release 1.0 layout is compared with the DEF sum that its release run recorded.
 
-.PHONY: release-1.0 release-1.1
+.PHONY: release-1.0 release-1.1 release-2.1
 
 RELEASE_DIR ?= build/releases
 RELEASE_1_0_COMMIT := 322603652ede9e76e1e22211b36787b34f7ddd54
 RELEASE_1_0_DEF_SHA256 := e3a728ac868ff444b3e43cd6ec9c1eb0b833e22637d1b37f6d5418236f084252
 RELEASE_1_1_COMMIT := 4098e967ad61e9d48fdc4c4ac5a741efc77a953f
 RELEASE_1_1_DEF_SHA256 := 0d84e551ad4c8d4e12879687ad90b443dc048b62ca66008b249de77997dcad29
+RELEASE_2_1_COMMIT := 10cd372ad79ed1cc50dff03998bd3d40a6273ae9
+RELEASE_2_0_DEF_SHA256 := ab29dd39a6fd4869e341baf969f81315bfb63309e6853370ee11b85471f18b47
+# Release 2.1's run recorded the first 16 digits of its DEF sum
+RELEASE_2_1_DEF_SHA256_PREFIX := 9674f2c643a68442
 
 # Extract a commit into a folder: $(1) folder, $(2) commit
 define release_extract
@@ -40,6 +44,15 @@ release-1.1:
 	@$(MAKE) --no-print-directory -C $(RELEASE_DIR)/1.1 eco
 	$(call release_compare,$(RELEASE_DIR)/1.1/build/pnr/6_final.def,$(RELEASE_1_0_DEF_SHA256))
 	$(call release_compare,$(RELEASE_DIR)/1.1/build/eco1/build/pnr-eco/6_final.def,$(RELEASE_1_1_DEF_SHA256))
+
+# Releases 2.0 and 2.1: release 2.0's layout and the ECO 2 stage, both from release 2.1's own commit
+release-2.1:
+	$(call release_extract,$(RELEASE_DIR)/2.1,$(RELEASE_2_1_COMMIT))
+	@$(MAKE) --no-print-directory -C $(RELEASE_DIR)/2.1 eco2
+	$(call release_compare,$(RELEASE_DIR)/2.1/build/pnr/6_final.def,$(RELEASE_2_0_DEF_SHA256))
+	@sum=$$(sha256sum $(RELEASE_DIR)/2.1/build/eco2/build/pnr-eco/6_final.def | cut -c1-16); \
+	if [ "$$sum" = "$(RELEASE_2_1_DEF_SHA256_PREFIX)" ]; then echo "release: the ECO 2 layout equals the recorded one ($$sum...)"; \
+	else echo "release: the ECO 2 layout differs from the recorded one: $$sum..., recorded $(RELEASE_2_1_DEF_SHA256_PREFIX)..."; exit 1; fi
 
 # Views of this release beside an earlier release's
 # The abstracts must be equal but for their comment lines, and the timing models are compared at

@@ -1,10 +1,12 @@
 ECO 2
 =====
 
-Release 2.1 adds ``CONTROL.MISS_FIRST`` and steps the metal revision of ``ID`` to 1 on the routed
-database of release 2.0, in the metal layers alone. The interface document (Register map) and the
-specification (ECO 2) describe the change. The release 2.0 RTL, testbench and scripts stay as they
-are, so ``make layout`` still builds release 2.0.
+Release 2.1 added ``CONTROL.MISS_FIRST`` and stepped the metal revision of ``ID`` to 1 on the routed
+database of release 2.0, in the metal layers alone. Both patches are now part of ``rtl/`` and
+``tb/``, and these files are kept as the record of that change. They run at commit ``10cd372``,
+where ``make eco2`` built release 2.1 on release 2.0. From a later checkout, ``make release-2.1``
+extracts that commit and runs it there. The build and CI of later commits do not read this folder,
+``flow/eco2.tcl``, ``tools/eco.mk`` or ``signoff/xdec_eco2.toml``.
 
 .. list-table::
    :header-rows: 1

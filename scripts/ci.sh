@@ -36,7 +36,7 @@ run_steps() {
     done
 }
 
-source_steps=${CI_SOURCE_STEPS:-formal ci-bench eco2-bench}
+source_steps=${CI_SOURCE_STEPS:-formal ci-bench}
 layout_steps=${CI_LAYOUT_STEPS:-synth place check-floorplan}
 early_step=${CI_EARLY_STEP:-ci-early}
 equivalence_step=${CI_EQUIVALENCE_STEP:-eqcheck}

@@ -73,6 +73,7 @@
     host_answer = 1;
     ports_enabled = 1;
     wait_cycles(12);
+    miss_first_after_core_reset();
     stall_snoop_cases(0);
   endtask
 
@@ -97,14 +98,14 @@
     check_errors("stall_snoop");
   endtask
 
-  // ID of release 1.1 and the count after reset
+  // ID of the release and the count after reset
   task automatic stall_id();
     logic [31:0] id;
     int value;
     note("stall: ID and reset value");
     cfg_read(12'h000, id);
     if (id !== SPEC_ID || id !== model.id_value())
-      fail($sformatf("ID reads %h, expected %h for release 2.0 with %0d windows", id,
+      fail($sformatf("ID reads %h, expected %h for release 2.1 with %0d windows", id,
                      SPEC_ID, SPEC_WINDOWS));
     stall_read("after reset", value);
     stall_expect("after reset", value, 0, 0);

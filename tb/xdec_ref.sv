@@ -144,6 +144,7 @@ package xdec_ref_pkg;
     region_t window[MAX_WINDOWS];
     region_t range[8];
     bit enable;
+    bit miss_first;
     int err_miss;
     int err_protocol;
     int err_stale;
@@ -240,6 +241,7 @@ package xdec_ref_pkg;
       foreach (window[w]) window[w] = '0;
       foreach (range[r]) range[r] = '0;
       enable = 0;
+      miss_first = 0;
       err_miss = 0;
       err_protocol = 0;
       err_stale = 0;
@@ -338,16 +340,16 @@ package xdec_ref_pkg;
       return g;
     endfunction
 
-    // ID: "XD", the windows built, base revision 1 and metal revision 0 (release 2.0)
+    // ID: "XD", the windows built, base revision 1 and metal revision 1 (release 2.1)
     function automatic logic [31:0] id_value();
-      return 32'h5844_0000 + 32'(windows * 256) + 32'h10;
+      return 32'h5844_0000 + 32'(windows * 256) + 32'h11;
     endfunction
 
     // Expected read value, STATUS aside
     function automatic logic [31:0] reg_read(logic [11:0] a);
       int offset;
       if (a == 12'h000) return id_value();
-      if (a == 12'h001) return {31'b0, enable};
+      if (a == 12'h001) return {30'b0, miss_first, enable};
       if (a == 12'h004) return 32'(err_miss > 65535 ? 65535 : err_miss);
       if (a == 12'h005) return miss_addr[31:0];
       if (a == 12'h006) return {4'b0, miss_tag, 6'b0, miss_addr[41:32]};
@@ -371,7 +373,10 @@ package xdec_ref_pkg;
 
     function void reg_write(logic [11:0] a, logic [31:0] d);
       int offset;
-      if (a == 12'h001) enable = d[0];
+      if (a == 12'h001) begin
+        enable = d[0];
+        miss_first = d[1];
+      end
       if (a == 12'h004) err_miss = 0;
       if (a == 12'h007) err_protocol = 0;
       if (a == 12'h008) err_stale = 0;
@@ -480,9 +485,13 @@ package xdec_ref_pkg;
 
     function void complete_request(int id);
       if (requests[id].port < 0) begin
+        // With MISS_FIRST only the first miss counted since the count was 0 is captured. The count
+        // saturates and never wraps, so a count above 0 means a miss since the last clear.
+        if (!miss_first || err_miss == 0) begin
+          miss_addr = requests[id].addr;
+          miss_tag = requests[id].tag;
+        end
         err_miss++;
-        miss_addr = requests[id].addr;
-        miss_tag = requests[id].tag;
         return;
       end
       port_queue[requests[id].port].push_back(id);

@@ -6,10 +6,10 @@ module xdec_tb;
 
   // The specification's built window count, checked against ID in the control run
   localparam int SPEC_WINDOWS = 4;
-  // ID of release 2.0 (interface, register ID): "XD", the windows built, base revision 1 in bits
-  // 7 to 4 and metal revision 0 in bits 3 to 0
+  // ID of release 2.1 (interface, register ID): "XD", the windows built, base revision 1 in bits
+  // 7 to 4 and metal revision 1 in bits 3 to 0
   localparam logic [3:0] SPEC_BASE_REVISION = 4'd1;
-  localparam logic [3:0] SPEC_METAL_REVISION = 4'd0;
+  localparam logic [3:0] SPEC_METAL_REVISION = 4'd1;
   localparam logic [31:0] SPEC_ID = {16'h5844, 8'(SPEC_WINDOWS), SPEC_BASE_REVISION, SPEC_METAL_REVISION};
   localparam int ROOT_PORTS = 4;
 

@@ -939,8 +939,11 @@
     ports_credit(70, 16, 70, 16);
     wait_cycles(30);
     model.stall_reasons_checked = 1;
+    miss_first_before_resets();
     saturation_start();
+    miss_first_after_resets();
     control_cases();
+    miss_first_cases();
     saturation_finish();
 
     // Restart the traffic, which the core reset before the stall cases then cuts
@@ -1320,6 +1323,7 @@
   // All resets together from the start state of the run
   task automatic test_reset_all();
     start_run(60000);
+    cfg_check(12'h001);
     configure_basic();
     cfg_check(12'h000);
     ports_credit(70, 16, 70, 16);
@@ -1687,3 +1691,4 @@
 
   `include "tests_link_cases.svh"
   `include "tests_stall_cases.svh"
+  `include "tests_miss_cases.svh"
