@@ -296,8 +296,8 @@ dropped.
      - data[255:176]
 
 The k-th accepted half word of cluster 0 and the k-th of cluster 1 form the k-th receive word (64-bit
-header slot and 256 data bits), however far apart in time the two halves arrive. Words are received in
-this order, and "received before" below always refers to it.
+header slot and 256 data bits) when the two halves reach the pins within 2 cycles of each other.
+Words are received in this order, and "received before" below always refers to it.
 
 The header slot carries a request and, beside it, a snoop response field. A response never takes the
 place of a request.
@@ -530,7 +530,9 @@ listed read 0.
    * - 0x002
      - ``STATUS``
      - RO
-     - [4:0] tracker entries outstanding (0 to 16), [8] receive link in reset
+     - [4:0] tracker entries outstanding (0 to 16), each entry counts from the cycle in which its frame
+       is on the transmit lanes through the cycle after its response header is on ``rp<n>_hdr``; [8]
+       receive link in reset
    * - 0x004
      - ``ERR_MISS``
      - RO, a write clears
@@ -597,8 +599,8 @@ b = 0, 1 and ranges r = 0 to 3. A write to one of the three error counts (``ERR_
 in which that write takes effect is the first of the new count, so the count after the write is 1
 (release 2.0 and earlier leave 0 or 1 free; every release built counts it). Seen from the ports, an
 event is timed by the word that caused it at the receive pins, and it reaches its count up to 12 core
-cycles after the edge of ``rx_fwd_clk0`` that sampled that word, both clusters sending it in the same
-cycle (the request latency limit). Events
+cycles after the later of the two edges of ``rx_fwd_clk0`` and ``rx_fwd_clk1`` that sample the halves of
+that word (the request latency limit). Events
 whose word was sampled more than 12 cycles before ``cfg_req`` rises for the clearing write are cleared,
 those whose word was sampled after ``cfg_ack`` rises are counted, and those in between may be either.
 Every accepted write in 0x100 to 0x2FF counts as a decode change (see Ordering and conflicts), also one
@@ -740,9 +742,10 @@ until its response has issued to the root port that sent the snoop.
        response has issued, whichever port it goes to. Every request to L received after the response
        issues after it. A ready response issues ahead of the port's request queue.
    * - read and response in one word
-     - Which of the two counts as received first is free. A read in a word that also carries a write's
-       high half counts as received after the response, and it may then wait for the response as the
-       rows above describe. A write completed by the response's word counts as received before it.
+     - Which of the two counts as received first is free. A read in a word that also carries the high
+       half of a write that hit the decode counts as received after the response, and it may then wait
+       for the response as the rows above describe. A write completed by the response's word counts as
+       received before it.
    * - write-back sent before a response
      - The header of a write to L that is received before the response for L (Receive lanes) issues
        before the response, also when the two go to different root ports. The write's data follow under line
@@ -781,11 +784,13 @@ The host (link partner) must:
 * reset with ``rst_core_n`` and start from zero credits after it
 * send a read only with a header credit, and a write only with a header credit and a line credit
 * send a write's high half in the next accepted word, and never start a write in that word
-* send the same number of half words on both clusters
+* send the same number of half words on both clusters, the two halves of each word reaching the pins
+  within 2 cycles of each other
 * answer every snoop once, with the frame's tracker entry, without waiting for any of its own requests
   to complete (the slice holds the host's requests to that line until the response)
 * answer snoops in any order, and never hold an answer behind a write-back for another snoop that waits
   for an upstream credit
+* have no request of its own in flight to a line that it holds dirty
 * send nothing while either receive cluster is in reset, and nothing after a reset until it has
   received a frame with ``tx_valid`` high
 * never answer a snoop that it received before the end of a receive link reset, because the slice
@@ -857,15 +862,15 @@ queues.
      - from, to
      - cycles
    * - read request
-     - the rising edge of ``rx_fwd_clk0`` that samples the header at the pins, both clusters sending the
-       word in the same cycle, to the edge after which ``rp<n>_hdr_valid`` shows it
+     - the later of the two edges of ``rx_fwd_clk0`` and ``rx_fwd_clk1`` that sample the halves of the
+       header's word, to the edge after which ``rp<n>_hdr_valid`` shows it
      - 9 to 10, depending on the forwarded clock's phase
    * - write request
      - the same, for the write header, with its second word in the next cycle
      - 10 to 11
    * - read in a write's second word
-     - the same, for a read in the word that carries a write's high half, and for a read in each
-       following word while every word carries a read
+     - the same, for a read in the word that carries the high half of a write that hit the decode, and
+       for a read in each following word while every word carries a read
      - 10 to 11
    * - snoop
      - the edge at which ``rp<n>_snp_valid`` is sampled to the edge at which the frame's high-phase half

@@ -116,8 +116,9 @@ A write header carries the low half of its line in the same word, and the high h
 word. At most one write therefore starts every two words, which is the stated rate of one request a
 cycle and one write line every two cycles. ``request_decode`` holds the write header until its high
 half is decoded, and the header enters dispatch in the same cycle as its second beat. A write counts as
-received with that second word. A read in the same word as that high half is sent to dispatch one cycle
-after the write, and while reads follow in every word each of them is one cycle late in the same way.
+received with that second word. A read in the same word as the high half of a write that hit the
+decode is sent to dispatch one cycle after the write, and while reads follow in every word each of
+them is one cycle late in the same way.
 
 The decode pipeline never stalls. Host requests are admitted by upstream credits, and the forwarded
 clocks share the core clock's reference, so the FIFOs always drain and snoop responses always reach the
@@ -237,9 +238,10 @@ hash is in the dispatch queue's tags while it is there, and it is written into i
 pipeline are not pending. The order of receipt is the word order at ``rx_align``, and a write is
 received with its second word. In a word that carries a response, a write completed by that word counts
 as received before the response, and so does a read when the word completes no write. A read in the
-word that carries a write's high half enters dispatch one cycle after the write, so it counts as
-received after the response and may then wait for it under rule 3. This is allowed because the order
-of a read and a response in one word is free (interface document, section Ordering and conflicts).
+word that carries the high half of a write that hit the decode enters dispatch one cycle after the
+write, so it counts as received after the response and may then wait for it under rule 3. This is
+allowed because the order of a read and a response in one word is free (interface document, section
+Ordering and conflicts).
 
 Rule 1 (snoop release)
    A snoop from root port p is checked when it reaches the head of its snoop queue. Checks are one a
@@ -313,8 +315,9 @@ No cycle of waits can form. Order every request and response by receipt. Every w
 to an older one: the dispatch queue and each port queue are in order, rule 4 waits for older requests in
 other port queues, rule 3a makes a response wait for older requests, and rule 3, once the response has
 arrived, makes a request wait only for an older response. The other waits end outside the chain. Before
-its response arrives, rule 3 waits for the host, which answers snoops in any order and never holds an
-answer behind a write-back that waits for an upstream credit, and a response needs no upstream credit.
+its response arrives, rule 3 waits for the host, which answers snoops in any order, holds an answer
+only behind that snoop's own write-back and has no request in flight to a line that it holds dirty,
+and a response needs no upstream credit.
 A snoop waits under rule 1 for requests that were already pending at its check and under rule 2 for
 tracker entries, which free when responses issue, and nothing waits for a snoop's release. Credit waits
 end because the root ports return header credits independently of their own snoops, and the reserve
@@ -331,9 +334,9 @@ find no header credit, so the slice would deadlock.
 Latency
 -------
 
-Request latency runs from the rising edge of ``rx_fwd_clk0`` that samples the header at the pins to
-the edge after which ``rp<n>_hdr_valid`` shows it, with credits available, no conflict and empty
-queues. Cycles in which rule 3 holds a request at the head of its port queue, the one cycle of an
+Request latency runs from the later of the two edges of ``rx_fwd_clk0`` and ``rx_fwd_clk1`` that
+sample the halves of the header's word to the edge after which ``rp<n>_hdr_valid`` shows it, with
+credits available, no conflict and empty queues. Cycles in which rule 3 holds a request at the head of its port queue, the one cycle of an
 alias included, are outside this latency and outside the credit-to-issue target (section Credits).
 
 .. list-table::
@@ -829,8 +832,8 @@ section Rules for the link partner and the root ports:
   header credit while it waits for a snoop response. With that rule both models pass with the rules as
   written. Without it, counterexamples 3, 4 and 10 below deadlock even with the one-credit reserve. The
   reserve stays, because it lets responses through when requests have used every other credit.
-* The host answers snoops in any order and never holds an answer behind a write-back that waits for an
-  upstream credit (counterexample 5).
+* The host answers snoops in any order and never holds an answer behind a write-back for another snoop
+  that waits for an upstream credit (counterexample 5).
 * The host never answers a snoop that it received before the end of a receive link reset
   (counterexample 12). Its link layer replays the requests lost at the reset (counterexample 13), in
   their first order, before any new request and any snoop answer. In counterexample 14 the answer that overtakes a lost
