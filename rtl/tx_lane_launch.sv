@@ -12,6 +12,7 @@ module tx_lane_launch (
 
     localparam int LANES = 42;
 
+    logic             reset_held;
     logic [LANES-1:0] rise_bit;
     logic [LANES-1:0] fall_bit;
     logic [LANES-1:0] lane_out;
@@ -19,6 +20,11 @@ module tx_lane_launch (
     // Assign frame halves, valid and forwarded clock to lanes
     assign rise_bit = {~rst, frame_valid, frame[39:0]};
     assign fall_bit = {1'b0, frame_valid, frame[79:40]};
+
+    // Note whether a falling edge has seen the reset
+    always_ff @(negedge clk) begin
+        reset_held <= rst;
+    end
 
     // Each lane is the XNOR of a rising-edge and a falling-edge state flop, and each edge turns
     // its own flop so that the XNOR shows the half due in the coming phase. The pin therefore
@@ -35,9 +41,13 @@ module tx_lane_launch (
         end
 
         // Turn the rising-edge flop for the high phase
+        // In reset the flop is cleared only at a rising edge that comes before any falling edge
+        // of the reset, while the pin may still show anything. Once a falling edge has made the
+        // pin 0, the flop keeps the inverse of the falling-edge flop, since clearing it then
+        // would drive the pin high for one more phase.
         always_ff @(posedge clk) begin
             if (rst) begin
-                rise_state <= 1'b0;
+                rise_state <= reset_held & ~fall_state;
             end else begin
                 rise_state <= ~rise_bit[i] ^ fall_state;
             end
