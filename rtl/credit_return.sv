@@ -3,7 +3,7 @@
 module credit_return (
     input  logic            clk,
     input  logic            rst,
-    input  logic            link_rst,
+    input  logic            link_hold,
     input  logic            enable,
 
     // Host usage from decode
@@ -57,7 +57,7 @@ module credit_return (
 
     assign header_space = 9'(DISPATCH_ENTRIES) - 9'(dispatch_count) - 9'(header_held) - 9'(header_inflight);
     assign line_space = 10'(least_free) - 10'(line_held) - 10'(line_inflight);
-    assign granting = enable & ~link_rst;
+    assign granting = enable & ~link_hold;
     assign header_credits = (~granting | (header_space <= 0)) ? 3'd0 : ((header_space >= 7) ? 3'd7 : 3'(header_space));
     assign line_credits = (~granting | (line_space <= 0)) ? 3'd0 : ((line_space >= 7) ? 3'd7 : 3'(line_space));
 
@@ -69,7 +69,7 @@ module credit_return (
             line_held <= 8'd0;
             line_inflight <= 8'd0;
         end else begin
-            if (link_rst) begin
+            if (link_hold) begin
                 header_held <= 7'd0;
                 line_held <= 8'd0;
             end else begin

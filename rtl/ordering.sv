@@ -5,7 +5,7 @@ module ordering
 (
     input  logic              clk,
     input  logic              rst,
-    input  logic              link_rst,
+    input  logic              link_hold,
     input  logic              scan_en,
 
     // Snoop queue heads
@@ -154,7 +154,7 @@ module ordering
     assign resend_select = lowest_set(entry_resend);
     assign free_any = ~&entry_valid;
     assign free_select = lowest_set(~entry_valid);
-    assign send_allowed = ~link_rst;
+    assign send_allowed = ~link_hold;
     assign send_resend = send_allowed & resend_any;
     assign send_release = send_allowed & ~resend_any & free_any & (|head_ready);
     assign release_port = round_robin(head_ready, release_pointer);
@@ -228,7 +228,7 @@ module ordering
     // A response still in the decode pipeline when the link reset starts was sent before it, so it
     // is taken during the reset even for an entry already marked for resend, and clears the mark.
     assign response_accept = rsp_valid & entry_valid[rsp_entry] & ~entry_responded[rsp_entry]
-                           & (~entry_resend[rsp_entry] | link_rst);
+                           & (~entry_resend[rsp_entry] | link_hold);
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -331,7 +331,7 @@ module ordering
                 // Mark unanswered entries while the link is in reset
                 if (respond) begin
                     entry_resend[e] <= 1'b0;
-                end else if (link_rst & entry_valid[e] & ~entry_responded[e]) begin
+                end else if (link_hold & entry_valid[e] & ~entry_responded[e]) begin
                     entry_resend[e] <= 1'b1;
                 end else if (send_resend & (resend_select == 4'(e))) begin
                     entry_resend[e] <= 1'b0;

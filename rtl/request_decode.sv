@@ -5,7 +5,7 @@ module request_decode #(
 ) (
     input  logic                     clk,
     input  logic                     rst,
-    input  logic                     link_rst,
+    input  logic                     link_hold,
     input  logic                     word_valid,
     input  logic [63:0]              word_hdr,
     input  logic [255:0]             word_data,
@@ -185,7 +185,7 @@ module request_decode #(
     assign beat0_ready = stage_write_header & ~decode_miss;
 
     // Drop a waiting write once the link reset has emptied the receive pipeline
-    assign link_cut = link_rst & held_valid & ~word_valid & ~stage_valid;
+    assign link_cut = link_hold & held_valid & ~word_valid & ~stage_valid;
 
     assign drop_miss = (stage_read | stage_write_header) & decode_miss;
     assign drop_protocol = stage_reserved | stage_pair_error;

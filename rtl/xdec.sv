@@ -128,6 +128,7 @@ module xdec #(
     logic rx0_rst;
     logic rx1_rst;
     logic link_rst;
+    logic link_hold;
     logic cfg_rst;
     logic link_reset_n;
 
@@ -159,6 +160,18 @@ module xdec #(
         .rst_in_n  (link_reset_n),
         .test_mode (scan_mode),
         .rst       (link_rst)
+    );
+
+    // Take the link reset into kept state at one edge
+    // The link reset clears the receive pipeline from its asynchronous assertion. Logic whose
+    // registers the link reset leaves as they are (snoop release, tracker, credits, the held
+    // write) reads this copy instead, whose assertion is synchronized to the core clock, so that
+    // a reset asserted at any point of a cycle reaches all of those registers at the same edge.
+    sync_2ff u_link_hold (
+        .clk (clk),
+        .rst (1'b0),
+        .d   (link_rst),
+        .q   (link_hold)
     );
 
     reset_sync u_cfg_reset (
@@ -285,7 +298,7 @@ module xdec #(
     request_decode #(.WINDOWS(WINDOWS)) u_decode (
         .clk            (clk),
         .rst            (rst),
-        .link_rst       (link_rst),
+        .link_hold      (link_hold),
         .word_valid     (word_valid),
         .word_hdr       (word_hdr),
         .word_data      (word_data),
@@ -682,7 +695,7 @@ module xdec #(
     ordering u_ordering (
         .clk                     (clk),
         .rst                     (rst),
-        .link_rst                (link_rst),
+        .link_hold               (link_hold),
         .scan_en                 (scan_en),
         .snoop_valid             (snoop_valid),
         .snoop_addr              (snoop_addr),
@@ -732,7 +745,7 @@ module xdec #(
     credit_return u_credit (
         .clk             (clk),
         .rst             (rst),
-        .link_rst        (link_rst),
+        .link_hold       (link_hold),
         .enable          (ctrl_enable),
         .hdr_received    (hdr_received),
         .write_received  (write_received),
@@ -791,7 +804,7 @@ module xdec #(
         .stale_response (stale_response),
         .tracker_used   (tracker_used),
         .stall_snoop    (|rule3_stall),
-        .link_in_reset  (link_rst)
+        .link_in_reset  (link_hold)
     );
 
 endmodule
