@@ -497,8 +497,15 @@ domain.
 4. The slice drops ``cfg_ack``, and the next access may start.
 
 A write has taken effect in the core domain before ``cfg_ack`` rises, so traffic that you start after
-you see ``cfg_ack`` uses the new value. While the core is in reset, ``cfg_ack`` stays low, and an
-access whose ``cfg_req`` is still high when the core leaves reset is carried out then.
+you see ``cfg_ack`` uses the new value.
+
+A core reset does not disturb the handshake, and ``cfg_ack`` rises exactly once for each rise of
+``cfg_req``. An access that the core has carried out before ``rst_core_n`` falls is acknowledged as
+usual, and a read returns the value that it read before the reset. An access that the core has not yet
+carried out waits, and it is carried out when the core leaves reset. The one exception is an access
+that the core starts in the first three ``core_clk`` cycles after ``rst_core_n`` falls, before the
+control port has seen the reset. It is carried out in the reset, so a write is lost and a read returns
+reset values.
 
 Register map
 ~~~~~~~~~~~~
@@ -823,7 +830,8 @@ held inactive.
    * - ``rst_core_n``
      - The core domain (queues, tracker, registers, error counts, credit counts) and both receive
        domains, so the receive FIFOs restart empty. The host and the root ports are reset with it.
-       Every request and snoop inside the slice is lost.
+       Every request and snoop inside the slice is lost. The control port's handshake goes on (see
+       Control port).
      - 16 cycles of ``core_clk`` and of each ``rx_fwd_clk``, all running
    * - ``rst_rx0_n`` or ``rst_rx1_n``
      - The receive link: both receive domains and the receive side of the core, whichever cluster is
@@ -834,9 +842,10 @@ held inactive.
        Registers, queues and root-port credits keep their state.
      - 16 cycles of ``core_clk`` and of each ``rx_fwd_clk``, all running
    * - ``rst_cfg_n``
-     - The ``cfg_clk`` side of the control port. The master resets with it and drops ``cfg_req``. An
-       access cut by the reset may have taken effect or not. Registers keep their values.
-     - 8 cycles of ``cfg_clk``
+     - The control port's handshake, in the ``cfg_clk`` and the core domain. The master resets with it
+       and drops ``cfg_req``. An access cut by the reset may have taken effect or not. Registers keep
+       their values.
+     - 8 cycles of ``cfg_clk``, with ``core_clk`` running
 
 A request whose two halves were both at the receive pins at least 8 cycles before a receive link reset
 is asserted is delivered. A later one may be lost, always with its data, and never delivered twice or

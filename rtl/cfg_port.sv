@@ -7,6 +7,7 @@ module cfg_port #(
     input  logic                     cfg_rst,
     input  logic                     clk,
     input  logic                     rst,
+    input  logic                     cfg_core_rst,
     input  logic                     scan_en,
     input  logic                     cfg_req,
     input  logic                     cfg_write,
@@ -67,6 +68,7 @@ module cfg_port #(
     logic        ack_sync;
 
     // Core side
+    logic        core_ready;
     logic        request_sync;
     logic        request_seen;
     logic        access_start;
@@ -148,24 +150,35 @@ module cfg_port #(
     // Detect a new request in the core domain
     sync_2ff u_request_sync (
         .clk (clk),
-        .rst (rst),
+        .rst (cfg_core_rst),
         .d   (request_hold),
         .q   (request_sync)
     );
 
-    assign access_start = request_sync & ~request_seen;
+    // Start an access only while the core is out of reset
+    // Take the gate from a synchronized copy of rst, because rst is asserted asynchronously. Gated
+    // by rst itself, request_seen could take an access as started while access_pending misses it,
+    // and the access would never be carried out.
+    sync_2ff u_core_ready_sync (
+        .clk (clk),
+        .rst (cfg_core_rst),
+        .d   (~rst),
+        .q   (core_ready)
+    );
+
+    assign access_start = request_sync & ~request_seen & core_ready;
 
     // The master holds write, address and data stable while the request is high, so they
     // are sampled once the synchronized request has risen.
     always_ff @(posedge clk) begin
-        if (rst) begin
+        if (cfg_core_rst) begin
             request_seen <= 1'b0;
             access_pending <= 1'b0;
             access_write <= 1'b0;
             access_address <= '0;
             access_wdata <= '0;
         end else begin
-            request_seen <= request_sync;
+            request_seen <= request_sync & (request_seen | access_start);
             access_pending <= access_start;
             if (access_start) begin
                 access_write <= write_hold;
@@ -179,7 +192,7 @@ module cfg_port #(
 
     // Hold the acknowledge until the request drops
     always_ff @(posedge clk) begin
-        if (rst) begin
+        if (cfg_core_rst) begin
             ack_core <= 1'b0;
             rdata_core <= '0;
         end else begin

@@ -129,6 +129,7 @@ module xdec #(
     logic rx1_rst;
     logic link_rst;
     logic cfg_rst;
+    logic cfg_core_rst;
     logic link_reset_n;
 
     assign link_reset_n = rst_core_n & rst_rx0_n & rst_rx1_n;
@@ -166,6 +167,13 @@ module xdec #(
         .rst_in_n  (rst_cfg_n),
         .test_mode (scan_mode),
         .rst       (cfg_rst)
+    );
+
+    reset_sync u_cfg_core_reset (
+        .clk       (clk),
+        .rst_in_n  (rst_cfg_n),
+        .test_mode (scan_mode),
+        .rst       (cfg_core_rst)
     );
 
     // Receive capture
@@ -763,6 +771,7 @@ module xdec #(
         .cfg_rst        (cfg_rst),
         .clk            (clk),
         .rst            (rst),
+        .cfg_core_rst   (cfg_core_rst),
         .scan_en        (scan_en),
         .cfg_req        (cfg_req),
         .cfg_write      (cfg_write),
