@@ -86,29 +86,38 @@ module ordering
     logic [3:0][3:0][7:0] head_port_left;
     logic [3:0][5:0]      head_dispatch_left;
     logic [3:0]           head_ready;
+    logic [3:0]           head_leave;
     logic [3:0]           check_eligible;
 
     logic       check_valid;
     logic [1:0] check_port;
     logic       check_again;
+    logic       check_release;
     logic [1:0] check_pointer;
     logic [1:0] check_select;
+    logic       release_valid;
+    logic [1:0] release_port;
 
+    // A ready head takes a turn of the check round robin and leaves in that turn's slot two cycles
+    // later, so that a snoop held by rule 1 cannot go ahead of a snoop checked after it a second time.
     for (genvar p = 0; p < 4; p++) begin : u_head_ready
         assign head_ready[p] = (head_state[p] == HEAD_WAITING) & ~head_recheck[p] & (head_port_left[p] == '0);
+        assign head_leave[p] = head_ready[p] & ~(release_valid & (release_port == 2'(p)));
         assign check_eligible[p] = snoop_valid[p]
                                  & ((head_state[p] == HEAD_IDLE)
-                                 | ((head_state[p] == HEAD_WAITING) & head_recheck[p] & (head_dispatch_left[p] == '0)));
+                                 | ((head_state[p] == HEAD_WAITING) & head_recheck[p] & (head_dispatch_left[p] == '0))
+                                 | head_leave[p]);
     end
 
     assign check_select = round_robin(check_eligible, check_pointer);
 
-    // Start one check a cycle
+    // Start one turn a cycle, a check or a release
     always_ff @(posedge clk) begin
         if (rst) begin
             check_valid <= 1'b0;
             check_port <= 2'd0;
             check_again <= 1'b0;
+            check_release <= 1'b0;
             check_pointer <= 2'd0;
             check_hash <= '0;
         end else begin
@@ -116,8 +125,22 @@ module ordering
             if (|check_eligible) begin
                 check_port <= check_select;
                 check_again <= head_state[check_select] == HEAD_WAITING;
+                check_release <= head_ready[check_select];
                 check_pointer <= check_select + 2'd1;
                 check_hash <= head_hash[check_select];
+            end
+        end
+    end
+
+    // Pass each turn on to its release slot
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            release_valid <= 1'b0;
+            release_port <= 2'd0;
+        end else begin
+            release_valid <= check_valid;
+            if (check_valid) begin
+                release_port <= check_port;
             end
         end
     end
@@ -143,8 +166,6 @@ module ordering
     logic       send_allowed;
     logic       send_resend;
     logic       send_release;
-    logic [1:0] release_pointer;
-    logic [1:0] release_port;
     logic       snoop_send;
     logic [3:0] send_entry;
     logic [41:0] send_addr;
@@ -156,8 +177,7 @@ module ordering
     assign free_select = lowest_set(~entry_valid);
     assign send_allowed = ~link_rst;
     assign send_resend = send_allowed & resend_any;
-    assign send_release = send_allowed & ~resend_any & free_any & (|head_ready);
-    assign release_port = round_robin(head_ready, release_pointer);
+    assign send_release = send_allowed & ~resend_any & free_any & release_valid & head_ready[release_port];
     assign snoop_send = send_resend | send_release;
     assign send_entry = send_resend ? resend_select : free_select;
     assign send_addr = send_resend ? entry_addr[resend_select] : snoop_addr[release_port];
@@ -167,19 +187,13 @@ module ordering
         assign snoop_pop[p] = send_release & (release_port == 2'(p));
     end
 
-    always_ff @(posedge clk) begin
-        if (rst) begin
-            release_pointer <= 2'd0;
-        end else if (send_release) begin
-            release_pointer <= release_port + 2'd1;
-        end
-    end
-
     // Record check results and count them down
     for (genvar p = 0; p < 4; p++) begin : u_head
+        logic turn_done;
         logic check_done;
 
-        assign check_done = check_valid & (check_port == 2'(p));
+        assign turn_done = check_valid & (check_port == 2'(p));
+        assign check_done = turn_done & ~check_release;
 
         always_ff @(posedge clk) begin
             if (rst) begin
@@ -190,7 +204,7 @@ module ordering
             end else begin
                 if (snoop_pop[p]) begin
                     head_state[p] <= HEAD_IDLE;
-                end else if (check_done) begin
+                end else if (turn_done) begin
                     head_state[p] <= HEAD_WAITING;
                 end else if (check_eligible[p] & (check_select == 2'(p))) begin
                     head_state[p] <= HEAD_CHECKING;
