@@ -43,10 +43,9 @@ module cfg_port #(
     // ID: "XD", the number of windows built, the base revision and the metal revision. The base
     // revision is a constant of the logic and steps with each new base. The metal revision comes
     // from tie cells beside the read data registers (metal_revision), so that a metal-only change
-    // can step it; the base's first metal revision is 0, and the metal-only change that adds
-    // CONTROL.MISS_FIRST is metal revision 1.
-    localparam logic [3:0] BASE_REVISION = 4'd1;
-    localparam logic [3:0] METAL_REVISION = 4'd1;
+    // can step it; each base's first metal revision is 0.
+    localparam logic [3:0] BASE_REVISION = 4'd2;
+    localparam logic [3:0] METAL_REVISION = 4'd0;
     localparam logic [23:0] ID_HIGH = 24'h58_4400 + 24'(WINDOWS);
 
     logic [3:0] metal_revision_value;
