@@ -1,6 +1,6 @@
 # Project checks
 
-.PHONY: scan-sim xcheck lane-report clock-check slvt-check layer-check own-checks check-scripts-fail
+.PHONY: scan-sim xcheck lane-report clock-check slvt-check layer-check own-checks check-scripts-fail reset-check-fail
 
 PNR_DIR ?= build/pnr
 CHECKS_DIR ?= build/checks
@@ -151,7 +151,7 @@ layer-check:
 	$(call require_verdict,layer check,$(LAYER_DIR)/layers.log)
 
 # Every project check on the final layout, for the sign-off
-OWN_CHECKS := scan-sim xcheck lane-report clock-check slvt-check layer-check spare-report
+OWN_CHECKS := scan-sim xcheck lane-report clock-check slvt-check layer-check spare-report reset-check
 FINAL_LAYOUT ?= $(PNR_DIR)/6_final
 own-checks:
 	@passed=0; failed=0; \
@@ -174,7 +174,7 @@ own-checks:
 # fail that check already. The target fails when a bad input is not detected.
 BAD_DIR ?= $(CHECKS_DIR)/bad
 CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
-expect_failure = echo "check-scripts-fail: $(1)"; fault="$(4)"; \
+expect_failure = echo "$@: $(1)"; fault="$(4)"; \
 	if $(2) > $(BAD_DIR)/$(3).log 2>&1; then \
 	    echo "MISSED $(1): the check passed, see $(BAD_DIR)/$(3).log"; missed=$$((missed + 1)); \
 	elif ! grep -q -E '^FAIL ' $(BAD_DIR)/$(3).log; then \
@@ -224,5 +224,47 @@ check-scripts-fail:
 	$(call expect_failure,clock check on a clock slew limit that no tree meets,$(CHECK_MAKE) clock-check CHECK_MODES=func CLOCK_FUNC_SDC=$(BAD_DIR)/clock_slew.sdc CLOCK_DIR=$(BAD_DIR)/clock_slew,clock_slew,clock slew); \
 	$(call expect_failure,slvt check on a layout with too many SLVT cells,$(CHECK_MAKE) slvt-check CHECK_DEF=$(BAD_DIR)/slvt.def SLVT_DIR=$(BAD_DIR)/slvt,slvt); \
 	$(call expect_failure,layer check on a supply stripe on M9,$(CHECK_MAKE) layer-check CHECK_DEF=$(BAD_DIR)/supply_m9.def LAYER_DIR=$(BAD_DIR)/layers,supply_m9); \
+	echo "check-scripts-fail: reset check on its bad inputs"; \
+	if $(CHECK_MAKE) reset-check-fail > $(BAD_DIR)/reset.log 2>&1; then \
+	    grep '^detected:' $(BAD_DIR)/reset.log | sed 's/^/    /'; echo "detected: reset check on its bad inputs"; detected=$$((detected + 1)); \
+	else \
+	    grep '^MISSED' $(BAD_DIR)/reset.log; echo "MISSED reset check on its bad inputs, see $(BAD_DIR)/reset.log"; missed=$$((missed + 1)); \
+	fi; \
 	echo "check-scripts-fail: $$detected detected, $$missed missed"; \
+	test $$missed -eq 0
+
+# Failure runs of the reset check
+# Each bad input is a copy of the RTL or of the allowed list. One register of the credit unit
+# holds its value in reset instead of loading 64, the synchronizers are renamed so that none is
+# found, the allowed list is empty or names a register that does not exist, and the file list is
+# missing. The check must fail on each with a FAIL line that names the fault.
+RESET_BAD_FILE := rtl/credit_return.sv
+RESET_BAD_LINE := least_free <= 7'd64;
+RESET_BAD_HOLD := least_free <= least_free;
+RESET_BAD_RTL = $(addprefix $(BAD_DIR)/$(1)/,$(notdir $(call rtl_sources,$(RTL_FILE_LIST))))
+reset_bad_copy = mkdir -p $(BAD_DIR)/$(1) && cp $(call rtl_sources,$(RTL_FILE_LIST)) $(BAD_DIR)/$(1)/ && \
+	printf '%s\n' $(call RESET_BAD_RTL,$(1)) > $(BAD_DIR)/$(1)/files.f
+reset_bad_run = $(CHECK_MAKE) reset-check RESET_CHECK_DIR=$(BAD_DIR)/$(1)/check
+reset-check-fail: BAD_DIR = $(CHECKS_DIR)/reset-bad
+reset-check-fail:
+	@rm -rf $(BAD_DIR) && mkdir -p $(BAD_DIR)
+	@test "$$(grep -c -F "$(RESET_BAD_LINE)" $(RESET_BAD_FILE))" = 1 \
+	    || { echo "FAIL reset-check-fail: no single line $(RESET_BAD_LINE) in $(RESET_BAD_FILE)"; exit 1; }
+	@$(call reset_bad_copy,hold)
+	@sed -i "s/$(RESET_BAD_LINE)/$(RESET_BAD_HOLD)/" $(BAD_DIR)/hold/$(notdir $(RESET_BAD_FILE))
+	@echo "reset-check-fail: $(RESET_BAD_FILE) with $(RESET_BAD_HOLD) in reset"
+	@$(call reset_bad_copy,renamed)
+	@sed -i -E 's/^module reset_sync\b/module reset_stage/' $(BAD_DIR)/renamed/reset_sync.sv
+	@sed -i -E 's/^(\s*)reset_sync (u_\w+)/\1reset_stage \2/' $(BAD_DIR)/renamed/xdec.sv
+	@echo "reset-check-fail: the reset synchronizers renamed reset_stage"
+	@grep -v -P '^[^#\t]+\t' $(RESET_CHECK_ALLOWED) > $(BAD_DIR)/none_allowed.tsv
+	@{ cat $(RESET_CHECK_ALLOWED); printf 'u_core_reset\tu_credit.no_such_register\tA register that does not exist.\n'; } > $(BAD_DIR)/stale_allowed.tsv
+	@echo "reset-check-fail: an empty allowed list, and one with an entry that matches nothing"
+	@start=$$SECONDS; missed=0; detected=0; \
+	$(call expect_failure,reset check on a register that holds in reset,$(call reset_bad_run,hold) RESET_CHECK_LIST=$(BAD_DIR)/hold/files.f,hold,reaches u_credit.least_free); \
+	$(call expect_failure,reset check without a reset synchronizer,$(call reset_bad_run,renamed) RESET_CHECK_LIST=$(BAD_DIR)/renamed/files.f,renamed,no instance of reset_sync); \
+	$(call expect_failure,reset check with no register allowed,$(call reset_bad_run,none) RESET_CHECK_ALLOWED=$(BAD_DIR)/none_allowed.tsv,none_allowed,reaches u_tx.u_lane[*]); \
+	$(call expect_failure,reset check with an allowed entry that matches nothing,$(call reset_bad_run,stale) RESET_CHECK_ALLOWED=$(BAD_DIR)/stale_allowed.tsv,stale_allowed,u_credit.no_such_register matches no register); \
+	$(call expect_failure,reset check without its file list,$(call reset_bad_run,missing) RESET_CHECK_LIST=$(BAD_DIR)/none.f,missing,missing input); \
+	echo "reset-check-fail: $$detected detected, $$missed missed in $$((SECONDS - start)) s"; \
 	test $$missed -eq 0
