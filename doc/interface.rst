@@ -841,8 +841,10 @@ held inactive.
    * - ``rst_rx0_n`` or ``rst_rx1_n``
      - The receive link: both receive domains and the receive side of the core, whichever cluster is
        reset. Both FIFOs flush. Requests already out of the FIFOs complete. A write waiting for its
-       high half is dropped and its data slot is returned. No credit is granted and no snoop is sent
-       during the reset. Afterwards the host holds zero credits, the slice grants only free space, and
+       high half is dropped and its data slot is returned. Frames up to the fourth ``core_clk`` edge
+       after the reset input falls may still carry credits or a snoop. The host drops those credits
+       and never answers such a snoop, which is sent again after the reset. Later frames carry no
+       credit and no snoop until the reset ends. Afterwards the host holds zero credits, the slice grants only free space, and
        every tracker entry whose response has not been received is sent again, before any new snoop.
        Registers, queues and root-port credits keep their state.
      - 16 cycles of ``core_clk`` and of each ``rx_fwd_clk``, all running
@@ -854,7 +856,8 @@ held inactive.
 
 A request whose two halves were both at the receive pins at least 8 cycles before a receive link reset
 is asserted is delivered. A later one may be lost, always with its data, and never delivered twice or
-in part. ``STATUS[8]`` is 1 while the receive link is in reset. The slice sends its first frame after a
+in part. ``STATUS[8]`` is 1 while the receive link reset is in effect in the core, from 2 to 3
+``core_clk`` cycles after the reset input falls until 2 cycles after the receive link leaves reset. The slice sends its first frame after a
 reset only when both receive domains are out of reset.
 
 Latency

@@ -244,18 +244,21 @@ allowed because the order of a read and a response in one word is free (interfac
 Ordering and conflicts).
 
 Rule 1 (snoop release)
-   A snoop from root port p is checked when it reaches the head of its snoop queue. Checks are one a
-   cycle, round robin over the non-empty snoop-queue heads. The snoop's hash is compared with every
-   pending tag of the four port queues and of the dispatch queue. For each queue with a match, the
-   number of entries in that queue at the check is recorded and counted down as the queue pops. The
-   snoop is released when all counts are zero. If the dispatch queue had a match, the snoop is checked
-   again against the port queues when its dispatch count reaches zero, and it is released only when no
-   count is left. Hash matches only delay.
+   A snoop from root port p is checked when it reaches the head of its snoop queue. Checks and
+   releases share one round robin over the snoop-queue heads, one turn a cycle: a head takes a turn
+   for its check, for a recheck, and once all its counts are zero, to be released in that turn's slot
+   two cycles later. Each other root port therefore takes at most one turn ahead of a snoop. The
+   snoop's hash is compared with every pending tag of the four port queues and of the dispatch queue.
+   For each queue with a match, the number of entries in that queue at the check is recorded and
+   counted down as the queue pops. A snoop with no match is released in the slot of its check turn.
+   If the dispatch queue had a match, the snoop is checked again against the port queues when its
+   dispatch count reaches zero, and it is released only when no count is left. Hash matches only
+   delay.
 
 Rule 2 (tracker)
    A released snoop takes a free tracker entry (16) and is sent in the transmit frame in the same
    cycle as the release, because release, allocation and framing form one stage. With all entries in
-   use the snoop waits. It is outstanding from the next cycle until its response has issued to root
+   use, or while an entry is sent again, the snoop misses its slot and takes another turn. It is outstanding from the next cycle until its response has issued to root
    port p.
 
 Rule 3 (host requests to a tracked line)
@@ -481,10 +484,18 @@ makes the XNOR show the rising half of the frame (bits 39 to 0), and at the fall
 falling-edge flop takes the value that makes it show the falling half (bits 79 to 40), which a
 rising-edge flop holds for the low phase. Only one input of the XNOR moves at a time, so a half that
 equals the one before it never glitches the pin. The forwarded-clock lane shows 1 in the high phase
-and 0 in the low phase. In reset the rising-edge state flop is 0, the hold flop takes the frame's 0,
-and the falling-edge state flop takes the inverse of the rising-edge one, so every pin is 0 from the
-first falling edge of the reset whatever it showed before, and ``tx_fwd_clk`` stays low until the
-first rising edge after the reset ends.
+and 0 in the low phase. In reset the falling-edge state flop takes the inverse of the rising-edge
+one, so every pin is 0 from the first falling edge of the reset whatever it showed before. A flop of
+the stage notes at each falling edge whether the reset is asserted. The rising-edge state flop is
+cleared only at a rising edge that no falling edge of the reset has preceded, that is, when the reset
+was asserted in the low phase, and otherwise takes the inverse of the falling-edge flop, so the pin
+stays 0 through the high phases too. ``tx_fwd_clk`` stays low until the first rising edge after the
+reset ends. The lane coding is relative, so a lane runs alike from either complementary pair. A reset
+asserted in the low phase leaves both flops known, which the four-state reset check needs from an
+unknown start. One asserted in the high phase from an unknown start leaves the pair unknown to a
+four-state simulation although the pins are 0, and a reset that reaches the stage within a flop's
+setup window of a falling edge can still give a lane one more high phase if the stage's flop and that
+lane's falling-edge flop resolve it differently.
 
 The 84 state flops hang on one leaf of their own, placed among them, and the tree reaches that leaf
 through the same cells for every lane. The timer credits the forwarded clock and the data lanes with
@@ -522,7 +533,12 @@ Resets
 
 Every reset is asserted asynchronously and released through a ``reset_sync`` in its own domain. All
 other flops reset synchronously, because the kit's scan flops have no asynchronous reset. Only the reset
-synchronizers stay out of the scan chains, and in shift mode their outputs are held inactive. Every
+synchronizers stay out of the scan chains, and in shift mode their outputs are held inactive. A reset's
+asynchronous assertion reaches only registers that the reset clears. Logic whose registers a reset
+keeps reads a copy of it taken through a two-flop synchronizer, so that a reset asserted at any point
+of a cycle reaches every such register at the same edge: the receive link reset's copy
+(``link_hold``) drives the snoop release, the response intake, the resend marking, the held write, the
+credit grant and ``STATUS[8]``, and the core reset's copy gates the start of a control access. Every
 credit and valid output is held low while its logic is in reset, and no port accepts a transfer then.
 
 .. list-table::
@@ -533,27 +549,33 @@ credit and valid output is held low while its logic is in reset, and no port acc
      - what it does alone
      - minimum length
    * - ``rst_core_n``
-     - Clears the core domain (queues, tracker, registers, counts, credit counters). Its level also
-       enters both receive reset synchronizers, so the FIFOs restart empty. The link partner and the
-       root ports reset with it and restart from zero credits.
+     - Clears the core domain (queues, tracker, registers, counts, credit counters) except the core
+       side of the control port's handshake. Its level also enters both receive reset synchronizers,
+       so the FIFOs restart empty. The link partner and the root ports reset with it and restart from
+       zero credits.
      - 16 cycles of ``core_clk`` and of each ``rx_fwd_clk``, all running
    * - ``rst_rx0_n``, ``rst_rx1_n``
      - Either one is a receive link reset. Both levels are ANDed with ``rst_core_n`` into each receive
        synchronizer and into a core-side synchronizer. Both FIFOs flush, because a word needs both
        halves. A write waiting for its high half is dropped with its slot returned, and requests
        already out of the FIFOs complete. No credit is granted and no snoop is sent during the reset.
-       Afterwards the slice grants only free space, and every tracker entry whose response has not
-       been received is marked and sent again before any new snoop.
+       Frames up to the fourth edge after the input falls may still carry credits or a snoop, which
+       the host ignores. Afterwards the slice grants only free space, and every tracker entry whose
+       response has not been received is marked and sent again before any new snoop.
      - 16 cycles of ``core_clk`` and of each ``rx_fwd_clk``, all running
    * - ``rst_cfg_n``
-     - Clears the ``cfg_clk`` side of the control port. The master resets with it and drops
+     - Clears the control port's handshake on both sides, through ``u_cfg_reset`` in the ``cfg_clk``
+       domain and ``u_cfg_core_reset`` in the core domain. The master resets with it and drops
        ``cfg_req``.
-     - 8 cycles of ``cfg_clk``
+     - 8 cycles of ``cfg_clk``, with ``core_clk`` running
 
 Sixteen cycles cover the two-flop reset synchronizer, the FIFO's two-flop pointer synchronizers in both
-directions and the deepest pipeline that the reset must empty, with margin. Eight ``cfg_clk`` cycles
-(80 ns) let the core side see ``cfg_req`` fall and drop its acknowledge long before the reset ends. An
-access pending when the core leaves reset is carried out then.
+directions, the synchronized copy of the link reset and the deepest pipeline that the reset must
+empty, with margin. Eight ``cfg_clk`` cycles (80 ns) are far longer than the core side's synchronizer.
+The core reset leaves the handshake alone, so an access is never carried out twice and its
+acknowledge never answers the next access. An access that the core has not started when its reset
+begins waits for the end of the reset, and one that starts in the first cycles of the reset, before
+the synchronized copy asserts, is carried out in the reset.
 
 Resending every unanswered entry settles the case in which a receive reset flushes a snoop response
 from the FIFOs. Without it the entry would stay outstanding and rule 3 would block the port for ever.

@@ -53,7 +53,7 @@ reason = "control port write, address, write data and read data, held stable by 
 scheme = "reset"
 from = ["rst_core_n", "rst_rx0_n", "rst_rx1_n", "rst_cfg_n"]
 modes = ["func"]
-reason = "resets asserted asynchronously from outside pins and released through a reset synchronizer in each domain"
+reason = "resets asserted asynchronously from outside pins and released through a reset synchronizer in each domain; the asynchronous assertion reaches only registers that the reset puts into their reset state (the transmit lanes' state flops into a complementary pair), and logic whose registers a reset keeps reads a copy of it taken through a two-flop synchronizer (link_hold, and the control port's core_ready)"
 
 [[crossing]]
 scheme = "other"
