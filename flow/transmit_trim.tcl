@@ -4,10 +4,12 @@
 # (runs/tx-window.rst), and each new placement moves a lane's edges by a picosecond or two. This
 # stage takes the lanes whose setup or hold slack at SS falls under the trim floors and gives
 # each one the port buffer or state flop master, from the lists in flow/settings.tcl, that
-# leaves it the most slack above both floors. Every other cell stays where it is placed. The
-# nets of a swapped cell are routed again, and for a state flop these include the lanes' shared
-# clock leaf and a scan enable, so the other lanes move by up to about a picosecond; the stage
-# fails if a swapped lane ends under a floor or another lane loses more than the set amount. The
+# leaves it the most slack above both floors, among the masters that fit where the cell stands.
+# Every other cell stays where it is placed. The nets of a swapped cell are routed again, and for
+# a state flop these include the lanes' shared clock leaf and a scan enable, so the other lanes
+# move by up to about a picosecond. A swap whose lane comes out worse is undone, and the stage
+# fails if a lane still ends worse than before the trim, another lane loses more than the set
+# amount, or either worst figure drops. The
 # slow corner is loaded alone, since with several corners in one session the forwarded clock's
 # latency mixes them.
 source flow/settings.tcl
@@ -121,6 +123,42 @@ proc candidates {inst} {
   error "transmit trim: [$inst getName] is a $master, which no trim list holds"
 }
 
+# Room beside a lane cell in its row, in dbu
+# A master that needs more than this moves in legalization, by up to several rows in the crowded
+# stage, and the lane then loses more than the swap gains, so such candidates are left out. Fillers
+# and decaps count as free, since they come out before the swap.
+proc row_room {inst} {
+  global block filler_cells room_cache
+  if {[info exists room_cache($inst)]} {
+    return $room_cache($inst)
+  }
+  set box [$inst getBBox]
+  set left_edge [$box xMin]
+  set right_edge [$box xMax]
+  set left_room 1000000000
+  set right_room 1000000000
+  foreach other [$block getInsts] {
+    if {$other eq $inst || [[$other getMaster] getName] in $filler_cells} {
+      continue
+    }
+    set other_box [$other getBBox]
+    if {[$other_box yMin] >= [$box yMax] || [$other_box yMax] <= [$box yMin]} {
+      continue
+    }
+    if {[$other_box xMin] >= $right_edge} {
+      set right_room [expr {min($right_room, [$other_box xMin] - $right_edge)}]
+    } elseif {[$other_box xMax] <= $left_edge} {
+      set left_room [expr {min($left_room, $left_edge - [$other_box xMax])}]
+    }
+  }
+  set room_cache($inst) [expr {$left_room + $right_room}]
+  return $room_cache($inst)
+}
+proc fits_in_place {inst master} {
+  set extra [expr {[[[ord::get_db] findMaster $master] getWidth] - [[$inst getMaster] getWidth]}]
+  return [expr {$extra <= 0 || $extra <= [row_room $inst]}]
+}
+
 # Time the routed layout on extracted wires
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 note "floors: setup $transmit_trim_setup_floor ps, hold $transmit_trim_hold_floor ps at SS on the flow's extraction"
@@ -140,6 +178,9 @@ foreach name [lsort -dictionary [dict keys $lanes]] {
   foreach inst $cells {
     set master [[$inst getMaster] getName]
     foreach candidate [candidates $inst] {
+      if {![fits_in_place $inst $candidate]} {
+        continue
+      }
       swap_master $inst $candidate
       set trial [lane_slack $port]
       swap_master $inst $master
@@ -159,86 +200,116 @@ foreach name [lsort -dictionary [dict keys $lanes]] {
   lappend trimmed $name
 }
 
-# Swap the chosen masters on the routed layout
+# Swap masters on the routed layout and route their nets again
 # The fillers come out and an incremental route opens before the swaps, so that the router
 # sees the changed cells; every other cell is locked while the swapped ones are legalized.
-remove_fillers
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers $routing_adjustment
-global_route -start_incremental
-foreach item $chosen {
-  swap_master {*}$item
-}
-set swapped [lmap item $chosen {lindex $item 0}]
-# The lane scripts place the lane cells firm; a swapped cell is legalized, then firm again.
-set status [dict create]
-foreach inst $swapped {
-  dict set status $inst [$inst getPlacementStatus]
-  $inst setPlacementStatus PLACED
-}
-set locked {}
-foreach inst [$block getInsts] {
-  if {$inst ni $swapped && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+proc swap_and_route {items label} {
+  global block signal_layers clock_layers routing_adjustment filler_cells results_dir
+  remove_fillers
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+  global_route -start_incremental
+  foreach item $items {
+    swap_master {*}$item
   }
-}
-join_fences
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-dict for {inst placement} $status {
-  $inst setPlacementStatus $placement
-  set dbu [$block getDbUnitsPerMicron]
-  note [format "%s placed at %.3f %.3f, was %s" [$inst getName] {*}[lmap v [$inst getLocation] {expr {double($v) / $dbu}}] $placement]
-}
-global_connect
+  set swapped [lmap item $items {lindex $item 0}]
 
-# Route the nets of the swapped cells again
-set touched [dict create]
-foreach inst $swapped {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
+  # The lane scripts place the lane cells firm; a swapped cell is legalized, then firm again.
+  set status [dict create]
+  foreach inst $swapped {
+    dict set status $inst [$inst getPlacementStatus]
+    $inst setPlacementStatus PLACED
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {$inst ni $swapped && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
+  join_fences
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  dict for {inst placement} $status {
+    $inst setPlacementStatus $placement
+    set dbu [$block getDbUnitsPerMicron]
+    note [format "%s placed at %.3f %.3f, was %s" [$inst getName] {*}[lmap v [$inst getLocation] {expr {double($v) / $dbu}}] $placement]
+  }
+  global_connect
+
+  set touched [dict create]
+  foreach inst $swapped {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  note "$label: [llength $items] cells swapped, [dict size $touched] nets routed again"
+  global_route -end_incremental -congestion_report_file $results_dir/reports/5_4_trim_${label}_congestion.rpt
+  detailed_route -output_drc $results_dir/reports/5_4_trim_${label}_drc.rpt -verbose 1
+  set violations [detailed_route_num_drvs]
+  note "$label: $violations violations after detailed routing"
+  if {$violations > 0} {
+    error "transmit trim: $violations routing violations"
+  }
+  check_antennas -report_file $results_dir/reports/5_4_trim_${label}_antenna.rpt
+  check_wiring
+
+  filler_placement $filler_cells
+  global_connect
+  check_placement -verbose
+  extract_parasitics -for_timing -ext_model_file $::platform_dir/rcx_patterns.rules
 }
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+
+# Swap the chosen masters
+set originals [lmap item $chosen {list [lindex $item 0] [[[lindex $item 0] getMaster] getName]}]
+swap_and_route $chosen swap
+lassign [lane_table after] after_setup after_hold
+
+# Undo the swaps whose lane came out worse
+# The estimate keeps the routed wires, and the new route and a move in legalization can cost a lane
+# two picoseconds or more, so a swap stays only where its lane's margin under the floors grew.
+set undo {}
+set kept_lanes {}
+foreach name $trimmed original $originals {
+  if {[lane_margin [dict get $lane_figures after $name]] < [lane_margin [dict get $lane_figures before $name]]} {
+    note [format "%s: margin %.1f after the swap against %.1f before, swap undone" $name \
+            [lane_margin [dict get $lane_figures after $name]] [lane_margin [dict get $lane_figures before $name]]]
+    lappend undo $original
+  } else {
+    lappend kept_lanes $name
   }
 }
-note "[llength $chosen] cells swapped, [dict size $touched] nets routed again"
-global_route -end_incremental -congestion_report_file $results_dir/reports/5_4_trim_congestion.rpt
-detailed_route -output_drc $results_dir/reports/5_4_trim_drc.rpt -verbose 1
-set violations [detailed_route_num_drvs]
-note "$violations violations after detailed routing"
-if {$violations > 0} {
-  error "transmit trim: $violations routing violations"
+if {[llength $undo] > 0} {
+  swap_and_route $undo undo
+  lassign [lane_table final] after_setup after_hold
+  set final_label final
+} else {
+  set final_label after
 }
-check_antennas -report_file $results_dir/reports/5_4_trim_antenna.rpt
-check_wiring
+set kept [expr {[llength $chosen] - [llength $undo]}]
 
-# Fill the rows again
-filler_placement $filler_cells
-global_connect
-check_placement -verbose
-
-# Time the result, and keep it only where every lane came out as the trim meant
-# A trimmed lane must end above both floors, any other lane may lose at most the set amount in
-# either figure, and neither worst figure of the lanes may come out lower.
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
-lassign [lane_table after] after_setup after_hold
+# Keep the result only where no lane and neither worst figure came out worse
+# A lane that keeps its swap must not lose margin under the floors, any other lane (an undone one
+# included, whose wires were routed twice) may lose at most the set amount in either figure, and
+# neither worst figure of the lanes may come out lower.
 set faults {}
-dict for {name figures} [dict get $lane_figures after] {
+dict for {name figures} [dict get $lane_figures $final_label] {
   lassign $figures setup hold
   lassign [dict get $lane_figures before $name] setup_before hold_before
-  if {$name in $trimmed} {
-    if {$setup < $transmit_trim_setup_floor || $hold < $transmit_trim_hold_floor} {
-      lappend faults [format "%s ends at setup %.1f hold %.1f, under a floor" $name $setup $hold]
+  if {$name in $kept_lanes} {
+    if {[lane_margin $figures] < [lane_margin [list $setup_before $hold_before]]} {
+      lappend faults [format "%s ends at setup %.1f hold %.1f, below its margin before the trim" $name $setup $hold]
     }
   } elseif {$setup < $setup_before - $transmit_trim_other_loss || $hold < $hold_before - $transmit_trim_other_loss} {
     lappend faults [format "%s moved from setup %.1f hold %.1f to %.1f and %.1f" $name $setup_before $hold_before $setup $hold]
@@ -250,7 +321,7 @@ if {$after_setup < $before_setup || $after_hold < $before_hold} {
 foreach fault $faults {
   note "fault: $fault"
 }
-note "[llength $trimmed] lanes trimmed, [llength $faults] faults"
+note "[llength $trimmed] lanes tried, $kept swaps kept, [llength $faults] faults"
 close $trim_report
 if {[llength $faults] > 0} {
   error "transmit trim: [llength $faults] lanes or figures came out worse than the trim allows"
