@@ -526,8 +526,7 @@ listed read 0.
      - ``ID``
      - RO
      - [31:16] 0x5844 ("XD"), [15:8] ``WINDOWS``, [7:4] base revision, [3:0] metal revision,
-       described below (with the 4 windows built, 0x5844_0410 in release 2.0 and 0x5844_0411 in
-       release 2.1)
+       described below (with the 4 windows built, 0x5844_0420 in release 3.0)
    * - 0x001
      - ``CONTROL``
      - RW
@@ -667,7 +666,7 @@ bits 15:8 the number of windows built. Bits 7:4 are the base revision, which ste
 a release built again on all layers. Bits 3:0 are the metal revision, which starts at 0 in each base
 and steps with each change made in the metal layers alone. Release 2.0 is base revision 1 and metal
 revision 0, so it reads 0x5844_0410. Release 2.1, a metal-only change of it, is metal revision 1 and
-reads 0x5844_0411.
+reads 0x5844_0411. Release 3.0 is base revision 2 and reads 0x5844_0420.
 
 .. list-table::
    :header-rows: 1
@@ -688,6 +687,9 @@ reads 0x5844_0411.
    * - 2.1
      - 0x5844_0411
      - base revision 1, metal revision 1
+   * - 3.0
+     - 0x5844_0420
+     - base revision 2, metal revision 0
 
 Releases 1.0 and 1.1 came before the two fields, and their low byte is a plain release number. Read a
 low byte of 0x01 or 0x02 as one of those releases and never as base revision 0, which no release

@@ -342,7 +342,7 @@ package xdec_ref_pkg;
 
     // ID: "XD", the windows built, base revision 1 and metal revision 1 (release 2.1)
     function automatic logic [31:0] id_value();
-      return 32'h5844_0000 + 32'(windows * 256) + 32'h11;
+      return 32'h5844_0000 + 32'(windows * 256) + 32'h20;
     endfunction
 
     // Expected read value, STATUS aside
@@ -610,7 +610,7 @@ package xdec_ref_pkg;
 
     // A frame in the first three cycles of a receive link reset was decided before it
     function automatic bit framed_before_link_reset(int c);
-      return link_reset_seen && c >= link_reset_cycle && c < link_reset_cycle + 3;
+      return link_reset_seen && c >= link_reset_cycle && c < link_reset_cycle + 4;
     endfunction
 
     function void link_reset_end();

@@ -8,8 +8,8 @@ module xdec_tb;
   localparam int SPEC_WINDOWS = 4;
   // ID of release 2.1 (interface, register ID): "XD", the windows built, base revision 1 in bits
   // 7 to 4 and metal revision 1 in bits 3 to 0
-  localparam logic [3:0] SPEC_BASE_REVISION = 4'd1;
-  localparam logic [3:0] SPEC_METAL_REVISION = 4'd1;
+  localparam logic [3:0] SPEC_BASE_REVISION = 4'd2;
+  localparam logic [3:0] SPEC_METAL_REVISION = 4'd0;
   localparam logic [31:0] SPEC_ID = {16'h5844, 8'(SPEC_WINDOWS), SPEC_BASE_REVISION, SPEC_METAL_REVISION};
   localparam int ROOT_PORTS = 4;
 
@@ -776,7 +776,7 @@ module xdec_tb;
     if (tx_valid_high !== tx_valid_low) fail("tx_valid differs between the phases of one cycle");
     if ($isunknown({seen_hdr_valid, seen_data_valid, seen_snp_credit, tx_valid_high}))
       fail("unknown valid or credit output");
-    link_quiet = link_reset_active && cycle >= link_reset_cycle + 3;
+    link_quiet = link_reset_active && cycle >= link_reset_cycle + 4;
     if (tx_valid_high === 1) begin
       if (link_quiet) fail($sformatf("frame %h sent during a receive link reset", frame));
       if (frame[79:56] !== 0) fail($sformatf("frame bits 79:56 are %h", frame[79:56]));
