@@ -267,11 +267,15 @@ module xdec_tb;
   initial rx_clock(0);
   initial rx_clock(1);
 
+  // A case can stretch one cfg_clk phase to move the clock against core_clk
+  real cfg_clk_stretch = 0.0;
+
   initial begin
     wait (clocks_set);
     #3.3;
     forever begin
-      #5.0;
+      #(5.0 + cfg_clk_stretch);
+      cfg_clk_stretch = 0.0;
       cfg_clk = ~cfg_clk;
     end
   end
@@ -750,10 +754,71 @@ module xdec_tb;
     if (!cfg_reset_active && rst_cfg_n === 1 && !core_reset_active) cfg_monitor_armed = 1;
   end
 
+  // Control port handshake across a core reset, checked at every change of cfg_req and cfg_ack
+  bit cfg_strict = 0;
+  string cfg_strict_case = "";
+  int cfg_req_rises = 0;
+  int cfg_ack_rises = 0;
+
+  always @(cfg_req) begin
+    if (cfg_strict && cfg_req === 1) cfg_req_rises++;
+  end
+
+  always @(cfg_ack) begin
+    if (cfg_strict) begin
+      if (cfg_ack === 1) begin
+        cfg_ack_rises++;
+        if (cfg_req !== 1)
+          fail($sformatf("%s: cfg_ack rises with cfg_req low (acknowledge %0d for %0d requests)", cfg_strict_case,
+                         cfg_ack_rises, cfg_req_rises));
+        else if (cfg_ack_rises != cfg_req_rises)
+          fail($sformatf("%s: cfg_ack rises again for one request (acknowledge %0d for %0d requests)", cfg_strict_case,
+                         cfg_ack_rises, cfg_req_rises));
+      end else if (cfg_req === 1) begin
+        fail($sformatf("%s: cfg_ack falls while cfg_req is high", cfg_strict_case));
+      end else if (cfg_ack !== 0) begin
+        fail($sformatf("%s: cfg_ack is %b", cfg_strict_case, cfg_ack));
+      end
+    end
+  end
+
+  // Transmit pins at a core reset: 0 in every sample from the first falling edge of core_clk after
+  // rst_core_n falls, through the third rising edge after it rises, where tx_fwd_clk must be high
+  bit tx_reset_watch = 0;
+  int tx_quiet_from = 0;
+  int tx_clock_first = 32'h3FFF_FFFF;
+  int tx_reset_samples = 0;
+  bit tx_clock_seen = 0;
+  string tx_reset_case = "";
+
+  function automatic void check_transmit_reset();
+    if (cycle < tx_quiet_from || cycle > tx_clock_first) return;
+    if (cycle == tx_clock_first) begin
+      tx_clock_seen = 1;
+      if (tx_clock_high !== 1)
+        fail($sformatf("%s: tx_fwd_clk is %b in the high phase after the third rising edge after the release",
+                       tx_reset_case, tx_clock_high));
+      return;
+    end
+
+    // The high phase of the first cycle comes before the first falling edge when the reset falls in the low phase
+    if (cycle > tx_quiet_from) begin
+      tx_reset_samples++;
+      if (tx_clock_high !== 0 || tx_valid_high !== 0 || frame[39:0] !== 0)
+        fail($sformatf("%s: high phase of cycle %0d of the reset shows tx_fwd_clk %b, tx_valid %b, tx_data %h",
+                       tx_reset_case, cycle - core_reset_cycle, tx_clock_high, tx_valid_high, frame[39:0]));
+    end
+    tx_reset_samples++;
+    if (tx_clock_low !== 0 || tx_valid_low !== 0 || frame[79:40] !== 0)
+      fail($sformatf("%s: low phase of cycle %0d of the reset shows tx_fwd_clk %b, tx_valid %b, tx_data %h",
+                     tx_reset_case, cycle - core_reset_cycle, tx_clock_low, tx_valid_low, frame[79:40]));
+  endfunction
+
   // Per-cycle monitor
   task automatic process_cycle();
     bit core_quiet;
     bit link_quiet;
+    if (tx_reset_watch) check_transmit_reset();
     core_quiet = core_reset_active && cycle >= core_reset_cycle + 3 && cycle <= core_release_cycle + 1;
     if (core_reset_active && cycle < core_reset_cycle + 3) return;
     if (seen_scan_out !== 32'b0) fail($sformatf("scan_out is %h with scan_mode 0", seen_scan_out));
@@ -911,9 +976,20 @@ module xdec_tb;
 
   // Assert a reset 0.4 of a cycle after an edge and hold it for the given cycles of the slowest clock
   task automatic core_reset(int cycles, bit with_garbage);
+    core_reset_at(0.4, cycles, with_garbage);
+  endtask
+
+  task automatic core_reset_at(real offset, int cycles, bit with_garbage);
     @(cycle_done);
     @(posedge core_clk);
-    #(0.4 * period);
+    #(offset * period);
+    core_reset_hold(cycles * period * 1.002, with_garbage);
+  endtask
+
+  // Assert the core reset now and hold it for the given time
+  task automatic core_reset_hold(real length, bit with_garbage);
+    tx_quiet_from = core_clk === 1 ? cycle : cycle + 1;
+    tx_clock_first = 32'h3FFF_FFFF;
     rst_core_n = 0;
     core_reset_active = 1;
     core_reset_cycle = cycle;
@@ -925,12 +1001,13 @@ module xdec_tb;
     generator_on = 0;
     garbage = with_garbage;
     port_garbage = with_garbage;
-    #(cycles * period * 1.002 - 1.2 * period);
+    #(length - 1.2 * period);
     garbage = 0;
     port_garbage = 0;
     #(1.2 * period);
     rst_core_n = 1;
     core_release_cycle = cycle;
+    tx_clock_first = cycle + 3;
     note($sformatf("core reset released after %0d cycles", cycle - core_reset_cycle));
     wait_reset_end();
     core_reset_active = 0;

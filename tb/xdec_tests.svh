@@ -154,7 +154,7 @@
   task automatic test_latency();
     int lone_max;
     int group_max;
-    start_run(30000);
+    start_run(60000);
     configure_basic();
     ports_credit(100, 64, 100, 64);
     model.record_latency = 1;
@@ -212,6 +212,7 @@
       wait_cycles(20);
     end
     note($sformatf("latency: lone snoop %0d, four together up to %0d cycles", lone_max, group_max));
+    latency_beside_held_rounds();
     begin
       int request_max;
       request_max = model.max_read_latency > model.max_write_latency ? model.max_read_latency : model.max_write_latency;
@@ -1127,6 +1128,8 @@
       join_any
       after_core_reset();
     end
+    reset_transmit_pins();
+    reset_control_access();
     ports_snoop(0);
     quiesce("core reset");
     check_errors("core reset");
@@ -1692,3 +1695,5 @@
   `include "tests_link_cases.svh"
   `include "tests_stall_cases.svh"
   `include "tests_miss_cases.svh"
+  `include "tests_reset_cases.svh"
+  `include "tests_latency_cases.svh"
