@@ -1,6 +1,6 @@
 # Final views
 source flow/settings.tcl
-set load_from 5_4_trim
+set load_from 5_5_slew
 set load_corners {slow fast}
 set ::clock_tree_built 1
 source flow/load.tcl

@@ -37,7 +37,8 @@ $(eval $(call stage_sum,5_1_grt,$(FLOW_COMMON) flow/global_route.tcl $(SDC),$(PN
 $(eval $(call stage_sum,5_2_route,$(FLOW_COMMON) flow/route.tcl $(SDC),$(PNR_DIR)/5_1_grt.def))
 $(eval $(call stage_sum,5_3_shift,$(FLOW_COMMON) flow/shift_route.tcl $(SHIFT_SDC),$(PNR_DIR)/5_2_route.def))
 $(eval $(call stage_sum,5_4_trim,$(FLOW_COMMON) flow/transmit_trim.tcl $(SDC),$(PNR_DIR)/5_3_shift.def))
-$(eval $(call stage_sum,6_final,$(FLOW_COMMON) flow/finish.tcl $(SDC),$(PNR_DIR)/5_4_trim.def))
+$(eval $(call stage_sum,5_5_slew,$(FLOW_COMMON) flow/slew_route.tcl $(SHIFT_SDC),$(PNR_DIR)/5_4_trim.def))
+$(eval $(call stage_sum,6_final,$(FLOW_COMMON) flow/finish.tcl $(SDC),$(PNR_DIR)/5_5_slew.def))
 $(eval $(call stage_sum,6_gds,flow/gds.py,$(PNR_DIR)/6_final.def))
 $(eval $(call stage_sum,6_picture,flow/settings.tcl flow/picture.tcl,$(PNR_DIR)/6_final.def))
 $(eval $(call stage_sum,7_eco,$(FLOW_COMMON) flow/eco.tcl $(SDC),$(PNR_DIR)/6_final.def))
@@ -81,6 +82,9 @@ $(PNR_DIR)/5_3_shift.def: $(PNR_DIR)/5_3_shift.sum
 
 $(PNR_DIR)/5_4_trim.def: $(PNR_DIR)/5_4_trim.sum
 	$(call layout_stage,transmit_trim,5_4_trim)
+
+$(PNR_DIR)/5_5_slew.def: $(PNR_DIR)/5_5_slew.sum
+	$(call layout_stage,slew_route,5_5_slew)
 
 $(PNR_DIR)/6_final.def: $(PNR_DIR)/6_final.sum
 	$(call layout_stage,finish,6_final)

@@ -194,6 +194,13 @@ set transmit_trim_buffers {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75
 set transmit_trim_rise_flops {SDFHx1_ASAP7_75t_SL SDFHx2_ASAP7_75t_SL SDFHx3_ASAP7_75t_SL SDFHx4_ASAP7_75t_SL SDFHx4_ASAP7_75t_L}
 set transmit_trim_fall_flops {SDFLx1_ASAP7_75t_SL SDFLx2_ASAP7_75t_SL SDFLx3_ASAP7_75t_SL SDFLx4_ASAP7_75t_SL SDFLx4_ASAP7_75t_L}
 
+# Slew on the routed layout
+# Input pins over this share of the kit's slew limit (320 ps) under the shift constraints at SS
+# get a buffer halfway along their net.
+set slew_route_limit_share 0.9
+set slew_route_library_limit 320.0
+set slew_route_buffer BUFx4f_ASAP7_75t_R
+
 # Shift hold on the routed layout
 # Ends under this hold slack in shift, on extracted wires at either corner, are repaired after
 # detailed routing; sign-off's extraction read within 1 to 3 ps of the flow's on this layout.
