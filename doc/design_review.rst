@@ -887,3 +887,73 @@ did not exist yet when that review ended, so it was not read.
      - The stage writes the database it loaded as DEF, and make holds it to the recorded sum.
      - the ECO stage
      - closed: ``base.def`` equals ``ab29dd39a6fd4869``
+
+Release 2.1 against the requirements
+------------------------------------
+
+Release 2.1 was read against the requirements, the interface and the specification. These faults
+were found in its RTL and are mended in release 3.0, each with a test that fails on release 2.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 26 18 14
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - outcome
+   * - 81
+     - A core reset asserted in the high phase of ``core_clk`` gives ``tx_fwd_clk`` and every lane
+       whose rising-edge state flop held 1 one more high phase after the first falling edge.
+     - high
+     - Clear the rising-edge flop only at a rising edge that no falling edge of the reset has
+       preceded, and otherwise keep it the inverse of the falling-edge flop.
+     - testbench ``reset_core`` run, core resets at six points of the cycle; the four-state reset
+       check
+     - closed: the three high-phase resets fail on release 2.1 and pass; the four-state check passes
+       from an unknown start, and fails when the flop only keeps the inverse
+   * - 82
+     - A control access whose ``cfg_req`` is held across a core reset is carried out again, and its
+       acknowledge answers the next access or comes with no request.
+     - high
+     - Reset the core half of the handshake with ``rst_cfg_n`` through a core-domain synchronizer,
+       and start an access only when a synchronized copy of the core reset is low.
+     - testbench ``reset_core`` run, twelve reads at shifted ``cfg_clk`` phases
+     - closed: 5 of 12 reads fail on release 2.1, all pass
+   * - 83
+     - An unconflicted snoop with three snoops ahead reaches the pins after 8 or 9 cycles when two of
+       those were held by rule 1 and become ready as it is checked.
+     - high
+     - One round robin for rule 1 checks and releases, a ready head leaving in its own turn's slot.
+     - testbench ``latency`` run, 256 rounds over ports, order and credit timing
+     - closed: 24 of 256 rounds fail on release 2.1 (8 cycles), all pass at 7 at most
+   * - 84
+     - The receive link reset's asynchronous assertion reaches registers that it keeps (snoop release,
+       tracker, held write, credit grant, ``STATUS``), so a reset that splits across an edge loses or
+       duplicates a snoop or miscounts credits. No simulation shows it.
+     - high
+     - Take every such use from ``link_hold``, a two-flop synchronized copy, and keep the
+       asynchronous assertion for registers that the reset clears.
+     - ``make reset-check``, which ties each reset synchronizer's output to 1 in synthesis and judges
+       every register it reaches
+     - closed: 1,809 register bits named on release 2.1, none on release 3.0
+   * - 85
+     - A core reset that reaches the transmit stage within a setup window of a falling edge can leave
+       the stage's reset flop and a lane's falling-edge flop on different sides, and that lane then
+       shows one more high phase. From an unknown start, a reset asserted in the high phase leaves
+       every lane's pair unknown to a four-state simulation, although the pins are 0.
+     - low
+     - None in release 3.0: both need the stage's flops to take the reset at one edge, which the rule
+       "0 from the first falling edge" does not leave time for.
+     - the specification, section Transmit
+     - open (listed)
+   * - 86
+     - An access that the core starts in the first two or three cycles of a core reset, before the
+       synchronized copy of the reset asserts, is carried out in the reset: a write is lost with the
+       registers and a read returns 0.
+     - low
+     - Stated in the interface (Control port), since the access is acknowledged once either way.
+     - the interface, section Control port
+     - closed in the interface

@@ -896,5 +896,6 @@ queues.
 
 No request takes more than 12 cycles (the specification's limit), and the testbench's latency run
 reports the maximum that it measures. A snoop is unconflicted when no pending request matches it, a
-tracker entry is free and at most three other snoops are ahead of it for the transmit slot. The slice
+tracker entry is free, its own root port's snoop queue is empty when it is sampled and at most three
+other snoops, from the other root ports, are ahead of it for the transmit slot. The slice
 accepts one request a cycle and one write line every two cycles.

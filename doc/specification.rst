@@ -392,9 +392,14 @@ first half is on ``tx_data``.
 
 The snoop queue shows its input register as the head while the queue is empty, so the compare of a
 snoop that finds the queue empty starts in the cycle after it is sampled, which gives the 4-cycle path.
-A snoop is unconflicted when no pending line matches it, a tracker entry is free and at most three other
-snoops are ahead of it for the transmit slot. Checks and the transmit slot take one snoop a cycle, so
-four unconflicted snoops that arrive together leave at 4, 5, 6 and 7 cycles.
+A snoop is unconflicted when no pending line matches it, a tracker entry is free, its own snoop queue
+is empty when it is sampled and at most three other snoops, from the other root ports, are ahead of it
+for the transmit slot. Checks and releases share one turn a cycle, and each other root port takes at
+most one turn ahead of it (rule 1), so four unconflicted snoops that arrive together leave at 4, 5, 6
+and 7 cycles, whatever the other snoops wait for. A held snoop leaves 2 to 5 cycles after its counts
+reach zero, with a free tracker entry. Snoops that follow one another into one root port's queue leave
+two cycles apart: four sampled on consecutive edges at one port left at 4, 6, 8 and 10 cycles in
+simulation, before and after the change to one round robin.
 
 Clocks and modes
 ----------------
@@ -505,10 +510,11 @@ forwarded clock's port buffer is one size smaller than the lanes' (``BUFx2`` aga
 that its edges come a few picoseconds after the lanes' at the slow corner. That offset holds for the
 10 fF load of the specification's limits on every pin, and all 42 pins must see the same load. The
 layout keeps the stage's flops, XNORs, port buffers and their nets out of every repair, so the lanes
-keep one cell and one input order. In release 2.0 a trim after routing gives each lane whose slack
-at SS falls under its floors (setup -14 ps, hold 0 ps) the port buffer or state flop size that
-leaves it most slack above both, so six lanes there have a larger port buffer (``BUFx4f`` to
-``BUFx10``) and two a smaller falling-edge flop (``SDFLx1``).
+keep one cell and one input order. A trim after routing offers each lane whose slack at SS falls
+under its floors (setup -14 ps, hold 0 ps) the port buffer or state flop sizes that fit beside the
+cell, swaps the one that leaves it most slack above both, and undoes a swap whose lane comes out
+worse once routed. In release 3.0 five lanes keep a swap: two take a larger port buffer
+(``BUFx4f``) and three a smaller one (``BUFx2``).
 
 Each check still carries the state flop's rising and falling outputs and the XNOR's two input states,
 since a flop that turns at every edge alternates its direction. At SS these arcs differ by about 20 ps,
