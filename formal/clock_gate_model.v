@@ -21,7 +21,7 @@ module ICGx1_ASAP7_75t_R (
 
 endmodule
 
-// The same gate with its clock inverted at the pin CLK, as mutant 17 has it
+// The same gate with its clock inverted at the pin CLK, as mutant 16 has it
 module icg_inverted_clock (
     input  CLK,
     input  ENA,

@@ -1,6 +1,6 @@
 # Property proofs
 #
-# make formal proves that the pending-tag gate of mutant 17 cannot be observed in functional mode,
+# make formal proves that the pending-tag gate of mutant 16 cannot be observed in functional mode,
 # in three steps: the dispatch unit allocates only into a queue with room, a port channel then
 # writes a tag only into a slot whose valid bit is 0, and with that the gate's inverted clock leaves
 # both compares unchanged at every instant. A cone check confirms the last proof's premise that the

@@ -1,7 +1,7 @@
 #!/bin/bash
 # Input cone check of the pending-tag proof
 #
-# The proof of mutant 17 takes the inputs of port 0's pending-tag unit as changing only after
+# The proof of mutant 16 takes the inputs of port 0's pending-tag unit as changing only after
 # rising clock edges. This check reads the whole RTL and traces those inputs back through logic
 # to the first storage elements and ports. It passes when every storage element there is a
 # rising-edge flop, no latch or kit cell lies in the cone, and the only port reached is the test

@@ -1,6 +1,6 @@
 // Pending tags with one clock gate's clock inverted, against the pending tags as designed
 //
-// Mutant 17 of the sign-off mutant run inverts the clock at the gate of one pending-tag entry (port
+// Mutant 16 of the sign-off mutant run inverts the clock at the gate of one pending-tag entry (port
 // 0, bank 6, entry 6, slot 102). The proof script gives the second copy that entry's kit gate with
 // its clock inverted (clock_gate_model.v), drives both copies with the same inputs, and proves that
 // both match outputs agree at every instant. The inputs change only after rising clock edges, as
