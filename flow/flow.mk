@@ -270,20 +270,22 @@ transmit-data-check: $(PNR_DIR)/6_final.def
 	done
 
 # The routed-layout stages on bad inputs, where each must stop
-# Copies of both stages run on copies of their input databases: the shift stage without its
-# repair, and the trim with a loss allowance for the other lanes of 0.1 ps.
+# Copies of the stages run on copies of their input databases: the shift stage without its
+# repair, the trim with a loss allowance for the other lanes of 0.1 ps, and the slew stage
+# without its buffers.
 FAIL_PNR_DIR := build/routed-fail
 .PHONY: routed-stages-fail
-routed-stages-fail: $(PNR_DIR)/5_3_shift.def
+routed-stages-fail: $(PNR_DIR)/5_4_trim.def
 	@mkdir -p $(FAIL_PNR_DIR)
-	@cp $(PNR_DIR)/5_2_route.odb $(PNR_DIR)/5_3_shift.odb $(FAIL_PNR_DIR)/
+	@cp $(PNR_DIR)/5_2_route.odb $(PNR_DIR)/5_3_shift.odb $(PNR_DIR)/5_4_trim.odb $(FAIL_PNR_DIR)/
 	@sed -e 's/^  repair_hold_on_extracted_wires .*$$/  puts "shift route: repair left out"/' \
 	    -e 's/^  set violations \[detailed_route_num_drvs\]$$//' flow/shift_route.tcl > $(FAIL_PNR_DIR)/shift_route.tcl
 	@sed -e 's/^source flow\/settings.tcl$$/&\nset transmit_trim_other_loss 0.1/' flow/transmit_trim.tcl > $(FAIL_PNR_DIR)/transmit_trim.tcl
-	@for stage in shift_route transmit_trim; do \
+	@sed -e 's/^set pins \[slew_table before .*$$/&\nset pins {}/' flow/slew_route.tcl > $(FAIL_PNR_DIR)/slew_route.tcl
+	@for stage in shift_route transmit_trim slew_route; do \
 	    if (export PNR_DIR=$(FAIL_PNR_DIR); $(call layout_script,$(FAIL_PNR_DIR)/$$stage.tcl,$(FAIL_PNR_DIR)/$$stage.log)); then \
 	        echo "MISSED $$stage on a bad input"; exit 1; fi; \
-	    grep -q -E 'ends under the margin and|came out worse than the trim allows' $(FAIL_PNR_DIR)/$$stage.log || \
+	    grep -q -E 'ends under the margin and|came out worse than the trim allows|still over' $(FAIL_PNR_DIR)/$$stage.log || \
 	        { echo "MISSED $$stage: it stopped for another reason"; tail -3 $(FAIL_PNR_DIR)/$$stage.log; exit 1; }; \
 	    echo "detected: $$stage on a bad input: $$(grep -h -E '^Error' $(FAIL_PNR_DIR)/$$stage.log | tail -1)"; \
 	done
