@@ -833,3 +833,194 @@ What was not checked
 * The release bars (``signoff run --release``) were not run.
 * The bench does not reach a ``CONTROL`` write and a miss in one core cycle on purpose; the sweep
   lands near it by the forwarded clocks' phase.
+
+Release 3.0
+===========
+
+Release 3.0 is a new base: the RTL of release 2.1 with four faults mended, laid out again on all
+layers with release 1.0's outline and pins and release 2.0's spare clusters, and ``ID`` 0x5844_0420
+(base revision 2, metal revision 0). The faults were found by reading release 2.1 against the
+requirements, the interface and the specification (design review, findings 81 to 84): transmit pins
+high for one more phase after a core reset asserted in the high phase, a control access repeated
+across a core reset, an unconflicted snoop taking 8 or 9 cycles behind snoops held by rule 1, and the
+receive link reset's asynchronous assertion reaching registers that it keeps.
+``runs/013-release-3.0.rst`` records the layout runs and the release run.
+
+Commit and layout
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - value
+   * - commit
+     - ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_FULL_JOBS=6`` ran from a clean checkout of
+       ``8392ee9`` with an empty home; later commits change documents, records and comments
+   * - RTL and testbench
+     - ``rtl/`` and ``tb/`` at that commit, with ECO 1 and ECO 2 in the sources and the new cases of
+       the ``reset_core`` and ``latency`` runs
+   * - layout
+     - DEF ``a6e2d1aea18fa7fc``, the same in the release checkout and in the working tree
+   * - run record
+     - ``runs/013-release-3.0.rst``, the rows of ``xdec`` in ``runs/signoff.csv``
+
+What was run
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - run
+     - what it does
+     - result
+   * - ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_FULL_JOBS=6``
+     - synthesis and layout to GDS, the whole sign-off, then the project's own checks on the
+       sign-off parasitics
+     - ``SIGNOFF OPEN``, 26 passed, slack open on the transmit window alone (38 of 42 items); own
+       checks 8 of 8; the sign-off took 1 h 0 min (3,611 s) and the whole target 1 h 10 min
+   * - ``signoff run --only lock,design,bench,coverage,mutants`` (working tree at ``8392ee9``), and
+       the same with ``--seed 2``
+     - the bench with the new cases, coverage and the mutant draw, before the release run
+     - bench 19 of 19, coverage 3 of 3, mutants 28 of 30 and 20 of 20 (survivors 8 and 16); the seed
+       2 draw 30 of 30 and 20 of 20
+   * - the bench of the release 2.1 RTL with the new cases (branch of ``18c8dd8``)
+     - the new cases on the faults' RTL
+     - the three high-phase core resets, 5 of the 12 control reads and 24 of the 256 latency rounds
+       fail; every other case passes
+   * - ``make reset-check`` on release 2.1 and on release 3.0
+     - each reset synchronizer's output tied to 1 in synthesis, every register it reaches judged
+     - release 2.1: 1,809 register bits that the link reset reaches and keeps, named; release 3.0:
+       7,161 bits judged for 6 resets, none unlisted, in 23 s
+   * - ``make handoff``, ``handoff-compare``, ``handoff-check`` (working tree at ``8392ee9``)
+     - the views of the release layout, each model against the block, the read-back
+     - every view written; each model within +0.81 ps of the block (``cfg_rdata[23]``, late output
+       at SS); read-back 5 of 5
+   * - ``make release-2.1`` (working tree at ``0813e32``), that commit's ``make eco2-handoff``, then
+       ``make handoff-diff``
+     - releases 2.0 and 2.1 from commit ``10cd372``, their views, and the views of 2.1 and 3.0 side by
+       side
+     - both recorded DEFs (``ab29dd39...``, ``9674f2c6...``); the abstract equals 2.1's but for its
+       comment lines (15,408 lines); the models moved by up to +207.7 ps (``cfg_rdata[8]``, late
+       output at SS)
+   * - ``make routed-stages-fail`` (working tree, the target as committed in ``23d6eb2``)
+     - the shift stage without its repair, the trim with a 0.1 ps allowance and the slew stage without
+       its buffers
+     - all three stop as they must (13 ends under the margin; 9 lanes or figures worse; 2 input pins
+       still over 288.0 ps)
+   * - ``make ci``
+     - the proofs, bench, coverage and mutants, beside synthesis, placement, its check, the early
+       run and equivalence
+     - 7 passed, 0 failed at ``a84a4c4`` (``.ci/run`` on a fresh clone, empty home) in 12.0 min
+       (720 s): proofs 151 s, then bench, coverage and mutants 456 s, beside synthesis 13 s,
+       placement 102 s, its check, the early run 605 s and equivalence 36 s
+
+Verdict
+-------
+
+Release 3.0 is **not signed off**. The run ended ``SIGNOFF OPEN`` with the slack check open on the
+transmit window alone::
+
+    fail output_setup/func/SS: -0.014552 ns (at least 0), u_tx.u_lane[5].rise_state$_DFF_P_/QN to tx_data[5]; 41 of 1366 endpoints miss
+    fail output_hold/func/SS: -0.000541 ns (at least 0), u_tx.u_lane[1].fall_state$_DFF_N_/QN to tx_data[1]; 3 of 1366 endpoints miss
+    fail output_setup/func/TT: -0.007959 ns (at least 0), u_tx.u_lane[5].rise_state$_DFF_P_/QN to tx_data[5]; 41 of 1366 endpoints miss
+    fail output_setup/func/FF: -0.004792 ns (at least 0), u_tx.u_lane[5].fall_state$_DFF_N_/QN to tx_data[5]; 40 of 1366 endpoints miss
+
+The window stands under the pending row ``xdec:slack``. Every other check passed, 26 in all: size
+(88,760 cells without buffers and ties, 100,000 planned), placement, structure, design, grid, equiv
+(6 of 6), rtl (7 of 7; 3 of 77,130 points, ``u_ordering.tracker_used[3:1]``, rest on 20,000 random
+cycles), crossings (8 of 8), lvs (7 of 7), macros, coverage, bench (19 of 19), electrical (13 of 13),
+parasitics, corners, power (113.7 mW, 77.0 mW of it in the SRAMs, an estimate), routing (0 opens, 0
+shorts, 0 violations), ir (VDD 1.71%, VSS 1.44%), gatesim (24 of 24), drc (0 judged markers on 123 of
+612 windows), mutants (28 of 30 and 20 of 20, survivors 8 and 16), exceptions, clocks (13 of 13: slew
+48.2 ps at TT, ``core_clk`` port skew 15.3 ps at SS), constrained, sdc and goals. The worst other
+setup is +8.5 ps at SS (``rp3_snp[9]``), functional hold +8.9 ps at FF and shift hold +7.4 ps at FF
+(``rp3_snp[49]``).
+
+The project's own checks passed 8 of 8 on the sign-off parasitics: every one of the 32 chains shifts
+its pattern, no control output is unknown after any reset (RTL and routed netlist), all 203 lanes lie
+within their limits (least margin 4.0 ps receive and 7.5 ps transmit), ``core_clk`` skew is 35.2 ps
+at SS and 26.9 ps at FF and its insertion 313.5 and 213.2 ps, SLVT is 4.8%, the supply wiring stays
+on M8 and below, the spare report passes, and the reset check judges 7,161 register bits for six
+resets with none unlisted.
+
+Views
+-----
+
+Written into ``build/handoff/`` of the working tree on the release layout, with the first 16 hex
+digits of each file's SHA-256.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 30
+
+   * - view
+     - content
+     - size and sum
+   * - ``xdec.gds``
+     - routed layout of release 3.0
+     - 162.71 MB, ``b1f057edce653d71``
+   * - ``xdec.lef``
+     - equal to release 2.1's but for its comment lines
+     - 0.29 MB, ``10da38b2b23a8eae``
+   * - ``xdec_ss.lib``, ``xdec_tt.lib``, ``xdec_ff.lib``
+     - timing models, each written in a session of its own corner
+     - 5.19, 5.31 and 5.18 MB; ``41c6763ab78ff773``, ``fb14970e6fcee91d``, ``5ec1a4dfe5ddf094``
+   * - ``xdec_ss.spef``, ``xdec_tt.spef``, ``xdec_ff.spef``
+     - parasitics of the routed layout, 112,856 nets
+     - 169.04 MB each; ``1c6966b7f8c21ac9``, ``24e8265b72a7a690``, ``c9cdeb8ae3ab25ca``
+   * - ``xdec.v``
+     - routed netlist without taps, fillers and decaps, 110,848 instances, the spares included
+     - 14.63 MB, ``8d4bec09487996e1``
+   * - ``func.sdc``, ``shift.sdc``
+     - the constraints of releases 2.0 and 2.1, the same files
+     - ``f33b886861a99430``, ``682b186399de41fb``
+   * - ``spares/spares.csv``, ``spares/spares.rpt``
+     - every spare cell with its cluster, kind, master and place, all free
+     - in the repository, generated by ``scripts/spare_report.py``
+
+What changed for integration
+----------------------------
+
+The pins, outline, abstract and constraints are those of release 2.1. ``ID`` reads 0x5844_0420. The
+timing models moved with the new layout (up to +207.7 ps at ``cfg_rdata[8]``, late output at SS;
+root-port inputs need up to 86.1 ps more setup at SS), so the top level must be timed again with the
+new views. At the ports the behaviour changed where the faults were: the transmit pins stay 0 through
+every core reset; a core reset no longer repeats a control access or drops its acknowledge; snoops
+held by rule 1 no longer delay an unconflicted snoop beyond 7 cycles, and a held snoop leaves 2 to 5
+cycles after its counts reach zero; and frames up to the fourth ``core_clk`` edge after a receive link
+reset input falls may still carry credits or a snoop, which the host drops (interface, section
+Resets).
+
+Known limitations
+-----------------
+
+* The transmit window stays open, up to 1.4 ps worse than release 2.0's (setup -14.6 ps at SS, -8.0
+  ps at TT, -4.8 ps at FF, hold -0.5 ps at SS): the trim found no swap that fits for the two worst
+  lanes.
+* The worst other functional setup is +8.5 ps at SS (``rp3_snp[9]``), against +28.8 ps in release
+  2.0, on a root-port input whose budget follows the clock tree.
+* A core reset that reaches the transmit stage within a setup window of a falling edge can still give
+  one lane one more high phase, and from an unknown start a reset asserted in the high phase leaves
+  the lanes' flop pairs unknown to a four-state simulation (design review, finding 85).
+* A control access that starts in the first two or three cycles of a core reset is carried out in the
+  reset (finding 86).
+* Mutants 8 and 16 survive the sign-off draw (16 was 17 in releases 2.0 and 2.1). ``make formal``
+  bounds mutant 8 and proves mutant 16 unobservable in functional mode.
+* The release 2.0 limitations stand: typical-only SRAM views and one RC rule set (figures that include
+  the SRAMs are estimates), and no top-level router tried on the abstract.
+
+Pending list
+------------
+
+``signoff/pending`` holds ``xdec:slack``, the transmit window with release 3.0's figures and cause.
+The row for release 2.1's ECO configuration went with the ECO 2 targets, which the build no longer
+runs.
+
+What was not checked
+--------------------
+
+* No top-level router or flat top-level timing was run on the release 3.0 views.
+* The release bars (``signoff run --release``) were not run.
