@@ -11,9 +11,10 @@ This document tells you what you need to place, connect and time the eight copie
 formats and rules at the ports are in the interface document, and the internal structure is in the
 specification.
 
-The figures below are those of the release 1.0 layout, built by the release run from commit ``3226036``
-(release notes, section Commit and layout). That layout is not signed off: the transmit window at
-the pins is open (release notes, section Verdict). The outline, the pin map, the supply straps, the
+The generated figures below are those of the release 3.0 layout, built by the release run from commit
+``8392ee9`` (release notes, section Release 3.0); the figures of the sections on earlier releases name
+their own. That layout is not signed off: the transmit window at the pins is open (release notes,
+section Release 3.0, Verdict). The outline, the pin map, the supply straps, the
 clock insertion and the timing model comparison are generated from the hand-off views (``make
 handoff handoff-doc handoff-compare``), so they are written again from that layout without editing.
 
