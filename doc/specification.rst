@@ -1191,10 +1191,10 @@ the first miss that ``ERR_MISS`` counts after it was last 0 instead of the last 
 usually comes from one wrong window or a host that runs off the end of a range, and the first access
 of the burst names the cause, where the last one only shows how far the host went.
 
-The change is made in the metal layers alone on the routed database of release 2.0. The release 2.0
-RTL, testbench and scripts stay as they are, so ``make layout`` still builds release 2.0. The RTL and
-testbench change is kept in ``eco/rtl.patch`` and ``eco/tb.patch``, which the build applies to a copy
-of the project, and the layout change is the scripted stage ``flow/eco2.tcl``.
+The change was made in the metal layers alone on the routed database of release 2.0. Its RTL and
+testbench change, kept in ``eco/rtl.patch`` and ``eco/tb.patch``, is part of ``rtl/`` and ``tb/``
+since release 3.0, and the layout change is the scripted stage ``flow/eco2.tcl``, which runs at
+commit ``10cd372`` (``make release-2.1``).
 
 Function
 ~~~~~~~~
