@@ -905,7 +905,7 @@ What was run
      - both recorded DEFs (``ab29dd39...``, ``9674f2c6...``); the abstract equals 2.1's but for its
        comment lines (15,408 lines); the models moved by up to +207.7 ps (``cfg_rdata[8]``, late
        output at SS)
-   * - ``make routed-stages-fail`` (working tree, the target as committed in ``23d6eb2``)
+   * - ``make routed-stages-fail`` (working tree, the target as committed in ``39dcde4``)
      - the shift stage without its repair, the trim with a 0.1 ps allowance and the slew stage without
        its buffers
      - all three stop as they must (13 ends under the margin; 9 lanes or figures worse; 2 input pins
@@ -913,7 +913,7 @@ What was run
    * - ``make ci``
      - the proofs, bench, coverage and mutants, beside synthesis, placement, its check, the early
        run and equivalence
-     - 7 passed, 0 failed at ``a84a4c4`` (``.ci/run`` on a fresh clone, empty home) in 12.0 min
+     - 7 passed, 0 failed at ``e362af3`` (``.ci/run`` on a fresh clone, empty home) in 12.0 min
        (720 s): proofs 151 s, then bench, coverage and mutants 456 s, beside synthesis 13 s,
        placement 102 s, its check, the early run 605 s and equivalence 36 s
 
