@@ -69,7 +69,7 @@ estimates. The figures of earlier releases are in `doc/release.rst`.
 | target | limit | release 3.0 | release 2.1 | status |
 |---|---|---|---|---|
 | clock, mode `func` | 1.0 GHz | every path met at SS, TT and FF but the transmit window: setup -14.6 ps at SS (41 pins), -8.0 ps at TT, -4.8 ps at FF, hold -0.5 ps at SS (3 pins); worst other setup +8.5 ps at SS (`rp3_snp[9]`), hold +8.9 ps at FF | transmit setup -13.2 ps at SS, hold -0.2 ps; other setup +30.0 ps | open |
-| scan shift | 100 MHz | met: setup +4.24 ns, hold +7.4 ps at FF (`rp3_snp[49]`) | hold +5.5 ps | met |
+| scan shift | 100 MHz | met: setup +4.24 ns, hold +7.4 ps at FF (`rp3_snp[49]` into `u_snoop3.in_snoop[49]`) | hold +5.5 ps | met |
 | requests, write lines | 1,000 and 500 per 1,000 cycles | 1,000 and 500 (testbench workload) | the same | met |
 | request latency | 12 cycles | 11 at most | the same | met |
 | snoop latency | 7 cycles | 7 at most, also with held snoops ahead (256 rounds of the latency run) | 7 in the workload, 8 or 9 with held snoops ahead | met |
@@ -80,7 +80,7 @@ estimates. The figures of earlier releases are in `doc/release.rst`.
 | starting utilization | 52% | 52.8% of the frozen core from the scan netlist, without the spares | 52.7% | met |
 | signal layers | M1 to M7 | M2 to M7 used, supply wiring on M8 and below | M2 to M7 | met |
 | static drop | 3% a rail | VDD 1.71% (10.8 mV), VSS 1.44% (9.1 mV), at 113.7 mW (77.0 mW in the SRAMs; estimate) | VDD 1.71%, VSS 1.43% | met |
-| cells | 100,000 planned, 150,000 synthesized at most | 89,095 synthesized; 88,760 cells without buffers and ties (size check), 110,836 placed with the 1,122 spares and ties | 88,835 and 110,498 | met |
+| cells | 100,000 planned, 150,000 synthesized at most | 89,095 synthesized (89,083 standard cells); 88,760 without buffers and ties (size check); 110,836 placed, the 1,122 spares and ties included | 88,835 and 110,498 | met |
 | DRC, LVS, router | no violation | 0 DRC markers judged (258 rules on 123 of 612 windows), LVS 7 of 7, 0 opens, 0 shorts, 0 router violations | the same | met |
 | clock-pin slew, port skew | 60 ps at TT, 50 ps | 48.2 ps at TT; `core_clk` port skew 15.3 ps at SS (clocks 13 of 13) | clocks 13 of 13 | met |
 | equivalence, RTL against layout | proved | equiv 6 of 6; rtl 7 of 7 (3 of 77,130 points, `u_ordering.tracker_used[3:1]`, rest on 20,000 random cycles) | 6 of 6, 7 of 7 | met |
@@ -162,17 +162,17 @@ on half the cores. The other synthesizes the RTL, places the design with its spa
 the placement to the floorplan and scan targets. Once the design is placed, the sign-off command's
 early run on it (taps and the constraint audits) runs beside the two-step proof that the placed
 netlist equals the RTL, with the free spares taken out. A failed step ends its branch, and CI fails
-when any step failed or did not run. CI ran at `e362af3` on a fresh clone with an empty home in 12.0 min (720 s), 7 passed and 0
-failed: proofs 151 s and then bench, coverage and mutants 456 s, beside synthesis 13 s, placement 102
-s and its check, then the early run 605 s beside equivalence 36 s. Later commits change documents,
-records and a failure target of the flow. Earlier CI figures are in `doc/release.rst`.
+when any step failed or did not run. CI ran at `e362af3` on a fresh clone with an empty home in
+12.0 min (720 s), 7 passed and 0 failed: proofs 151 s and then bench, coverage and mutants 456 s,
+beside synthesis 13 s, placement 102 s and its check, then the early run 605 s beside equivalence
+36 s. Earlier CI figures are in `doc/release.rst`.
 
 | target | what it does |
 |---|---|
 | `make synth` | synthesis to `build/syn/xdec.v` |
 | `make place` | floorplan with release 1.0's pins, power grid, scan swap, placement, spare cells, scan stitching, placement report |
 | `make layout` | clock trees, routing, the shift hold repair, transmit trim and slew stage on the routed layout, fill, GDS and the routed picture |
-| `make routed-stages-fail` | the shift hold stage without its repair, and the transmit trim with a 0.1 ps allowance for the other lanes, where each must stop |
+| `make routed-stages-fail` | the shift hold stage without its repair, the transmit trim with a 0.1 ps allowance for the other lanes, and the slew stage without its buffers, where each must stop |
 | `make eqcheck` | equivalence of the placed netlist with the RTL, in two steps, the free spares taken out |
 | `make equivalence-spare-fault` | the spares step refusing a spare gate and a spare flop put to use |
 | `make bench` | the testbench, coverage and mutants through the sign-off command |
