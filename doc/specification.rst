@@ -1262,3 +1262,34 @@ each listed flop the name of its register in the golden netlist, keeps the ties 
 and takes out the free spares. A spare in use that the list leaves out still stops it (design review,
 finding 66). The spare report marks the used spares in the inventory, and fails when the layout and
 the list disagree.
+
+Release 3.0
+-----------
+
+Release 3.0 is a new base, built from the sources of release 2.1 with four faults mended (design
+review, findings 81 to 84) and laid out again on all layers by the same flow, with two changes to the
+stages on the routed layout. ``ID`` reads 0x5844_0420 (base revision 2, metal revision 0).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - change
+     - reason
+   * - the transmit lanes' rising-edge state flop cleared in reset only at a rising edge that no
+       falling edge of the reset has preceded, with ``reset_held`` in ``tx_lane_launch`` (section
+       Transmit)
+     - A core reset asserted in the high phase gave the pins one more high phase.
+   * - the core half of the control port's handshake reset by ``rst_cfg_n`` through
+       ``u_cfg_core_reset``, and an access started only when ``core_ready`` is high (section Resets)
+     - A core reset repeated an access and let its acknowledge answer the next one.
+   * - one round robin for rule 1 checks and releases (section Ordering, rule 1)
+     - Snoops held by rule 1 took a second turn ahead of a later snoop, which then took 8 or 9 cycles.
+   * - ``link_hold``, the synchronized copy of the receive link reset, for every register that the
+       link reset keeps (section Resets)
+     - The asynchronous assertion could reach those registers at different edges.
+   * - the transmit trim offers only masters that fit beside a lane's cells and undoes a swap that
+       comes out worse (section Transmit), and a slew stage buffers input pins over 90% of the limit
+       under the shift constraints
+     - On the new placement the trim's upsized buffers moved in legalization, and the functional
+       constraints hid a long scan connection's slew from the routing stage's repair.
