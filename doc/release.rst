@@ -914,8 +914,9 @@ What was run
      - the proofs, bench, coverage and mutants, beside synthesis, placement, its check, the early
        run and equivalence
      - 7 passed, 0 failed at ``e362af3`` (``.ci/run`` on a fresh clone, empty home) in 12.0 min
-       (720 s): proofs 151 s, then bench, coverage and mutants 456 s, beside synthesis 13 s,
-       placement 102 s, its check, the early run 605 s and equivalence 36 s
+       (720 s), and at ``fd6a5cd`` in 10.5 min (627 s): proofs 113 s, then bench, coverage and
+       mutants 408 s, beside synthesis 13 s, placement 61 s, its check 1 s, the early run 552 s and
+       equivalence 24 s
 
 Verdict
 -------

@@ -162,10 +162,11 @@ on half the cores. The other synthesizes the RTL, places the design with its spa
 the placement to the floorplan and scan targets. Once the design is placed, the sign-off command's
 early run on it (taps and the constraint audits) runs beside the two-step proof that the placed
 netlist equals the RTL, with the free spares taken out. A failed step ends its branch, and CI fails
-when any step failed or did not run. CI ran at `e362af3` on a fresh clone with an empty home in
-12.0 min (720 s), 7 passed and 0 failed: proofs 151 s and then bench, coverage and mutants 456 s,
-beside synthesis 13 s, placement 102 s and its check, then the early run 605 s beside equivalence
-36 s. Earlier CI figures are in `doc/release.rst`.
+when any step failed or did not run. CI ran at `fd6a5cd` on a fresh clone with an empty home in
+10.5 min (627 s), 7 passed and 0 failed: proofs 113 s and then bench, coverage and mutants 408 s,
+beside synthesis 13 s, placement 61 s and its check 1 s, then the early run 552 s beside
+equivalence 24 s. Later commits change documents alone. Earlier CI figures are in
+`doc/release.rst`.
 
 | target | what it does |
 |---|---|
