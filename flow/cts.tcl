@@ -4,6 +4,7 @@ set load_from 3_place
 set load_corners {slow fast}
 source flow/load.tcl
 source flow/units.tcl
+keep_transmit_room
 source flow/receive.tcl
 
 set block [ord::get_db_block]

@@ -3,6 +3,7 @@ source flow/settings.tcl
 set load_from 3_2_stitch
 source flow/load.tcl
 source flow/units.tcl
+keep_transmit_room
 source flow/receive.tcl
 
 # Size the transmit state flops alike and keep them and their outputs as built

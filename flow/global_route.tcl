@@ -6,6 +6,7 @@ set ::clock_tree_built 1
 source flow/load.tcl
 set_propagated_clock [all_clocks]
 source flow/units.tcl
+keep_transmit_room
 source flow/stage_report.tcl
 
 # Route every signal on M2 to M7 and leave M8 to the supply straps

@@ -59,26 +59,40 @@ proc fence {name cells box} {
 }
 
 # Fix a cell on the first free sites under a pin of the north edge
-proc fix_under_pin {inst pin_x} {
-  global block core row_height site_width dbu
+# A cell given room keeps that many free sites on its right, which no later cell fixed here
+# takes either, and the search reaches further (rows and steps of four sites) for such cells.
+set kept_room {}
+proc fix_under_pin {inst pin_x {room 0}} {
+  global block core row_height site_width dbu kept_room
   set width [[$inst getMaster] getWidth]
   set row_step [expr {int(round($row_height * $dbu))}]
   set site_step [expr {int(round($site_width * $dbu))}]
   set pin_x [expr {int(round($pin_x * $dbu))}]
+  set room [expr {$room * $site_step}]
   set taken {}
   foreach other [$block getInsts] {
     if {[$other isPlaced] && [[$other getBBox] yMax] > [$core yMax] - 8 * $row_step} {
-      lappend taken [$other getBBox]
+      set box [$other getBBox]
+      set extra [expr {[dict exists $kept_room [$other getName]] ? [dict get $kept_room [$other getName]] : 0}]
+      lappend taken [list [$box xMin] [expr {[$box xMax] + $extra}] [$box yMin] [$box yMax]]
     }
   }
+  if {$room > 0} {
+    set rows 8
+    set shifts {0 -1 1 -2 2 -3 3 -4 4 -5 5 -6 6 -7 7 -8 8 -9 9 -10 10}
+  } else {
+    set rows 4
+    set shifts {0 -1 1 -2 2 -3 3 -4 4 -5 5 -6 6}
+  }
   set site {}
-  for {set row 1} {$row <= 4 && $site eq {}} {incr row} {
+  for {set row 1} {$row <= $rows && $site eq {}} {incr row} {
     set y [expr {[$core yMax] - $row * $row_step}]
-    foreach shift {0 -1 1 -2 2 -3 3 -4 4 -5 5 -6 6} {
+    foreach shift $shifts {
       set x [expr {[$core xMin] + (($pin_x - [$core xMin]) / $site_step + $shift * 4) * $site_step - $width / 2 / $site_step * $site_step}]
       set free 1
       foreach box $taken {
-        if {[$box xMin] < $x + $width && [$box xMax] > $x && [$box yMin] < $y + $row_step && [$box yMax] > $y} {
+        lassign $box box_xmin box_xmax box_ymin box_ymax
+        if {$box_xmin < $x + $width + $room && $box_xmax > $x && $box_ymin < $y + $row_step && $box_ymax > $y} {
           set free 0
         }
       }
@@ -99,7 +113,11 @@ proc fix_under_pin {inst pin_x} {
   }
   $inst setLocation {*}$site
   $inst setPlacementStatus FIRM
-  puts "place: [$inst getName] fixed at [lmap value $site {format %.2f [expr {double($value) / $dbu}]}]"
+  if {$room > 0} {
+    dict set kept_room [$inst getName] $room
+  }
+  puts [format "place: %s fixed at %s, %.2f um from its pin" [$inst getName] [lmap value $site {format %.2f [expr {double($value) / $dbu}]}] \
+    [expr {(abs([lindex $site 0] + $width / 2 - $pin_x) + [$core yMax] - [lindex $site 1] - $row_step / 2) / double($dbu)}]]
 }
 
 # Fix the core clock root under the core clock pin
@@ -118,11 +136,17 @@ foreach cluster {0 1} {
 }
 
 # Fix each port buffer under its pin, so that every pin wire is short and alike
+# The buffers that the trim on the routed layout may resize keep room on their right for the
+# widest master it offers, so that any of them fits where the buffer stands.
+set port_room [transmit_port_room $transmit_output_buffer]
+set trimmed_buffers [lmap buffer [transmit_port_buffers] {get_full_name $buffer}]
 foreach buffer $output_buffers {
   set port [get_ports -of_objects [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction==output"]]]
   set pin_box [[$block findBTerm [get_full_name $port]] getBBox]
-  fix_under_pin [$block findInst [get_full_name $buffer]] [expr {double([$pin_box xMin] + [$pin_box xMax]) / 2 / $dbu}]
+  set room [expr {[get_full_name $buffer] in $trimmed_buffers ? $port_room : 0}]
+  fix_under_pin [$block findInst [get_full_name $buffer]] [expr {double([$pin_box xMin] + [$pin_box xMax]) / 2 / $dbu}] $room
 }
+keep_transmit_room
 
 # Hold the transmit stage beside the core clock pin
 fence transmit [concat $lane_drivers $state_flops [transmit_flops]] \

@@ -7,6 +7,7 @@ set sdc_file $shift_sdc_file
 source flow/load.tcl
 set_propagated_clock [all_clocks]
 source flow/units.tcl
+keep_transmit_room
 source flow/stage_report.tcl
 
 # Repair hold under the shift constraints at both corners

@@ -176,3 +176,47 @@ proc join_fences {} {
   }
   puts "units: $joined cells joined the fence they stand in"
 }
+
+# Port buffers of the transmit lanes that the trim on the routed layout may resize, the buffers
+# that drive tx_valid and tx_data; the forwarded clock's buffer is not trimmed
+proc transmit_port_buffers {} {
+  set buffers {}
+  foreach port [get_ports {tx_valid tx_data*}] {
+    set driver [get_pins -of_objects [get_nets -of_objects $port] -filter "direction==output"]
+    if {[llength $driver] != 1 || ![regexp {^BUF} [get_property [get_cells -of_objects $driver] ref_name]]} {
+      error "units: transmit pin [get_full_name $port] has no port buffer"
+    }
+    lappend buffers [get_cells -of_objects $driver]
+  }
+  return $buffers
+}
+
+# Room kept on the right of a port buffer of the given master, in sites
+# The trim swaps a master in place, and a wider one grows to the right of the placed cell's
+# origin, so the room is the widest trim master's width less the placed buffer's.
+proc transmit_port_room {master} {
+  global transmit_trim_buffers site_width
+  set db [ord::get_db]
+  set widest 0
+  foreach candidate $transmit_trim_buffers {
+    set widest [expr {max($widest, [[$db findMaster $candidate] getWidth])}]
+  }
+  set extra [expr {max(0, $widest - [[$db findMaster $master] getWidth])}]
+  set site [expr {int(round($site_width * [[ord::get_db_block] getDbUnitsPerMicron]))}]
+  return [expr {($extra + $site - 1) / $site}]
+}
+
+# Keep that room free in every legalization up to the shift stage on the routed layout
+# Placement padding lives in the session only, so each stage that legalizes sets it again. The
+# fill before detailed routing takes the room too, and the trim takes the fill out before it
+# swaps a buffer into the room.
+proc keep_transmit_room {} {
+  set groups [dict create]
+  foreach buffer [transmit_port_buffers] {
+    dict lappend groups [transmit_port_room [get_property $buffer ref_name]] $buffer
+  }
+  dict for {room buffers} $groups {
+    set_placement_padding -instances $buffers -right $room
+    puts "units: $room sites kept on the right of [llength $buffers] transmit port buffers"
+  }
+}
