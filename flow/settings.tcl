@@ -203,8 +203,11 @@ set slew_route_buffer BUFx4f_ASAP7_75t_R
 
 # Shift hold on the routed layout
 # Ends under this hold slack in shift, on extracted wires at either corner, are repaired after
-# detailed routing; sign-off's extraction read within 1 to 3 ps of the flow's on this layout.
-set shift_route_hold_margin 5
+# detailed routing. The stage loads both corners, and the shift budgets then count from one
+# register that stands near the mean arrival at both, about 2 ps off the fast corner's own mean;
+# sign-off, one corner at a time on its own extraction, read a root-port input up to 3.8 ps
+# under the flow's one-corner figure. The margin covers both.
+set shift_route_hold_margin 8
 
 # ECO
 # The ECO pads only the ends that miss hold, since every buffer it adds costs routing.
