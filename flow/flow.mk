@@ -36,7 +36,8 @@ $(eval $(call stage_sum,4_receive_pad,$(FLOW_COMMON) flow/receive_pad.tcl $(SDC)
 $(eval $(call stage_sum,5_1_grt,$(FLOW_COMMON) flow/global_route.tcl $(SDC),$(PNR_DIR)/4_receive_pad.def))
 $(eval $(call stage_sum,5_2_route,$(FLOW_COMMON) flow/route.tcl $(SDC),$(PNR_DIR)/5_1_grt.def))
 $(eval $(call stage_sum,5_3_shift,$(FLOW_COMMON) flow/shift_route.tcl $(SHIFT_SDC),$(PNR_DIR)/5_2_route.def))
-$(eval $(call stage_sum,5_4_trim,$(FLOW_COMMON) flow/transmit_trim.tcl $(SDC),$(PNR_DIR)/5_3_shift.def))
+$(eval $(call stage_sum,5_3_balance,$(FLOW_COMMON) flow/transmit_balance.tcl $(SDC),$(PNR_DIR)/5_3_shift.def))
+$(eval $(call stage_sum,5_4_trim,$(FLOW_COMMON) flow/transmit_trim.tcl $(SDC),$(PNR_DIR)/5_3_balance.def))
 $(eval $(call stage_sum,5_5_slew,$(FLOW_COMMON) flow/slew_route.tcl $(SHIFT_SDC),$(PNR_DIR)/5_4_trim.def))
 $(eval $(call stage_sum,6_final,$(FLOW_COMMON) flow/finish.tcl $(SDC),$(PNR_DIR)/5_5_slew.def))
 $(eval $(call stage_sum,6_gds,flow/gds.py,$(PNR_DIR)/6_final.def))
@@ -79,6 +80,9 @@ $(PNR_DIR)/5_2_route.def: $(PNR_DIR)/5_2_route.sum
 
 $(PNR_DIR)/5_3_shift.def: $(PNR_DIR)/5_3_shift.sum
 	$(call layout_stage,shift_route,5_3_shift)
+
+$(PNR_DIR)/5_3_balance.def: $(PNR_DIR)/5_3_balance.sum
+	$(call layout_stage,transmit_balance,5_3_balance)
 
 $(PNR_DIR)/5_4_trim.def: $(PNR_DIR)/5_4_trim.sum
 	$(call layout_stage,transmit_trim,5_4_trim)
@@ -271,21 +275,27 @@ transmit-data-check: $(PNR_DIR)/6_final.def
 
 # The routed-layout stages on bad inputs, where each must stop
 # Copies of the stages run on copies of their input databases: the shift stage without its
-# repair, the trim with a loss allowance for the other lanes of 0.1 ps, and the slew stage
-# without its buffers.
+# repair, the balance choosing the master that leaves each lane the least margin and undoing
+# none, the trim with a setup floor of -9 ps and a loss allowance for the other lanes of 0.1 ps,
+# and the slew stage without its buffers at half the kit's slew limit, since the routed layout
+# leaves no pin over the stage's own bound.
 FAIL_PNR_DIR := build/routed-fail
 .PHONY: routed-stages-fail
 routed-stages-fail: $(PNR_DIR)/5_4_trim.def
 	@mkdir -p $(FAIL_PNR_DIR)
-	@cp $(PNR_DIR)/5_2_route.odb $(PNR_DIR)/5_3_shift.odb $(PNR_DIR)/5_4_trim.odb $(FAIL_PNR_DIR)/
+	@cp $(PNR_DIR)/5_2_route.odb $(PNR_DIR)/5_3_shift.odb $(PNR_DIR)/5_3_balance.odb $(PNR_DIR)/5_4_trim.odb $(FAIL_PNR_DIR)/
 	@sed -e 's/^  repair_hold_on_extracted_wires .*$$/  puts "shift route: repair left out"/' \
 	    -e 's/^  set violations \[detailed_route_num_drvs\]$$//' flow/shift_route.tcl > $(FAIL_PNR_DIR)/shift_route.tcl
-	@sed -e 's/^source flow\/settings.tcl$$/&\nset transmit_trim_other_loss 0.1/' flow/transmit_trim.tcl > $(FAIL_PNR_DIR)/transmit_trim.tcl
-	@sed -e 's/^set pins \[slew_table before .*$$/&\nset pins {}/' flow/slew_route.tcl > $(FAIL_PNR_DIR)/slew_route.tcl
-	@for stage in shift_route transmit_trim slew_route; do \
+	@sed -e 's/^source flow\/settings.tcl$$/&\nset transmit_balance_gain -100/' \
+	    -e 's/\[lane_margin $$trial\] > \[lindex $$best 0\]/[lane_margin $$trial] < [lindex $$best 0]/' \
+	    -e 's/^  set undo \[lanes_to_undo .*$$/  set undo {}/' flow/transmit_balance.tcl > $(FAIL_PNR_DIR)/transmit_balance.tcl
+	@sed -e 's/^source flow\/settings.tcl$$/&\nset transmit_trim_other_loss 0.1\nset transmit_trim_setup_floor -9/' flow/transmit_trim.tcl > $(FAIL_PNR_DIR)/transmit_trim.tcl
+	@sed -e 's/^source flow\/settings.tcl$$/&\nset slew_route_limit_share 0.5/' \
+	    -e 's/^set pins \[slew_table before .*$$/&\nset pins {}/' flow/slew_route.tcl > $(FAIL_PNR_DIR)/slew_route.tcl
+	@for stage in shift_route transmit_balance transmit_trim slew_route; do \
 	    if (export PNR_DIR=$(FAIL_PNR_DIR); $(call layout_script,$(FAIL_PNR_DIR)/$$stage.tcl,$(FAIL_PNR_DIR)/$$stage.log)); then \
 	        echo "MISSED $$stage on a bad input"; exit 1; fi; \
-	    grep -q -E 'ends under the margin and|came out worse than the trim allows|still over' $(FAIL_PNR_DIR)/$$stage.log || \
+	    grep -q -E 'ends under the margin and|came out worse than the (stage|trim) allows|still over' $(FAIL_PNR_DIR)/$$stage.log || \
 	        { echo "MISSED $$stage: it stopped for another reason"; tail -3 $(FAIL_PNR_DIR)/$$stage.log; exit 1; }; \
 	    echo "detected: $$stage on a bad input: $$(grep -h -E '^Error' $(FAIL_PNR_DIR)/$$stage.log | tail -1)"; \
 	done

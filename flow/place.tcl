@@ -136,8 +136,8 @@ foreach cluster {0 1} {
 }
 
 # Fix each port buffer under its pin, so that every pin wire is short and alike
-# The buffers that the trim on the routed layout may resize keep room on their right for the
-# widest master it offers, so that any of them fits where the buffer stands.
+# The buffers that the balance and the trim on the routed layout may resize keep room on their
+# right for the widest master the trim offers, so that any of them fits where the buffer stands.
 set port_room [transmit_port_room $transmit_output_buffer]
 set trimmed_buffers [lmap buffer [transmit_port_buffers] {get_full_name $buffer}]
 foreach buffer $output_buffers {

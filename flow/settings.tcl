@@ -194,6 +194,15 @@ set transmit_trim_buffers {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75
 set transmit_trim_rise_flops {SDFHx1_ASAP7_75t_SL SDFHx2_ASAP7_75t_SL SDFHx3_ASAP7_75t_SL SDFHx4_ASAP7_75t_SL SDFHx4_ASAP7_75t_L}
 set transmit_trim_fall_flops {SDFLx1_ASAP7_75t_SL SDFLx2_ASAP7_75t_SL SDFLx3_ASAP7_75t_SL SDFLx4_ASAP7_75t_SL SDFLx4_ASAP7_75t_L}
 
+# Balance of the transmit lanes on the routed layout
+# A lane takes another port buffer master only where the estimate raises its margin above the
+# trim floors by at least the gain, and the figure that the swap spends stays the guard above its
+# floor. The estimate keeps the routed wires; once the swapped buffers' nets were routed again,
+# the lanes read up to 1.2 ps from it, and a swap whose lane then comes out worse is undone. The
+# guard covers sign-off's extraction, which read the lanes' hold up to 0.7 ps under the flow's.
+set transmit_balance_gain 0.5
+set transmit_balance_guard 1.0
+
 # Slew on the routed layout
 # Input pins over this share of the kit's slew limit (320 ps) under the shift constraints at SS
 # get a buffer halfway along their net.

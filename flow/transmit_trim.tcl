@@ -13,7 +13,7 @@
 # slow corner is loaded alone, since with several corners in one session the forwarded clock's
 # latency mixes them.
 source flow/settings.tcl
-set load_from 5_3_shift
+set load_from 5_3_balance
 set ::clock_tree_built 1
 source flow/load.tcl
 set_propagated_clock [all_clocks]

@@ -177,8 +177,8 @@ proc join_fences {} {
   puts "units: $joined cells joined the fence they stand in"
 }
 
-# Port buffers of the transmit lanes that the trim on the routed layout may resize, the buffers
-# that drive tx_valid and tx_data; the forwarded clock's buffer is not trimmed
+# Port buffers of the transmit lanes that the balance and the trim on the routed layout may
+# resize, the buffers that drive tx_valid and tx_data; the forwarded clock's buffer is not trimmed
 proc transmit_port_buffers {} {
   set buffers {}
   foreach port [get_ports {tx_valid tx_data*}] {
@@ -192,8 +192,8 @@ proc transmit_port_buffers {} {
 }
 
 # Room kept on the right of a port buffer of the given master, in sites
-# The trim swaps a master in place, and a wider one grows to the right of the placed cell's
-# origin, so the room is the widest trim master's width less the placed buffer's.
+# The balance and the trim swap a master in place, and a wider one grows to the right of the
+# placed cell's origin, so the room is the widest trim master's width less the placed buffer's.
 proc transmit_port_room {master} {
   global transmit_trim_buffers site_width
   set db [ord::get_db]
@@ -208,8 +208,8 @@ proc transmit_port_room {master} {
 
 # Keep that room free in every legalization up to the shift stage on the routed layout
 # Placement padding lives in the session only, so each stage that legalizes sets it again. The
-# fill before detailed routing takes the room too, and the trim takes the fill out before it
-# swaps a buffer into the room.
+# fill before detailed routing takes the room too, and the balance and the trim take the fill
+# out before they swap a buffer into the room.
 proc keep_transmit_room {} {
   set groups [dict create]
   foreach buffer [transmit_port_buffers] {
