@@ -8,20 +8,20 @@ xdec,bench_req_latency_cycles,11
 xdec,bench_req_per_kcycle,1000
 xdec,bench_snoop_latency_cycles,7
 xdec,bench_wline_per_kcycle,500
-xdec,cell_area_um2,17497.4
+xdec,cell_area_um2,17493.6
 xdec,core_area_um2,55145.2
 xdec,die_area_um2,57315.9
 xdec,excepted_endpoints,1450
 xdec,exceptions,26
-xdec,hold_slack_ns,-0.000541
+xdec,hold_slack_ns,0.000291
 xdec,max_delays_ns,1
 xdec,multicycles,-1
 xdec,period_ns,1
-xdec,power_mw,113.736
-xdec,setup_slack_ns,-0.014552
+xdec,power_mw,113.872
+xdec,setup_slack_ns,-0.012312
 xdec,synth_cells,89083
 xdec,timed_endpoints,106232
-xdec,wire_length_um,1.04958e+06
+xdec,wire_length_um,1.0332e+06
 xdec_eco1,bench_cycles,8369
 xdec_eco1,bench_max_req_latency_cycles,11
 xdec_eco1,bench_max_snoop_latency_cycles,7
