@@ -510,11 +510,16 @@ forwarded clock's port buffer is one size smaller than the lanes' (``BUFx2`` aga
 that its edges come a few picoseconds after the lanes' at the slow corner. That offset holds for the
 10 fF load of the specification's limits on every pin, and all 42 pins must see the same load. The
 layout keeps the stage's flops, XNORs, port buffers and their nets out of every repair, so the lanes
-keep one cell and one input order. A trim after routing offers each lane whose slack at SS falls
-under its floors (setup -14 ps, hold 0 ps) the port buffer or state flop sizes that fit beside the
-cell, swaps the one that leaves it most slack above both, and undoes a swap whose lane comes out
-worse once routed. In release 3.0 five lanes keep a swap: two take a larger port buffer
-(``BUFx4f``) and three a smaller one (``BUFx2``).
+keep one cell and one input order. Where a lane lies in the window follows the wire from its XNOR
+to its port buffer, about 0.55 ps of setup for each micrometre, and placement leaves 2 to 13 um.
+Placement therefore keeps free sites on the right of each lane's port buffer for the widest master
+of the trim's list (``BUFx10``). After routing, a balance stage gives each lane the port buffer
+master that leaves it the most slack at SS above the trim floors (setup -14 ps, hold 0 ps), where
+that gains at least 0.5 ps and the figure it spends stays 1 ps above its floor, and undoes a swap
+whose lane comes out worse once routed. A trim then offers each lane still under a floor the port
+buffer or state flop sizes that fit beside the cell, swaps the one that leaves it most slack above
+both, and likewise undoes a swap that comes out worse. In release 3.0 eleven lanes take a larger
+port buffer (ten ``BUFx4f``, one ``BUFx10``), and no lane falls under a floor for the trim.
 
 Each check still carries the state flop's rising and falling outputs and the XNOR's two input states,
 since a flop that turns at every edge alternates its direction. At SS these arcs differ by about 20 ps,
@@ -1267,8 +1272,8 @@ Release 3.0
 -----------
 
 Release 3.0 is a new base, built from the sources of release 2.1 with four faults mended (design
-review, findings 81 to 84) and laid out again on all layers by the same flow, with two changes to the
-stages on the routed layout. ``ID`` reads 0x5844_0420 (base revision 2, metal revision 0).
+review, findings 81 to 84) and laid out again on all layers by the same flow, with changes to
+placement and to the stages on the routed layout. ``ID`` reads 0x5844_0420 (base revision 2, metal revision 0).
 
 .. list-table::
    :header-rows: 1
@@ -1293,3 +1298,8 @@ stages on the routed layout. ``ID`` reads 0x5844_0420 (base revision 2, metal re
        under the shift constraints
      - On the new placement the trim's upsized buffers moved in legalization, and the functional
        constraints hid a long scan connection's slew from the routing stage's repair.
+   * - placement keeps room beside each transmit port buffer, and a balance stage on the routed
+       layout gives each lane the port buffer that leaves it the most slack above the trim floors
+       (section Transmit)
+     - The lanes spread across the window with their XNOR-to-buffer wires, and a larger master
+       needs room beside the cell.
