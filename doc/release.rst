@@ -844,7 +844,10 @@ requirements, the interface and the specification (design review, findings 81 to
 high for one more phase after a core reset asserted in the high phase, a control access repeated
 across a core reset, an unconflicted snoop taking 8 or 9 cycles behind snoops held by rule 1, and the
 receive link reset's asynchronous assertion reaching registers that it keeps.
-``runs/013-release-3.0.rst`` records the layout runs and the release run.
+``runs/013-release-3.0.rst`` records the faults' tests and the first layout runs, and
+``runs/014-transmit-balance.rst`` the layout of record and its release run. Placement keeps room
+beside each transmit port buffer, and a balance stage on the routed layout gives each transmit lane
+the port buffer that leaves it the most slack in the window (specification, section Transmit).
 
 Commit and layout
 -----------------
@@ -857,14 +860,16 @@ Commit and layout
      - value
    * - commit
      - ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_FULL_JOBS=6`` ran from a clean checkout of
-       ``8392ee9`` with an empty home; later commits change documents, records and comments
+       ``fe4663c`` with an empty home; later commits change documents, records and generated
+       reports
    * - RTL and testbench
      - ``rtl/`` and ``tb/`` at that commit, with ECO 1 and ECO 2 in the sources and the new cases of
        the ``reset_core`` and ``latency`` runs
    * - layout
-     - DEF ``a6e2d1aea18fa7fc``, the same in the release checkout and in the working tree
+     - DEF ``46e9f5c2c4228c71``, the same in the release checkout and in the working tree, at 6 and
+       8 threads
    * - run record
-     - ``runs/013-release-3.0.rst``, the rows of ``xdec`` in ``runs/signoff.csv``
+     - ``runs/014-transmit-balance.rst``, the rows of ``xdec`` in ``runs/signoff.csv``
 
 What was run
 ------------
@@ -879,8 +884,9 @@ What was run
    * - ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_FULL_JOBS=6``
      - synthesis and layout to GDS, the whole sign-off, then the project's own checks on the
        sign-off parasitics
-     - ``SIGNOFF OPEN``, 26 passed, slack open on the transmit window alone (38 of 42 items); own
-       checks 8 of 8; the sign-off took 1 h 0 min (3,611 s) and the whole target 1 h 10 min
+     - ``SIGNOFF OPEN``, 26 passed, slack open on the transmit window's setup alone (39 of 42
+       items); own checks 8 of 8; the sign-off took 1 h 20 min (4,820 s) beside other runs and the
+       whole target 1 h 30 min
    * - ``signoff run --only lock,design,bench,coverage,mutants`` (working tree at ``8392ee9``), and
        the same with ``--seed 2``
      - the bench with the new cases, coverage and the mutant draw, before the release run
@@ -894,29 +900,30 @@ What was run
      - each reset synchronizer's output tied to 1 in synthesis, every register it reaches judged
      - release 2.1: 1,809 register bits that the link reset reaches and keeps, named; release 3.0:
        7,161 bits judged for 6 resets, none unlisted, in 23 s
-   * - ``make handoff``, ``handoff-compare``, ``handoff-check`` (working tree at ``8392ee9``)
+   * - ``make handoff``, ``handoff-compare``, ``handoff-check`` (working tree at ``37f9f27``)
      - the views of the release layout, each model against the block, the read-back
-     - every view written; each model within +0.81 ps of the block (``cfg_rdata[23]``, late output
+     - every view written; each model within +1.03 ps of the block (``cfg_rdata[25]``, late output
        at SS); read-back 5 of 5
-   * - ``make release-2.1`` (working tree at ``0813e32``), that commit's ``make eco2-handoff``, then
+   * - ``make release-2.1`` (working tree at ``37f9f27``), that commit's ``make eco2-handoff``, then
        ``make handoff-diff``
      - releases 2.0 and 2.1 from commit ``10cd372``, their views, and the views of 2.1 and 3.0 side by
        side
-     - both recorded DEFs (``ab29dd39...``, ``9674f2c6...``); the abstract equals 2.1's but for its
-       comment lines (15,408 lines); the models moved by up to +207.7 ps (``cfg_rdata[8]``, late
-       output at SS)
-   * - ``make routed-stages-fail`` (working tree, the target as committed in ``39dcde4``)
-     - the shift stage without its repair, the trim with a 0.1 ps allowance and the slew stage without
-       its buffers
-     - all three stop as they must (13 ends under the margin; 9 lanes or figures worse; 2 input pins
-       still over 288.0 ps)
+     - both recorded DEFs (``ab29dd39...``, ``9674f2c6...``) in 7 min 32 s; the abstract equals 2.1's
+       but for its comment lines (15,408 lines); the models moved by up to -271.9 ps
+       (``cfg_wdata[12]``, setup at SS)
+   * - ``make routed-stages-fail`` (working tree at ``7297f9c``)
+     - the shift stage without its repair, the balance choosing each lane's worst buffer and undoing
+       none, the trim with a -9 ps setup floor and a 0.1 ps allowance, and the slew stage without its
+       buffers at half the slew limit
+     - all four stop as they must (73 ends under the margin; 6 and 8 lanes or figures worse; 821
+       input pins still over 160.0 ps)
    * - ``make ci``
      - the proofs, bench, coverage and mutants, beside synthesis, placement, its check, the early
        run and equivalence
      - 7 passed, 0 failed at ``e362af3`` (``.ci/run`` on a fresh clone, empty home) in 12.0 min
-       (720 s), and at ``fd6a5cd`` in 10.5 min (627 s): proofs 113 s, then bench, coverage and
-       mutants 408 s, beside synthesis 13 s, placement 61 s, its check 1 s, the early run 552 s and
-       equivalence 24 s
+       (720 s), at ``fd6a5cd`` in 10.5 min (627 s), and at ``37f9f27``, with the new placement, in
+       14.4 min (865 s): proofs 207 s, then bench, coverage and mutants 631 s, beside synthesis
+       16 s, placement 74 s, its check 0 s, the early run 775 s and equivalence 35 s
 
 Verdict
 -------
@@ -924,26 +931,26 @@ Verdict
 Release 3.0 is **not signed off**. The run ended ``SIGNOFF OPEN`` with the slack check open on the
 transmit window alone::
 
-    fail output_setup/func/SS: -0.014552 ns (at least 0), u_tx.u_lane[5].rise_state$_DFF_P_/QN to tx_data[5]; 41 of 1366 endpoints miss
-    fail output_hold/func/SS: -0.000541 ns (at least 0), u_tx.u_lane[1].fall_state$_DFF_N_/QN to tx_data[1]; 3 of 1366 endpoints miss
-    fail output_setup/func/TT: -0.007959 ns (at least 0), u_tx.u_lane[5].rise_state$_DFF_P_/QN to tx_data[5]; 41 of 1366 endpoints miss
-    fail output_setup/func/FF: -0.004792 ns (at least 0), u_tx.u_lane[5].fall_state$_DFF_N_/QN to tx_data[5]; 40 of 1366 endpoints miss
+    fail output_setup/func/SS: -0.012312 ns (at least 0), u_tx.u_lane[6].rise_state$_DFF_P_/QN to tx_data[6]; 41 of 1366 endpoints miss
+    fail output_setup/func/TT: -0.0064 ns (at least 0), u_tx.u_lane[6].rise_state$_DFF_P_/QN to tx_data[6]; 41 of 1366 endpoints miss
+    fail output_setup/func/FF: -0.003638 ns (at least 0), u_tx.u_lane[36].rise_state$_DFF_P_/QN to tx_data[36]; 38 of 1366 endpoints miss
 
-The window stands under the pending row ``xdec:slack``. Every other check passed, 26 in all: size
+Transmit hold passed at every corner (+0.3 ps at SS, ``tx_data[19]``). The window stands under the
+pending row ``xdec:slack``. Every other check passed, 26 in all: size
 (88,760 cells without buffers and ties, 100,000 planned), placement, structure, design, grid, equiv
 (6 of 6), rtl (7 of 7; 3 of 77,130 points, ``u_ordering.tracker_used[3:1]``, rest on 20,000 random
 cycles), crossings (8 of 8), lvs (7 of 7), macros, coverage, bench (19 of 19), electrical (13 of 13),
-parasitics, corners, power (113.7 mW, 77.0 mW of it in the SRAMs, an estimate), routing (0 opens, 0
+parasitics, corners, power (113.9 mW, 77.0 mW of it in the SRAMs, an estimate), routing (0 opens, 0
 shorts, 0 violations), ir (VDD 1.71%, VSS 1.44%), gatesim (24 of 24), drc (0 judged markers on 123 of
 612 windows), mutants (28 of 30 and 20 of 20, survivors 8 and 16), exceptions, clocks (13 of 13: slew
-48.2 ps at TT, ``core_clk`` port skew 15.3 ps at SS), constrained, sdc and goals. The worst other
-setup is +8.5 ps at SS (``rp3_snp[9]``), functional hold +8.9 ps at FF and shift hold +7.4 ps at FF
-(``rp3_snp[49]``).
+46.1 ps at TT, ``core_clk`` port skew 15.5 ps at SS), constrained, sdc and goals. The worst other
+setup is +27.1 ps at SS (``rp2_snp[45]``), functional hold +9.9 ps at FF and shift hold +2.6 ps at FF
+(``rp1_snp[44]``).
 
 The project's own checks passed 8 of 8 on the sign-off parasitics: every one of the 32 chains shifts
 its pattern, no control output is unknown after any reset (RTL and routed netlist), all 203 lanes lie
-within their limits (least margin 4.0 ps receive and 7.5 ps transmit), ``core_clk`` skew is 35.2 ps
-at SS and 26.9 ps at FF and its insertion 313.5 and 213.2 ps, SLVT is 4.8%, the supply wiring stays
+within their limits (least margin 4.4 ps receive and 8.3 ps transmit), ``core_clk`` skew is 30.2 ps
+at SS and 22.1 ps at FF and its insertion 309.7 and 209.7 ps, SLVT is 6.8%, the supply wiring stays
 on M8 and below, the spare report passes, and the reset check judges 7,161 register bits for six
 resets with none unlisted.
 
@@ -962,19 +969,19 @@ digits of each file's SHA-256.
      - size and sum
    * - ``xdec.gds``
      - routed layout of release 3.0
-     - 162.71 MB, ``b1f057edce653d71``
+     - 162.41 MB, ``c357745b2c198e70``
    * - ``xdec.lef``
      - equal to release 2.1's but for its comment lines
      - 0.29 MB, ``10da38b2b23a8eae``
    * - ``xdec_ss.lib``, ``xdec_tt.lib``, ``xdec_ff.lib``
      - timing models, each written in a session of its own corner
-     - 5.19, 5.31 and 5.18 MB; ``41c6763ab78ff773``, ``fb14970e6fcee91d``, ``5ec1a4dfe5ddf094``
+     - 5.14, 5.27 and 5.14 MB; ``5bd9cd8188cb9ba3``, ``7a700b39608352ea``, ``ad6eccf94cb7e51f``
    * - ``xdec_ss.spef``, ``xdec_tt.spef``, ``xdec_ff.spef``
-     - parasitics of the routed layout, 112,856 nets
-     - 169.04 MB each; ``1c6966b7f8c21ac9``, ``24e8265b72a7a690``, ``c9cdeb8ae3ab25ca``
+     - parasitics of the routed layout, 113,017 nets
+     - 166.71 MB each; ``8871644de47535db``, ``2be1fa9c69c0a1b3``, ``6b5b3f0cdc5f28e9``
    * - ``xdec.v``
-     - routed netlist without taps, fillers and decaps, 110,848 instances, the spares included
-     - 14.63 MB, ``8d4bec09487996e1``
+     - routed netlist without taps, fillers and decaps, 111,001 instances, the spares included
+     - 14.63 MB, ``f557209eda8c0133``
    * - ``func.sdc``, ``shift.sdc``
      - the constraints of releases 2.0 and 2.1, the same files
      - ``f33b886861a99430``, ``682b186399de41fb``
@@ -986,8 +993,8 @@ What changed for integration
 ----------------------------
 
 The pins, outline, abstract and constraints are those of release 2.1. ``ID`` reads 0x5844_0420. The
-timing models moved with the new layout (up to +207.7 ps at ``cfg_rdata[8]``, late output at SS;
-root-port inputs need up to 86.1 ps more setup at SS), so the top level must be timed again with the
+timing models moved with the new layout (up to -271.9 ps at ``cfg_wdata[12]``, setup at SS;
+root-port inputs need up to 47.7 ps more setup at SS), so the top level must be timed again with the
 new views. At the ports the behaviour changed where the faults were: the transmit pins stay 0 through
 every core reset; a core reset no longer repeats a control access or drops its acknowledge; snoops
 held by rule 1 no longer delay an unconflicted snoop beyond 7 cycles, and a held snoop leaves 2 to 5
@@ -998,11 +1005,9 @@ Resets).
 Known limitations
 -----------------
 
-* The transmit window stays open, up to 1.4 ps worse than release 2.0's (setup -14.6 ps at SS, -8.0
-  ps at TT, -4.8 ps at FF, hold -0.5 ps at SS): the trim found no swap that fits for the two worst
-  lanes.
-* The worst other functional setup is +8.5 ps at SS (``rp3_snp[9]``), against +28.8 ps in release
-  2.0, on a root-port input whose budget follows the clock tree.
+* The transmit window stays open on setup: -12.3 ps at SS, -6.4 ps at TT, -3.6 ps at FF; its hold
+  is met (+0.3 ps at SS).
+* Shift hold at FF is met by 2.6 ps (``rp1_snp[44]``), the smallest margin of the release.
 * A core reset that reaches the transmit stage within a setup window of a falling edge can still give
   one lane one more high phase, and from an unknown start a reset asserted in the high phase leaves
   the lanes' flop pairs unknown to a four-state simulation (design review, finding 85).
