@@ -72,8 +72,8 @@ The first five runs were made on working trees of ``b844c12``; their layouts wer
 Balanced layout
 ---------------
 
-The layout of ``7297f9c`` (DEF ``46e9f5c2c4228c71``, the same at 6 and 8 threads; the whole flow
-from synthesis took 5 min 37 s on 8 threads) has the balance report::
+The layout of ``7297f9c`` (DEF ``46e9f5c2c4228c71``, the same at 6 and 8 threads; the layout
+from the floorplan to GDS took 5 min 37 s on 8 threads) has the balance report::
 
     before: worst setup -14.1 ps, worst hold 0.5 ps
     estimated after: worst setup -12.5 ps, worst hold 0.5 ps, 12 buffers swapped
